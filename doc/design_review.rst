@@ -1,0 +1,114 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their fixes
+.. ============================================================================
+
+===========================
+Faience-Racon design review
+===========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by readers who had only the
+requirement and the plan, and again later against the same documents. Each
+finding below was worked as a concrete case and shown to fail. The plan and
+the specification were corrected, and each row names the run or check that
+covers the case in this repository. Bench runs are named by their plusargs
+(for example ``test=virus``), and sign-off checks by their check name.
+
+2 First review
+==============
+
+The table lists the findings of the first review.
+
+=====  ========  ==========================================  ==========================================  ==============================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================================
+R1     critical  Synthesizer outputs launched from           Output registers run on ``core_half_clk``,  ``signoff`` slack (setup, output hold) in
+                 ``core_clk`` with an enable left 0.54 ns    the clock that is forwarded, so launch      ``func`` at slow and fast on every ``synth_*``
+                 between launch and the ``synth_clk``        and capture are 14.29 ns apart; hold at     output; the bench samples the port only on
+                 capture, which two pad delays into 10 pF    the pins is met by delay on the data.       ``synth_clk`` rising edges.
+                 cannot meet.
+R2     critical  A local-maximum rule and a pulse that       Qualification is the two threshold tests    ``test=virus`` checks 32 qualifying bins, one
+                 never ends at zero threshold made the       only; grouping is a later step; a pulse     descriptor and keying in every frame;
+                 virus workload impossible, so power and     closes at a programmed maximum width.       ``signoff`` power and ir on that run.
+                 IR would be measured on an idle detector.
+R3     critical  Filter leakage from a strong tone           A bin must also reach a programmed          ``test=strong`` (one strong tone, two unequal
+                 qualified a far bin first, and the          fraction of the frame's largest             tones) against the reference model.
+                 synthesizer was retuned 28 MHz away.        magnitude; the strongest new run retunes
+                                                             after the frame's last bin.
+R4     critical  The noise-floor sum is kept in memories     After every core reset the core clears      ``test=resets`` (detection at the model's
+                 that no reset clears, so a reset between    the delay-line, history and state           threshold after a core reset in mid-traffic);
+                 history and sum writes left a bin deaf or   memories and holds detection off for        the four-state simulation with memories
+                 firing for good.                            eight frames.                               starting unknown.
+R5     critical  A one-frame spike retuned first, was        Every accepted run is looked up and         ``test=spike``, both orders of strength.
+                 rejected, and the valid pulse in the same   logged; a rejected tuned run hands the
+                 frame was never looked up or answered.      synthesizer to the strongest accepted or
+                                                             open one within 80 core cycles.
+R6     major     A radix-2^2 decimation-in-frequency FFT     Decimation-in-time single-delay-feedback    ``test=sweep`` (a tone at every bin) against
+                 fed bit-reversed data spread one tone       FFT fed in bit-reversed order, advancing    the model; the FFT unit bench, bit-exact;
+                 over four bins, and an FFT that advanced    every cycle.                                ``test=latency``.
+                 on valid input only held half a frame.
+R7     major     Bins left in natural order, so DC and       The last stage sends its differences        ``test=sweep`` at 0 Hz and -1.5625 MHz, bin
+                 -1.56 MHz were 31 cycles apart and met      first; bins leave in frequency order and    and fraction against the model.
+                 the next frame's state access.              only the band edges are ends.
+R8     major     One log write per frame lost a              A 16-entry descriptor queue; every          ``test=twoend``, log count and order.
+                 descriptor when two pulses ended in one     accepted run of a frame is logged.
+                 frame.
+R9     major     A lock that never came stalled the keyer    Programmed lock time-out drops the reply    ``test=nolock``, then a second interrogation
+                 and blocked every later retune.             with T/R and PA off and sets a status bit.  answered.
+R10    major     A ring reset just before the core           Only request and acknowledge are reset;     ``test=resets`` (each reset at every cycle
+                 captured a held write cleared the held      held address, data and readback keep        offset of a ring memory write and read).
+                 address and data, so a mix of values        their values.
+                 reached an unnamed ``cal_ram`` entry.
+R11    major     A clock gate driving eight scan             Each gate drives a buffered subtree and     ``signoff`` clocks (clock-pin slew) on the
+                 flip-flops and 140 um of wire gave about    never more than four flip-flops directly.   routed layout.
+                 190 ps of clock slew.
+R12    minor     Supply pads abutting other pads break the   An I/O filler at every supply-pad           ``signoff`` drc on the final GDS; the
+                 kit's rules.                                junction; the die grows about 40 um.        floorplan check (pad order and fillers).
+R13    minor     At five taps a fifth two-port memory fits   It stands in the south band beside          The macro placement script, which places
+                 neither macro row.                          ``coef_ram``; the floorplan is reworked     ``TAPS`` delay-line memories by query; the
+                                                             before the outline is frozen.               floorplan check.
+R14    minor     The memories' Liberty has no arc on the     Those nets are bounded in the SDC; BIST     ``signoff`` constrained and exceptions;
+                 BIST enables, so their timing is            entry and exit are tested while frames      ``test=bist``.
+                 unchecked.                                  flow.
+=====  ========  ==========================================  ==========================================  ==============================================
+
+3 Second review
+===============
+
+The second review's cases were read against the plan as it stood. The table
+lists each case that held and what was done.
+
+=====  ========  ==========================================  ==========================================  ==============================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================================
+S1     major     A pulse starting eight samples before a     Each pulse keeps the fraction of its        ``test=nolock`` reload case and the model's
+                 frame ends qualifies on a weak first        strongest frame; at acceptance the word     reload scenario; descriptor words against the
+                 frame, which picks the bin and fraction,    is looked up again and, if it differs,      model in every run.
+                 and the reply goes out off frequency.       loaded before the amplifier is enabled.
+S2     major     Every frame's magnitude enters the          While a pulse is open and below the         ``test=floor`` (a strong pulse of six frames
+                 history, so a strong pulse raises its own   maximum width, the oldest history value     at a threshold of four times the average,
+                 floor and is measured too short.            is written back and the floor sum is        measured at its true width).
+                                                             kept.
+S3     major     Capture paths between clock domains are     The ``shift`` mode fixes only               ``signoff`` slack in ``shift`` at slow and
+                 timed in no mode, so hold can fail on a     ``test_mode`` and leaves ``scan_en`` free,  fast.
+                 scan capture cycle.                         so capture paths are timed at 50 ns.
+S4     major     The keyer reads a lock left over from the   ``synth_lock`` is ignored for a             ``test=nolock`` lock-blank case.
+                 previous frequency and enables the PA       programmed time after every load.
+                 while the synthesizer is still moving.
+S5     major     BIST overwrites the history and state       BIST stops detection; at its end the core   ``test=bist`` (detection after BIST at the
+                 memories in mid-traffic, leaving floor      clears the memories and holds detection     model's threshold).
+                 sums wrong until the next reset.            off for eight frames, and the ring
+                                                             reloads the other memories.
+=====  ========  ==========================================  ==========================================  ==============================================
+
+4 Corrections of figures
+========================
+
+The two-port read access at the slow corner is 5.2 to 5.6 ns, so one register
+at the macro pins leaves about 1 ns for routing and setup. A tap costs about
+1,400 cells. With branch ``m`` read at delay ``m``, bin ``b`` carries
+``(16 - b) x 1.5625 MHz``, which the interface specification states in its
+section 6.4.

@@ -1,0 +1,549 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers, arithmetic and ordering rules
+.. ============================================================================
+
+=====================================
+Faience-Racon interface specification
+=====================================
+
+1 Overview
+==========
+
+Faience-Racon receives complex baseband from an external 12-bit ADC, splits it
+into 32 frequency bins every 320 ns, qualifies each bin against its own noise
+floor and against the strongest bin of the frame, retunes the transmit
+synthesizer to the strongest new interrogation and keys a Morse reply after a
+programmed delay. Configuration, status and memory access go through a
+daisy-chained register ring on its own clock. Everything that the ports and
+registers show is defined here, bit for bit, so that the reference model and
+the testbench can be written from this document alone.
+
+The design has one parameter, ``TAPS`` (3 to 5, default 4), the number of
+taps per polyphase branch. It sets the number of delay-line memories and
+filter multipliers and nothing else.
+
+2 Ports
+=======
+
+All ports are on pads. Inputs use ``sg13g2_IOPadIn``. The synthesizer outputs
+and ``synth_clk`` use ``sg13g2_IOPadOut16mA``, the other outputs
+``sg13g2_IOPadOut4mA``. The table lists every signal port.
+
+==================  ======  =====  ===========  ==============================================
+Port                Dir     Width  Clock        Function
+==================  ======  =====  ===========  ==============================================
+``adc_clk``         in      1      (clock)      ADC forwarded clock, 100 MHz
+``adc_iq``          in      1      adc_clk      High while ``adc_data`` carries the I word
+``adc_data``        in      12     adc_clk      ADC word, two's complement
+``core_clk``        in      1      (clock)      Core clock, 140 MHz (20 MHz in scan shift)
+``core_rst_n``      in      1      async        Core and capture reset, active low
+``ring_clk``        in      1      (clock)      Register ring clock, 20 MHz
+``ring_rst_n``      in      1      async        Register ring reset, active low
+``ring_din``        in      1      ring_clk     Ring serial input
+``ring_latch``      in      1      ring_clk     Ring command strobe
+``ring_dout``       out     1      ring_clk     Ring serial output
+``synth_clk``       out     1      (clock)      70 MHz clock forwarded to the synthesizer
+``synth_word``      out     12     synth_clk    Tuning word
+``synth_load``      out     1      synth_clk    Load strobe, one ``synth_clk`` cycle
+``synth_key``       out     1      synth_clk    Morse key
+``synth_tr``        out     1      synth_clk    Transmit/receive switch, high to transmit
+``synth_pa_en``     out     1      synth_clk    Power amplifier enable
+``synth_lock``      in      1      async        Synthesizer lock detect
+``test_mode``       in      1      static       Test mode, 0 in operation
+``scan_en``         in      1      core_clk     Scan shift enable, 0 in operation
+``scan_in``         in      4      core_clk     Scan chain inputs
+``scan_out``        out     4      core_clk     Scan chain outputs
+==================  ======  =====  ===========  ==============================================
+
+The outputs are registered. The synthesizer outputs are launched by the
+rising edge of the divided clock that also leaves as ``synth_clk``, so the
+synthesizer samples them on the next rising edge of ``synth_clk``. Each output
+drives a 10 pF board load.
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+The three clock pins are asynchronous to each other. ``core_half_clk`` is
+``core_clk`` divided by two in the synthesizer port and is forwarded as
+``synth_clk``. With ``test_mode`` high, multiplexers feed ``core_clk`` to the
+capture, ring and half-rate domains, so every flip-flop shifts from the
+``core_clk`` pin.
+
+3.2 Resets
+----------
+
+Each reset pin is asserted asynchronously and released through a two-stage
+synchronizer in every domain that it resets. With ``test_mode`` high every
+domain takes its reset from ``core_rst_n`` directly. The minimum low time of
+each pin is 250 ns, which covers five ring cycles, two adc cycles and 35 core
+cycles. The table below gives what each reset does on its own.
+
+==============  ===================  ==========================================================
+Reset           Domains              Effect
+==============  ===================  ==========================================================
+``core_rst_n``  core, capture,       All core and capture registers return to their reset
+                half-rate            values. Synthesizer outputs are 0 and ``synth_clk`` is
+                                     held low. The ring side sees the core in reset within
+                                     three ring cycles, sets ``STATUS.core_reset`` and refuses
+                                     memory requests. After release the core clears the
+                                     delay-line, history and state memories and holds
+                                     detection off for eight frames (section 6.4). The ring
+                                     then sends its configuration again.
+``ring_rst_n``  ring                 The ring shift register, the ring's configuration copy
+                                     and the request bits of both handshakes return to reset.
+                                     The held address, data and readback registers keep their
+                                     values, so a transfer that the core has already seen
+                                     completes with stable data. After release the ring sends
+                                     its default configuration, which the core applies at the
+                                     next frame boundary, so detection and the keyer stop
+                                     until the ring is written again.
+==============  ===================  ==========================================================
+
+The memories keep their contents through either reset. During reset every
+memory enable is held low, synchronously with the memory's clock.
+
+4 Register ring
+===============
+
+4.1 Frame
+---------
+
+The ring is a 41-bit shift register clocked by the rising edge of
+``ring_clk``. A frame is ``{write, address[7:0], data[31:0]}``, sent most
+significant bit first. On an edge with ``ring_latch`` low the register
+shifts one place towards its most significant end and takes ``ring_din``
+into bit 0. On an edge with ``ring_latch`` high the register is executed
+and ``ring_din`` is ignored. ``ring_dout`` is the register's bit 40.
+
+Execution does the following in one ring cycle:
+
+#. If ``write`` is 1, the register at ``address`` is written with ``data``.
+#. The data field is loaded with the value of the register at ``address``,
+   read after the write. Write and address bits are kept.
+
+The answer therefore leaves on ``ring_dout`` during the 41 shifts of the next
+frame, write bit first. Chips are chained from ``ring_dout`` to ``ring_din``
+and share ``ring_clk`` and ``ring_latch``.
+
+4.2 Register map
+----------------
+
+The registers are 32 bits wide. Reading an unused address returns 0, and
+writing it has no effect. Configuration registers (C) are applied by the core
+at the next frame boundary (section 4.3). The map is given below.
+
+=======  ==================  ====  ==========  ==============================================
+Addr     Name                Type  Reset       Fields
+=======  ==================  ====  ==========  ==============================================
+0x00     ``ID``              R     0x52414301  Fixed identification
+0x01     ``CONTROL``         C     0           [0] ``detect_en``, [1] ``coef_bank``,
+                                               [2] ``keyer_en``
+0x02     ``FLOOR_K``         C     0           [7:0] floor multiplier K (section 6.5)
+0x03     ``PEAK_FRACTION``   C     0           [7:0] peak fraction F (section 6.5)
+0x04     ``WIDTH_LIMITS``    C     0x00001F01  [4:0] minimum width, [12:8] maximum width,
+                                               in frames
+0x05     ``START_DELAY``     C     0           [15:0] reply start delay, units of 16
+                                               core cycles
+0x06     ``LOCK_TIMEOUT``    C     0x00000100  [15:0] lock time-out, units of 16 core cycles
+0x07     ``LOCK_BLANK``      C     0x00000020  [7:0] core cycles after each load during
+                                               which ``synth_lock`` is ignored
+0x08     ``CODE_START``      C     0           [7:0] first ``code_ram`` address of the reply
+0x10     ``STATUS``          R     --          See below
+0x11     ``BIST_RESULT``     R     0           [10:0] fail bit per memory, [15:12] index of
+                                               the first failing memory, [23:16] its
+                                               address, [24] any fail
+0x12     ``LOG_STATUS``      R     0           [7:0] next ``log_ram`` write address,
+                                               [31:8] descriptors logged since reset
+0x13     ``FRAME_COUNT``     R     0           [23:0] frames processed since reset
+0x14     ``STICKY_CLEAR``    W     0           Writing 1 to bit n clears sticky bit n
+                                               of ``STATUS``
+0x18     ``BIST_CONTROL``    W     0           Writing 1 to bit 0 launches memory BIST
+0x20     ``MEM_SELECT``      RW    0           [1:0] 0 ``coef_ram``, 1 ``cal_ram``,
+                                               2 ``code_ram``, 3 ``log_ram``
+0x21     ``MEM_ADDRESS``     RW    0           [7:0] word address
+0x22     ``MEM_WDATA_LO``    RW    0           Write data, bits 31:0
+0x23     ``MEM_WDATA_HI``    RW    0           Write data, bits 63:32; writing it launches
+                                               a memory write
+0x24     ``MEM_READ``        W     0           Writing any value launches a memory read
+0x25     ``MEM_RDATA_LO``    R     0           Read data, bits 31:0
+0x26     ``MEM_RDATA_HI``    R     0           Read data, bits 63:32
+=======  ==================  ====  ==========  ==============================================
+
+``STATUS`` bits are listed below. Sticky bits stay set until cleared through
+``STICKY_CLEAR`` or a ring reset, and are set again while their cause lasts.
+
+===  =====================  ======  ====================================================
+Bit  Name                   Kind    Meaning
+===  =====================  ======  ====================================================
+0    ``core_reset``         level   The core is in reset
+1    ``holdoff``            level   Memory clear or eight-frame hold-off in progress
+2    ``bist_busy``          level   Memory BIST is running
+3    ``bist_done``          level   BIST has finished since the last launch or reset
+4    ``mem_busy``           level   A memory request is in progress
+5    ``lock_timeout``       sticky  A reply was dropped because lock did not come
+6    ``capture_overflow``   sticky  A sample was dropped at the capture FIFO
+7    ``mem_refused``        sticky  A memory request or BIST launch was refused
+                                    because the core was in reset
+8    ``mem_overrun``        sticky  A memory request was launched while one was busy,
+                                    and was dropped
+===  =====================  ======  ====================================================
+
+Status values are copied from the core to the ring by a handshake and are at
+most 16 ring cycles old when read.
+
+4.3 Configuration transfer
+--------------------------
+
+The ring keeps the configuration registers. After any ring write to one of
+them, and after either reset is released, the ring hands a held copy of all
+of them to the core through a four-phase handshake. The core takes the copy
+into its shadow registers at the next frame boundary, or at once when no
+frame is in flight in the filter, FFT or detector. A ring write that arrives
+during a transfer starts another one after it, so the core always ends with
+the last values written. While the core is in reset the transfer waits.
+
+4.4 Memory windows
+------------------
+
+``coef_ram``, ``cal_ram``, ``code_ram`` and ``log_ram`` are reached through
+``MEM_SELECT`` and ``MEM_ADDRESS``. Writing ``MEM_WDATA_HI`` launches a write
+of ``{MEM_WDATA_HI, MEM_WDATA_LO}``, cut to the memory's width. Writing
+``MEM_READ`` launches a read whose data appear in ``MEM_RDATA_HI`` and
+``MEM_RDATA_LO``, zero-extended. ``MEM_ADDRESS`` increments by one, modulo
+256, when a request completes, so a block is written with two frames a word.
+``log_ram`` is read-only through the window, and a write to it is dropped.
+
+A request completes within 12 ring cycles of its launch while the core runs
+and BIST is idle, so a host that sends frames back to back never sees
+``mem_busy``. During BIST a request waits until BIST has ended. A launch while
+the core is in reset is refused and sets ``mem_refused``.
+
+5 Capture
+=========
+
+On every rising edge of ``adc_clk`` the capture logic registers ``adc_iq``
+and ``adc_data``. A word with ``adc_iq`` high is an I word. The word on the
+next edge, with ``adc_iq`` low, is the Q word of the same sample, and the pair
+forms one complex sample ``x = I + jQ``. An I word that is followed by another
+I word is dropped, and so is a Q word that does not follow an I word. Samples
+pass to the core through an eight-entry FIFO with Gray-coded pointers and
+two-stage synchronizers. A sample that finds the FIFO full is dropped and sets
+``capture_overflow``. The nominal rate is 50 MS/s.
+
+6 Signal processing
+===================
+
+All arithmetic below is on integers. ``>>`` is an arithmetic shift right,
+which rounds towards minus infinity. ``bitrev5(j)`` reverses the five bits
+of ``j``.
+
+6.1 Delay line
+--------------
+
+Every sample is written to each of the ``TAPS`` delay-line memories at the
+same address, held by an 8-bit write pointer that increments once per sample.
+The memory word is ``{8'b0, Q[11:0], I[11:0]}``. Samples are counted in
+frames of 16. Let ``n0`` be the index of the last sample of a frame.
+
+6.2 Polyphase filter
+--------------------
+
+``coef_ram`` holds two banks of 32 words, selected by ``CONTROL.coef_bank``
+as address bit 5. Word ``m`` of a bank holds coefficient ``c[k][m]`` in bits
+``12k+11:12k`` for each tap ``k`` below ``TAPS``, as a 12-bit two's
+complement number. Unused bits are ignored.
+
+After the last sample of a frame is written, the filter computes the 32
+branch outputs in the order ``m = bitrev5(j)``, ``j = 0 .. 31``, one per
+cycle:
+
+``v[m] = sum over k of c[k][m] * x[n0 - 32k - m]``  (real and imaginary
+parts alike)
+
+Each product is exact (24 bits) and the sum is exact. The FFT input is
+``u[m] = v[m] >> 8`` in each part, which fits 18 bits for any coefficients.
+
+6.3 FFT
+-------
+
+The FFT is a 32-point radix-2 decimation-in-time transform in five stages,
+fed with ``y0[j] = u[bitrev5(j)]``. Stage ``s`` (1 to 5) has span
+``L = 2^(s-1)`` and works on consecutive blocks of ``2L`` values of its input
+stream ``y(s-1)``. For ``i = 0 .. L-1`` it forms
+
+``t = cmul(y(s-1)[L+i], W(i*16/L))``
+
+``ys[i] = y(s-1)[i] + t`` and ``ys[L+i] = y(s-1)[i] - t``
+
+where ``W(k) = wr + j*wi``, ``wr = round(1024*cos(2*pi*k/32))`` and
+``wi = round(-1024*sin(2*pi*k/32))``, and
+
+``cmul(a, W).re = (a.re*wr - a.im*wi + 512) >> 10``
+
+``cmul(a, W).im = (a.re*wi + a.im*wr + 512) >> 10``
+
+No value is scaled or saturated. Stage ``s`` output fits ``18 + s`` bits, so
+the result ``X[q] = y5[q]`` fits 23 bits. For ``W(0)`` and ``W(8)`` the
+products are exact, so hardware may skip those multiplications.
+
+The last stage sends its differences first. Its output slot ``p = 0 .. 31``
+therefore carries ``X[(p + 16) mod 32]``.
+
+6.4 Bins and their frequencies
+------------------------------
+
+Everything after the FFT uses the output slot ``p`` as the bin number ``b``.
+Because branch ``m`` is read at delay ``m``, bin ``b`` is centred on
+
+``f(b) = (16 - b) * 1.5625 MHz``
+
+so bin 0 is the band edge (+25 MHz, the same as -25 MHz), bin 16 is 0 Hz,
+bin 17 is -1.5625 MHz and bin 31 is -23.4375 MHz. Bins leave one per core
+cycle in this order, so spectral neighbours are consecutive and the band
+edges are the only ends. Bin ``b - 1`` of bin 0 and bin ``b + 1`` of bin 31
+do not exist and read as 0 wherever a neighbour is used. The oversampled
+filter bank's circular shift is not applied: it only changes the sign of odd
+bins on odd frames, and every later step uses magnitudes.
+
+After a core reset, or at the end of memory BIST, the core writes 0 to every
+word of the delay-line, history and state memories (256 cycles, samples that
+arrive meanwhile are discarded), restarts the frame and history counters at
+0, and holds detection off for the next eight frames. ``STATUS.holdoff`` is
+high throughout.
+
+6.5 Magnitude, noise floor and qualification
+--------------------------------------------
+
+For each bin:
+
+``mag = max(|re|, |im|) + ((3 * min(|re|, |im|)) >> 3)``
+
+``m = min(mag >> 6, 16383)``  (14 bits)
+
+``hist_ram`` keeps the last eight values of ``m`` for each bin at address
+``{slot[2:0], b[4:0]}``, where ``slot`` is the frame counter modulo 8. The
+value read at the current slot is the oldest, ``h``. ``state_ram`` word ``b``
+holds:
+
+========  =========  ================================================
+Bits      Field      Meaning
+========  =========  ================================================
+16:0      ``S``      Sum of the eight history values of the bin
+17        ``open``   A pulse is open in the bin
+22:18     ``width``  Frames of the open pulse
+28:23     ``pk``     Peak code of the open pulse
+31:29     ``frac``   Fraction of the pulse's strongest frame
+========  =========  ================================================
+
+A bin passes the floor test when ``m * 32 >= S * K`` and the peak test when
+``m * 256 >= F * mmax``, where ``mmax`` is the largest ``m`` of the frame.
+It qualifies (``q = 1``) when it passes both, ``detect_en`` is 1 and no
+hold-off is in progress. With K and F at 0 every bin qualifies.
+
+The peak code of ``m`` is 0 for ``m = 0``; otherwise, with ``e`` the position
+of the leading one of ``m`` (0 to 13),
+``pk(m) = 4*e + mant + 1`` where ``mant = (m >> (e-2)) & 3`` for ``e >= 2``
+and ``mant = (m << (2-e)) & 3`` below. It never decreases as ``m`` grows.
+
+6.6 Interpolation
+-----------------
+
+The fraction of bin ``b`` uses its neighbours ``ml = m[b-1]`` and
+``mr = m[b+1]`` of the same frame:
+
+``n = mr - ml``, ``d = ml + m[b] + mr``, ``a = |n|``
+
+``q0 = 0`` if ``d = 0``, otherwise ``q0 = min(floor(4a / d), 3)``
+
+``frac = 4 + q0`` if ``n >= 0``, otherwise ``4 - q0``
+
+``frac`` runs from 1 to 7, with 4 at the bin centre. A higher ``frac`` lies
+towards bin ``b + 1``, which is lower in frequency.
+
+6.7 Pulses and acceptance
+-------------------------
+
+After the frame's last bin, each bin is updated in order, with ``q``, ``m``
+and ``frac`` of this frame and its stored state. The maximum and minimum
+widths are ``wmax`` and ``wmin`` from ``WIDTH_LIMITS``.
+
+* If ``q = 1`` and the bin is not open, it opens with ``width = 1``,
+  ``pk = pk(m)`` and ``frac`` of this frame.
+* If ``q = 1`` and the bin is open, ``width`` increases by one (saturating at
+  31). If ``pk(m)`` exceeds the stored ``pk``, both ``pk`` and ``frac`` take
+  this frame's values.
+* The bin closes when it was open and ``q = 0`` (the pulse has the stored
+  width), or when ``q = 1`` and the new width is at least ``wmax``. A closed
+  bin stores ``open``, ``width``, ``pk`` and ``frac`` as 0.
+* History and floor: if ``q = 1`` and the bin does not close, the oldest
+  value ``h`` is written back and ``S`` is kept, so a pulse does not raise its
+  own floor. Otherwise ``m`` is written and ``S`` becomes ``S - h + m``.
+
+Adjacent bins that close in the same frame form a run. The run is placed at
+its bin with the largest ``pk`` (the lowest bin on a tie), its peak bin, and
+takes that bin's width, ``pk`` and ``frac``. The run is accepted when
+``wmin <= width <= wmax``. Every accepted run is an accepted interrogation:
+it is looked up (section 6.9) and logged, in ascending bin order. A frame can
+have at most 16 runs.
+
+6.8 Retune choice
+-----------------
+
+During the frame, adjacent bins that pass the floor test (with ``detect_en``
+1 and no hold-off) form candidate runs. A candidate run is new when none of
+its bins was open at the start of the frame. Its peak is its largest ``m``,
+the lowest bin on a tie. When the frame's last bin is out, the new run with
+the largest peak is chosen, again the lowest bin on a tie. Its peak bin ``c``
+retunes the synthesizer when all of the following hold:
+
+* the keyer is idle (no tuned interrogation waits for acceptance and no reply
+  is in progress),
+* ``keyer_en`` is 1,
+* bin ``c`` passes the peak test.
+
+The tuning word is ``cal_ram[{c, frac(c)}][11:0]``. The keyer then waits for
+the acceptance of the tuned interrogation, the run that contains ``c`` when
+``c`` closes.
+
+When that run closes:
+
+* If it is accepted and its logged tuning word differs from the word on the
+  port (its strongest frame may have a different bin or fraction), the word is
+  loaded again before the power amplifier is enabled. The reply then starts.
+* If it is rejected, the synthesizer is retuned to the strongest accepted run
+  of the same frame (largest ``pk``, then lowest bin), whose reply starts at
+  once; or, if there is none, to the open bin with the largest ``pk`` (lowest
+  bin on a tie), whose acceptance is then awaited; or, if no bin is open, the
+  keyer returns to idle. This retune is issued within 80 core cycles of the
+  last bin of the frame in which the tuned run closed.
+
+A new interrogation that arrives while the keyer is not idle is logged when
+accepted, but neither retunes nor is answered.
+
+6.9 Lookup and descriptors
+--------------------------
+
+``cal_ram`` word ``{b[4:0], frac[2:0]}`` holds the tuning word in bits 11:0;
+bits 31:12 are free. Each accepted run is looked up at its peak bin and
+stored fraction and written to ``log_ram`` as one 64-bit descriptor:
+
+=======  ====================================================================
+Bits     Field
+=======  ====================================================================
+11:0     Tuning word
+14:12    Fraction
+19:15    Bin
+24:20    Width, frames
+30:25    Peak code
+31       1 when this run is the tuned interrogation
+55:32    Onset, the frame number of the first frame of the pulse, modulo 2^24
+63:56    Sequence number, the low 8 bits of the descriptor count
+=======  ====================================================================
+
+Frame numbers count frames processed since the last clear, starting at 0
+with the first frame after it. ``log_ram`` is a circular buffer written at
+``LOG_STATUS[7:0]``; after 256 descriptors the oldest are overwritten. A queue
+of 16 descriptors lets every run of one frame be logged.
+
+6.10 Keyer
+----------
+
+The keyer answers the tuned interrogation once it is accepted:
+
+#. It waits ``START_DELAY * 16`` core cycles.
+#. It raises ``synth_tr`` and waits for ``synth_lock``. ``synth_lock`` passes
+   a two-stage synchronizer and is ignored for ``LOCK_BLANK`` core cycles
+   after the core issues each load, so that a lock left over from the
+   previous frequency cannot enable the amplifier.
+#. On lock it raises ``synth_pa_en`` and sends the reply elements from
+   ``code_ram``, starting at ``CODE_START``. Element word bits: [15] key
+   level, [14] last element, [13:0] duration in units of 16 core cycles (0
+   counts as 1). ``synth_key`` follows the key level of each element.
+#. After the last element it lowers ``synth_key``, ``synth_pa_en`` and
+   ``synth_tr`` in that order, one core cycle apart, and returns to idle.
+
+If lock has not come ``LOCK_TIMEOUT * 16`` core cycles after ``synth_tr``
+rose, the reply is dropped with ``synth_tr`` and ``synth_pa_en`` low,
+``lock_timeout`` is set, and the keyer returns to idle, so the next
+interrogation may retune. Clearing ``keyer_en`` ends a reply the same way,
+without the sticky bit.
+
+6.11 Synthesizer port
+---------------------
+
+The port registers hold ``synth_word``, ``synth_load``, ``synth_key``,
+``synth_tr`` and ``synth_pa_en`` and are launched by the rising edge of
+``core_half_clk``. A load puts the new word on ``synth_word`` and raises
+``synth_load`` for exactly one ``synth_clk`` cycle, in the same cycle.
+``synth_word`` then holds until the next load. Two loads are at least two
+``synth_clk`` cycles apart.
+
+7 Memory BIST
+=============
+
+Writing 1 to ``BIST_CONTROL`` bit 0 launches the test when the core is out of
+reset and no test is running; otherwise the launch is ignored (or refused,
+with ``mem_refused``, in reset). The core then stops detection, ends any
+reply as a ring-cleared ``keyer_en`` would, discards arriving samples, makes
+no functional access in the cycle before or after a BIST enable changes, and
+runs March C- on every memory in parallel at the core clock:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with
+all-zero and all-one words. A collar at each memory makes and compares the
+data. Memory indices in ``BIST_RESULT`` are 0 to 4 for ``dl_ram_0`` to
+``dl_ram_4`` (unused with fewer taps), 5 ``coef_ram``, 6 ``hist_ram``,
+7 ``state_ram``, 8 ``log_ram``, 9 ``cal_ram`` and 10 ``code_ram``. The first
+failing memory is the lowest index among those that fail first in time.
+
+At the end ``bist_done`` is set, the memories hold zeros, and the core runs
+the clear and hold-off of section 6.4. The coefficient, calibration and code
+memories must then be written again through the ring. The test takes about
+2,600 core cycles.
+
+8 Ordering and contention
+=========================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+============================================  ==================================================
+Case                                          Outcome
+============================================  ==================================================
+Ring and core on ``coef_ram``, ``cal_ram``,   The core goes first. The ring access takes the
+``code_ram`` or ``log_ram`` in one cycle      next free cycle, at most 48 core cycles later.
+Ring write to a ``cal_ram`` word during a     A lookup issued before the write completes reads
+lookup of that word                           the old word, one issued after reads the new one.
+Ring write to the active coefficient bank     Frames may mix old and new coefficients until
+                                              the write is done. Write the other bank and
+                                              switch ``coef_bank``, which takes effect at a
+                                              frame boundary.
+Two ports of a two-port memory                Never on one address in one cycle. Delay-line
+                                              reads lie 0 to 159 samples behind the write
+                                              pointer; history and state are written at most
+                                              45 cycles after they are read, always ahead of
+                                              the next frame's read of the same bin.
+Several interrogations in one frame           All accepted runs are logged in ascending bin
+                                              order. The new run with the largest peak
+                                              retunes.
+An interrogation during a reply               Logged when accepted, never answered.
+A rejected tuned interrogation                Retune as section 6.8, within 80 core cycles
+                                              of the frame's last bin.
+A ring access during a lookup                 The lookup goes first (first row).
+A configuration write mid-frame               Applied at the next frame boundary.
+Two memory requests from the ring             The second is dropped while the first is busy
+                                              and sets ``mem_overrun``.
+BIST launch during BIST                       Ignored.
+============================================  ==================================================
+
+9 Throughput and latency
+========================
+
+The chip processes every sample at 50 MS/s, one frame per 16 samples, with
+no gap. The retune latency is measured from the rising edge of ``adc_clk``
+that presents the Q word of the last sample of the first frame in which the
+interrogation passes its tests, to the rising edge of ``synth_clk`` at which
+``synth_load`` is first high with the new word. Without contention it is at
+most 160 core cycles.
