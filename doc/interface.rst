@@ -286,7 +286,8 @@ where ``W(k) = wr + j*wi``, ``wr = round(1024*cos(2*pi*k/32))`` and
 
 ``cmul(a, W).im = (a.re*wi + a.im*wr + 512) >> 10``
 
-No value is scaled or saturated. Stage ``s`` output fits ``18 + s`` bits, so
+No value is scaled or saturated. For every input that the filter can produce
+(``|u| <= 81,920`` in each part) stage ``s`` output fits ``18 + s`` bits, so
 the result ``X[q] = y5[q]`` fits 23 bits. For ``W(0)`` and ``W(8)`` the
 products are exact, so hardware may skip those multiplications.
 
@@ -311,9 +312,11 @@ bins on odd frames, and every later step uses magnitudes.
 
 After a core reset, or at the end of memory BIST, the core writes 0 to every
 word of the delay-line, history and state memories (256 cycles, samples that
-arrive meanwhile are discarded), restarts the frame and history counters at
-0, and holds detection off for the next eight frames. ``STATUS.holdoff`` is
-high throughout.
+arrive meanwhile are discarded) and restarts the frame and history counters
+at 0. It then holds detection off while the delay line fills
+(``2*TAPS - 1`` frames) and eight more frames fill the history, so for the
+first ``2*TAPS + 7`` frames (15 at four taps). ``STATUS.holdoff`` is high
+throughout.
 
 6.5 Magnitude, noise floor and qualification
 --------------------------------------------
@@ -339,8 +342,9 @@ Bits      Field      Meaning
 31:29     ``frac``   Fraction of the pulse's strongest frame
 ========  =========  ================================================
 
-A bin passes the floor test when ``m * 32 >= S * K`` and the peak test when
-``m * 256 >= F * mmax``, where ``mmax`` is the largest ``m`` of the frame.
+A bin passes the floor test when K is 0 or ``m * 32 > S * K``, and the peak
+test when ``m * 256 >= F * mmax``, where ``mmax`` is the largest ``m`` of the
+frame. The strict floor test keeps a silent input from qualifying.
 It qualifies (``q = 1``) when it passes both, ``detect_en`` is 1 and no
 hold-off is in progress. With K and F at 0 every bin qualifies.
 
@@ -383,12 +387,21 @@ widths are ``wmax`` and ``wmin`` from ``WIDTH_LIMITS``.
   value ``h`` is written back and ``S`` is kept, so a pulse does not raise its
   own floor. Otherwise ``m`` is written and ``S`` becomes ``S - h + m``.
 
-Adjacent bins that close in the same frame form a run. The run is placed at
-its bin with the largest ``pk`` (the lowest bin on a tie), its peak bin, and
-takes that bin's width, ``pk`` and ``frac``. The run is accepted when
-``wmin <= width <= wmax``. Every accepted run is an accepted interrogation:
-it is looked up (section 6.9) and logged, in ascending bin order. A frame can
-have at most 16 runs.
+A bin is active in a frame when it was open at the start of the frame or
+qualifies in it. Adjacent active bins form a group. A group closes when every
+one of its bins closes in this frame. Its closing is then one run, placed at
+its bin with the largest ``pk`` (the lowest bin on a tie), its peak bin,
+whose width, ``pk`` and ``frac`` (before they are cleared) the run takes. The
+run is accepted when ``wmin <= width <= wmax``. Every accepted run is an
+accepted interrogation: it is looked up (section 6.9) and logged, in
+ascending bin order. A frame can have at most 16 runs.
+
+When a group does not close, its bins that close are absorbed without a
+descriptor, because they are the spectral spread of a pulse that goes on in
+a neighbouring bin (typically its first frames, whose window holds only a
+few samples of the pulse). If the tuned bin is among them, the tuned
+interrogation moves to the group's open bin with the largest ``pk`` (the
+lowest on a tie), without a retune.
 
 6.8 Retune choice
 -----------------
@@ -407,7 +420,7 @@ retunes the synthesizer when all of the following hold:
 
 The tuning word is ``cal_ram[{c, frac(c)}][11:0]``. The keyer then waits for
 the acceptance of the tuned interrogation, the run that contains ``c`` when
-``c`` closes.
+``c`` closes, or the bin that it moved to as section 6.7 describes.
 
 When that run closes:
 
@@ -439,9 +452,12 @@ Bits     Field
 19:15    Bin
 24:20    Width, frames
 30:25    Peak code
-31       1 when this run is the tuned interrogation
-55:32    Onset, the frame number of the first frame of the pulse, modulo 2^24
-63:56    Sequence number, the low 8 bits of the descriptor count
+31       1 when the keyer answers this run
+55:32    Onset, the frame number of the pulse's first frame, modulo 2^24: the
+         closing frame minus the width, plus one when the run closed at the
+         maximum width with its bin still qualifying
+63:56    Sequence number, the low 8 bits of the count of descriptors logged
+         before this one
 =======  ====================================================================
 
 Frame numbers count frames processed since the last clear, starting at 0

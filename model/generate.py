@@ -1,0 +1,244 @@
+# ============================================================================
+# generate.py
+# Writes every file under tests/cases
+# ============================================================================
+
+import os
+import sys
+
+import numpy as np
+
+from . import channelizer as ch
+from . import chip
+from . import detector as det
+from . import hexfile
+from . import outputs
+from . import scenarios
+from . import stimulus
+from . import synthetic
+
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+# ----------------------------------------------------------------------------
+# Capture pairing
+# ----------------------------------------------------------------------------
+
+def unit_capture():
+    rng = np.random.default_rng(7)
+    words = []
+    for index in range(40):
+        i, q = (int(v) for v in rng.integers(-2048, 2048, 2))
+        words += [(1, i & 0xFFF), (0, q & 0xFFF)]
+        if index % 9 == 3:
+            words.append((1, 0x5A5))
+        if index % 11 == 5:
+            words.append((0, 0x3C3))
+    words = [(0, 0x111)] + words + [(1, 0x222)]
+    samples = ch.pair_capture(words)
+    folder = os.path.join(CASES, "unit_capture")
+    hexfile.write_lines(os.path.join(folder, "adc_words.hex"),
+                        ["{} {}".format(iq, hexfile.hex_field(data, 12)) for iq, data in words])
+    hexfile.write_lines(os.path.join(folder, "samples.hex"), [hexfile.sample_word(s) for s in samples])
+
+
+# ----------------------------------------------------------------------------
+# Filter and FFT
+# ----------------------------------------------------------------------------
+
+def filter_stimulus():
+    rng = np.random.default_rng(1)
+    frame = ch.FRAME_SAMPLES
+    segment = 12 * frame
+    samples = stimulus.full_scale_uniform(segment, rng)
+    two_tones = (stimulus.tone(segment, ch.bin_frequency_hz(5), 1000.0, 0.4)
+                 + stimulus.tone(segment, ch.bin_frequency_hz(20) + 0.3 * 1.5625e6, 900.0, 1.1))
+    samples += stimulus.quantize(two_tones)
+    samples += stimulus.quantize(stimulus.tone(segment, ch.bin_frequency_hz(17), 2040.0, 2.0))
+    samples += stimulus.constant(segment, -2048, -2048)
+    impulse = stimulus.noise(segment, 30.0, rng)
+    impulse[5 * frame + 3] += 2000 - 1500j
+    samples += stimulus.quantize(impulse)
+    samples += stimulus.constant(segment, 2047, -2048)
+    return samples
+
+
+def fft_only_stimulus():
+    rng = np.random.default_rng(2)
+    limit = 81920
+    frames = []
+    for k in range(0, 32, 3):
+        angle = -2 * np.pi * k * np.arange(32) / 32 + np.pi / 8
+        re = np.where(np.cos(angle) >= 0, limit, -limit)
+        im = np.where(np.sin(angle) >= 0, -limit, limit)
+        frames.append([(int(a), int(b)) for a, b in zip(re, im)])
+    frames.append([(limit, limit)] * 32)
+    frames.append([(-limit, -limit)] * 32)
+    for _ in range(8):
+        frames.append([(int(a), int(b)) for a, b in rng.integers(-limit, limit + 1, (32, 2))])
+    return frames
+
+
+def unit_filter_fft():
+    samples = filter_stimulus()
+    for taps in ch.TAP_RANGE:
+        folder = os.path.join(CASES, "unit_filter_fft", "taps{}".format(taps))
+        image = ch.coef_ram_image(taps)
+        hexfile.write_lines(os.path.join(folder, "samples.hex"), [hexfile.sample_word(s) for s in samples])
+        hexfile.write_lines(os.path.join(folder, "coef_ram.hex"), [hexfile.hex_field(w, 64) for w in image])
+        for bank in (0, 1):
+            frames = ch.channelize(samples, image, taps, bank)
+            u_lines, x_lines = [], []
+            for index, (y0, x) in enumerate(frames):
+                u_lines.append("// frame {}".format(index))
+                x_lines.append("// frame {}".format(index))
+                u_lines += [hexfile.complex_line(v, ch.U_BITS) for v in y0]
+                x_lines += [hexfile.complex_line(v, ch.X_BITS) for v in x]
+            hexfile.write_lines(os.path.join(folder, "u_bank{}.hex".format(bank)), u_lines)
+            hexfile.write_lines(os.path.join(folder, "x_bank{}.hex".format(bank)), x_lines)
+
+    folder = os.path.join(CASES, "unit_filter_fft")
+    in_lines, out_lines = [], []
+    for index, u in enumerate(fft_only_stimulus()):
+        y0 = ch.fft_input_order(u)
+        in_lines.append("// frame {}".format(index))
+        out_lines.append("// frame {}".format(index))
+        in_lines += [hexfile.complex_line(v, ch.U_BITS) for v in y0]
+        out_lines += [hexfile.complex_line(v, ch.X_BITS) for v in ch.slot_order(ch.fft32(y0))]
+    hexfile.write_lines(os.path.join(folder, "fft_in.hex"), in_lines)
+    hexfile.write_lines(os.path.join(folder, "fft_out.hex"), out_lines)
+
+
+# ----------------------------------------------------------------------------
+# Detector
+# ----------------------------------------------------------------------------
+
+def detector_pulses():
+    rng = np.random.default_rng(21)
+    spectrum = synthetic.Spectrum(124, rng)
+
+    # ignored in the hold-off
+    spectrum.burst(12, 3, [5000] * 3)
+
+    # plain pulse, then a spike while the reply runs
+    spectrum.burst(5, 10, [400, 3000, 3200, 3000, 500])
+    spectrum.burst(20, 12, [4000])
+
+    # strong spike retuned and rejected, valid pulse awaited instead
+    spectrum.burst(3, 30, [6000])
+    spectrum.burst(21, 30, [900, 3000, 3500, 3000, 3000, 900])
+
+    # two pulses ending in one frame
+    spectrum.burst(8, 50, [2000] * 4)
+    spectrum.burst(25, 51, [2500] * 3)
+
+    # weak lopsided first frame, so the accepted word differs
+    spectrum.level[70, 9] = 30
+    spectrum.level[70, 10] = 500
+    spectrum.level[70, 11] = 420
+    spectrum.burst(10, 71, [3000, 4000, 3000], neighbour=0.2)
+
+    # tuned spike rejected while an accepted pulse closes
+    spectrum.burst(27, 82, [3000] * 7)
+    spectrum.burst(10, 88, [8000])
+
+    # band edges, then a long pulse closed by the maximum width
+    spectrum.burst(0, 100, [3000] * 3)
+    spectrum.burst(31, 100, [2500] * 4)
+    spectrum.burst(16, 106, [16000] * 14)
+
+    config = det.Config(detect_en=1, keyer_en=1, floor_k=24, peak_fraction=64,
+                        width_min=2, width_max=12)
+    return config, spectrum.x(), chip.code_image([(1, 30)])
+
+
+def detector_limits():
+    rng = np.random.default_rng(22)
+    spectrum = synthetic.Spectrum(90, rng)
+
+    # sixteen runs closing in one frame
+    for b in range(0, 32, 2):
+        spectrum.level[12, b] = 3000 + 50 * b
+        spectrum.level[12, b + 1] = 5
+
+    # saturated magnitude and a tie of equal codes
+    spectrum.burst(9, 20, [1.0e6] * 2, neighbour=1.0)
+
+    # equal magnitudes in one candidate run
+    spectrum.level[30, 14] = 2000
+    spectrum.level[30, 15] = 2000
+
+    # a pulse longer than the maximum width
+    spectrum.burst(22, 40, [2500] * 40, neighbour=0.0)
+
+    config = det.Config(detect_en=1, keyer_en=0, floor_k=24, peak_fraction=0,
+                        width_min=1, width_max=31)
+    return config, spectrum.x(), chip.code_image([(1, 1)])
+
+
+def detector_virus():
+    rng = np.random.default_rng(23)
+    config = det.Config(detect_en=1, keyer_en=1, floor_k=0, peak_fraction=0,
+                        width_min=1, width_max=1, lock_blank=4)
+    return config, synthetic.full_scale(60, rng), chip.code_image([(1, 40)])
+
+
+def unit_detector():
+    cal = chip.cal_ram_image()
+    for name, build in (("pulses", detector_pulses), ("limits", detector_limits), ("virus", detector_virus)):
+        config, frames, code = build()
+        core = chip.Chip(config, [0] * 64, cal, code)
+        results = [core.process_frame(x) for x in frames]
+        folder = os.path.join(CASES, "unit_detector", name)
+        outputs.write_config(os.path.join(folder, "config.txt"), config,
+                             [("reply_cycles", core.keyer.reply_cycles),
+                              ("guard_cycles", int(core.keyer.guard))])
+        outputs.write_image(os.path.join(folder, "cal_ram.hex"), cal, 32)
+        outputs.write_x(os.path.join(folder, "x.hex"), frames)
+        outputs.write_detector_detail(folder, results)
+        outputs.write_events(folder, results)
+
+
+# ----------------------------------------------------------------------------
+# Full chip
+# ----------------------------------------------------------------------------
+
+LOCK_NOTE = ("keyer model: synth_lock held high by the testbench, reply_cycles from acceptance "
+             "to idle, guard_cycles of doubt around the end of a reply")
+
+
+def chip_case(scenario):
+    core, samples, results = scenario.run()
+    folder = os.path.join(CASES, "chip", scenario.name)
+    hexfile.write_lines(os.path.join(folder, "samples.hex"), [hexfile.sample_word(s) for s in samples],
+                        [scenario.note, "{} samples, {} frames".format(len(samples), len(results))])
+    outputs.write_config(os.path.join(folder, "config.txt"), scenario.config,
+                         [("reply_cycles", core.keyer.reply_cycles),
+                          ("guard_cycles", int(core.keyer.guard))])
+    outputs.write_image(os.path.join(folder, "coef_ram.hex"), core.channelizer.coef_image, 64)
+    outputs.write_image(os.path.join(folder, "cal_ram.hex"), core.detector.cal_ram, 32)
+    outputs.write_image(os.path.join(folder, "code_ram.hex"), scenario.code, 16)
+    outputs.write_events(folder, results, LOCK_NOTE)
+    return results
+
+
+def full_chip():
+    summary = {}
+    for build in scenarios.ALL:
+        scenario = build()
+        results = chip_case(scenario)
+        summary[scenario.name] = scenarios.check_intent(scenario.name, results)
+    return summary
+
+
+def main():
+    unit_capture()
+    unit_filter_fft()
+    unit_detector()
+    for name, text in full_chip().items():
+        print("{:<16} {}".format(name, text))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

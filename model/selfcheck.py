@@ -1,0 +1,158 @@
+# ============================================================================
+# selfcheck.py
+# Internal consistency checks of the reference model
+# ============================================================================
+
+import sys
+
+import numpy as np
+
+from . import channelizer as ch
+from . import detector as det
+from . import scenarios
+from . import stimulus
+
+
+def check_fft_against_numpy(failures):
+    rng = np.random.default_rng(11)
+    limit = 65536
+    worst = 0.0
+    for trial in range(200):
+        u = [(int(a), int(b)) for a, b in rng.integers(-limit, limit, (32, 2))]
+        fixed = ch.fft32(ch.fft_input_order(u))
+        exact = np.fft.fft(np.array([a + 1j * b for a, b in u]))
+        # twiddles carry 10 bits, so allow their error besides rounding
+        scale = sum(abs(a) + abs(b) for a, b in u)
+        for k in range(32):
+            error = abs(complex(*fixed[k]) - exact[k])
+            allowed = 8 + scale * 1.0e-3
+            worst = max(worst, error / allowed)
+            if error > allowed:
+                failures.append("fft trial {} bin {}: error {:.1f} > {:.1f}".format(trial, k, error, allowed))
+                return
+    print("fft against numpy: 200 random frames, worst error {:.2f} of allowance".format(worst))
+
+
+def reference_fft(u):
+    # second, vectorized form of the integer transform, twiddles recomputed
+    k = np.arange(16)
+    wr = np.round(1024 * np.cos(2 * np.pi * k / 32)).astype(np.int64)
+    wi = np.round(-1024 * np.sin(2 * np.pi * k / 32)).astype(np.int64)
+    order = [int("{:05b}".format(j)[::-1], 2) for j in range(32)]
+    re = np.array([u[m][0] for m in order], dtype=np.int64)
+    im = np.array([u[m][1] for m in order], dtype=np.int64)
+    for s in range(5):
+        span = 1 << s
+        re = re.reshape(-1, 2, span)
+        im = im.reshape(-1, 2, span)
+        index = np.arange(span) * 16 // span
+        tr = (re[:, 1] * wr[index] - im[:, 1] * wi[index] + 512) >> 10
+        ti = (re[:, 1] * wi[index] + im[:, 1] * wr[index] + 512) >> 10
+        re = np.concatenate([re[:, 0] + tr, re[:, 0] - tr], axis=1).reshape(-1)
+        im = np.concatenate([im[:, 0] + ti, im[:, 0] - ti], axis=1).reshape(-1)
+    return [(int(a), int(b)) for a, b in zip(re, im)]
+
+
+def check_fft_exact(failures):
+    rng = np.random.default_rng(12)
+    for trial in range(100):
+        u = [(int(a), int(b)) for a, b in rng.integers(-81920, 81921, (32, 2))]
+        if ch.fft32(ch.fft_input_order(u)) != reference_fft(u):
+            failures.append("fft differs from the vectorized reference in trial {}".format(trial))
+            return
+    print("fft against a second integer implementation: 100 frames bit-exact")
+
+
+def check_fft_word_growth(failures):
+    # inputs at the filter output's extremes, aimed at each output
+    limit = 81920
+    for k in range(32):
+        phase = -2 * np.pi * k * np.arange(32) / 32
+        for rotation in (0.0, np.pi / 4, np.pi / 8):
+            angle = phase + rotation
+            re = np.where(np.cos(angle) >= 0, limit, -limit)
+            im = np.where(np.sin(angle) >= 0, -limit, limit)
+            u = [(int(a), int(b)) for a, b in zip(re, im)]
+            stages = ch.fft_stages(ch.fft_input_order(u))
+            for s, values in enumerate(stages):
+                for value in values:
+                    if not (ch.fits(value[0], 18 + s) and ch.fits(value[1], 18 + s)):
+                        failures.append("stage {} exceeds {} bits for bin {}".format(s, 18 + s, k))
+                        return
+    print("fft word growth: extreme inputs stay within 18 + s bits")
+
+
+def check_bin_frequencies(failures, taps=ch.DEFAULT_TAPS):
+    image = ch.coef_ram_image(taps)
+    frames = 12
+    for b in range(32):
+        wave = stimulus.tone(frames * 16, ch.bin_frequency_hz(b), 1800.0, phase=0.3 * b)
+        result = ch.channelize(stimulus.quantize(wave), image, taps)
+        for index in range(2 * taps, frames):
+            magnitude = [abs(complex(*x)) for x in result[index][1]]
+            peak = int(np.argmax(magnitude))
+            ordered = sorted(magnitude)
+            if peak != b or ordered[-2] > 0.5 * ordered[-1]:
+                failures.append("taps {} tone for bin {} peaks at slot {} in frame {}".format(taps, b, peak, index))
+                return
+    print("bin frequencies, taps {}: a tone at f(b) peaks at slot b for all 32 bins".format(taps))
+
+
+def check_prototype(failures):
+    for taps in ch.TAP_RANGE:
+        for bank in (0, 1):
+            prototype = ch.design_prototype(taps, bank)
+            coefs = ch.branch_coefficients(prototype, taps)
+            sums = [sum(coefs[k][m] for k in range(taps)) for m in range(32)]
+            if max(prototype) > 2047 or min(prototype) < -2048 or max(prototype) < 2000:
+                failures.append("taps {} bank {}: coefficient range".format(taps, bank))
+            if bank == 0 and (min(sums) < 2000 or max(sums) > 2100):
+                failures.append("taps {} bank 0: branch sums {}..{}".format(taps, min(sums), max(sums)))
+    print("prototype: coefficient range and branch sums")
+
+
+def check_detector(failures):
+    codes = [det.peak_code(m) for m in range(16384)]
+    if any(b < a for a, b in zip(codes, codes[1:])) or codes[16383] > 63:
+        failures.append("peak code decreases or exceeds six bits")
+    if [det.fraction(0, 10, 0), det.fraction(0, 10, 30), det.fraction(30, 10, 0)] != [4, 7, 1]:
+        failures.append("interpolation end points")
+
+    # the floor sum must equal the history it summarizes, every frame
+    scenario = scenarios.late_start()
+    core = scenarios.chip.Chip(scenario.config, ch.coef_ram_image(), scenarios.chip.cal_ram_image(),
+                               scenario.code)
+    detector = core.detector
+    results = []
+    for sample in scenario.samples():
+        out = core.channelizer.push(sample)
+        if out is None:
+            continue
+        results.append(core.process_frame(out[1]))
+        for b in range(32):
+            history = sum(detector.hist_ram[(slot << 5) | b] for slot in range(8))
+            if det.unpack_state(detector.state_ram[b])[0] != history:
+                failures.append("frame {} bin {}: floor sum differs from its history".format(len(results), b))
+                return
+    if not any(r.retunes for r in results):
+        failures.append("late-start scenario made no retune")
+    print("detector: peak code, interpolation ends, floor sum against history")
+
+
+def main():
+    failures = []
+    check_prototype(failures)
+    check_fft_against_numpy(failures)
+    check_fft_exact(failures)
+    check_fft_word_growth(failures)
+    for taps in ch.TAP_RANGE:
+        check_bin_frequencies(failures, taps)
+    check_detector(failures)
+    for failure in failures:
+        print("FAIL", failure)
+    print("selfcheck", "failed" if failures else "passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
