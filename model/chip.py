@@ -41,7 +41,7 @@ class Chip:
         self.config = config
         self.taps = taps
         self.channelizer = ch.Channelizer(coef_ram, taps)
-        self.detector = det.Detector(config, cal_ram)
+        self.detector = det.Detector(config, cal_ram, taps)
         self.keyer = det.Keyer(config, self.reply_cycles(code_ram, lock_cycles), guard)
         self.log = det.DescriptorLog()
 

@@ -1,12 +1,11 @@
 # ============================================================================
 # detector.py
-# Magnitude, noise floor, pulses, runs, retune choice and keyer
+# Magnitude, noise floor, pulses, groups, retune choice and keyer
 # ============================================================================
 
 from dataclasses import dataclass, field
 
 BINS = 32
-HOLDOFF_FRAMES = 8
 M_LIMIT = 16383
 FRAME_CYCLES = 44.8
 
@@ -49,6 +48,11 @@ def unpack_state(word):
 
 def cal_address(b, frac):
     return (b << 3) | frac
+
+
+def holdoff_frames(taps):
+    # delay-line fill, then eight frames of history
+    return 2 * taps + 7
 
 
 # ----------------------------------------------------------------------------
@@ -113,6 +117,8 @@ class FrameResult:
     candidate: object = None
     retunes: list = field(default_factory=list)
     descriptors: list = field(default_factory=list)
+    absorbed: dict = field(default_factory=dict)
+    moves: list = field(default_factory=list)
     uncertain: bool = False
 
 
@@ -121,9 +127,10 @@ class FrameResult:
 # ----------------------------------------------------------------------------
 
 class Detector:
-    def __init__(self, config, cal_ram):
+    def __init__(self, config, cal_ram, taps=4):
         self.config = config
         self.cal_ram = list(cal_ram)
+        self.holdoff = holdoff_frames(taps)
         self.clear()
 
     def clear(self):
@@ -137,7 +144,7 @@ class Detector:
     def process(self, x_slots):
         cfg = self.config
         frame = self.frame
-        holdoff = frame < HOLDOFF_FRAMES
+        holdoff = frame < self.holdoff
         enabled = bool(cfg.detect_en) and not holdoff
         m = [m_code(x) for x in x_slots]
         mmax = max(m)
@@ -149,7 +156,7 @@ class Detector:
         for b in range(BINS):
             s, is_open, _, _, _ = unpack_state(self.state_ram[b])
             open_at_start.append(is_open)
-            floor_ok = enabled and m[b] * 32 >= s * cfg.floor_k
+            floor_ok = enabled and (cfg.floor_k == 0 or m[b] * 32 > s * cfg.floor_k)
             peak_ok = m[b] * 256 >= cfg.peak_fraction * mmax
             floor_pass.append(int(floor_ok))
             q.append(int(floor_ok and peak_ok))
@@ -204,21 +211,32 @@ class Detector:
             self.state_ram[b] = state_word(s, is_open, width, pk, frac)
         result.states = self.state_ram[:BINS]
 
-        # runs of adjacent closing bins
+        # groups of adjacent active bins
+        active = [open_at_start[b] or q[b] for b in range(BINS)]
         b = 0
         while b < BINS:
-            if b not in closed:
+            if not active[b]:
                 b += 1
                 continue
             start = b
-            while b < BINS and b in closed:
+            while b < BINS and active[b]:
                 b += 1
             members = list(range(start, b))
-            peak = max(members, key=lambda i: (closed[i][1], -i))
-            width, pk, frac, onset = closed[peak]
-            accepted = cfg.width_min <= width <= cfg.width_max
-            run = Run(members, peak, width, pk, frac, onset, accepted, self.lookup(peak, frac))
-            result.runs.append(run)
+            remaining = [i for i in members if i not in closed]
+            if not remaining:
+                peak = max(members, key=lambda i: (closed[i][1], -i))
+                width, pk, frac, onset = closed[peak]
+                accepted = cfg.width_min <= width <= cfg.width_max
+                run = Run(members, peak, width, pk, frac, onset, accepted, self.lookup(peak, frac))
+                result.runs.append(run)
+                continue
+
+            # A closing bin beside one that stays open is spread from that
+            # pulse, so it is dropped and points at the group's strongest bin.
+            target = max(remaining, key=lambda i: (unpack_state(self.state_ram[i])[3], -i))
+            for i in members:
+                if i in closed:
+                    result.absorbed[i] = target
 
         self.frame += 1
         return result
@@ -287,6 +305,11 @@ class Keyer:
             self.port_word = word
             self.state = WAIT
             self.awaited = c
+
+        if self.state == WAIT and self.awaited in result.absorbed:
+            target = result.absorbed[self.awaited]
+            result.moves.append((self.awaited, target))
+            self.awaited = target
 
         if self.state == WAIT:
             tuned = next((run for run in result.runs if self.awaited in run.bins), None)

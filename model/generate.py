@@ -115,65 +115,75 @@ def unit_filter_fft():
 
 def detector_pulses():
     rng = np.random.default_rng(21)
-    spectrum = synthetic.Spectrum(124, rng)
+    spectrum = synthetic.Spectrum(160, rng)
 
-    # ignored in the hold-off
-    spectrum.burst(12, 3, [5000] * 3)
+    # ignored in the last hold-off frames
+    spectrum.burst(12, 12, [5000] * 3)
 
-    # plain pulse, then a spike while the reply runs
-    spectrum.burst(5, 10, [400, 3000, 3200, 3000, 500])
-    spectrum.burst(20, 12, [4000])
+    # plain pulse, then a spike while the keyer waits
+    spectrum.burst(5, 18, [400, 3000, 3200, 3000, 500])
+    spectrum.burst(20, 20, [4000])
 
     # strong spike retuned and rejected, valid pulse awaited instead
-    spectrum.burst(3, 30, [6000])
-    spectrum.burst(21, 30, [900, 3000, 3500, 3000, 3000, 900])
+    spectrum.burst(3, 38, [6000])
+    spectrum.burst(21, 38, [900, 3000, 3500, 3000, 3000, 900])
 
     # two pulses ending in one frame
-    spectrum.burst(8, 50, [2000] * 4)
-    spectrum.burst(25, 51, [2500] * 3)
+    spectrum.burst(8, 58, [2000] * 4)
+    spectrum.burst(25, 59, [2500] * 3)
 
     # weak lopsided first frame, so the accepted word differs
-    spectrum.level[70, 9] = 30
-    spectrum.level[70, 10] = 500
-    spectrum.level[70, 11] = 420
-    spectrum.burst(10, 71, [3000, 4000, 3000], neighbour=0.2)
+    spectrum.level[78, 9] = 30
+    spectrum.level[78, 10] = 500
+    spectrum.level[78, 11] = 420
+    spectrum.burst(10, 79, [3000, 4000, 3000], neighbour=0.2)
 
     # tuned spike rejected while an accepted pulse closes
-    spectrum.burst(27, 82, [3000] * 7)
-    spectrum.burst(10, 88, [8000])
+    spectrum.burst(27, 90, [3000] * 7)
+    spectrum.burst(10, 96, [8000])
+
+    # first frame peaks beside the pulse, so the tuned bin moves
+    spectrum.level[111, 13] = 30
+    spectrum.level[111, 14] = 500
+    spectrum.level[111, 15] = 420
+    spectrum.burst(15, 112, [3000, 4000, 3000], neighbour=0.2)
 
     # band edges, then a long pulse closed by the maximum width
-    spectrum.burst(0, 100, [3000] * 3)
-    spectrum.burst(31, 100, [2500] * 4)
-    spectrum.burst(16, 106, [16000] * 14)
+    spectrum.burst(0, 129, [3000] * 2)
+    spectrum.burst(31, 129, [2500] * 4)
+    spectrum.burst(16, 145, [16000] * 14)
 
     config = det.Config(detect_en=1, keyer_en=1, floor_k=24, peak_fraction=64,
                         width_min=2, width_max=12)
     return config, spectrum.x(), chip.code_image([(1, 30)])
 
 
+SILENCE_START = 100
+
+
 def detector_limits():
     rng = np.random.default_rng(22)
-    spectrum = synthetic.Spectrum(90, rng)
+    spectrum = synthetic.Spectrum(120, rng)
 
     # sixteen runs closing in one frame
     for b in range(0, 32, 2):
-        spectrum.level[12, b] = 3000 + 50 * b
-        spectrum.level[12, b + 1] = 5
+        spectrum.level[20, b] = 3000 + 50 * b
+        spectrum.level[20, b + 1] = 5
 
     # saturated magnitude and a tie of equal codes
-    spectrum.burst(9, 20, [1.0e6] * 2, neighbour=1.0)
-
-    # equal magnitudes in one candidate run
-    spectrum.level[30, 14] = 2000
-    spectrum.level[30, 15] = 2000
+    spectrum.burst(9, 28, [1.0e6] * 2, neighbour=1.0)
 
     # a pulse longer than the maximum width
-    spectrum.burst(22, 40, [2500] * 40, neighbour=0.0)
+    spectrum.burst(22, 48, [2500] * 40, neighbour=0.0)
 
-    config = det.Config(detect_en=1, keyer_en=0, floor_k=24, peak_fraction=0,
-                        width_min=1, width_max=31)
-    return config, spectrum.x(), chip.code_image([(1, 1)])
+    # silence long enough to empty the history
+    spectrum.level[SILENCE_START:] = 0.0
+    frames = spectrum.x()
+
+    # equal magnitudes in one candidate run
+    frames[38][14] = frames[38][15] = (100000, -60000)
+    return det.Config(detect_en=1, keyer_en=0, floor_k=24, peak_fraction=0,
+                      width_min=1, width_max=31), frames, chip.code_image([(1, 1)])
 
 
 def detector_virus():
@@ -183,12 +193,30 @@ def detector_virus():
     return config, synthetic.full_scale(60, rng), chip.code_image([(1, 40)])
 
 
+def unit_intent(name, results):
+    holdoff = det.holdoff_frames(ch.DEFAULT_TAPS)
+    kinds = {event[0] for r in results for event in r.retunes}
+    checks = [not any(any(r.q) for r in results[:holdoff])]
+    if name == "pulses":
+        checks += [not any(r.uncertain for r in results), kinds == {"tune", "open", "reload", "accepted"},
+                   any(r.moves for r in results),
+                   any(len([run for run in r.runs if run.accepted]) == 2 for r in results)]
+    if name == "limits":
+        checks += [any(len(r.runs) == 16 for r in results), any(run.width == 31 for r in results for run in r.runs),
+                   not any(any(r.q) for r in results[SILENCE_START:])]
+    if name == "virus":
+        checks += [all(sum(r.q) == 32 and len(r.descriptors) == 1 for r in results[holdoff:])]
+    if not all(checks):
+        raise AssertionError("detector case {}: coverage lost {}".format(name, checks))
+
+
 def unit_detector():
     cal = chip.cal_ram_image()
     for name, build in (("pulses", detector_pulses), ("limits", detector_limits), ("virus", detector_virus)):
         config, frames, code = build()
         core = chip.Chip(config, [0] * 64, cal, code)
         results = [core.process_frame(x) for x in frames]
+        unit_intent(name, results)
         folder = os.path.join(CASES, "unit_detector", name)
         outputs.write_config(os.path.join(folder, "config.txt"), config,
                              [("reply_cycles", core.keyer.reply_cycles),

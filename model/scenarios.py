@@ -154,6 +154,10 @@ def accepted_runs(results):
     return [(r.frame, run) for r in results for run in r.runs if run.accepted]
 
 
+def answered(results):
+    return [run.peak for _, run in accepted_runs(results) if run.tuned]
+
+
 def require(condition, name, text):
     if not condition:
         raise AssertionError("scenario {}: {}".format(name, text))
@@ -172,22 +176,26 @@ def check_intent(name, results):
 
     if name == "latency":
         require(retunes and retunes[0][1] == "tune", name, "no retune")
+        require(answered(results) == [20], name, "answered {}".format(answered(results)))
         frame = retunes[0][0]
-        return "first retune in frame {} (crossing sample {}), bin {} word {:03x}".format(
+        return "first retune in frame {} (crossing sample {}), bin {} word {:03x}, answered bin 20".format(
             frame, 16 * frame + 15, retunes[0][2], retunes[0][4])
 
     if name == "virus":
-        for r in results[8:]:
+        holdoff = det.holdoff_frames(ch.DEFAULT_TAPS)
+        require(not any(any(r.q) or r.descriptors for r in results[:holdoff]), name, "hold-off")
+        for r in results[holdoff:]:
             require(sum(r.q) == 32 and len(r.descriptors) == 1, name, "frame {} counts".format(r.frame))
-        require(len(retunes) >= 1 and retunes[0][0] == 8, name, "first retune")
+        require(len(retunes) >= 1 and retunes[0][0] == holdoff, name, "first retune")
         require(not any(r.uncertain for r in results), name, "keyer timing uncertain")
-        return "{} frames of 32 qualifying bins and one descriptor".format(len(results) - 8)
+        return "{} frames of 32 qualifying bins and one descriptor".format(len(results) - holdoff)
 
     if name == "strong_tones":
         tunes = [event for event in retunes if event[1] == "tune"]
         near = lambda frame, b: any(abs(e[0] - frame) <= 6 and abs(e[2] - b) <= 1 for e in tunes)
         require(near(66, 25) and near(106, 9), name, "weaker tone of a pair retuned")
-        return "pairs retune to bins {}".format([e[2] for e in tunes])
+        require(answered(results) == [6, 25, 9], name, "answered {}".format(answered(results)))
+        return "pairs retune to bins {}, answered {}".format([e[2] for e in tunes], answered(results))
 
     if name in ("spike_stronger", "pulse_stronger"):
         first = retunes[0]

@@ -8,6 +8,7 @@ import sys
 import numpy as np
 
 from . import channelizer as ch
+from . import chip
 from . import detector as det
 from . import scenarios
 from . import stimulus
@@ -120,8 +121,7 @@ def check_detector(failures):
 
     # the floor sum must equal the history it summarizes, every frame
     scenario = scenarios.late_start()
-    core = scenarios.chip.Chip(scenario.config, ch.coef_ram_image(), scenarios.chip.cal_ram_image(),
-                               scenario.code)
+    core = chip.Chip(scenario.config, ch.coef_ram_image(), chip.cal_ram_image(), scenario.code)
     detector = core.detector
     results = []
     for sample in scenario.samples():
@@ -139,6 +139,56 @@ def check_detector(failures):
     print("detector: peak code, interpolation ends, floor sum against history")
 
 
+def check_holdoff(failures):
+    # thresholds at zero: the first qualifying frame ends the hold-off
+    config = det.Config(detect_en=1, floor_k=0, peak_fraction=0, width_min=1, width_max=1)
+    rng = np.random.default_rng(13)
+    samples = stimulus.full_scale_uniform(24 * ch.FRAME_SAMPLES, rng)
+    for taps in ch.TAP_RANGE:
+        core = chip.Chip(config, ch.coef_ram_image(taps), chip.cal_ram_image(), chip.code_image([(1, 1)]), taps)
+        first = next((r.frame for r in core.run(samples) if any(r.q)), None)
+        if first != 2 * taps + 7:
+            failures.append("taps {}: first qualifying frame {}, not {}".format(taps, first, 2 * taps + 7))
+            return
+    print("hold-off: 2 * TAPS + 7 frames for taps 3 to 5")
+
+
+def check_silence(failures):
+    # an empty history must not let a zero magnitude pass the floor
+    config = det.Config(detect_en=1, floor_k=1, peak_fraction=0)
+    detector = det.Detector(config, chip.cal_ram_image())
+    silent = [(0, 0)] * 32
+    if any(any(detector.process(silent).q) for _ in range(40)):
+        failures.append("silence qualifies")
+        return
+    print("floor test: forty silent frames, nothing qualifies")
+
+
+def check_groups(failures):
+    # every closing bin ends in exactly one run or is absorbed
+    for build in scenarios.ALL:
+        scenario = build()
+        was_open = [0] * 32
+        for r in scenario.run()[2]:
+            is_open = [det.unpack_state(word)[1] for word in r.states]
+            active = [was_open[b] or r.q[b] for b in range(32)]
+            closing = {b for b in range(32) if active[b] and not is_open[b]}
+            members = [b for run in r.runs for b in run.bins]
+            groups_ok = len(r.runs) <= 16 and all(
+                run.peak in run.bins and set(run.bins) <= closing
+                and not (run.bins[0] > 0 and active[run.bins[0] - 1])
+                and not (run.bins[-1] < 31 and active[run.bins[-1] + 1])
+                for run in r.runs)
+            absorbed_ok = all(is_open[target] for target in r.absorbed.values())
+            if (not groups_ok or not absorbed_ok or len(set(members)) != len(members)
+                    or set(members) | set(r.absorbed) != closing or set(members) & set(r.absorbed)):
+                failures.append("{} frame {}: runs and absorbed bins do not match the groups".format(
+                    scenario.name, r.frame))
+                return
+            was_open = is_open
+    print("groups: closing bins split into whole runs and absorbed bins, all scenarios")
+
+
 def main():
     failures = []
     check_prototype(failures)
@@ -148,6 +198,9 @@ def main():
     for taps in ch.TAP_RANGE:
         check_bin_frequencies(failures, taps)
     check_detector(failures)
+    check_holdoff(failures)
+    check_silence(failures)
+    check_groups(failures)
     for failure in failures:
         print("FAIL", failure)
     print("selfcheck", "failed" if failures else "passed")
