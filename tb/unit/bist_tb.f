@@ -1,0 +1,6 @@
+-f tb/unit/sram_models.f
+rtl/bist_collar.sv
+rtl/sram_1p.sv
+rtl/sram_2p.sv
+rtl/mbist_ctrl.sv
+tb/unit/bist_tb.sv

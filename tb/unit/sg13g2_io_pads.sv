@@ -1,0 +1,79 @@
+// ============================================================================
+// sg13g2_io_pads.sv
+// Behavioural pad cells for RTL simulation
+// ============================================================================
+
+// Supply pins are left open, as they are in the RTL. The signal pad pins
+// are inout in the PDK; here they have a direction, because Verilator
+// refuses an input port of the top that reaches an inout pin.
+
+module sg13g2_IOPadIn (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  input  wire pad,
+  output wire p2c
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut4mA (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadIOVdd (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadIOVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule

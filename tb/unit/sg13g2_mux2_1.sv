@@ -1,0 +1,15 @@
+// ============================================================================
+// sg13g2_mux2_1.sv
+// Behavioural two-input multiplexer cell for RTL simulation
+// ============================================================================
+
+module sg13g2_mux2_1 (
+  input  logic A0,
+  input  logic A1,
+  input  logic S,
+  output logic X
+);
+
+  assign X = S ? A1 : A0;
+
+endmodule
