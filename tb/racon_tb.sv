@@ -1,0 +1,1482 @@
+// ============================================================================
+// racon_tb.sv
+// Self-checking top-level testbench of racon_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module racon_tb;
+
+  import racon_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  localparam real ADC_PERIOD_NS  = 10.0;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam real RING_FAST_NS   = 10.0;
+
+  real  core_period_ns = 7.1428;
+  real  ring_period_ns = RING_PERIOD_NS;
+  bit   core_clock_hold = 1'b0;
+
+  logic core_clk = 1'b0;
+  logic adc_clk  = 1'b0;
+  logic ring_clk = 1'b0;
+
+  // A held core clock stops low, after its next falling edge
+  initial begin
+    #1.0;
+    forever begin
+      #(core_period_ns / 2.0);
+      if (!(core_clock_hold && !core_clk))
+        core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  task automatic set_ring_period(input real period_ns);
+    @(posedge ring_clk);
+    ring_period_ns = period_ns;
+  endtask
+
+  function automatic real cycles(input realtime span);
+    return span / core_period_ns;
+  endfunction
+
+  // ==========================================================================
+  // Design and bench components
+  // ==========================================================================
+
+  logic        core_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        adc_iq;
+  logic [11:0] adc_data;
+  logic        ring_din;
+  logic        ring_latch;
+  logic        ring_dout;
+  logic        synth_clk;
+  logic [11:0] synth_word;
+  logic        synth_load;
+  logic        synth_key;
+  logic        synth_tr;
+  logic        synth_pa_en;
+  logic        synth_lock;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [3:0]  scan_in   = 4'd0;
+  logic [3:0]  scan_out;
+
+  racon_top dut (
+    .adc_clk     (adc_clk),
+    .adc_iq      (adc_iq),
+    .adc_data    (adc_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ring_clk    (ring_clk),
+    .ring_rst_n  (ring_rst_n),
+    .ring_din    (ring_din),
+    .ring_latch  (ring_latch),
+    .ring_dout   (ring_dout),
+    .synth_clk   (synth_clk),
+    .synth_word  (synth_word),
+    .synth_load  (synth_load),
+    .synth_key   (synth_key),
+    .synth_tr    (synth_tr),
+    .synth_pa_en (synth_pa_en),
+    .synth_lock  (synth_lock),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  racon_adc_source adc (
+    .adc_clk  (adc_clk),
+    .adc_iq   (adc_iq),
+    .adc_data (adc_data)
+  );
+
+  racon_ring_host ring (
+    .ring_clk   (ring_clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_din   (ring_din),
+    .ring_latch (ring_latch),
+    .ring_dout  (ring_dout)
+  );
+
+  racon_synth_monitor synth (
+    .synth_clk   (synth_clk),
+    .synth_word  (synth_word),
+    .synth_load  (synth_load),
+    .synth_key   (synth_key),
+    .synth_tr    (synth_tr),
+    .synth_pa_en (synth_pa_en),
+    .synth_lock  (synth_lock)
+  );
+
+  racon_case expected ();
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string test_name;
+  int    check_count = 0;
+  bit    failed = 1'b0;
+
+  // $finish ends the run at the end of the time step, so later lines of the
+  // same step are kept quiet
+  function automatic bit any_failed();
+    return failed || ring.failed || synth.failed || expected.failed;
+  endfunction
+
+  // Names are padded by hand: a width on %s is outside the standard
+  function automatic void pass(input string name, input string detail = "");
+    string padded;
+    if (any_failed())
+      return;
+    check_count++;
+    padded = name;
+    while (padded.len() < 34)
+      padded = {padded, " "};
+    $display("CHECK %s ok   %s", padded, detail);
+  endfunction
+
+  function automatic void fail(input string name, input string detail);
+    if (any_failed())
+      return;
+    failed = 1'b1;
+    $display("BENCH FAIL %s: %s at %.1f ns", name, detail, $realtime);
+    $finish;
+  endfunction
+
+  function automatic void expect_equal(input string name, input logic [63:0] expected_value,
+                                       input logic [63:0] actual);
+    if (actual !== expected_value)
+      fail(name, $sformatf("expected %0h actual %0h", expected_value, actual));
+    pass(name, $sformatf("%0h", actual));
+  endfunction
+
+  function automatic void expect_true(input string name, input bit condition, input string detail);
+    if (!condition)
+      fail(name, detail);
+    pass(name, detail);
+  endfunction
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  real watchdog_ns = 2.0e6;
+
+  initial begin
+    #1.0;
+    forever begin
+      #(10000.0);
+      if ($realtime > watchdog_ns)
+        fail("watchdog", $sformatf("test %s still running after %.0f ns", test_name, watchdog_ns));
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  localparam real RESET_MIN_NS = 250.0;
+  localparam real CLEAR_WAIT_NS = 3000.0;
+
+  // Outputs of the synthesizer port are checked on every core edge in reset
+  bit      core_reset_watch = 1'b0;
+  realtime core_reset_start;
+
+  always @(posedge core_clk) begin
+    if (core_reset_watch && !core_rst_n && ($realtime - core_reset_start) > 2.0 * core_period_ns) begin
+      if (synth_clk !== 1'b0 || {synth_word, synth_load, synth_key, synth_tr, synth_pa_en} !== 16'd0)
+        fail("reset.synth_port", $sformatf("synth_clk %b outputs %h while core_rst_n is low", synth_clk,
+                                           {synth_word, synth_load, synth_key, synth_tr, synth_pa_en}));
+    end
+  end
+
+  task automatic assert_core_reset();
+    core_rst_n       = 1'b0;
+    core_reset_start = $realtime;
+    core_reset_watch = 1'b1;
+    synth.port_reset();
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n       = 1'b1;
+    core_reset_watch = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    assert_core_reset();
+    #(length_ns);
+    release_core_reset();
+  endtask
+
+  task automatic pulse_ring_reset(input real length_ns);
+    ring_rst_n = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    assert_core_reset();
+    #(400.0);
+    ring_rst_n = 1'b1;
+    #(13.0);
+    release_core_reset();
+    #(CLEAR_WAIT_NS);
+  endtask
+
+  // ==========================================================================
+  // Register helpers
+  // ==========================================================================
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] data);
+    ring.read_register(address, data);
+  endtask
+
+  task automatic write_configuration(input logic [31:0] values [CONFIG_COUNT]);
+    for (int index = 0; index < CONFIG_COUNT; index++)
+      ring.write_register(CONFIG_ADDRESS[index], values[index]);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    ring.read_register(REG_STATUS, status);
+  endtask
+
+  // Polls STATUS until the bit takes the value, or fails after the timeout
+  task automatic wait_status(input int bit_index, input logic value, input real timeout_ns,
+                             input string name, output realtime seen);
+    logic [31:0] status;
+    realtime     limit;
+    limit = $realtime + timeout_ns;
+    forever begin
+      read_status(status);
+      if (status[bit_index] === value) begin
+        seen = ring.read_time;
+        return;
+      end
+      if ($realtime > limit)
+        fail(name, $sformatf("STATUS bit %0d not %b after %.0f ns (STATUS %08h)", bit_index, value,
+                             timeout_ns, status));
+    end
+  endtask
+
+  task automatic clear_sticky();
+    ring.write_register(REG_STICKY_CLEAR, STATUS_STICKY);
+  endtask
+
+  task automatic expect_sticky(input string name, input logic [31:0] expected_bits);
+    logic [31:0] status;
+    read_status(status);
+    expect_equal(name, expected_bits, status & STATUS_STICKY);
+  endtask
+
+  task automatic read_log_status(output int count, output int address);
+    logic [31:0] value;
+    read_register(REG_LOG_STATUS, value);
+    count   = value[31:8];
+    address = value[7:0];
+  endtask
+
+  // ==========================================================================
+  // Case set-up and playback
+  // ==========================================================================
+
+  logic [31:0] case_config [CONFIG_COUNT];
+  int          case_log_count;
+  int          case_log_address;
+  int          case_load_base;
+
+  function automatic void set_config(input logic [7:0] address, input logic [31:0] value);
+    for (int index = 0; index < CONFIG_COUNT; index++)
+      if (CONFIG_ADDRESS[index] == address)
+        case_config[index] = value;
+  endfunction
+
+  function automatic logic [31:0] get_config(input logic [7:0] address);
+    for (int index = 0; index < CONFIG_COUNT; index++)
+      if (CONFIG_ADDRESS[index] == address)
+        return case_config[index];
+    return 32'd0;
+  endfunction
+
+  task automatic load_case(input string name);
+    expected.load(name, adc.samples);
+    for (int index = 0; index < CONFIG_COUNT; index++)
+      case_config[index] = expected.config_value[index];
+  endtask
+
+  task automatic apply_case_config();
+    write_configuration(case_config);
+    synth.lock_blank_cycles = get_config(REG_LOCK_BLANK) & 32'hFF;
+  endtask
+
+  // The log and port positions are taken first, so results are checked
+  // relative to them
+  task automatic start_case(input bit noise_after);
+    read_log_status(case_log_count, case_log_address);
+    case_load_base       = synth.load_count;
+    adc.noise_after_play = noise_after;
+    adc.start(adc.MODE_PLAY, expected.sample_count);
+  endtask
+
+  task automatic finish_case(input real settle_ns);
+    adc.wait_sent(expected.sample_count);
+    if (adc.noise_after_play)
+      adc.stop();
+    adc.wait_done();
+    #(settle_ns);
+  endtask
+
+  function automatic realtime frame_end_time(input int frame);
+    return adc.sample_q_time(frame * 16 + 15);
+  endfunction
+
+  // ==========================================================================
+  // Result checks against the model
+  // ==========================================================================
+
+  logic [63:0] log_image [256];
+
+  task automatic check_descriptors(input string name);
+    int   count;
+    int   address;
+    int   logged;
+    read_log_status(count, address);
+    logged = count - case_log_count;
+    expect_equal({name, ".log_count"}, expected.descriptor_count, logged);
+    expect_equal({name, ".log_address"}, (case_log_address + logged) % 256, address);
+    if (logged == 0)
+      return;
+    if (logged > 256)
+      fail({name, ".log"}, "more descriptors than the log holds");
+
+    ring.memory_read_block(MEM_LOG, case_log_address[7:0], logged, log_image);
+
+    for (int index = 0; index < logged; index++) begin
+      logic [63:0] want;
+      logic [63:0] mask;
+      logic [63:0] got;
+      want        = expected.descriptor_value[index];
+      want[63:56] = want[63:56] + case_log_count[7:0];
+      mask        = expected.descriptor_mask[index];
+      got         = log_image[(case_log_address + index) % 256];
+      if (((got ^ want) & mask) !== 64'd0)
+        fail($sformatf("%s.descriptor[%0d]", name, index),
+             $sformatf("frame %0d expected %s actual %s mask %016h", expected.descriptor_frame[index],
+                       descriptor_text(want), descriptor_text(got), mask));
+      pass($sformatf("%s.descriptor[%0d]", name, index), descriptor_text(got));
+    end
+  endtask
+
+  // Every exact retune must appear as a load, in order and with its word.
+  // Loads after the model's keyer became inexact are not judged.
+  task automatic check_retunes(input string name, input real bound_tune_cycles,
+                               input real bound_other_cycles);
+    int loads;
+    loads = synth.load_count - case_load_base;
+    for (int index = 0; index < expected.retune_count; index++) begin
+      int      load_index;
+      realtime crossing;
+      real     latency;
+      real     bound;
+      load_index = case_load_base + index;
+      if (index >= loads)
+        fail($sformatf("%s.retune[%0d]", name, index),
+             $sformatf("expected a load of %03h (%s, frame %0d, bin %0d, frac %0d), only %0d loads seen",
+                       expected.retune_word[index], expected.retune_kind[index],
+                       expected.retune_frame[index], expected.retune_bin[index],
+                       expected.retune_frac[index], loads));
+      crossing = frame_end_time(expected.retune_frame[index]);
+      latency  = cycles(synth.load_time[load_index] - crossing);
+      bound    = (expected.retune_kind[index] == "tune") ? bound_tune_cycles : bound_other_cycles;
+      if (synth.load_word[load_index] !== expected.retune_word[index])
+        fail($sformatf("%s.retune[%0d]", name, index),
+             $sformatf("%s at frame %0d: expected word %03h (bin %0d frac %0d) actual %03h",
+                       expected.retune_kind[index], expected.retune_frame[index],
+                       expected.retune_word[index], expected.retune_bin[index],
+                       expected.retune_frac[index], synth.load_word[load_index]));
+      if (latency <= 0.0 || latency > bound)
+        fail($sformatf("%s.retune[%0d]", name, index),
+             $sformatf("%s of %03h at %.1f core cycles after frame %0d ends, bound %.0f",
+                       expected.retune_kind[index], expected.retune_word[index], latency,
+                       expected.retune_frame[index], bound));
+      pass($sformatf("%s.retune[%0d]", name, index),
+           $sformatf("%s frame %0d bin %0d frac %0d word %03h after %.1f cycles",
+                     expected.retune_kind[index], expected.retune_frame[index],
+                     expected.retune_bin[index], expected.retune_frac[index],
+                     expected.retune_word[index], latency));
+    end
+
+    for (int index = expected.retune_count; index < loads; index++) begin
+      realtime inexact_from;
+      inexact_from = (expected.exact_until_frame < expected.frame_count)
+                   ? frame_end_time(expected.exact_until_frame - 1) : 1.0e18;
+      if (synth.load_time[case_load_base + index] < inexact_from)
+        fail($sformatf("%s.retune[%0d]", name, index),
+             $sformatf("unexpected load of %03h", synth.load_word[case_load_base + index]));
+    end
+    pass({name, ".retune_count"}, $sformatf("%0d loads, %0d judged", loads, expected.retune_count));
+  endtask
+
+  task automatic check_frame_count(input string name, input int frames);
+    logic [31:0] value;
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal(name, frames, value[23:0]);
+  endtask
+
+  // Plays the loaded case from a cleared core and checks every result
+  task automatic run_case(input string name, input real bound_tune_cycles, input real bound_other_cycles);
+    start_case(1'b0);
+    finish_case(4000.0);
+    check_retunes(name, bound_tune_cycles, bound_other_cycles);
+    check_descriptors(name);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ==========================================================================
+  // Test ring: registers, status, sticky bits and memory windows
+  // ==========================================================================
+
+  task automatic check_config_values(input string name, input logic [31:0] values [CONFIG_COUNT]);
+    logic [31:0] value;
+    for (int index = 0; index < CONFIG_COUNT; index++) begin
+      read_register(CONFIG_ADDRESS[index], value);
+      expect_equal($sformatf("%s[%02h]", name, CONFIG_ADDRESS[index]), values[index], value);
+    end
+  endtask
+
+  task automatic check_window_block(input string name, input int select, input logic [7:0] start,
+                                    input int count, input logic [63:0] seed);
+    logic [63:0] written [256];
+    logic [63:0] readback [256];
+    logic [31:0] address;
+    for (int index = 0; index < count; index++)
+      written[(int'(start) + index) % 256] = {seed[63:32] ^ (32'h0101_0101 * index), seed[31:0] + index * 32'h0102_0408};
+    ring.memory_write_block(select, start, count, written);
+    read_register(REG_MEM_ADDRESS, address);
+    expect_equal({name, ".address_increment"}, (int'(start) + count) % 256, address);
+    ring.memory_read_block(select, start, count, readback);
+    read_register(REG_MEM_ADDRESS, address);
+    expect_equal({name, ".address_after_reads"}, (int'(start) + count) % 256, address);
+    for (int index = 0; index < count; index++) begin
+      int slot;
+      slot = (int'(start) + index) % 256;
+      if (readback[slot] !== (written[slot] & mem_mask(select)))
+        fail($sformatf("%s[%02h]", name, slot), $sformatf("wrote %016h expected %016h read %016h",
+             written[slot], written[slot] & mem_mask(select), readback[slot]));
+    end
+    pass(name, $sformatf("%0d words from %02h, cut to %0d bits", count, start, MEM_BITS[select]));
+  endtask
+
+  // The clock stops four samples into a frame and the samples stop before it
+  // runs again, so the FIFO fills without completing a frame early. Frames
+  // start at sample 0 here, since every earlier stream was whole frames or
+  // was followed by a clear.
+  task automatic provoke_overflow();
+    adc.start(adc.MODE_NOISE, 0);
+    adc.wait_sent(16 * 2 + 4);
+    core_clock_hold = 1'b1;
+    #(600.0);
+    adc.stop();
+    core_clock_hold = 1'b0;
+    #(1000.0);
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [63:0] word;
+    logic [63:0] log_word;
+    logic [31:0] pattern [CONFIG_COUNT];
+    realtime     seen;
+
+    watchdog_ns = 4.0e6;
+    power_up();
+
+    // Identification and reset values
+    read_register(REG_ID, value);
+    expect_equal("ring.id", ID_VALUE, value);
+    check_config_values("ring.reset_value", CONFIG_RESET);
+    read_register(REG_BIST_RESULT, value);
+    expect_equal("ring.reset_value.bist_result", 0, value);
+    read_register(REG_LOG_STATUS, value);
+    expect_equal("ring.reset_value.log_status", 0, value);
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal("ring.reset_value.frame_count", 0, value);
+    for (int address = REG_MEM_SELECT; address <= REG_MEM_RDATA_HI; address++) begin
+      if (address == REG_MEM_READ)
+        continue;
+      read_register(address, value);
+      expect_equal($sformatf("ring.reset_value[%02h]", address), 0, value);
+    end
+
+    // No frame has arrived yet, so the hold-off lasts
+    read_status(status);
+    expect_equal("ring.status_idle", 32'h0000_0002, status);
+
+    // Frames are counted and end the hold-off after eight
+    adc.start(adc.MODE_NOISE, 16 * 20);
+    adc.wait_done();
+    #(2000.0);
+    read_status(status);
+    expect_equal("ring.status_after_holdoff", 32'h0000_0000, status);
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal("ring.frame_count", 20, value);
+
+    // Configuration registers, and the value carried back by a write frame
+    for (int index = 0; index < CONFIG_COUNT; index++) begin
+      logic [31:0] readback;
+      pattern[index] = 32'hA5A5_A5A5 & CONFIG_FIELDS[index];
+      ring.write_read_register(CONFIG_ADDRESS[index], pattern[index], readback);
+      expect_equal($sformatf("ring.write_answer[%02h]", CONFIG_ADDRESS[index]), pattern[index], readback);
+    end
+    check_config_values("ring.readback_a", pattern);
+    for (int index = 0; index < CONFIG_COUNT; index++) begin
+      pattern[index] = 32'h5A5A_5A5A & CONFIG_FIELDS[index];
+      ring.write_register(CONFIG_ADDRESS[index], pattern[index]);
+    end
+    check_config_values("ring.readback_b", pattern);
+    write_configuration(CONFIG_RESET);
+    check_config_values("ring.restored", CONFIG_RESET);
+
+    // Unused addresses read 0 and ignore writes; read-only ones ignore writes
+    foreach (UNUSED_ADDRESSES[index]) begin
+      ring.write_register(UNUSED_ADDRESSES[index], 32'hFFFF_FFFF);
+      read_register(UNUSED_ADDRESSES[index], value);
+      expect_equal($sformatf("ring.unused[%02h]", UNUSED_ADDRESSES[index]), 0, value);
+    end
+    ring.write_register(REG_ID, 32'd0);
+    read_register(REG_ID, value);
+    expect_equal("ring.id_read_only", ID_VALUE, value);
+    ring.write_register(REG_FRAME_COUNT, 32'h00FF_FFFF);
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal("ring.frame_count_read_only", 20, value);
+    check_config_values("ring.unchanged", CONFIG_RESET);
+
+    // Window registers
+    ring.write_register(REG_MEM_SELECT, MEM_CODE);
+    ring.write_register(REG_MEM_ADDRESS, 32'h0000_0077);
+    ring.write_register(REG_MEM_WDATA_LO, 32'h1234_5678);
+    read_register(REG_MEM_SELECT, value);
+    expect_equal("ring.mem_select", MEM_CODE, value);
+    read_register(REG_MEM_ADDRESS, value);
+    expect_equal("ring.mem_address", 32'h77, value);
+    read_register(REG_MEM_WDATA_LO, value);
+    expect_equal("ring.mem_wdata_lo", 32'h1234_5678, value);
+
+    // Memory windows, with widths, wrap-around and auto-increment
+    check_window_block("ring.coef_ram", MEM_COEF, 8'h30, 16, 64'hC0EF_0000_F00D_0000);
+    check_window_block("ring.cal_ram", MEM_CAL, 8'hFC, 8, 64'hDEAD_BEEF_CA11_0000);
+    check_window_block("ring.code_ram", MEM_CODE, 8'h10, 8, 64'h0BAD_0000_7E57_8000);
+    ring.memory_read(MEM_CAL, 8'hFD, word);
+    expect_equal("ring.cal_ram.zero_extended", 64'd0, word[63:32]);
+
+    // A request is done before the next frame executes
+    ring.write_register(REG_MEM_READ, 32'd0);
+    read_status(status);
+    expect_equal("ring.read_done_in_a_frame", 0, status[STATUS_MEM_BUSY]);
+    ring.write_register(REG_MEM_WDATA_HI, 32'd0);
+    read_status(status);
+    expect_equal("ring.write_done_in_a_frame", 0, status[STATUS_MEM_BUSY]);
+
+    // log_ram keeps its word when the ring writes it
+    ring.memory_read(MEM_LOG, 8'h05, log_word);
+    ring.memory_write(MEM_LOG, 8'h05, ~log_word);
+    ring.memory_read(MEM_LOG, 8'h05, word);
+    expect_equal("ring.log_ram.read_only", log_word, word);
+    expect_sticky("ring.windows_sticky", 32'd0);
+
+    // capture_overflow: a held core clock lets the FIFO fill
+    provoke_overflow();
+    read_status(status);
+    expect_equal("ring.capture_overflow", 32'h40, status & STATUS_STICKY);
+    ring.write_register(REG_STICKY_CLEAR, 32'h0000_001F);
+    read_status(status);
+    expect_equal("ring.sticky_clear_level_bits", 32'h40, status & STATUS_STICKY);
+    ring.write_register(REG_STICKY_CLEAR, 32'h0000_0040);
+    read_status(status);
+    expect_equal("ring.sticky_clear_overflow", 32'h0, status);
+
+    // mem_refused: requests and BIST are refused while the core is in reset
+    assert_core_reset();
+    repeat (4) @(posedge ring_clk);
+    read_status(status);
+    expect_equal("ring.status_core_reset", 32'h1, status & 32'h1D);
+    ring.write_register(REG_MEM_READ, 32'd0);
+    ring.write_register(REG_BIST_CONTROL, 32'd1);
+    read_status(status);
+    expect_equal("ring.mem_refused", 32'h81, status & 32'h9D);
+    release_core_reset();
+    #(CLEAR_WAIT_NS);
+    read_status(status);
+    expect_equal("ring.mem_refused_held", 32'h82, status & 32'h1FF);
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal("ring.frame_count_after_reset", 0, value);
+    ring.write_register(REG_STICKY_CLEAR, 32'h0000_0080);
+    read_status(status);
+    expect_equal("ring.sticky_clear_refused", 32'h2, status & 32'h1FF);
+
+    // mem_busy and mem_overrun: a request waits while BIST runs
+    ring.write_register(REG_BIST_CONTROL, 32'd1);
+    ring.write_register(REG_MEM_SELECT, MEM_CAL);
+    ring.write_register(REG_MEM_READ, 32'd0);
+    read_status(status);
+    expect_equal("ring.bist_busy_mem_busy", 32'h14, status & 32'h11C);
+    ring.write_register(REG_MEM_READ, 32'd0);
+    read_status(status);
+    expect_equal("ring.mem_overrun", 32'h114, status & 32'h11C);
+    wait_status(STATUS_BIST_DONE, 1'b1, 40000.0, "ring.bist_done", seen);
+    read_status(status);
+    expect_equal("ring.bist_finished", 32'h108, status & 32'h11C);
+    read_register(REG_BIST_RESULT, value);
+    expect_equal("ring.bist_result", 0, value);
+    ring.write_register(REG_STICKY_CLEAR, 32'hFFFF_FFFF);
+    read_status(status);
+    expect_equal("ring.sticky_clear_all", 32'h08, status & 32'h1FD);
+
+    // A ring reset returns the configuration and the sticky bits to reset
+    ring.write_register(REG_CONTROL, 32'h2);
+    ring.write_register(REG_FLOOR_K, 32'h7);
+    provoke_overflow();
+    read_status(status);
+    expect_equal("ring.capture_overflow_again", 32'h40, status & STATUS_STICKY);
+    ring.idle(2);
+    pulse_ring_reset(RESET_MIN_NS);
+    ring.idle(4);
+    check_config_values("ring.after_ring_reset", CONFIG_RESET);
+    read_status(status);
+    expect_equal("ring.sticky_after_ring_reset", 32'h0, status & STATUS_STICKY);
+
+    pass("ring.frame_format", $sformatf("%0d frames, every answer header matched its frame", ring.frame_count));
+    expect_true("ring.period", ring_period_ns == RING_PERIOD_NS, $sformatf("ring_clk %.1f ns", ring_period_ns));
+  endtask
+
+  // ==========================================================================
+  // Case preparation
+  // ==========================================================================
+
+  // Images already in the chip are not sent again; BIST invalidates them
+  logic [63:0] chip_coef [256];
+  logic [63:0] chip_cal  [256];
+  logic [63:0] chip_code [256];
+  bit          chip_images_valid = 1'b0;
+
+  task automatic load_case_memories();
+    real saved_period;
+    bit  same_coef;
+    bit  same_cal;
+    bit  same_code;
+    same_coef = chip_images_valid;
+    same_cal  = chip_images_valid;
+    same_code = chip_images_valid;
+    for (int index = 0; index < 256; index++) begin
+      if (chip_coef[index] !== expected.coef_image[index]) same_coef = 1'b0;
+      if (chip_cal[index]  !== expected.cal_image[index])  same_cal  = 1'b0;
+      if (chip_code[index] !== expected.code_image[index]) same_code = 1'b0;
+    end
+    saved_period = ring_period_ns;
+    set_ring_period(RING_FAST_NS);
+    if (!same_coef)
+      ring.memory_write_block(MEM_COEF, 8'd0, 64, expected.coef_image);
+    if (!same_cal)
+      ring.memory_write_block(MEM_CAL, 8'd0, 256, expected.cal_image);
+    if (!same_code)
+      ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
+    expect_sticky("memories.loaded", 32'd0);
+    set_ring_period(saved_period);
+    for (int index = 0; index < 256; index++) begin
+      chip_coef[index] = expected.coef_image[index];
+      chip_cal[index]  = expected.cal_image[index];
+      chip_code[index] = expected.code_image[index];
+    end
+    chip_images_valid = 1'b1;
+  endtask
+
+  // Configuration reaches the core at once while no frame is in flight
+  task automatic configure_case();
+    real saved_period;
+    saved_period = ring_period_ns;
+    set_ring_period(RING_FAST_NS);
+    apply_case_config();
+    set_ring_period(saved_period);
+    #(1000.0);
+  endtask
+
+  task automatic prepare_case(input string name);
+    load_case(name);
+    synth.set_lock_mode(synth.LOCK_HIGH);
+    power_up();
+    load_case_memories();
+    configure_case();
+  endtask
+
+  // A core reset restarts the frame, history and log counters for the next case
+  task automatic next_case(input string name);
+    load_case(name);
+    pulse_core_reset(RESET_MIN_NS);
+    #(CLEAR_WAIT_NS);
+    load_case_memories();
+    configure_case();
+  endtask
+
+  // ==========================================================================
+  // Reply checks
+  // ==========================================================================
+
+  // The key must follow the code elements from CODE_START, and key, PA and
+  // T/R must fall in that order at the end of the reply
+  task automatic check_reply(input string name, input int pa_index, input int key_edge_first,
+                             input int tr_fall_index);
+    int      element;
+    int      address;
+    int      key_edge;
+    logic    level;
+    real     span;
+    real     error;
+    realtime segment_start;
+    realtime elements_end;
+    realtime pa_fall;
+    realtime tr_fall;
+
+    if (synth.pa_rise_count <= pa_index || synth.pa_fall_count <= pa_index
+        || synth.tr_fall_count <= tr_fall_index)
+      fail({name, ".reply"}, "no complete reply");
+    address       = get_config(REG_CODE_START) & 32'hFF;
+    segment_start = synth.pa_rise_time[pa_index];
+    key_edge          = key_edge_first;
+    level         = 1'b0;
+    span          = 0.0;
+    for (element = 0; element < 256; element++) begin
+      logic [15:0] code;
+      int          units;
+      code  = chip_code[(address + element) % 256][15:0];
+      units = (code[13:0] == 14'd0) ? 1 : int'(code[13:0]);
+      if (code[15] != level) begin
+        if (key_edge >= synth.key_edge_count || synth.key_edge_level[key_edge] !== code[15])
+          fail({name, ".reply_key"}, $sformatf("no key edge to %b for code element %0d", code[15], element));
+        error = cycles(synth.key_edge_time[key_edge] - segment_start) - span;
+        if (error > 4.0 || error < -4.0)
+          fail({name, ".reply_key"}, $sformatf("key edge of element %0d is %.1f cycles off the code",
+                                               element, error));
+        segment_start = synth.key_edge_time[key_edge];
+        span          = 0.0;
+        level         = code[15];
+        key_edge++;
+      end
+      span += units * 16.0;
+      if (code[14])
+        break;
+    end
+    if (element == 256)
+      fail({name, ".reply_key"}, "the code has no last element");
+
+    elements_end = segment_start + span * core_period_ns;
+    if (level == 1'b1) begin
+      if (key_edge >= synth.key_edge_count || synth.key_edge_level[key_edge] !== 1'b0)
+        fail({name, ".reply_key"}, "key did not fall after the last element");
+      error = cycles(synth.key_edge_time[key_edge] - elements_end);
+      if (error > 4.0 || error < -4.0)
+        fail({name, ".reply_key"}, $sformatf("last key segment is %.1f cycles off the code", error));
+      elements_end = synth.key_edge_time[key_edge];
+    end
+    pa_fall = synth.pa_fall_time[pa_index];
+    tr_fall = synth.tr_fall_time[tr_fall_index];
+    if (cycles(pa_fall - elements_end) < -4.0 || cycles(pa_fall - elements_end) > 6.0
+        || tr_fall < pa_fall || cycles(tr_fall - pa_fall) > 4.0)
+      fail({name, ".reply_end"}, $sformatf("elements end at %.1f ns, PA falls at %.1f, T/R at %.1f",
+                                           elements_end, pa_fall, tr_fall));
+    pass({name, ".reply"}, $sformatf("%0d code elements keyed, then key, PA and T/R fell in order",
+                                     element + 1));
+  endtask
+
+  // ==========================================================================
+  // Tests sweep, latency, strong, spike, twoend and floor
+  // ==========================================================================
+
+  localparam real BOUND_TUNE_CYCLES    = 160.0;
+  localparam real BOUND_CONTEND_CYCLES = 208.0;
+  localparam real BOUND_OTHER_CYCLES   = 288.0;
+
+  task automatic test_sweep();
+    watchdog_ns = 2.0e6;
+    prepare_case("chip/all_bins");
+    run_case("sweep", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    check_frame_count("sweep.frame_count", expected.frame_count);
+    expect_equal("sweep.no_load", 0, synth.load_count);
+  endtask
+
+  task automatic test_latency();
+    real latency;
+    int  pa_index;
+    int  key_index;
+    int  tr_index;
+    watchdog_ns = 1.0e6;
+    prepare_case("chip/latency");
+    pa_index  = synth.pa_rise_count;
+    key_index = synth.key_edge_count;
+    tr_index  = synth.tr_fall_count;
+    run_case("latency", BOUND_TUNE_CYCLES, BOUND_OTHER_CYCLES);
+    latency = cycles(synth.load_time[case_load_base] - frame_end_time(expected.retune_frame[0]));
+    $display("FIGURE retune_latency_cycles %.1f", latency);
+    expect_true("latency.bound", latency <= BOUND_TUNE_CYCLES,
+                $sformatf("%.1f core cycles from the Q word of sample %0d to the load, limit 160",
+                          latency, expected.retune_frame[0] * 16 + 15));
+    expect_equal("latency.replies", 1, synth.pa_rise_count - pa_index);
+    check_reply("latency", pa_index, key_index, tr_index);
+  endtask
+
+  task automatic test_strong();
+    watchdog_ns = 1.5e6;
+    prepare_case("chip/strong_tones");
+    run_case("strong", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    check_frame_count("strong.frame_count", expected.frame_count);
+  endtask
+
+  task automatic test_spike();
+    watchdog_ns = 2.0e6;
+    prepare_case("chip/spike_stronger");
+    run_case("spike.spike_stronger", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    next_case("chip/pulse_stronger");
+    run_case("spike.pulse_stronger", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+  endtask
+
+  task automatic test_twoend();
+    watchdog_ns = 1.0e6;
+    prepare_case("chip/same_end");
+    run_case("twoend", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+  endtask
+
+  // The reply also runs with a start delay and from a moved, longer code,
+  // which leave the single interrogation of this case as the model has it
+  localparam int FLOOR_START_DELAY = 32;
+  localparam int FLOOR_CODE_START  = 8'h40;
+
+  task automatic test_floor();
+    logic [63:0] moved [256];
+    realtime     accepted;
+    real         delay;
+    int          pa_index;
+    int          key_index;
+    int          tr_index;
+
+    watchdog_ns = 1.0e6;
+    load_case("chip/true_width");
+    synth.set_lock_mode(synth.LOCK_HIGH);
+    power_up();
+    load_case_memories();
+    // Durations differ from the copy at address 0, so the start address shows
+    for (int index = 0; index < 256; index++) begin
+      moved[index] = chip_code[(index + 256 - FLOOR_CODE_START) % 256];
+      moved[index][13:0] = moved[index][13:0] + 14'd7;
+    end
+    set_ring_period(RING_FAST_NS);
+    ring.memory_write_block(MEM_CODE, FLOOR_CODE_START, expected.code_length, moved);
+    set_ring_period(RING_PERIOD_NS);
+    for (int index = 0; index < expected.code_length; index++)
+      chip_code[FLOOR_CODE_START + index] = moved[FLOOR_CODE_START + index];
+    set_config(REG_START_DELAY, FLOOR_START_DELAY);
+    set_config(REG_CODE_START, FLOOR_CODE_START);
+    configure_case();
+
+    pa_index  = synth.pa_rise_count;
+    key_index = synth.key_edge_count;
+    tr_index  = synth.tr_rise_count;
+    run_case("floor", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+
+    // T/R waits for the start delay after the frame that accepts the pulse
+    accepted = frame_end_time(expected.descriptor_frame[0]);
+    delay    = cycles(synth.tr_rise_time[tr_index] - accepted);
+    expect_true("floor.start_delay", synth.tr_rise_count > tr_index && delay >= FLOOR_START_DELAY * 16
+                && delay <= FLOOR_START_DELAY * 16 + BOUND_OTHER_CYCLES,
+                $sformatf("T/R %.1f cycles after frame %0d ends, start delay %0d cycles", delay,
+                          expected.descriptor_frame[0], FLOOR_START_DELAY * 16));
+    check_reply("floor", pa_index, key_index, synth.tr_fall_count - 1);
+  endtask
+
+  // ==========================================================================
+  // Test nolock: lock time-out, lock blank and reload
+  // ==========================================================================
+
+  task automatic test_nolock();
+    int          pa_index;
+    int          tr_rise_index;
+    int          tr_fall_index;
+    int          key_index;
+    int          load_index;
+    real         held;
+    logic [31:0] status;
+    logic [31:0] timeout_units;
+
+    watchdog_ns = 2.0e6;
+
+    // A short time-out ends the first reply long before the second interrogation
+    load_case("chip/strong_tones");
+    timeout_units = 32'd16;
+    synth.set_lock_mode(synth.LOCK_LOW);
+    power_up();
+    load_case_memories();
+    set_config(REG_LOCK_TIMEOUT, timeout_units);
+    configure_case();
+    pa_index      = synth.pa_rise_count;
+    tr_rise_index = synth.tr_rise_count;
+    tr_fall_index = synth.tr_fall_count;
+    start_case(1'b0);
+    wait (synth.tr_fall_count > tr_fall_index);
+    held = cycles(synth.tr_fall_time[tr_fall_index] - synth.tr_rise_time[tr_rise_index]);
+    expect_true("nolock.timeout", held >= timeout_units * 16 - 2 && held <= timeout_units * 16 + 8,
+                $sformatf("T/R high for %.1f core cycles without lock, time-out %0d", held, timeout_units * 16));
+    expect_equal("nolock.no_amplifier", 0, synth.pa_rise_count - pa_index);
+    expect_equal("nolock.no_key", 0, synth.key_cycles);
+    read_status(status);
+    expect_equal("nolock.lock_timeout_set", 32'h20, status & STATUS_STICKY);
+    synth.set_lock_mode(synth.LOCK_HIGH);
+    key_index = synth.key_edge_count;
+    finish_case(4000.0);
+    check_retunes("nolock", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    check_descriptors("nolock");
+    expect_true("nolock.answered", synth.pa_rise_count - pa_index >= 1,
+                $sformatf("%0d replies with lock after the time-out", synth.pa_rise_count - pa_index));
+    check_reply("nolock.second", pa_index, key_index, tr_fall_index + 1);
+    read_status(status);
+    expect_equal("nolock.lock_timeout_held", 32'h20, status & STATUS_STICKY);
+    ring.write_register(REG_STICKY_CLEAR, 32'h20);
+    read_status(status);
+    expect_equal("nolock.lock_timeout_cleared", 32'h0, status & STATUS_STICKY);
+
+    // Lock held high through a reload: the PA waits for the blank after the
+    // second load even though lock never fell
+    next_case("chip/late_start");
+    load_index    = synth.load_count;
+    pa_index      = synth.pa_rise_count;
+    tr_rise_index = synth.tr_rise_count;
+    tr_fall_index = synth.tr_fall_count;
+    key_index     = synth.key_edge_count;
+    run_case("reload", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    expect_equal("reload.loads", 2, synth.load_count - load_index);
+    expect_true("reload.amplifier_after_reload",
+                synth.pa_rise_count > pa_index && synth.pa_rise_time[pa_index] > synth.load_time[load_index + 1],
+                $sformatf("PA rose %.1f cycles after the reload",
+                          cycles(synth.pa_rise_time[pa_index] - synth.load_time[load_index + 1])));
+    expect_true("reload.blank_exercised",
+                synth.tr_rise_time[tr_rise_index] - synth.load_time[load_index + 1]
+                  < (get_config(REG_LOCK_BLANK) & 32'hFF) * core_period_ns,
+                $sformatf("T/R rose %.1f cycles after the reload, inside the blank of %0d",
+                          cycles(synth.tr_rise_time[tr_rise_index] - synth.load_time[load_index + 1]),
+                          get_config(REG_LOCK_BLANK) & 32'hFF));
+    expect_true("reload.lock_blank",
+                cycles(synth.pa_rise_time[pa_index] - synth.load_time[load_index + 1])
+                  >= (get_config(REG_LOCK_BLANK) & 32'hFF) - 1,
+                $sformatf("PA %.1f cycles after the reload with lock held high",
+                          cycles(synth.pa_rise_time[pa_index] - synth.load_time[load_index + 1])));
+    check_reply("reload", pa_index, key_index, tr_fall_index);
+  endtask
+
+  // ==========================================================================
+  // Test virus: sustained full-scale noise, every bin qualifying
+  // ==========================================================================
+
+  localparam int VIRUS_WINDOW_FRAMES = 128;
+
+  // Frames whose last sample has been presented by the given time
+  function automatic int frames_done_by(input realtime moment);
+    int frames;
+    frames = int'(adc.sent / 16);
+    while (frames > 0 && frame_end_time(frames - 1) > moment)
+      frames--;
+    return frames;
+  endfunction
+
+  function automatic int expected_log_total(input int frames);
+    if (frames <= 0)
+      return 0;
+    if (frames <= expected.count_rows)
+      return expected.descriptors_total[frames - 1];
+    return expected.descriptors_total[expected.count_rows - 1] + frames - expected.count_rows;
+  endfunction
+
+  task automatic check_virus_descriptor(input int address);
+    logic [63:0] got;
+    logic [63:0] want;
+    ring.memory_read(MEM_LOG, address[7:0], got);
+    want = expected.descriptor_value[address];
+    if (((got ^ want) & expected.descriptor_mask[address]) !== 64'd0)
+      fail($sformatf("virus.descriptor[%0d]", address),
+           $sformatf("frame %0d expected %s actual %s", expected.descriptor_frame[address],
+                     descriptor_text(want), descriptor_text(got)));
+    pass($sformatf("virus.descriptor[%0d]", address), descriptor_text(got));
+  endtask
+
+  task automatic test_virus();
+    realtime     virus_start;
+    realtime     window_start;
+    realtime     window_end;
+    int          first_frame;
+    int          last_frame;
+    int          polls;
+    real         throughput;
+    bit          key_checked;
+
+    watchdog_ns = 1.0e6;
+    prepare_case("chip/virus");
+    for (int frame = 0; frame < expected.count_rows; frame++)
+      if (!expected.holdoff[frame] && (expected.qualifying[frame] != 32 || expected.descriptors[frame] != 1))
+        fail("virus.case", $sformatf("model frame %0d has %0d qualifying bins and %0d descriptors", frame,
+                                     expected.qualifying[frame], expected.descriptors[frame]));
+    if (expected.descriptor_count < 160)
+      fail("virus.case", "the case is too short for the measurement window");
+
+    start_case(1'b1);
+
+    // Steady activity: the log is written every frame and the key is on
+    wait (synth.key_cycles > 0);
+    virus_start = synth.key_high_time;
+    $display("FIGURE virus_start_ns %.1f", virus_start);
+    check_retunes("virus", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+
+    first_frame = int'(adc.sent / 16) + 1;
+    last_frame  = first_frame + VIRUS_WINDOW_FRAMES - 1;
+    if (last_frame >= expected.frame_count)
+      fail("virus.window", $sformatf("window ends at frame %0d, after the case", last_frame));
+
+    // The key must be on at every synth_clk edge of every frame in the window
+    key_checked = 1'b0;
+    fork
+      begin
+        longint key_before;
+        longint cycles_before;
+        adc.wait_sent(16 * first_frame);
+        key_before    = synth.key_cycles;
+        cycles_before = synth.cycle_count;
+        for (int frame = first_frame; frame <= last_frame; frame++) begin
+          adc.wait_sent(16 * (frame + 1));
+          if (synth.cycle_count == cycles_before || synth.key_cycles - key_before != synth.cycle_count - cycles_before)
+            fail("virus.key", $sformatf("frame %0d: key high on %0d of %0d synth_clk edges", frame,
+                                        synth.key_cycles - key_before, synth.cycle_count - cycles_before));
+          key_before    = synth.key_cycles;
+          cycles_before = synth.cycle_count;
+        end
+        key_checked = 1'b1;
+      end
+    join_none
+
+    // LOG_STATUS must follow the frames; each poll is bounded by the frames
+    // finished before it, allowing for status age and processing time
+    polls = 0;
+    while (adc.sent < 16 * (last_frame + 1)) begin
+      int      count;
+      int      address;
+      int      low;
+      int      high;
+      realtime moment;
+      read_log_status(count, address);
+      moment = ring.read_time;
+      low    = expected_log_total(frames_done_by(moment - 3000.0));
+      high   = expected_log_total(frames_done_by(moment));
+      if (count < low || count > high || address != count % 256)
+        fail("virus.log_status", $sformatf("count %0d address %0d, expected count %0d to %0d",
+                                           count, address, low, high));
+      polls++;
+      if (polls % 2 == 0 && count > 0 && count <= expected.descriptor_count)
+        check_virus_descriptor(count - 1);
+    end
+    pass("virus.log_status", $sformatf("%0d polls in step with the frames", polls));
+
+    // Throughput over whole frames at the ADC pins
+    window_start = adc.sample_q_time(16 * first_frame) - ADC_PERIOD_NS;
+    window_end   = adc.sample_q_time(16 * last_frame + 15) + ADC_PERIOD_NS;
+    wait (key_checked);
+    pass("virus.key", $sformatf("key on through frames %0d to %0d", first_frame, last_frame));
+
+    // The first and last frames of the window carry consecutive log entries
+    #(3000.0);
+    check_virus_descriptor(first_frame - expected.descriptor_frame[0]);
+    check_virus_descriptor(last_frame - expected.descriptor_frame[0]);
+    throughput = 16.0 * VIRUS_WINDOW_FRAMES * 1000.0 / (window_end - window_start);
+    $display("FIGURE throughput_msps %.2f", throughput);
+    expect_true("virus.throughput", throughput >= 50.0,
+                $sformatf("%0d samples in %.1f ns, every frame logged, %.2f MS/s",
+                          16 * VIRUS_WINDOW_FRAMES, window_end - window_start, throughput));
+    expect_true("virus.busy", $realtime - virus_start >= 20000.0,
+                $sformatf("%.1f ns of activity after the checks started", $realtime - virus_start));
+  endtask
+
+  // ==========================================================================
+  // Test resets
+  // ==========================================================================
+
+  localparam logic [7:0] TRIAL_TARGET = 8'h25;
+  localparam logic [7:0] TRIAL_BELOW  = 8'h24;
+  localparam logic [7:0] TRIAL_ABOVE  = 8'h26;
+
+  logic [63:0] trial_word [256];
+
+  task automatic wait_core_ready(input string name);
+    logic [31:0] status;
+    realtime     limit;
+    limit = $realtime + 20000.0;
+    forever begin
+      read_status(status);
+      if (status[STATUS_CORE_RESET] == 1'b0 && status[STATUS_MEM_BUSY] == 1'b0)
+        return;
+      if ($realtime > limit)
+        fail(name, $sformatf("STATUS %08h: core reset or memory request never ended", status));
+    end
+  endtask
+
+  // One reset pulse placed relative to the latch edge of a memory request.
+  // A negative offset lands in the frame that carries the request.
+  task automatic reset_trial(input bit is_write, input bit ring_side, input real offset_cycles,
+                             input bit first_cycle);
+    string       name;
+    logic [63:0] old_value;
+    logic [63:0] new_value;
+    logic [63:0] result;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    bit          pulse_done;
+    realtime     assert_at;
+
+    // Names are built without ?: on literals, which would pad them
+    name = ring_side ? "resets.ring" : "resets.core";
+    if (is_write)
+      name = {name, ".write"};
+    else
+      name = {name, ".read"};
+    if (first_cycle)
+      name = {name, ".first_cycle"};
+    else
+      name = {name, $sformatf(".offset_%0.2f", offset_cycles)};
+
+    set_ring_period(RING_FAST_NS);
+    clear_sticky();
+    ring.write_register(REG_MEM_SELECT, MEM_COEF);
+    if (is_write) begin
+      old_value = trial_word[TRIAL_TARGET];
+      new_value = ~old_value;
+      ring.write_register(REG_MEM_ADDRESS, TRIAL_TARGET);
+      ring.write_register(REG_MEM_WDATA_LO, new_value[31:0]);
+    end else begin
+      ring.write_register(REG_MEM_ADDRESS, TRIAL_BELOW);
+      ring.write_register(REG_MEM_READ, 32'd0);
+      ring.write_register(REG_MEM_ADDRESS, TRIAL_ABOVE);
+      old_value = trial_word[TRIAL_BELOW];
+      new_value = trial_word[TRIAL_ABOVE];
+    end
+    set_ring_period(RING_PERIOD_NS);
+
+    pulse_done = 1'b0;
+    fork
+      begin
+        realtime latch_edge;
+        @(ring.frame_started);
+        latch_edge = ring.frame_start_time + 41.5 * RING_PERIOD_NS;
+        if (first_cycle)
+          assert_at = latch_edge - 0.2 * RING_PERIOD_NS - RESET_MIN_NS;
+        else
+          assert_at = latch_edge + offset_cycles * RING_PERIOD_NS;
+        #(assert_at - $realtime);
+        if (ring_side)
+          pulse_ring_reset(RESET_MIN_NS);
+        else
+          pulse_core_reset(RESET_MIN_NS);
+        pulse_done = 1'b1;
+      end
+    join_none
+
+    if (is_write)
+      ring.write_register(REG_MEM_WDATA_HI, new_value[63:32]);
+    else
+      ring.write_register(REG_MEM_READ, 32'd0);
+    while (!pulse_done)
+      ring.idle(1);
+    ring.idle(16);
+
+    set_ring_period(RING_FAST_NS);
+    if (!ring_side)
+      wait_core_ready(name);
+    read_status(status);
+
+    if (is_write) begin
+      logic [63:0] block [256];
+      ring.memory_read_block(MEM_COEF, TRIAL_BELOW, 3, block);
+      result = block[TRIAL_TARGET];
+      if (block[TRIAL_BELOW] !== trial_word[TRIAL_BELOW] || block[TRIAL_ABOVE] !== trial_word[TRIAL_ABOVE])
+        fail(name, $sformatf("a neighbour changed: %016h %016h", block[TRIAL_BELOW], block[TRIAL_ABOVE]));
+      ring.memory_read(MEM_COEF, 8'h00, block[0]);
+      if (block[0] !== chip_coef[0])
+        fail(name, $sformatf("coef_ram word 0 changed to %016h", block[0]));
+    end else begin
+      ring.read_register(REG_MEM_RDATA_LO, low);
+      ring.read_register(REG_MEM_RDATA_HI, high);
+      result = {high, low};
+    end
+
+    if (result !== old_value && result !== new_value)
+      fail(name, $sformatf("%0s holds %016h, neither old %016h nor new %016h",
+                           is_write ? "word" : "RDATA", result, old_value, new_value));
+    if (first_cycle && !ring_side && ((result === new_value) == status[STATUS_MEM_REFUSED]))
+      fail(name, $sformatf("request %s but mem_refused is %b", (result === new_value) ? "done" : "lost",
+                           status[STATUS_MEM_REFUSED]));
+    if (is_write)
+      trial_word[TRIAL_TARGET] = result;
+    pass(name, $sformatf("%s value, mem_refused %b", (result === new_value) ? "new" : "old",
+                         status[STATUS_MEM_REFUSED]));
+  endtask
+
+  // Detection is judged by the log count between two polls
+  task automatic log_growth(input real span_ns, output int grown);
+    int count_before;
+    int count_after;
+    int address;
+    read_log_status(count_before, address);
+    #(span_ns);
+    read_log_status(count_after, address);
+    grown = count_after - count_before;
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] detect_all [CONFIG_COUNT];
+    logic [63:0] word;
+    int          grown;
+    bit          samples_stopped;
+    realtime     release_time;
+
+    watchdog_ns = 4.0e6;
+    prepare_case("chip/true_width");
+
+    // Core reset in mid-traffic, then the model's case from the cleared core.
+    // Samples during the reset and the clear must not reach the delay line,
+    // and STATUS must show the reset four ring cycles after it starts.
+    adc.start(adc.MODE_NOISE, 0);
+    #(3000.0);
+    samples_stopped = 1'b0;
+    fork
+      begin
+        @(ring.frame_started);
+        #((41.5 - 4.0) * RING_PERIOD_NS);
+        pulse_core_reset(RESET_MIN_NS);
+        release_time = $realtime;
+        #(1000.0);
+        adc.stop();
+        samples_stopped = 1'b1;
+      end
+    join_none
+    read_status(status);
+    expect_equal("resets.core.status_in_reset", 1, status[STATUS_CORE_RESET]);
+    wait (samples_stopped);
+    if ($realtime < release_time + CLEAR_WAIT_NS)
+      #(release_time + CLEAR_WAIT_NS - $realtime);
+    start_case(1'b0);
+    finish_case(4000.0);
+    check_retunes("resets.core", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    check_descriptors("resets.core");
+    check_frame_count("resets.core.frame_count", expected.frame_count);
+
+    // Ring reset in mid-traffic. The pulse covers the latch edge of a write,
+    // which must not execute, and ends two cycles later, so the next frame
+    // starts on the first edge after it. The defaults return and detection
+    // stops until the ring is written again.
+    for (int index = 0; index < CONFIG_COUNT; index++)
+      detect_all[index] = CONFIG_RESET[index];
+    detect_all[0] = 32'h1;
+    detect_all[3] = 32'h0000_0101;
+    write_configuration(detect_all);
+    adc.start(adc.MODE_NOISE, 0);
+    #(5000.0);
+    log_growth(5000.0, grown);
+    expect_true("resets.ring.detecting", grown >= 10, $sformatf("%0d descriptors in 5 us", grown));
+    fork
+      begin
+        @(ring.frame_started);
+        #((41.5 - 3.0) * RING_PERIOD_NS + 10.0);
+        pulse_ring_reset(RESET_MIN_NS);
+      end
+    join_none
+    ring.write_register(REG_CONTROL, 32'h5);
+    wait (ring_rst_n === 1'b1);
+    ring.forget();
+    ring.read_register(REG_STATUS, status);
+    expect_equal("resets.ring.first_cycle_status", 32'h0, status & (STATUS_STICKY | 32'h1));
+    check_config_values("resets.ring.defaults", CONFIG_RESET);
+    #(2000.0);
+    log_growth(5000.0, grown);
+    expect_equal("resets.ring.detection_stopped", 0, grown);
+    write_configuration(detect_all);
+    #(2000.0);
+    log_growth(5000.0, grown);
+    expect_true("resets.ring.detecting_again", grown >= 10, $sformatf("%0d descriptors in 5 us", grown));
+
+    // Both resets together, timed the same way
+    fork
+      begin
+        @(ring.frame_started);
+        #((41.5 - 3.0) * RING_PERIOD_NS + 10.0);
+        fork
+          pulse_ring_reset(RESET_MIN_NS);
+          pulse_core_reset(RESET_MIN_NS);
+        join
+      end
+    join_none
+    ring.write_register(REG_CONTROL, 32'h5);
+    wait (ring_rst_n === 1'b1 && core_rst_n === 1'b1);
+    ring.forget();
+    ring.read_register(REG_STATUS, status);
+    expect_equal("resets.both.first_cycle_sticky", 32'h0, status & STATUS_STICKY);
+    check_config_values("resets.both.defaults", CONFIG_RESET);
+    wait_core_ready("resets.both.core_ready");
+    read_register(REG_LOG_STATUS, value);
+    expect_equal("resets.both.log_status", 0, value);
+    ring.memory_read(MEM_CAL, 8'hA5, word);
+    expect_equal("resets.both.cal_kept", chip_cal[8'hA5], word);
+    ring.memory_read(MEM_COEF, 8'h07, word);
+    expect_equal("resets.both.coef_kept", chip_coef[8'h07], word);
+    write_configuration(detect_all);
+    #(8000.0);
+    log_growth(5000.0, grown);
+    expect_true("resets.both.detecting", grown >= 10, $sformatf("%0d descriptors in 5 us", grown));
+
+    // Reset pulses against memory requests, with samples flowing
+    set_ring_period(RING_FAST_NS);
+    for (int index = 0; index < 256; index++)
+      trial_word[index] = {32'hC3A5_0000 | index, 32'h5A3C_0000 | (index * 7)};
+    ring.memory_write_block(MEM_COEF, TRIAL_BELOW, 3, trial_word);
+    for (int side = 0; side < 2; side++)
+      for (int operation = 0; operation < 2; operation++) begin
+        for (int offset = -3; offset <= 13; offset++)
+          reset_trial(operation == 0, side == 1, offset + 0.137 * ((offset + 3) % 7), 1'b0);
+        reset_trial(operation == 0, side == 1, 0.0, 1'b1);
+      end
+    adc.stop();
+    expect_sticky("resets.sweep_end", 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Test bist: launched in mid-traffic and during a reply
+  // ==========================================================================
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] word;
+    realtime     launch_time;
+    realtime     done_time;
+    realtime     seen;
+    int          tr_index;
+    real         duration;
+
+    watchdog_ns = 2.0e6;
+    prepare_case("chip/latency");
+    set_ring_period(RING_FAST_NS);
+
+    // Launch while a reply is keyed and frames keep arriving
+    tr_index = synth.tr_fall_count;
+    start_case(1'b1);
+    wait (synth.pa_rise_count > 0);
+    ring.write_register(REG_BIST_CONTROL, 32'd1);
+    launch_time = ring.latch_time;
+    wait_status(STATUS_BIST_BUSY, 1'b1, 2000.0, "bist.busy", seen);
+    pass("bist.busy", $sformatf("seen %.1f ns after the launch", seen - launch_time));
+    if (synth.tr_fall_count == tr_index)
+      wait (synth.tr_fall_count > tr_index);
+    expect_true("bist.reply_ended", cycles(synth.tr_fall_time[tr_index] - launch_time) < 200.0,
+                $sformatf("T/R fell %.1f cycles after the launch", cycles(synth.tr_fall_time[tr_index] - launch_time)));
+    expect_true("bist.key_off", synth_key === 1'b0 && synth_pa_en === 1'b0 && synth_tr === 1'b0, "key, PA and T/R low");
+
+    // A second launch is ignored; a memory request waits for the end
+    ring.write_register(REG_BIST_CONTROL, 32'd1);
+    ring.write_register(REG_MEM_SELECT, MEM_CAL);
+    ring.write_register(REG_MEM_ADDRESS, 32'h55);
+    ring.write_register(REG_MEM_READ, 32'd0);
+    read_status(status);
+    expect_equal("bist.request_waits", 32'h14, status & 32'h1FC);
+
+    // Samples stop as soon as bist_done shows, before the clear can end
+    wait_status(STATUS_BIST_DONE, 1'b1, 60000.0, "bist.done", done_time);
+    adc.stop();
+    duration = cycles(done_time - launch_time);
+    expect_true("bist.duration", duration > 2500.0 && duration < 3500.0,
+                $sformatf("bist_done %.0f core cycles after the launch", duration));
+    read_register(REG_BIST_RESULT, value);
+    expect_equal("bist.result", 32'h0, value);
+    read_status(status);
+    expect_equal("bist.status", 32'h08, status & 32'h1FD);
+    read_register(REG_MEM_RDATA_LO, value);
+    expect_equal("bist.request_after", 32'h0, value);
+
+    // Memories hold zeros; the ring's images must be written again
+    for (int select = 0; select < 4; select++)
+      for (int address = 0; address < 3; address++) begin
+        ring.memory_read(select, address * 17, word);
+        expect_equal($sformatf("bist.zero[%0d][%02h]", select, address * 17), 64'd0, word);
+      end
+    chip_images_valid = 1'b0;
+
+    // Detection after the clear and hold-off, from the model's case
+    load_case("chip/pulse_stronger");
+    load_case_memories();
+    configure_case();
+    set_ring_period(RING_PERIOD_NS);
+    run_case("bist.after", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    expect_sticky("bist.sticky", 32'd0);
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 7.1428;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "ring";
+    $display("BENCH test=%s core_clk %.4f ns adc_clk %.1f ns ring_clk %.1f ns", test_name,
+             core_period_ns, ADC_PERIOD_NS, ring_period_ns);
+    synth.core_period_ns = core_period_ns;
+
+    case (test_name)
+      "ring":    test_ring();
+      "sweep":   test_sweep();
+      "latency": test_latency();
+      "virus":   test_virus();
+      "strong":  test_strong();
+      "spike":   test_spike();
+      "twoend":  test_twoend();
+      "nolock":  test_nolock();
+      "resets":  test_resets();
+      "bist":    test_bist();
+      "floor":   test_floor();
+      default:   fail("bench", {"unknown test ", test_name});
+    endcase
+
+    if (!any_failed()) begin
+      $display("BENCH test=%s %0d checks at %.1f ns", test_name, check_count, $realtime);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
