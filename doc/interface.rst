@@ -133,7 +133,9 @@ and share ``ring_clk`` and ``ring_latch``.
 ----------------
 
 The registers are 32 bits wide. Reading an unused address returns 0, and
-writing it has no effect. Configuration registers (C) are applied by the core
+writing it has no effect. ``MEM_RDATA_LO`` and ``MEM_RDATA_HI`` have no reset
+value: they keep the last completed read through either reset and are
+undefined until the first read after power-up. Configuration registers (C) are applied by the core
 at the next frame boundary (section 4.3). The map is given below.
 
 =======  ==================  ====  ==========  ==============================================
@@ -169,8 +171,8 @@ Addr     Name                Type  Reset       Fields
 0x23     ``MEM_WDATA_HI``    RW    0           Write data, bits 63:32; writing it launches
                                                a memory write
 0x24     ``MEM_READ``        W     0           Writing any value launches a memory read
-0x25     ``MEM_RDATA_LO``    R     0           Read data, bits 31:0
-0x26     ``MEM_RDATA_HI``    R     0           Read data, bits 63:32
+0x25     ``MEM_RDATA_LO``    R     --          Read data, bits 31:0
+0x26     ``MEM_RDATA_HI``    R     --          Read data, bits 63:32
 =======  ==================  ====  ==========  ==============================================
 
 ``STATUS`` bits are listed below. Sticky bits stay set until cleared through

@@ -232,17 +232,15 @@ module cfg_bridge (
 
   clock_gate u_rdata_gate (
     .clk         (ring_clk),
-    .enable      ((mem_done & ~held_write) | ~ring_rst_n),
+    .enable      (mem_done & ~held_write),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );
 
-  always_ff @(posedge rdata_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      mem_rdata <= '0;
-    end else begin
-      mem_rdata <= readback;
-    end
+  // Readback keeps its value through either reset, so a read that has
+  // completed is never lost
+  always_ff @(posedge rdata_clk) begin
+    mem_rdata <= readback;
   end
 
   // ==========================================================================

@@ -15,6 +15,7 @@ rtl/fft_twiddle_eighth.sv
 rtl/fft_twiddle.sv
 rtl/fft_stage.sv
 rtl/fft32.sv
+rtl/carry_save_product.sv
 rtl/bin_magnitude.sv
 rtl/bin_fraction.sv
 rtl/bin_buffer.sv
