@@ -1,0 +1,138 @@
+# ============================================================================
+# flow.mk
+# Team tools behind the flow targets
+# ============================================================================
+
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY   ?= poppy
+
+LAYOUT_THREADS = 8
+
+FLOW_BUILD  ?= build/flow
+RACON_TAPS  ?= 4
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# Every module in rtl/ is read, in the order of rtl/files.f where it names
+# the file.
+RTL_LISTED = $(shell grep -v '^\s*\(#\|$$\)' rtl/files.f)
+RTL_FILES  = $(filter-out $(RTL_LISTED),$(sort $(wildcard rtl/*.sv))) $(RTL_LISTED)
+
+SDC_FUNC  = constraints/racon_func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/racon_top.v
+
+# The sources are copied beside the netlist, so that the equivalence check
+# reads exactly what was synthesized while the RTL moves on.
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(notdir $(RTL_FILES)) > $(SYNTH_DIR)/files.f
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_DIR)/files.f $(RACON_TAPS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	@if [ ! -f $(SYNTH_DIR)/first_cell_count.txt ]; then cp $(SYNTH_DIR)/cell_count.txt $(SYNTH_DIR)/first_cell_count.txt; fi
+	cat $(SYNTH_DIR)/cell_count.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+LAYOUT_WORK    = $(abspath $(FLOW_BUILD)/orfs)
+LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/racon/base
+LAYOUT_LOGS    = $(LAYOUT_WORK)/logs/ihp-sg13g2/racon/base
+LAYOUT_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
+                 RACON_BUILD=$(abspath $(FLOW_BUILD)) RACON_TAPS=$(RACON_TAPS) \
+                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS)
+LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
+
+# The layout flow takes the netlist as its synthesis result: its own
+# synthesis steps are marked done, in order, so that make starts at the
+# floorplan whenever the netlist, the constraints or a layout script change.
+LAYOUT_SCRIPTS = flow/config.mk $(filter-out flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl))
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SCRIPTS)
+	mkdir -p $(LAYOUT_RESULTS)
+	echo 7142.8 > $(LAYOUT_RESULTS)/clock_period.txt
+	touch $(LAYOUT_RESULTS)/1_1_yosys_canonicalize.rtlil
+	cp $(SDC_FUNC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+# A stage database as DEF, for the open tools and the checks
+%.def: %.odb
+	echo 'read_db $<; write_def $@' > $@.tcl
+	$(LAYOUT_RUN) $@.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	rm -f $@.tcl
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+# Placement reports: setup at the slow corner, hold at the fast one
+PLACE_REPORT = \
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RACON_CORNER=slow \
+	  RACON_SDC=$(SDC_FUNC) RACON_REPORT=$(abspath $(FLOW_BUILD))/place_slow.txt > $(FLOW_BUILD)/place_slow.log 2>&1 && \
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) RACON_CORNER=fast \
+	  RACON_SDC=$(SDC_FUNC) RACON_REPORT=$(abspath $(FLOW_BUILD))/place_fast.txt > $(FLOW_BUILD)/place_fast.log 2>&1 && \
+	cat $(FLOW_BUILD)/place_slow.txt $(FLOW_BUILD)/place_fast.txt
+
+# Constraint, memory and supply checks on the placed design, one mode a run;
+# read_sdc warnings about names that match nothing fail the run too.
+CI_CHECKS = ci_checks() { \
+	  for mode in func shift bist; do \
+	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RACON_MODE=$$mode \
+	      RACON_ODB=$$1 RACON_CI_DIR=$$2 > $$2/ci_$$mode.log 2>&1 || \
+	      { grep 'ci_checks' $$2/ci_$$mode.log; return 1; }; \
+	    if grep -E '\[WARNING STA-[0-9]+\] .*(there is no|not found|matches nothing|not a valid|is dropped|left out)' $$2/ci_$$mode.log; then \
+	      echo "ci_checks: $$mode constraints name objects that do not exist"; return 1; fi; \
+	  done; \
+	  echo "ci_checks: every mode passes"; }; ci_checks
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real build folder with its inputs one level below.
+EQUIVALENCE_LIBS = $(foreach lib,$(SLOW_LIBS),$(realpath $(lib)))
+
+EQUIVALENCE_CHECK = equivalence_check() { \
+	  mkdir -p $(FLOW_BUILD)/eqcheck && folder=$$(realpath $(FLOW_BUILD)/eqcheck) && \
+	  rm -rf $$folder/* && mkdir -p $$folder/in && \
+	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes \
+	    $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $$folder/in/reference.v \
+	    --findings $$folder/in/findings.txt $$(cat $(SYNTH_DIR)/files.f) > $$folder/reference.log 2>&1 && \
+	  cp $$1 $$folder/in/netlist.v && \
+	  cp -r $$(realpath $(SYNTH_DIR))/stages $$folder/in/stages && \
+	  { echo "input_paths:"; \
+	    echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	    echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	    echo "verilog_design1_top: 'racon_top'"; \
+	    echo "verilog_design2_top: 'racon_top'"; \
+	    echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIVALENCE_LIBS)))]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: free"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [core_clk, adc_clk, ring_clk]"; \
+	    echo "control_rule: off"; \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "report_json: report.json"; \
+	    echo "log_file: eqcheck.log"; \
+	    echo "threads: 4"; \
+	    echo "budget_wall_s: 1800"; } > $$folder/job.yaml && \
+	  cd $$folder && $(EQCHECK) --config job.yaml; }; equivalence_check
+
+comma := ,
+space := $(empty) $(empty)
