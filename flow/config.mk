@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk
+# Layout settings for racon_top in IHP SG13G2
+# ============================================================================
+
+RACON_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RACON_BUILD ?= $(RACON_ROOT)/build/flow
+RACON_TAPS  ?= 4
+
+export DESIGN_NAME     = racon_top
+export DESIGN_NICKNAME = racon
+export PLATFORM        = ihp-sg13g2
+export RACON_TAPS
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and macros
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES       = $(RACON_BUILD)/synth/racon_top.v
+export SYNTH_NETLIST_FILES = $(RACON_BUILD)/synth/racon_top.v
+export SDC_FILE            = $(RACON_ROOT)/constraints/racon_func.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_64x64_c2_bm_bist \
+           RM_IHPSG13_1P_256x64_c2_bm_bist \
+           RM_IHPSG13_1P_256x32_c2_bm_bist \
+           RM_IHPSG13_1P_256x16_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Die and core
+# ----------------------------------------------------------------------------
+
+# The south edge is pad-limited: 36 pads, a filler at each of the five
+# supply-pad junctions, two corners, and the bond pad and seal ring offset.
+RACON_PAD_WIDTH      = 80
+RACON_SOUTH_PADS     = 36
+RACON_SUPPLY_GAP     = 10
+RACON_SUPPLY_GAPS    = 5
+RACON_RING_CHANNEL   = 30
+RACON_CORE_HEIGHT   ?= 1040
+
+export IO_LENGTH          = 180
+export IO_BONDPAD_SIZE    = 70
+export IO_SEALRING_OFFSET = 70
+
+RACON_PAD_EDGE  := $(shell echo "$(IO_BONDPAD_SIZE) + $(IO_SEALRING_OFFSET) + $(IO_LENGTH)" | bc)
+RACON_DIE_WIDTH := $(shell echo "2 * $(RACON_PAD_EDGE) + $(RACON_SOUTH_PADS) * $(RACON_PAD_WIDTH) + $(RACON_SUPPLY_GAPS) * $(RACON_SUPPLY_GAP)" | bc)
+
+# Core corners sit on the site grid (0.48 by 3.78 um).
+RACON_CORE_X      := $(shell awk 'BEGIN { printf "%.2f", 0.48 * int(($(RACON_PAD_EDGE) + $(RACON_RING_CHANNEL)) / 0.48 + 0.999) }')
+RACON_CORE_Y      := $(shell awk 'BEGIN { printf "%.2f", 3.78 * int(($(RACON_PAD_EDGE) + $(RACON_RING_CHANNEL)) / 3.78 + 0.999) }')
+RACON_CORE_WIDTH  := $(shell awk 'BEGIN { printf "%.2f", 0.48 * int(($(RACON_DIE_WIDTH) - 2 * $(RACON_CORE_X)) / 0.48) }')
+RACON_CORE_HEIGHT_ON_ROWS := $(shell awk 'BEGIN { printf "%.2f", 3.78 * int($(RACON_CORE_HEIGHT) / 3.78) }')
+RACON_DIE_HEIGHT  := $(shell awk 'BEGIN { printf "%.2f", $(RACON_CORE_HEIGHT_ON_ROWS) + 2 * $(RACON_CORE_Y) }')
+
+export DIE_AREA  := 0 0 $(RACON_DIE_WIDTH) $(RACON_DIE_HEIGHT)
+export CORE_AREA := $(RACON_CORE_X) $(RACON_CORE_Y) \
+                   $(shell awk 'BEGIN { printf "%.2f %.2f", $(RACON_CORE_X) + $(RACON_CORE_WIDTH), $(RACON_CORE_Y) + $(RACON_CORE_HEIGHT_ON_ROWS) }')
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FOOTPRINT_TCL       = $(RACON_ROOT)/flow/pad_ring.tcl
+export POST_FLOORPLAN_TCL  = $(RACON_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(RACON_ROOT)/flow/macro_place.tcl
+export PDN_TCL             = $(RACON_ROOT)/flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(RACON_ROOT)/flow/unit_regions.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RACON_ROOT)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL  = $(RACON_ROOT)/flow/place_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
