@@ -77,7 +77,11 @@ capture, ring and half-rate domains, so every flip-flop shifts from the
 ----------
 
 Each reset pin is asserted asynchronously and released through a two-stage
-synchronizer in every domain that it resets. With ``test_mode`` high every
+synchronizer in every domain that it resets. A domain therefore leaves reset
+on the second rising edge of its clock after the pin rises and acts first on
+the third: the ring shift register takes ``ring_din`` from the third rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises, and bits presented on the
+first two are lost. With ``test_mode`` high every
 domain takes its reset from ``core_rst_n`` directly. The minimum low time of
 each pin is 250 ns, which covers five ring cycles, two adc cycles and 35 core
 cycles. The table below gives what each reset does on its own.

@@ -1,5 +1,6 @@
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
+rtl/reset_mux.sv
 rtl/clock_gate.sv
 rtl/clock_mux.sv
 rtl/handshake_source.sv

@@ -43,7 +43,12 @@ module racon_clocks (
   // resets every flip-flop on the scan chains.
   logic ring_reset_source_n;
 
-  assign ring_reset_source_n = test_mode ? core_rst_n : ring_rst_n;
+  reset_mux u_ring_reset_mux (
+    .functional_rst_n (ring_rst_n),
+    .test_rst_n       (core_rst_n),
+    .test_mode        (test_mode),
+    .rst_n_out        (ring_reset_source_n)
+  );
 
   reset_sync u_core_rst_sync (
     .clk         (core_clk),

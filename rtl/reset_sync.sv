@@ -23,7 +23,14 @@ module reset_sync (
     end
   end
 
-  // Test mode takes the pin directly so that scan controls every reset
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  // Test mode takes the pin directly so that scan controls every reset. The
+  // bypass is a kit cell, because synthesis otherwise merges the pin into the
+  // synchronized output and the raw reset reaches every register
+  sg13g2_mux2_1 u_cell (
+    .A0 (stage2),
+    .A1 (async_rst_n),
+    .S  (test_mode),
+    .X  (sync_rst_n)
+  );
 
 endmodule

@@ -61,8 +61,8 @@ module racon_tb;
   // Design and bench components
   // ==========================================================================
 
-  logic        core_rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   logic        adc_iq;
   logic [11:0] adc_data;
   logic        ring_din;
@@ -235,7 +235,10 @@ module racon_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // Both resets start high and fall after 1 ns, so that every register with
+  // an asynchronous reset sees an edge even where its clock is gated off
   task automatic power_up();
+    #(1.0);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     assert_core_reset();
