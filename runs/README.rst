@@ -1,0 +1,41 @@
+.. ============================================================================
+.. README.rst
+.. Table of runs and index of run records
+.. ============================================================================
+
+==================
+Faience-Racon runs
+==================
+
+1 Table of runs
+===============
+
+Each row is one run that reached the named stage. Slack is at the slow
+corner (1.08 V, 125 C) in ``func`` with 5% OCV and 0.2 ns setup uncertainty;
+hold is at the fast corner. Figures before the clock tree use ideal clocks
+and estimated wires. Area is standard-cell area without fill. A dash means
+the stage did not produce the figure. The commit is the one whose files the
+run read.
+
+=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
+#  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area  Util (%)     Note
+=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
+1  e9b421c  synthesis           --        --        --         --        --   --    --           TAPS 3, 4, 5 sizing (sizing)
+2  e9b421c  detailed place      0.000     0.000     -0.27      --        --   --    57.1 / 55.5  Core 1,040 um, over the 56% ceiling (outline)
+3  fdc616f  detailed place      0.000     0.000     -0.27      --        --   --    52.5         Core 1,100 um (outline)
+4  fdc616f  trial global route  --        --        --         8,746     --   --    52.5         Vertical layers across row M (congestion)
+=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
+
+2 Records
+=========
+
+The records below describe the runs that decided something.
+
+==========================  ================================================================
+Record                      Decision
+==========================  ================================================================
+``sizing.rst``              ``TAPS`` stays at 4
+``outline.rst``             Core height 1,100 um for the trial netlist
+``congestion.rst``          Row M crossings are the routing problem
+``function.rst``            Bench, coverage, mutants and crossings on the RTL
+==========================  ================================================================
