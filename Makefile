@@ -41,7 +41,7 @@ unit:
 # Sign-off groups used on every landing
 # ----------------------------------------------------------------------------
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
