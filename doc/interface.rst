@@ -95,7 +95,8 @@ Reset           Domains              Effect
                                      three ring cycles, sets ``STATUS.core_reset`` and refuses
                                      memory requests. After release the core clears the
                                      delay-line, history and state memories and holds
-                                     detection off for eight frames (section 6.4). The ring
+                                     detection off for ``2*TAPS + 7`` frames (section
+                                     6.4). The ring
                                      then sends its configuration again.
 ``ring_rst_n``  ring                 The ring shift register, the ring's configuration copy
                                      and the request bits of both handshakes return to reset.

@@ -281,7 +281,9 @@ module racon_core #(
   logic [23:0] frame_count;
   logic        frame_boundary;
 
-  bin_detector u_detector (
+  bin_detector #(
+    .TAPS (TAPS)
+  ) u_detector (
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_en           (scan_en),

@@ -8,6 +8,7 @@
 ../../rtl/bin_buffer.sv
 ../../rtl/bin_magnitude.sv
 ../../rtl/bin_fraction.sv
+../../rtl/carry_save_product.sv
 ../../rtl/bin_detector.sv
 ../../rtl/tune_lookup.sv
 ../../rtl/descriptor_log.sv
