@@ -111,8 +111,8 @@ module bin_detector #(
   logic       frame_ok;
   logic       pass2_start;
 
-  // The memory wrappers drop enables one cycle after bist_hold, so both
-  // edges of it are covered.
+  // The memory wrappers follow bist_hold one cycle late, so the chain
+  // stays off the memories from its rise to one cycle after its fall.
   assign blocked = bist_hold | bist_hold_delayed;
   assign kill    = blocked | clearing | clear_req;
 
@@ -208,7 +208,7 @@ module bin_detector #(
   end
 
   // State read one cycle after the bin arrives, from registers
-  assign state_rd_en   = stage_valid[1];
+  assign state_rd_en   = stage_valid[1] & ~kill;
   assign state_rd_addr = {3'b000, stage_bin[1]};
 
   // Per-frame enable, taken after the configuration update at the boundary
@@ -217,7 +217,7 @@ module bin_detector #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_enable <= 1'b0;
-    end else if (stage_valid[2] && stage_bin[2] == 5'd0) begin
+    end else if (stage_valid[2] && stage_first[2]) begin
       frame_enable <= cfg_detect_en & (holdoff_left == 5'd0);
     end
   end
@@ -251,24 +251,41 @@ module bin_detector #(
   assign floor_margin = {2'b00, floor_sum} + {2'b00, floor_carry} - {8'd0, level, 5'b00000};
   assign floor_pass   = (cfg_floor_k == 8'd0) | floor_margin[26];
 
-  // Frame maximum and its peak threshold, ready two cycles after the last bin
+  // Frame maximum and the peak threshold T = ceil(F * mmax / 256), so that
+  // the peak test m * 256 >= F * mmax becomes m >= T. T is ready four
+  // cycles after the last bin, from a carry-save product and a split sum.
   logic [13:0] frame_peak;
+  logic [13:0] frame_peak_final;
   logic [21:0] peak_sum;
   logic [21:0] peak_carry;
-  logic [21:0] peak_threshold;
+  logic [9:0]  threshold_low;
+  logic [1:0]  threshold_low_carry;
+  logic [13:0] threshold_sum;
+  logic [13:0] threshold_carry;
+  logic [14:0] peak_level;
+
+  assign threshold_low = {2'b00, peak_sum[7:0]} + {2'b00, peak_carry[7:0]} + 10'd255;
 
   always_ff @(posedge clk) begin
     if (stage_valid[4] && (stage_first[4] || level > frame_peak)) begin
       frame_peak <= level;
     end
+    if (stage_valid[4] && stage_last[4]) begin
+      frame_peak_final <= (level > frame_peak) ? level : frame_peak;
+    end
     if (stage_valid[6] && stage_last[6]) begin
-      peak_threshold <= peak_sum + peak_carry;
+      threshold_low_carry <= threshold_low[9:8];
+      threshold_sum       <= peak_sum[21:8];
+      threshold_carry     <= peak_carry[21:8];
+    end
+    if (stage_valid[7] && stage_last[7]) begin
+      peak_level <= {1'b0, threshold_sum} + {1'b0, threshold_carry} + {13'd0, threshold_low_carry};
     end
   end
 
   carry_save_product #(.WIDTH(14)) u_peak_product (
     .clk           (clk),
-    .value         (frame_peak),
+    .value         (frame_peak_final),
     .factor        (cfg_peak_fraction),
     .partial_sum   (peak_sum),
     .partial_carry (peak_carry)
@@ -436,8 +453,8 @@ module bin_detector #(
 
   assign choice_run       = run_active & run_beats_best;
   assign choice_valid     = choice_run | best_valid;
-  assign run_peak_pass    = {run_level, 8'h00} >= peak_threshold;
-  assign best_peak_pass   = {best_level, 8'h00} >= peak_threshold;
+  assign run_peak_pass    = {1'b0, run_level} >= peak_level;
+  assign best_peak_pass   = {1'b0, best_level} >= peak_level;
   assign choice_peak_pass = choice_run ? run_peak_pass : best_peak_pass;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -535,7 +552,7 @@ module bin_detector #(
   assign fraction_pop = token_valid[3];
 
   // ==========================================================================
-  // Pass 2 peak test and sums
+  // Pass 2 sums and codes
   // ==========================================================================
 
   logic [16:0] held_sum;
@@ -546,7 +563,6 @@ module bin_detector #(
   logic [13:0] held_m;
   logic        held_floor;
   logic [13:0] oldest;
-  logic        qualified;
 
   assign held_sum   = held_state[16:0];
   assign held_open  = held_state[17];
@@ -556,9 +572,8 @@ module bin_detector #(
   assign held_m     = held_level[13:0];
   assign held_floor = held_level[14];
   assign oldest     = hist_rd_data[13:0];
-  assign qualified  = held_floor & ({held_m, 8'h00} >= peak_threshold) & pass2_enable;
 
-  logic        update_qualified;
+  logic        update_floor;
   logic [5:0]  update_level_pk;
   logic [4:0]  update_width_next;
   logic [16:0] update_sum_next;
@@ -570,7 +585,7 @@ module bin_detector #(
   logic [13:0] update_level;
 
   always_ff @(posedge clk) begin
-    update_qualified  <= qualified;
+    update_floor      <= held_floor & pass2_enable;
     update_level_pk   <= peak_code(held_m);
     update_width_next <= !held_open ? 5'd1 : (held_width == 5'd31) ? 5'd31 : held_width + 5'd1;
     update_sum_next   <= held_sum - {3'b000, oldest} + {3'b000, held_m};
@@ -586,6 +601,7 @@ module bin_detector #(
   // Pass 2 pulse update and memory writes
   // ==========================================================================
 
+  logic       qualified;
   logic       pk_takes;
   logic [5:0] pk_next;
   logic [2:0] frac_next;
@@ -593,27 +609,33 @@ module bin_detector #(
   logic       keeps;
   logic       live;
 
+  assign qualified = update_floor & ({1'b0, update_level} >= peak_level);
   assign pk_takes  = ~update_open | (update_level_pk > update_pk);
   assign pk_next   = pk_takes ? update_level_pk : update_pk;
   assign frac_next = pk_takes ? held_fraction : update_frac;
-  assign closes    = (update_open & ~update_qualified)
-                   | (update_qualified & (update_width_next >= pass2_width_max));
-  assign keeps     = update_qualified & ~closes;
+  assign closes    = (update_open & ~qualified) | (qualified & (update_width_next >= pass2_width_max));
+  assign keeps     = qualified & ~closes;
   assign live      = token_valid[3] & pass2_ok & ~kill;
 
   logic clear_write;
+  logic state_write;
+  logic hist_write;
 
   assign clear_write = clearing & ~blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_wr_en <= 1'b0;
-      hist_wr_en  <= 1'b0;
+      state_write <= 1'b0;
+      hist_write  <= 1'b0;
     end else begin
-      state_wr_en <= clear_write | live;
-      hist_wr_en  <= clear_write | (live & ~keeps);
+      state_write <= clear_write | live;
+      hist_write  <= clear_write | (live & ~keeps);
     end
   end
+
+  // A write taken just before bist_hold rose is dropped with its frame
+  assign state_wr_en = state_write & ~blocked;
+  assign hist_wr_en  = hist_write & ~blocked;
 
   always_ff @(posedge clk) begin
     if (clear_write) begin
@@ -647,17 +669,17 @@ module bin_detector #(
       close_live  <= 1'b0;
       open_live   <= 1'b0;
     end else begin
-      active_live <= live & (update_open | update_qualified);
+      active_live <= live & (update_open | qualified);
       close_live  <= live & closes;
       open_live   <= live & keeps;
     end
   end
 
   always_ff @(posedge clk) begin
-    close_width     <= update_qualified ? update_width_next : update_width;
-    close_pk        <= update_qualified ? pk_next : update_pk;
-    close_frac      <= update_qualified ? frac_next : update_frac;
-    close_qualified <= update_qualified;
+    close_width     <= qualified ? update_width_next : update_width;
+    close_pk        <= qualified ? pk_next : update_pk;
+    close_frac      <= qualified ? frac_next : update_frac;
+    close_qualified <= qualified;
     open_pk         <= pk_next;
     open_frac       <= frac_next;
   end
@@ -759,8 +781,8 @@ module bin_detector #(
       run_valid  <= 1'b0;
       tuned_move <= 1'b0;
     end else begin
-      run_valid  <= group_end & ~group_open;
-      tuned_move <= group_end & group_open & group_tuned;
+      run_valid  <= group_end & ~group_open & pass2_ok & ~kill;
+      tuned_move <= group_end & group_open & group_tuned & pass2_ok & ~kill;
     end
   end
 
@@ -822,17 +844,17 @@ module bin_detector #(
   logic [4:0] tuned_peak;
   logic [2:0] tuned_frac;
 
-  assign run_accepted  = (run_width >= pass2_width_min) & (run_width <= pass2_width_max);
+  assign run_accepted = (run_width >= pass2_width_min) & (run_width <= pass2_width_max);
+  assign run_tuned    = tuned_waiting & (run_first <= tuned_target) & (tuned_target <= run_last);
+  assign run_best     = run_accepted & (~accepted_valid | (run_pk > accepted_pk));
 
   // Onset by carry select on the frame number, whose upper part less one is
   // prepared once a frame
-  logic [5:0]  onset_low;
-  logic        onset_borrow;
+  logic [5:0] onset_low;
+  logic       onset_borrow;
 
   assign onset_low    = {1'b0, pass2_frame[4:0]} - {1'b0, run_width} + {5'd0, run_qualified};
   assign onset_borrow = onset_low[5];
-  assign run_tuned     = tuned_waiting & (run_first <= tuned_target) & (tuned_target <= run_last);
-  assign run_best      = run_accepted & (~accepted_valid | (run_pk > accepted_pk));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -949,7 +971,7 @@ module bin_detector #(
 
   state_written_before_read : assert property (
     @(posedge clk) disable iff (!rst_n)
-    state_rd_en |-> !write_due[state_rd_addr[4:0]]
+    !state_rd_en || !write_due[state_rd_addr[4:0]]
   );
 
   state_ports_apart : assert property (
@@ -964,7 +986,7 @@ module bin_detector #(
 
   pass2_apart : assert property (
     @(posedge clk) disable iff (!rst_n)
-    pass2_start |-> !sequence_active && (token_valid == '0)
+    !pass2_start || (!sequence_active && token_valid == '0)
   );
 
 endmodule

@@ -85,11 +85,13 @@ module descriptor_log (
   // Queue entries
   // ==========================================================================
 
-  logic [42:0] entry [DEPTH];
+  // Fields: onset, pk, width, bin, frac
+  logic [42:0]      entry [DEPTH];
   logic [DEPTH-1:0] entry_tuned;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [42:0] stored;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -97,8 +99,6 @@ module descriptor_log (
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
-
-    logic [42:0] stored;
 
     always_ff @(posedge entry_clk) begin
       stored <= {desc_onset, desc_pk, desc_width, desc_bin, desc_frac};
@@ -193,12 +193,12 @@ module descriptor_log (
 
   queue_never_full : assert property (
     @(posedge clk) disable iff (!rst_n)
-    desc_push |-> !full
+    !desc_push || !full
   );
 
   word_returns_on_time : assert property (
     @(posedge clk) disable iff (!rst_n)
-    returning_valid |-> desc_word_valid
+    !returning_valid || desc_word_valid
   );
 
 endmodule

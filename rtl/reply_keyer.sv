@@ -121,15 +121,14 @@ module reply_keyer (
   logic        next_read;
   logic        take_element;
   logic [13:0] element_units;
-  logic [19:0] element_cycles;
 
-  assign element_units  = (element[13:0] == 14'd0) ? 14'd1 : element[13:0];
-  assign element_cycles = {2'b00, element_units, 4'b0000} - 20'd1;
+  // An element lasts its units times 16 cycles, counted down to 1
+  assign element_units = (element[13:0] == 14'd0) ? 14'd1 : element[13:0];
 
   assign start_read   = fetch_done & (action != RETUNE);
   assign take_element = ~abort
                       & (((state == LOCK) & lock_ok & element_valid)
-                       | ((state == PLAY) & (counter == 20'd0) & ~element_last));
+                       | ((state == PLAY) & (counter == 20'd1) & ~element_last));
   assign next_read    = take_element & ~element[14];
 
   assign code_en   = start_read | next_read;
@@ -179,7 +178,7 @@ module reply_keyer (
         key          <= element[15];
         pa_en        <= 1'b1;
         element_last <= element[14];
-        counter      <= element_cycles;
+        counter      <= {2'b00, element_units, 4'b0000};
         state        <= PLAY;
       end else begin
         case (state)
@@ -261,7 +260,7 @@ module reply_keyer (
           end
 
           PLAY: begin
-            if (abort || (counter == 20'd0)) begin
+            if (abort || (counter == 20'd1)) begin
               key   <= 1'b0;
               state <= LOWER_PA;
             end else begin
@@ -304,12 +303,12 @@ module reply_keyer (
 
   retune_only_when_idle : assert property (
     @(posedge clk) disable iff (!rst_n)
-    retune_req |-> state == IDLE
+    !retune_req || state == IDLE
   );
 
   element_ready_in_time : assert property (
     @(posedge clk) disable iff (!rst_n)
-    (state == PLAY && counter == 20'd0 && !element_last && !abort) |-> element_valid
+    !(state == PLAY && counter == 20'd1 && !element_last && !abort) || element_valid
   );
 
 endmodule

@@ -133,7 +133,7 @@ module synth_port (
   // Loads at least two half-rate cycles apart
   loads_apart : assert property (
     @(posedge clk) disable iff (!rst_n)
-    load_strobe |-> !load_pending && !stage_load
+    !load_strobe || (!load_pending && !stage_load)
   );
 
 endmodule
