@@ -8,6 +8,9 @@ LAYPNR  ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 POPPY   ?= poppy
 
+# Four-state simulator for the own checks, with its thread count pinned
+SIM_COMMAND ?= $(POPPY) sim --threads 4
+
 LAYOUT_THREADS = 8
 
 FLOW_BUILD  ?= build/flow
