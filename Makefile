@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow.mk
+include checks.mk
 
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
@@ -15,7 +16,7 @@ SIGNOFF_OUT    = build/signoff
 .PHONY: help model model-check bench unit bench-signoff early floorplan-check ci
 
 help:
-	@echo "targets: model model-check bench unit bench-signoff synth floorplan place ci-flow eqcheck early ci"
+	@echo "targets: model model-check bench unit bench-signoff synth floorplan place ci-flow eqcheck early four-state scan-shift ci"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
