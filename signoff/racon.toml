@@ -169,6 +169,8 @@ lib   = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p0
 name  = "bondpad_70x70"
 lef   = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds   = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib   = { slow = "signoff/views/bondpad_70x70_slow.lib", typical = "signoff/views/bondpad_70x70_typ.lib", fast = "signoff/views/bondpad_70x70_fast.lib" }
+model = ["signoff/views/bondpad_70x70.v"]
 
 # ----------------------------------------------------------------------------
 # Scan ports, which the specification budgets only in shift
@@ -258,3 +260,12 @@ from   = ["u_core.u_bridge.held_write", "u_core.u_bridge.held_select", "u_core.u
           "u_core.u_bridge.held_wdata", "u_core.u_bridge.readback", "u_core.u_bridge.cfg_held",
           "u_core.u_bridge.status_held"]
 reason = "data held stable by a four-phase handshake and taken only after the synchronized request or acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join scan chain segments of different clock trees"
