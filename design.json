@@ -89,7 +89,8 @@
       "+test=nolock",
       "+test=resets",
       "+test=bist",
-      "+test=floor"
+      "+test=floor",
+      "+test=margins"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,6 +26,7 @@ class Scenario:
     bursts: list = field(default_factory=list)
     virus: bool = False
     note: str = ""
+    sigma: float = NOISE_SIGMA
 
     def add(self, b, start, length, amplitude, offset=0.0, phase=0.0):
         # offset in bins, towards higher bin numbers
@@ -37,7 +38,7 @@ class Scenario:
         count = self.frames * ch.FRAME_SAMPLES
         if self.virus:
             return stimulus.full_scale_uniform(count, rng)
-        wave = stimulus.noise(count, NOISE_SIGMA, rng)
+        wave = stimulus.noise(count, self.sigma, rng)
         for frequency, start, length, amplitude, phase in self.bursts:
             wave = wave + stimulus.tone(count, frequency, amplitude, phase, start, length)
         return stimulus.quantize(wave)
@@ -116,6 +117,14 @@ def pulse_stronger():
     return s
 
 
+def spike_offset():
+    s = Scenario("spike_offset", 48, base_config(peak_fraction=64, width_min=2), REPLY_CODE, 105,
+                 note="spike retuned and rejected while a pulse 0.4 bins off bin 21 is open")
+    s.add(4, frame_start(24, 12), 16, 100.0)
+    s.add(21, frame_start(26, 0), 128, 400.0, offset=-0.4, phase=0.4)
+    return s
+
+
 def same_end():
     s = Scenario("same_end", 70, base_config(peak_fraction=64), REPLY_CODE, 106,
                  note="two pulses of different length ending in the same frame")
@@ -138,8 +147,17 @@ def true_width():
     return s
 
 
+def low_noise():
+    # m stays below 16, so each peak code resolves m to one or two LSBs and
+    # the floor test, the peak test and the fraction turn on single LSBs
+    return Scenario("low_noise", 90,
+                    base_config(keyer_en=0, floor_k=6, peak_fraction=136, width_min=1, width_max=1),
+                    REPLY_CODE, 109, sigma=4.0,
+                    note="noise of 4 LSB alone, K = 6, F = 136, one-frame pulses, keyer disabled")
+
+
 ALL = (all_bins, latency, virus, strong_tones, spike_stronger, pulse_stronger,
-       same_end, late_start, true_width)
+       spike_offset, same_end, late_start, true_width, low_noise)
 
 
 # ----------------------------------------------------------------------------
@@ -210,6 +228,13 @@ def check_intent(name, results):
         require(any(19 <= run.peak <= 23 and run.tuned for _, run in accepted), name, "pulse not answered")
         return "retunes {}".format([e[:3] for e in retunes])
 
+    if name == "spike_offset":
+        kinds = [event[1:4] for event in retunes]
+        require(len(kinds) == 2 and kinds[0][0] == "tune" and 2 <= kinds[0][1] <= 6, name, "spike not tuned")
+        require(kinds[1][:2] == ("open", 21) and kinds[1][2] != 4, name, "no open retune off the centre")
+        require(any(run.peak == 21 and run.tuned for _, run in accepted), name, "pulse not answered")
+        return "retunes {}".format(kinds)
+
     if name == "same_end":
         frames = {}
         for frame, run in accepted:
@@ -221,6 +246,18 @@ def check_intent(name, results):
         kinds = [event[1] for event in retunes]
         require(kinds[:2] == ["tune", "reload"], name, "no reload: {}".format(retunes))
         return "tune {} then reload {}".format(retunes[0][2:], retunes[1][2:])
+
+    if name == "low_noise":
+        holdoff = det.holdoff_frames(ch.DEFAULT_TAPS)
+        counts = [len(r.descriptors) for r in results[holdoff:]]
+        runs = [run for _, run in accepted]
+        require(not retunes, name, "retune with the keyer disabled")
+        require(max(max(r.m) for r in results) < 16, name, "m reaches 16")
+        require(min(counts) >= 1 and sum(counts) >= 4 * len(counts), name, "too few descriptors")
+        require(all(run.width == 1 and run.onset == frame for frame, run in accepted), name, "width")
+        require(len({run.frac for run in runs}) >= 5, name, "too few fractions logged")
+        return "{} descriptors in {} frames, {} to {} a frame".format(sum(counts), len(counts),
+                                                                    min(counts), max(counts))
 
     if name == "true_width":
         runs = [run for _, run in accepted if run.peak == 11 and run.tuned]

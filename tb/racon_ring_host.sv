@@ -125,6 +125,25 @@ module racon_ring_host
     frame_active = 1'b0;
   endtask
 
+  // Any number of bits, most significant first, then the latch cycle. No
+  // header is checked, because the bench judges what the ring made of it.
+  task automatic raw_frame(input logic [63:0] bits, input int length);
+    frame_active = 1'b1;
+    for (int bit_index = length - 1; bit_index >= 0; bit_index--) begin
+      @(negedge ring_clk);
+      ring_din   = bits[bit_index];
+      ring_latch = 1'b0;
+    end
+    @(negedge ring_clk);
+    ring_din       = 1'b0;
+    ring_latch     = 1'b1;
+    previous_valid = 1'b0;
+    frame_count++;
+    @(posedge ring_clk);
+    latch_time   = $realtime;
+    frame_active = 1'b0;
+  endtask
+
   // ==========================================================================
   // Register access
   // ==========================================================================

@@ -86,13 +86,20 @@ module racon_synth_monitor (
     previous_pa   = 1'b0;
   endfunction
 
+  // Nothing is judged before the first core reset, since the port starts
+  // from an arbitrary state
+  bit      armed = 1'b0;
+  realtime last_edge_time = -1.0;
+
   // The port registers return to 0 in a core reset
   function automatic void port_reset();
-    previous_word = 12'd0;
-    previous_load = 1'b0;
-    previous_key  = 1'b0;
-    previous_tr   = 1'b0;
-    previous_pa   = 1'b0;
+    armed          = 1'b1;
+    last_edge_time = -1.0;
+    previous_word  = 12'd0;
+    previous_load  = 1'b0;
+    previous_key   = 1'b0;
+    previous_tr    = 1'b0;
+    previous_pa    = 1'b0;
   endfunction
 
   bit failed = 1'b0;
@@ -109,88 +116,88 @@ module racon_synth_monitor (
   // Port checks, on synth_clk rising edges only
   // ==========================================================================
 
-  realtime last_edge_time = -1.0;
-
   always @(posedge synth_clk) begin
-    cycle_count++;
+    if (armed) begin
+      cycle_count++;
 
-    // synth_clk is core_clk divided by two; a held core clock only lengthens it
-    if (last_edge_time >= 0.0 && $realtime - last_edge_time < 2.0 * core_period_ns - 0.01)
-      fail($sformatf("synth_clk period %.3f ns, core_clk period %.4f ns", $realtime - last_edge_time,
-                     core_period_ns));
-    last_edge_time = $realtime;
+      // synth_clk is core_clk divided by two; a held core clock only lengthens it
+      if (last_edge_time >= 0.0 && $realtime - last_edge_time < 2.0 * core_period_ns - 0.01)
+        fail($sformatf("synth_clk period %.3f ns, core_clk period %.4f ns", $realtime - last_edge_time,
+                       core_period_ns));
+      last_edge_time = $realtime;
 
-    if ($isunknown({synth_word, synth_load, synth_key, synth_tr, synth_pa_en}))
-      fail("unknown value on an output");
+      if ($isunknown({synth_word, synth_load, synth_key, synth_tr, synth_pa_en}))
+        fail("unknown value on an output");
 
-    if (synth_load && previous_load)
-      fail("synth_load high for two synth_clk cycles");
-    if (!synth_load && synth_word !== previous_word)
-      fail($sformatf("synth_word changed from %03h to %03h without a load", previous_word, synth_word));
-    if (synth_load && synth_pa_en)
-      fail("load while the amplifier is enabled");
-    if (synth_pa_en && !synth_tr)
-      fail("synth_pa_en high with synth_tr low");
-    if (synth_key && !synth_pa_en)
-      fail("synth_key high with synth_pa_en low");
+      if (synth_load && previous_load)
+        fail("synth_load high for two synth_clk cycles");
+      if (!synth_load && synth_word !== previous_word)
+        fail($sformatf("synth_word changed from %03h to %03h without a load", previous_word, synth_word));
+      if (synth_load && synth_pa_en)
+        fail("load while the amplifier is enabled");
+      if (synth_pa_en && !synth_tr)
+        fail("synth_pa_en high with synth_tr low");
+      if (synth_key && !synth_pa_en)
+        fail("synth_key high with synth_pa_en low");
 
-    if (synth_load) begin
-      if (load_count < MAX_EVENTS) begin
-        load_time[load_count] = $realtime;
-        load_word[load_count] = synth_word;
+      if (synth_load) begin
+        if (load_count < MAX_EVENTS) begin
+          load_time[load_count] = $realtime;
+          load_word[load_count] = synth_word;
+        end
+        load_count++;
+        last_load_time = $realtime;
+        any_load       = 1'b1;
       end
-      load_count++;
-      last_load_time = $realtime;
-      any_load       = 1'b1;
-    end
 
-    if (synth_pa_en && !previous_pa) begin
-      if (any_load && ($realtime - last_load_time) < (lock_blank_cycles - 2) * core_period_ns)
-        fail($sformatf("amplifier enabled %.1f ns after a load, inside the %0d-cycle lock blank",
-                       $realtime - last_load_time, lock_blank_cycles));
-      if (pa_rise_count < MAX_EVENTS)
-        pa_rise_time[pa_rise_count] = $realtime;
-      pa_rise_count++;
-    end
-
-    if (synth_tr && !previous_tr) begin
-      if (tr_rise_count < MAX_EVENTS)
-        tr_rise_time[tr_rise_count] = $realtime;
-      tr_rise_count++;
-    end
-    if (!synth_tr && previous_tr) begin
-      if (tr_fall_count < MAX_EVENTS)
-        tr_fall_time[tr_fall_count] = $realtime;
-      tr_fall_count++;
-    end
-
-    if (synth_key) begin
-      key_cycles++;
-      key_high_time = $realtime;
-    end
-    if (synth_key !== previous_key) begin
-      if (key_edge_count < MAX_EVENTS) begin
-        key_edge_time[key_edge_count]  = $realtime;
-        key_edge_level[key_edge_count] = synth_key;
+      if (synth_pa_en && !previous_pa) begin
+        if (any_load && ($realtime - last_load_time) < (lock_blank_cycles - 2) * core_period_ns)
+          fail($sformatf("amplifier enabled %.1f ns after a load, inside the %0d-cycle lock blank",
+                         $realtime - last_load_time, lock_blank_cycles));
+        if (pa_rise_count < MAX_EVENTS)
+          pa_rise_time[pa_rise_count] = $realtime;
+        pa_rise_count++;
       end
-      key_edge_count++;
-    end
-    if (!synth_pa_en && previous_pa) begin
-      if (pa_fall_count < MAX_EVENTS)
-        pa_fall_time[pa_fall_count] = $realtime;
-      pa_fall_count++;
-    end
 
-    if (trace && (synth_load || synth_key !== previous_key || synth_tr !== previous_tr
-                  || synth_pa_en !== previous_pa))
-      $display("TRACE %12.1f ns synth load %b word %03h key %b tr %b pa_en %b lock %b", $realtime,
-               synth_load, synth_word, synth_key, synth_tr, synth_pa_en, synth_lock);
+      if (synth_tr && !previous_tr) begin
+        if (tr_rise_count < MAX_EVENTS)
+          tr_rise_time[tr_rise_count] = $realtime;
+        tr_rise_count++;
+      end
+      if (!synth_tr && previous_tr) begin
+        if (tr_fall_count < MAX_EVENTS)
+          tr_fall_time[tr_fall_count] = $realtime;
+        tr_fall_count++;
+      end
 
-    previous_word = synth_word;
-    previous_load = synth_load;
-    previous_key  = synth_key;
-    previous_tr   = synth_tr;
-    previous_pa   = synth_pa_en;
+      if (synth_key) begin
+        key_cycles++;
+        key_high_time = $realtime;
+      end
+      if (synth_key !== previous_key) begin
+        if (key_edge_count < MAX_EVENTS) begin
+          key_edge_time[key_edge_count]  = $realtime;
+          key_edge_level[key_edge_count] = synth_key;
+        end
+        key_edge_count++;
+      end
+      if (!synth_pa_en && previous_pa) begin
+        if (pa_fall_count < MAX_EVENTS)
+          pa_fall_time[pa_fall_count] = $realtime;
+        pa_fall_count++;
+      end
+
+      if (trace && (synth_load || synth_key !== previous_key || synth_tr !== previous_tr
+                    || synth_pa_en !== previous_pa))
+        $display("TRACE %12.1f ns synth load %b word %03h key %b tr %b pa_en %b lock %b", $realtime,
+                 synth_load, synth_word, synth_key, synth_tr, synth_pa_en, synth_lock);
+
+      previous_word = synth_word;
+      previous_load = synth_load;
+      previous_key  = synth_key;
+      previous_tr   = synth_tr;
+      previous_pa   = synth_pa_en;
+    end
   end
 
   // ==========================================================================

@@ -40,11 +40,15 @@ module racon_tb;
     forever #(ADC_PERIOD_NS / 2.0) adc_clk = ~adc_clk;
   end
 
+  // A held ring clock stops low, like the core clock
+  bit ring_clock_hold = 1'b0;
+
   initial begin
     #3.7;
     forever begin
       #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      if (!(ring_clock_hold && !ring_clk))
+        ring_clk = ~ring_clk;
     end
   end
 
@@ -110,8 +114,13 @@ module racon_tb;
     .adc_data (adc_data)
   );
 
+  // In test mode the ring runs from core_clk, and so does the host
+  logic host_clk;
+
+  assign host_clk = test_mode ? core_clk : ring_clk;
+
   racon_ring_host ring (
-    .ring_clk   (ring_clk),
+    .ring_clk   (host_clk),
     .ring_rst_n (ring_rst_n),
     .ring_din   (ring_din),
     .ring_latch (ring_latch),
@@ -235,18 +244,26 @@ module racon_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // Both resets start high and fall after 1 ns, so that every register with
-  // an asynchronous reset sees an edge even where its clock is gated off
+  // Both resets start high and fall once every domain has clocked its reset
+  // synchronizer out of reset. Each synchronized reset then falls as well, so
+  // every register with an asynchronous reset sees an edge, even where the
+  // simulator starts the synchronizer at 0.
   task automatic power_up();
-    #(1.0);
+    realtime release_time;
+    #(4.0 * RING_PERIOD_NS + 1.0);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     assert_core_reset();
     #(400.0);
     ring_rst_n = 1'b1;
-    #(13.0);
+    ring.idle(3);
+    set_ring_period(RING_FAST_NS);
     release_core_reset();
-    #(CLEAR_WAIT_NS);
+    release_time = $realtime;
+    watch_clear("power_up.clear", release_time);
+    set_ring_period(RING_PERIOD_NS);
+    if ($realtime < release_time + CLEAR_WAIT_NS)
+      #(release_time + CLEAR_WAIT_NS - $realtime);
   endtask
 
   // ==========================================================================
@@ -267,6 +284,8 @@ module racon_tb;
   endtask
 
   // Polls STATUS until the bit takes the value, or fails after the timeout
+  logic [31:0] waited_status;
+
   task automatic wait_status(input int bit_index, input logic value, input real timeout_ns,
                              input string name, output realtime seen);
     logic [31:0] status;
@@ -275,13 +294,113 @@ module racon_tb;
     forever begin
       read_status(status);
       if (status[bit_index] === value) begin
-        seen = ring.read_time;
+        seen          = ring.read_time;
+        waited_status = status;
         return;
       end
       if ($realtime > limit)
         fail(name, $sformatf("STATUS bit %0d not %b after %.0f ns (STATUS %08h)", bit_index, value,
                              timeout_ns, status));
     end
+  endtask
+
+  // Back-to-back STATUS reads: each frame carries back the previous answer,
+  // so a value is taken every 42 ring cycles
+  localparam int STREAM_MAX = 64;
+
+  logic [31:0] stream_value [STREAM_MAX];
+  realtime     stream_time  [STREAM_MAX];
+
+  task automatic status_stream(input int count);
+    logic [40:0] answer;
+    for (int index = 0; index <= count; index++) begin
+      if (index < count)
+        ring.frame(1'b0, REG_STATUS, 32'd0, answer);
+      else
+        ring.frame(1'b0, REG_ID, 32'd0, answer);
+      if (index > 0)
+        stream_value[index - 1] = answer[31:0];
+      if (index < count)
+        stream_time[index] = ring.latch_time;
+    end
+  endtask
+
+  // From the core's release (no samples arriving) STATUS shows the core in
+  // reset, then the memory clear and hold-off, and nothing else. At least
+  // one value must be taken out of reset before the clear can have ended.
+  localparam int CLEAR_CYCLES = 256;
+
+  task automatic watch_clear(input string name, input realtime release_time);
+    int      during_clear;
+    bit      out_of_reset;
+    realtime clear_end;
+    clear_end    = release_time + (CLEAR_CYCLES - 30) * core_period_ns;
+    during_clear = 0;
+    out_of_reset = 1'b0;
+    status_stream(10);
+    for (int index = 0; index < 10; index++) begin
+      logic [31:0] value;
+      value = stream_value[index];
+      if (value[STATUS_CORE_RESET] === 1'b1) begin
+        if (out_of_reset || (value & ~32'h2) !== 32'h1)
+          fail(name, $sformatf("STATUS %08h at %.1f ns, %.1f ns after the release", value,
+                               stream_time[index], stream_time[index] - release_time));
+      end else begin
+        out_of_reset = 1'b1;
+        if (value !== 32'h2)
+          fail(name, $sformatf("STATUS %08h at %.1f ns, %.1f ns after the release, expected hold-off alone",
+                               value, stream_time[index], stream_time[index] - release_time));
+        if (stream_time[index] < clear_end)
+          during_clear++;
+      end
+    end
+    expect_true(name, during_clear > 0 && out_of_reset,
+                $sformatf("hold-off shown %0d times within %0d core cycles of the release", during_clear,
+                          CLEAR_CYCLES - 30));
+  endtask
+
+  // STATUS is read back to back until bist_done shows and for eight reads
+  // more. From the end of the test the clear runs, so every read with
+  // bist_done set must show hold-off and no BIST running, and at least two
+  // of them must be taken while the clear can still be in progress.
+  task automatic watch_bist_end(input string name, input real timeout_ns, input bit stop_samples,
+                                output realtime done_time);
+    logic [40:0] answer;
+    realtime     taken;
+    realtime     limit;
+    int          after;
+    int          during;
+    limit  = $realtime + timeout_ns;
+    after  = -1;
+    during = 0;
+    ring.frame(1'b0, REG_STATUS, 32'd0, answer);
+    taken = ring.latch_time;
+    while (after < 8) begin
+      logic [31:0] value;
+      ring.frame(1'b0, REG_STATUS, 32'd0, answer);
+      value = answer[31:0];
+      if (value[STATUS_BIST_DONE] === 1'b1) begin
+        if (after < 0) begin
+          after         = 0;
+          done_time     = taken;
+          waited_status = value;
+          if (stop_samples)
+            fork
+              adc.stop();
+            join_none
+        end
+        if (value[STATUS_BIST_BUSY] !== 1'b0 || value[STATUS_HOLDOFF] !== 1'b1)
+          fail(name, $sformatf("STATUS %08h at %.1f ns, %.1f ns after bist_done first showed", value,
+                               taken, taken - done_time));
+        if (taken - done_time < (CLEAR_CYCLES - 30) * core_period_ns - 600.0)
+          during++;
+        after++;
+      end
+      if ($realtime > limit)
+        fail(name, $sformatf("bist_done not shown after %.0f ns (STATUS %08h)", timeout_ns, value));
+      taken = ring.latch_time;
+    end
+    expect_true(name, during >= 2, $sformatf("hold-off shown in %0d reads early in the clear", during));
   endtask
 
   task automatic clear_sticky();
@@ -541,8 +660,20 @@ module racon_tb;
     read_status(status);
     expect_equal("ring.status_idle", 32'h0000_0002, status);
 
-    // Frames are counted and end the hold-off after eight
-    adc.start(adc.MODE_NOISE, 16 * 20);
+    // Frames are counted, and the hold-off ends after exactly fifteen
+    adc.start(adc.MODE_NOISE, 16 * 14);
+    adc.wait_done();
+    #(2000.0);
+    read_status(status);
+    expect_equal("ring.status_holdoff_14", 32'h0000_0002, status);
+    read_register(REG_FRAME_COUNT, value);
+    expect_equal("ring.frame_count_14", 14, value);
+    adc.start(adc.MODE_NOISE, 16);
+    adc.wait_done();
+    #(2000.0);
+    read_status(status);
+    expect_equal("ring.status_holdoff_15", 32'h0000_0000, status);
+    adc.start(adc.MODE_NOISE, 16 * 5);
     adc.wait_done();
     #(2000.0);
     read_status(status);
@@ -590,6 +721,19 @@ module racon_tb;
     expect_equal("ring.mem_address", 32'h77, value);
     read_register(REG_MEM_WDATA_LO, value);
     expect_equal("ring.mem_wdata_lo", 32'h1234_5678, value);
+
+    // WDATA_HI keeps its value through writes to the other window registers
+    ring.write_register(REG_MEM_WDATA_HI, 32'h0000_C0DE);
+    ring.write_register(REG_MEM_SELECT, MEM_CODE);
+    ring.write_register(REG_MEM_WDATA_LO, 32'h9ABC_DEF0);
+    read_register(REG_MEM_WDATA_HI, value);
+    expect_equal("ring.mem_wdata_hi", 32'h0000_C0DE, value);
+    read_register(REG_MEM_ADDRESS, value);
+    expect_equal("ring.mem_address_after_write", 32'h78, value);
+    ring.memory_read(MEM_CODE, 8'h77, word);
+    expect_equal("ring.code_ram_cut", 64'h5678, word);
+    read_register(REG_MEM_WDATA_HI, value);
+    expect_equal("ring.mem_wdata_hi_kept", 32'h0000_C0DE, value);
 
     // Memory windows, with widths, wrap-around and auto-increment
     check_window_block("ring.coef_ram", MEM_COEF, 8'h30, 16, 64'hC0EF_0000_F00D_0000);
@@ -652,14 +796,17 @@ module racon_tb;
     ring.write_register(REG_MEM_READ, 32'd0);
     read_status(status);
     expect_equal("ring.mem_overrun", 32'h114, status & 32'h11C);
-    wait_status(STATUS_BIST_DONE, 1'b1, 40000.0, "ring.bist_done", seen);
+    set_ring_period(RING_FAST_NS);
+    watch_bist_end("ring.bist_end", 40000.0, 1'b0, seen);
+    set_ring_period(RING_PERIOD_NS);
+    expect_equal("ring.bist_done_clear", 32'h10A, waited_status & 32'h10E);
     read_status(status);
-    expect_equal("ring.bist_finished", 32'h108, status & 32'h11C);
+    expect_equal("ring.bist_finished", 32'h10A, status & 32'h11E);
     read_register(REG_BIST_RESULT, value);
     expect_equal("ring.bist_result", 0, value);
     ring.write_register(REG_STICKY_CLEAR, 32'hFFFF_FFFF);
     read_status(status);
-    expect_equal("ring.sticky_clear_all", 32'h08, status & 32'h1FD);
+    expect_equal("ring.sticky_clear_all", 32'h0A, status & 32'h1FF);
 
     // A ring reset returns the configuration and the sticky bits to reset
     ring.write_register(REG_CONTROL, 32'h2);
@@ -676,6 +823,83 @@ module racon_tb;
 
     pass("ring.frame_format", $sformatf("%0d frames, every answer header matched its frame", ring.frame_count));
     expect_true("ring.period", ring_period_ns == RING_PERIOD_NS, $sformatf("ring_clk %.1f ns", ring_period_ns));
+
+    check_ring_release("ring.release");
+    set_ring_period(RING_FAST_NS);
+    check_ring_release("ring.release_fast");
+    set_ring_period(RING_PERIOD_NS);
+    check_test_mode();
+  endtask
+
+  // ==========================================================================
+  // Ring release and test mode
+  // ==========================================================================
+
+  // The ring shift register takes ring_din from the third rising edge after
+  // ring_rst_n rises. Streams start on the first edge, so the first two bits
+  // are lost and the latch executes what the last bits built.
+  task automatic ring_release(input logic [63:0] bits, input int length);
+    ring.idle(2);
+    ring_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    ring.raw_frame(bits, length);
+  endtask
+
+  task automatic check_ring_release(input string name);
+    logic [40:0] answer;
+    logic [31:0] value;
+
+    // A write to 0x80 that loses its write bit and the top address bit reads ID
+    ring_release({23'd0, 1'b1, 8'h80, 32'hA5C3_0F96}, 41);
+    ring.frame(1'b0, REG_ID, 32'd0, answer);
+    expect_equal({name, ".first_edge"}, {1'b0, REG_ID, ID_VALUE}, answer);
+
+    // With one bit more, the frame lands as a read of CONTROL, not as a write
+    ring_release({22'd0, 2'b11, REG_CONTROL, 32'h0000_0005}, 42);
+    ring.frame(1'b0, REG_ID, 32'd0, answer);
+    expect_equal({name, ".second_edge"}, {1'b0, REG_CONTROL, 32'd0}, answer);
+    read_register(REG_CONTROL, value);
+    expect_equal({name, ".no_write"}, 32'd0, value);
+  endtask
+
+  // With test_mode high every domain, the ring included, runs from core_clk
+  // and takes its reset from core_rst_n. The ring clock is stopped and the
+  // host shifts on core_clk. The synthesizer port runs at the core rate
+  // here, so its monitor rests until the next reset.
+  task automatic check_test_mode();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [63:0] word;
+
+    ring.write_register(REG_FLOOR_K, 32'h33);
+    ring.idle(2);
+    synth.armed     = 1'b0;
+    core_rst_n      = 1'b0;
+    ring_clock_hold = 1'b1;
+    #(RESET_MIN_NS);
+    test_mode = 1'b1;
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+    ring.idle(8);
+
+    read_register(REG_ID, value);
+    expect_equal("test_mode.id", ID_VALUE, value);
+    check_config_values("test_mode.reset_value", CONFIG_RESET);
+    ring.write_register(REG_FLOOR_K, 32'h5A);
+    ring.write_register(REG_CONTROL, 32'h6);
+    read_register(REG_FLOOR_K, value);
+    expect_equal("test_mode.floor_k", 32'h5A, value);
+    read_register(REG_CONTROL, value);
+    expect_equal("test_mode.control", 32'h6, value);
+    ring.memory_write(MEM_CAL, 8'h3C, 64'h0000_0000_1234_5678);
+    ring.memory_read(MEM_CAL, 8'h3C, word);
+    expect_equal("test_mode.cal_ram", 64'h1234_5678, word);
+    read_status(status);
+    expect_equal("test_mode.status", 32'h2, status);
+    expect_true("test_mode.ring_clock", ring_clk === 1'b0, "ring_clk held low throughout");
   endtask
 
   // ==========================================================================
@@ -824,9 +1048,11 @@ module racon_tb;
   localparam real BOUND_CONTEND_CYCLES = 208.0;
   localparam real BOUND_OTHER_CYCLES   = 288.0;
 
+  // Samples come with irregular gaps, so frames arrive at uneven intervals
   task automatic test_sweep();
     watchdog_ns = 2.0e6;
     prepare_case("chip/all_bins");
+    adc.gaps = 1'b1;
     run_case("sweep", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
     check_frame_count("sweep.frame_count", expected.frame_count);
     expect_equal("sweep.no_load", 0, synth.load_count);
@@ -865,12 +1091,45 @@ module racon_tb;
     run_case("spike.spike_stronger", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
     next_case("chip/pulse_stronger");
     run_case("spike.pulse_stronger", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    next_case("chip/spike_offset");
+    run_case("spike.spike_offset", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
   endtask
+
+  // The ring rewrites every memory that detection reads with the words it
+  // already holds, so filter reads, lookups and code reads meet ring writes
+  // throughout the case. The results must not change. The calibration words
+  // rewritten are those around each logged bin.
+  bit traffic_stop;
+  bit traffic_done;
 
   task automatic test_twoend();
     watchdog_ns = 1.0e6;
     prepare_case("chip/same_end");
-    run_case("twoend", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    set_ring_period(RING_FAST_NS);
+    traffic_stop = 1'b0;
+    traffic_done = 1'b0;
+    start_case(1'b0);
+    fork
+      begin
+        int round;
+        round = 0;
+        while (!traffic_stop) begin
+          descriptor_t logged;
+          logged = descriptor_t'(expected.descriptor_value[round % expected.descriptor_count]);
+          ring.memory_write_block(MEM_COEF, 8'((round * 4) % 32), 4, chip_coef);
+          ring.memory_write_block(MEM_CAL, 8'((int'(logged.bin) - 1) * 8), 24, chip_cal);
+          ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, chip_code);
+          round++;
+        end
+        traffic_done = 1'b1;
+      end
+    join_none
+    finish_case(4000.0);
+    traffic_stop = 1'b1;
+    wait (traffic_done);
+    check_retunes("twoend", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    check_descriptors("twoend");
+    expect_sticky("twoend.sticky", 32'd0);
   endtask
 
   // The reply also runs with a start delay and from a moved, longer code,
@@ -918,6 +1177,85 @@ module racon_tb;
                 $sformatf("T/R %.1f cycles after frame %0d ends, start delay %0d cycles", delay,
                           expected.descriptor_frame[0], FLOOR_START_DELAY * 16));
     check_reply("floor", pa_index, key_index, synth.tr_fall_count - 1);
+  endtask
+
+  // ==========================================================================
+  // Test margins: low-level noise, decisions on single LSBs of m
+  // ==========================================================================
+
+  // The stream holds at these frame counts. No sample follows the last frame
+  // before a hold, so that frame must finish on its own. The log, frame count
+  // and STATUS must then be exact, and the new descriptors are read.
+  localparam int MARGIN_HOLDS [14] = '{14, 15, 16, 19, 25, 32, 38, 47, 55, 61, 70, 77, 84, 88};
+
+  task automatic check_log_range(input string name, input int first, input int last);
+    logic [63:0] image [256];
+    if (last <= first)
+      return;
+    ring.memory_read_block(MEM_LOG, 8'((case_log_address + first) % 256), last - first, image);
+    for (int index = first; index < last; index++) begin
+      logic [63:0] want;
+      logic [63:0] got;
+      want        = expected.descriptor_value[index];
+      want[63:56] = want[63:56] + case_log_count[7:0];
+      got         = image[(case_log_address + index) % 256];
+      if (((got ^ want) & expected.descriptor_mask[index]) !== 64'd0)
+        fail($sformatf("%s.descriptor[%0d]", name, index),
+             $sformatf("frame %0d expected %s actual %s", expected.descriptor_frame[index],
+                       descriptor_text(want), descriptor_text(got)));
+    end
+    pass($sformatf("%s.descriptors[%0d:%0d]", name, first, last - 1),
+         $sformatf("frames %0d to %0d", expected.descriptor_frame[first], expected.descriptor_frame[last - 1]));
+  endtask
+
+  task automatic test_margins();
+    int          checked;
+    int          count;
+    int          address;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    watchdog_ns = 2.0e6;
+    prepare_case("chip/low_noise");
+    set_ring_period(RING_FAST_NS);
+    adc.gaps    = 1'b1;
+    adc.hold_at = 16 * MARGIN_HOLDS[0];
+    start_case(1'b0);
+    checked = 0;
+
+    foreach (MARGIN_HOLDS[index]) begin
+      int frames;
+      int total;
+      frames = MARGIN_HOLDS[index];
+      adc.hold_at = 16 * frames;
+      adc.wait_sent(16 * frames);
+      #(1500.0);
+      total = expected.descriptors_total[frames - 1];
+      read_log_status(count, address);
+      if (count - case_log_count != total || address != (case_log_address + total) % 256)
+        fail($sformatf("margins.hold_%0d", frames),
+             $sformatf("LOG_STATUS count %0d address %0d after %0d frames, expected %0d descriptors",
+                       count - case_log_count, address, frames, total));
+      read_register(REG_FRAME_COUNT, value);
+      if (value !== frames)
+        fail($sformatf("margins.hold_%0d", frames), $sformatf("FRAME_COUNT %0d", value));
+      read_status(status);
+      if (status !== ((frames < 15) ? 32'h2 : 32'h0))
+        fail($sformatf("margins.hold_%0d", frames), $sformatf("STATUS %08h", status));
+      pass($sformatf("margins.hold_%0d", frames),
+           $sformatf("%0d descriptors, STATUS %08h", total, status));
+      check_log_range("margins", checked, total);
+      checked = total;
+    end
+
+    adc.hold_at = -1;
+    finish_case(3000.0);
+    check_log_range("margins", checked, expected.descriptor_count);
+    read_log_status(count, address);
+    expect_equal("margins.log_count", expected.descriptor_count, count - case_log_count);
+    check_frame_count("margins.frame_count", expected.frame_count);
+    expect_equal("margins.no_load", 0, synth.load_count);
+    expect_sticky("margins.sticky", 32'd0);
   endtask
 
   // ==========================================================================
@@ -1421,15 +1759,15 @@ module racon_tb;
     expect_equal("bist.request_waits", 32'h14, status & 32'h1FC);
 
     // Samples stop as soon as bist_done shows, before the clear can end
-    wait_status(STATUS_BIST_DONE, 1'b1, 60000.0, "bist.done", done_time);
-    adc.stop();
+    watch_bist_end("bist.end", 60000.0, 1'b1, done_time);
+    expect_equal("bist.done_clear", 32'h0A, waited_status & 32'h1EE);
     duration = cycles(done_time - launch_time);
     expect_true("bist.duration", duration > 2500.0 && duration < 3500.0,
                 $sformatf("bist_done %.0f core cycles after the launch", duration));
     read_register(REG_BIST_RESULT, value);
     expect_equal("bist.result", 32'h0, value);
     read_status(status);
-    expect_equal("bist.status", 32'h08, status & 32'h1FD);
+    expect_equal("bist.status", 32'h0A, status & 32'h1FF);
     read_register(REG_MEM_RDATA_LO, value);
     expect_equal("bist.request_after", 32'h0, value);
 
@@ -1472,6 +1810,7 @@ module racon_tb;
       "resets":  test_resets();
       "bist":    test_bist();
       "floor":   test_floor();
+      "margins": test_margins();
       default:   fail("bench", {"unknown test ", test_name});
     endcase
 
