@@ -8,8 +8,8 @@ set_clock_uncertainty -setup 0.2  [get_clocks ring_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks ring_clk]
 
 set ring_inputs [get_ports {ring_din ring_latch}]
-set_input_delay {*}[at_mean_arrival ring_clk] -max 20.0 $ring_inputs
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0  $ring_inputs
+set_input_delay -clock ring_clk -max 20.0 $ring_inputs
+set_input_delay -clock ring_clk -min 0.0  $ring_inputs
 
-set_output_delay {*}[at_mean_arrival ring_clk] -max 25.0 [get_ports ring_dout]
-set_output_delay {*}[at_mean_arrival ring_clk] -min 0.0  [get_ports ring_dout]
+set_output_delay -clock ring_clk -max 25.0 [get_ports ring_dout]
+set_output_delay -clock ring_clk -min 0.0  [get_ports ring_dout]

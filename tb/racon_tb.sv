@@ -52,9 +52,14 @@ module racon_tb;
     end
   end
 
+  // The virus run pins the ring at its specified period once activity is
+  // steady, because power is signed off at that period
+  bit ring_period_pinned = 1'b0;
+
   task automatic set_ring_period(input real period_ns);
     @(posedge ring_clk);
-    ring_period_ns = period_ns;
+    if (!ring_period_pinned)
+      ring_period_ns = period_ns;
   endtask
 
   function automatic real cycles(input realtime span);
@@ -650,7 +655,8 @@ module racon_tb;
     read_register(REG_FRAME_COUNT, value);
     expect_equal("ring.reset_value.frame_count", 0, value);
     for (int address = REG_MEM_SELECT; address <= REG_MEM_RDATA_HI; address++) begin
-      if (address == REG_MEM_READ)
+      // MEM_RDATA has no reset value and is undefined until the first read
+      if (address == REG_MEM_READ || address == REG_MEM_RDATA_LO || address == REG_MEM_RDATA_HI)
         continue;
       read_register(address, value);
       expect_equal($sformatf("ring.reset_value[%02h]", address), 0, value);
@@ -1391,6 +1397,8 @@ module racon_tb;
       fail("virus.case", "the case is too short for the measurement window");
 
     start_case(1'b1);
+    set_ring_period(RING_PERIOD_NS);
+    ring_period_pinned = 1'b1;
 
     // Steady activity: the log is written every frame and the key is on
     wait (synth.key_cycles > 0);
