@@ -12,19 +12,21 @@ Faience-Racon runs
 
 Each row is one run that reached the named stage. Slack is at the slow
 corner (1.08 V, 125 C) in ``func`` with 5% OCV and 0.2 ns setup uncertainty;
-hold is at the fast corner. Figures before the clock tree use ideal clocks
+hold is the worst over every mode and corner. DRC counts the kit deck's
+markers. Figures before the clock tree use ideal clocks
 and estimated wires. Area is standard-cell area without fill. A dash means
 the stage did not produce the figure. The commit is the one whose files the
 run read.
 
-=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
-#  Commit   Stage reached       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area  Util (%)     Note
-=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
-1  e9b421c  synthesis           --        --        --         --        --   --    --           TAPS 3, 4, 5 sizing (sizing)
-2  e9b421c  detailed place      0.000     0.000     -0.27      --        --   --    57.1 / 55.5  Core 1,040 um, over the 56% ceiling (outline)
-3  fdc616f  detailed place      0.000     0.000     -0.27      --        --   --    52.5         Core 1,100 um (outline)
-4  fdc616f  trial global route  --        --        --         8,746     --   --    52.5         Vertical layers across row M (congestion)
-=  =======  ==================  ========  ========  =========  ========  ===  ====  ===========  =============================================
+=  ======  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+#  Commit   Stage reached           WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC           Area (um2)  Util (%)     Note
+=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+1  e9b421c  synthesis               --        --        --         --        --            --          --           TAPS 3, 4, 5 sizing (sizing)
+2  e9b421c  detailed place          0.000     0.000     -0.27      --        --            --          57.1 / 55.5  Core 1,040 um, over the 56% ceiling (outline)
+3  fdc616f  detailed place          0.000     0.000     -0.27      --        --            --          52.5         Core 1,100 um (outline)
+4  fdc616f  trial global route      --        --        --         8,746     --            --          52.5         Vertical layers across row M (congestion)
+5  f7a5fbd  routed, whole sign-off  +0.164    0.000     +0.031     0         72 (density)  939,143     55.1         No fill or seal ring (signoff_1)
+=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
 =========
@@ -38,4 +40,5 @@ Record                      Decision
 ``outline.rst``             Core height 1,100 um for the trial netlist
 ``congestion.rst``          Row M crossings are the routing problem
 ``function.rst``            Bench, coverage, mutants and crossings on the RTL
+``signoff_1.rst``           First whole sign-off: what passed, causes of the misses
 ==========================  ================================================================
