@@ -18,7 +18,7 @@ and estimated wires. Area is standard-cell area without fill. A dash means
 the stage did not produce the figure. The commit is the one whose files the
 run read.
 
-=  ======  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 #  Commit   Stage reached           WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC           Area (um2)  Util (%)     Note
 =  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 1  e9b421c  synthesis               --        --        --         --        --            --          --           TAPS 3, 4, 5 sizing (sizing)
