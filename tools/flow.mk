@@ -62,8 +62,9 @@ LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 
 # The layout flow takes the netlist as its synthesis result: its own
 # synthesis steps are marked done, in order, so that make starts at the
-# floorplan whenever the netlist, the constraints or a layout script change.
-LAYOUT_SCRIPTS = flow/config.mk $(filter-out flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl))
+# floorplan whenever the netlist, the constraints or a floorplan or
+# placement script change. Later stages restart by their own scripts.
+LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_STAGE_SCRIPTS) flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl))
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SCRIPTS)
 	mkdir -p $(LAYOUT_RESULTS)
