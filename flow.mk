@@ -1,11 +1,17 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement targets
+# Synthesis, layout, check and hand-off targets
 # ============================================================================
+
+# Scripts of the stages after placement; a change to one of them restarts
+# the flow at its stage alone.
+CTS_SCRIPTS        = flow/clock_gates.tcl flow/cluster.tcl flow/cts_post.tcl flow/modes.tcl
+ROUTE_SCRIPTS      = flow/global_route_pre.tcl flow/global_route_post.tcl flow/modes.tcl
+LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place ci-flow eqcheck
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check check-faults ci-flow eqcheck
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -21,6 +27,12 @@ LAYOUT_LEFS      = $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef $(PLATFORM_DIR_IHP)/l
 SLOW_LIBS        = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                    $(PLATFORM_DIR_IHP)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                    $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR_IHP)/lib/$(sram)_slow_1p08V_125C.lib)
+TYP_LIBS         = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                   $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR_IHP)/lib/$(sram)_typ_1p20V_25C.lib)
+FAST_LIBS        = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(PLATFORM_DIR_IHP)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                   $(foreach sram,$(SRAM_NAMES),$(SRAM_DIR_IHP)/lib/$(sram)_fast_1p32V_m55C.lib)
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --taps $(RACON_TAPS)
 
@@ -50,6 +62,119 @@ place: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(PLACE_REPORT)
 	$(LAYOUT_IMAGE) $(LAYOUT_RESULTS)/3_place.def $(abspath $(FLOW_BUILD))/place.png
 	$(FLOORPLAN_CHECK) --def $(LAYOUT_RESULTS)/3_place.def --stage place
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+
+# Each stage keeps its database. A stage whose scripts are newer than its
+# database is cleared, so that it and the stages after it run again.
+restart_stage = if [ -f $(LAYOUT_RESULTS)/$(2) ] && [ -n "$$(find $(3) -newer $(LAYOUT_RESULTS)/$(2))" ]; then \
+	  echo "$(1) scripts changed: the flow restarts there"; \
+	  $(LAYOUT_MAKE) $(if $(filter cts,$(1)),clean_cts) clean_route clean_finish; fi
+
+cts: $(LAYOUT_RESULTS)/1_2_yosys.v
+	$(call restart_stage,cts,4_1_cts.odb,$(CTS_SCRIPTS))
+	$(LAYOUT_MAKE) cts
+
+route: cts
+	$(call restart_stage,route,5_1_grt.odb,$(ROUTE_SCRIPTS))
+	$(LAYOUT_MAKE) route
+
+# ----------------------------------------------------------------------------
+# Final layout, seal ring and fill
+# ----------------------------------------------------------------------------
+
+FINAL_DIR   = $(FLOW_BUILD)/final
+FINAL_DEF   = $(FINAL_DIR)/racon_top.def
+FINAL_GDS   = $(FINAL_DIR)/racon_top.gds
+FINAL_SPEF  = $(FINAL_DIR)/racon_top.spef
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_LAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+# The kit's seal ring script takes the die height as its width. Its fill
+# script runs without the Activ and poly step, which takes far too long on
+# a die of this size. scripts/activ_fill.py fills Activ and poly and tops
+# up the metal fill in the narrow spaces that the kit's fill leaves.
+final: route
+	$(LAYOUT_MAKE) finish
+	mkdir -p $(FINAL_DIR)
+	python3 scripts/final_def.py $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/racon_top.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_SPEF)
+	size=$$(awk '/^DIEAREA/ { print $$8 / 1000.0, $$7 / 1000.0; exit }' $(FINAL_DEF)) && \
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(LAYOUT_RESULTS)/6_final.gds \
+	  -rd width=$${size% *} -rd height=$${size#* } -rd output=$(FINAL_DIR)/sealed.gds > $(FINAL_DIR)/sealring.log 2>&1
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL_DIR)/metal_filled.gds -rd no_activ \
+	  $(FINAL_DIR)/sealed.gds > $(FINAL_DIR)/filler.log 2>&1
+	$(PYTHON_EXE) scripts/activ_fill.py --gds $(FINAL_DIR)/metal_filled.gds --output $(FINAL_GDS) \
+	  > $(FINAL_DIR)/activ_fill.log 2>&1
+	rm -f $(FINAL_DIR)/sealed.gds $(FINAL_DIR)/metal_filled.gds
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/final_timing.tcl) \
+	  RACON_REPORT=$(abspath $(FLOW_BUILD))/final_timing.txt > $(FLOW_BUILD)/final_timing.log 2>&1
+	cat $(FLOW_BUILD)/final_timing.txt
+
+# ----------------------------------------------------------------------------
+# Checks on the final layout
+# ----------------------------------------------------------------------------
+
+SKEW_LIMIT = 0.7
+CHECK_DIR  = $(FLOW_BUILD)
+
+# Core clock skew over every sink, one corner a session as sign-off times
+skew-check:
+	@for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$libs" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(FINAL_SPEF) \
+	  RACON_SDC=$(SDC_FUNC) RACON_CORNER=$$corner RACON_SKEW_LIMIT=$(SKEW_LIMIT) \
+	  RACON_REPORT=$(abspath $(CHECK_DIR))/skew_$$corner.txt \
+	  openroad -no_splash -exit scripts/check_clock_skew.tcl > $(CHECK_DIR)/skew_$$corner.log 2>&1; \
+	  status=$$?; grep '^check_clock_skew' $(CHECK_DIR)/skew_$$corner.log || tail -5 $(CHECK_DIR)/skew_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# TopMetal2 spacing of wide lines in the supply grid (TM2.bR)
+grid-check:
+	python3 scripts/check_topmetal2_spacing.py --def $(FINAL_DEF)
+
+# Metal, Activ and poly density by the kit's deck
+density-check:
+	rm -rf $(FLOW_BUILD)/density && mkdir -p $(FLOW_BUILD)/density
+	cd $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc && \
+	  PDK=ihp-sg13g2 $(PYTHON_EXE) run_drc.py --path=$(abspath $(FINAL_GDS)) --topcell=racon_top \
+	  --run_dir=$(abspath $(FLOW_BUILD))/density --density_only --density_thr=$(LAYOUT_THREADS) \
+	  > $(abspath $(FLOW_BUILD))/density/density.log 2>&1
+	python3 scripts/check_density_report.py $(FLOW_BUILD)/density
+
+layout-checks: skew-check grid-check density-check
+
+# Each layout check must fail on a fault planted in the final DEF.
+FAULT_DIR = $(FLOW_BUILD)/faults
+
+check-faults:
+	mkdir -p $(FAULT_DIR)
+	python3 tests/cases/layout/grid_fault.py $(FINAL_DEF) $(FAULT_DIR)/grid.def
+	if python3 scripts/check_topmetal2_spacing.py --def $(FAULT_DIR)/grid.def; then \
+	  echo "check-faults: the grid check passed a planted fault"; exit 1; fi
+	RACON_LEFS="$(LAYOUT_LEFS)" RACON_DEF=$(FINAL_DEF) RACON_FAULT_DEF=$(FAULT_DIR)/skew.def \
+	  openroad -no_splash -exit tests/cases/layout/clock_skew_fault.tcl > $(FAULT_DIR)/skew.log 2>&1
+	if $(MAKE) --no-print-directory -f flow.mk skew-check FINAL_DEF=$(FAULT_DIR)/skew.def CHECK_DIR=$(FAULT_DIR); then \
+	  echo "check-faults: the skew check passed a planted fault"; exit 1; fi
+	@echo "check-faults: every layout check failed on its fault"
+
+# ----------------------------------------------------------------------------
+# Placement to GDS
+# ----------------------------------------------------------------------------
+
+layout:
+	start=$$(date +%s); \
+	$(MAKE) -f flow.mk place final || exit 1; \
+	$(LAYOUT_IMAGE) $(FINAL_DEF) $(abspath $(FLOW_BUILD))/final.png; \
+	status=0; $(MAKE) -f flow.mk layout-checks > $(FLOW_BUILD)/layout_checks.log 2>&1 || status=1; \
+	cat $(FLOW_BUILD)/layout_checks.log; \
+	python3 scripts/layout_summary.py --build $(FLOW_BUILD) --results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) \
+	  --reports $(LAYOUT_WORK)/reports/ihp-sg13g2/racon/base --seconds $$(( $$(date +%s) - start )); \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -14,8 +14,8 @@ source constraints/racon_common.sdc
 # Shift mode: every domain takes core_clk through its test clock mux.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift mode: every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that both the shift paths and the capture paths
+# between domains are timed at the shift clock.
 
 # Shift mode: the core reset pin is held inactive so that no domain clears
 # while the chains shift.

@@ -19,6 +19,7 @@ export RACON_TAPS
 export VERILOG_FILES       = $(RACON_BUILD)/synth/racon_top.v
 export SYNTH_NETLIST_FILES = $(RACON_BUILD)/synth/racon_top.v
 export SDC_FILE            = $(RACON_ROOT)/constraints/racon_func.sdc
+export RACON_CONSTRAINTS   = $(RACON_ROOT)/constraints
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS    = RM_IHPSG13_2P_256x32_c2_bm_bist \
@@ -71,8 +72,10 @@ export CORE_AREA := $(RACON_CORE_X) $(RACON_CORE_Y) \
 # ----------------------------------------------------------------------------
 
 export FOOTPRINT_TCL       = $(RACON_ROOT)/flow/pad_ring.tcl
+export MAKE_TRACKS         = $(RACON_ROOT)/flow/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(RACON_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RACON_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL         = $(RACON_ROOT)/flow/rows.tcl
 export PDN_TCL             = $(RACON_ROOT)/flow/pdn.tcl
 
 # ----------------------------------------------------------------------------
@@ -88,8 +91,35 @@ export POST_GLOBAL_PLACE_TCL  = $(RACON_ROOT)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL  = $(RACON_ROOT)/flow/place_repair.tcl
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+# The gate copies and their leaf buffers are built before the tree, which
+# is then built above the gates alone; see flow/clock_gates.tcl. The tree
+# is repaired in every mode after it is built.
+export PRE_CTS_TCL            = $(RACON_ROOT)/flow/clock_gates.tcl
+export CTS_ARGS               = -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RACON_ROOT)/flow/cts_post.tcl
+export SKIP_PIN_SWAP          = 1
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER            = Metal2
+export MAX_ROUTING_LAYER            = Metal5
+export PRE_GLOBAL_ROUTE_TCL         = $(RACON_ROOT)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(RACON_ROOT)/flow/global_route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Fill cells and reports
+# ----------------------------------------------------------------------------
+
+# Filler cells only: decap cells break the kit's rule M1.b.
+export FILL_CELLS          = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export SKIP_REPORT_METRICS = 1

@@ -1,9 +1,10 @@
 # ============================================================================
 # global_place_post.tcl
-# Scan stitching and region release after global placement
+# Scan stitching, fanout trees and region release
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 # Release the unit regions, so that repair buffers and legalization are
 # free to use every row.

@@ -15,8 +15,10 @@ set macro_gap        40.0
 set channel_a_height 420.0
 set register_channel 60.0
 set east_opening     150.0
-set opening_margin   10.0
+set opening_margin   2.0
+set cal_gap_extra    8.0
 set log_ram_east     100.0
+set log_ram_channel  120.0
 set halo             8.0
 set pin_side_halo    4.0
 set sliver_width     60.0
@@ -80,14 +82,19 @@ proc place_memory {inst x y orientation} {
 # two rows are aligned so that each delay-line pair shares the filter logic.
 # Every signal between channel A and the south band crosses row M in one
 # of its gaps or in its east opening, so the gaps take all the width that
-# the opening can spare.
+# the opening can spare. The gap between state_ram and cal_ram is 8 um
+# wider than the others: the cal_ram read bus and the configuration buses
+# to the detector and the keyer cross there, and at 61 um it was the only
+# gap left over capacity after global routing.
 set slot_width [width_of [lindex $delay_lines 0]]
 set row_m_width [expr { 3 * $slot_width + [width_of $cal_ram] }]
 set spare [expr { $core_x1 - $core_x0 - $row_m_width - $east_opening - $opening_margin }]
-set slot_gap [expr { max($macro_gap, $spare / 3.0) }]
+set slot_gap [expr { max($macro_gap, ($spare - $cal_gap_extra) / 3.0) }]
 set slot_x {}
+set x $core_x0
 for { set slot 0 } { $slot < 4 } { incr slot } {
-  lappend slot_x [expr { $core_x0 + $slot * ($slot_width + $slot_gap) }]
+  lappend slot_x $x
+  set x [expr { $x + $slot_width + $slot_gap + ($slot == 2 ? $cal_gap_extra : 0.0) }]
 }
 
 set row_n_y [expr { $core_y1 - [height_of $hist_ram] }]
@@ -131,9 +138,11 @@ if { $taps == 5 } {
 }
 
 # log_ram faces south, into the band that holds the descriptor log, the
-# ring and the bridge, and turns its pinless side to row M.
+# ring and the bridge, and turns its pinless side to row M. The channel
+# above it carries the buses between the east end of the band and its
+# west, which overflowed a 40 um channel and, by one track, a 100 um one.
 set log_x [expr { $core_x1 - $log_ram_east - [width_of $log_ram] }]
-set log_top [expr { $row_m_y - $macro_gap }]
+set log_top [expr { $row_m_y - $log_ram_channel }]
 place_memory $log_ram $log_x [expr { $log_top - [height_of $log_ram] }] R0
 
 foreach inst [concat $delay_lines $hist_ram $state_ram $coef_ram $log_ram $cal_ram $code_ram] {

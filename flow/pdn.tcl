@@ -17,25 +17,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Channel A band
+# Logic band
 # ----------------------------------------------------------------------------
 
-# Channel A lies between the two memory rows, where the filter and the FFT
-# draw the most current. It is found from the memory rows themselves.
+# The filter and the detector draw their current in channel A and the FFT
+# in the south band, so the logic band runs from the south core edge to the
+# bottom of row N, which is found from the memories themselves.
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set core_y0 [expr { [$core yMin] / double($dbu) }]
 set core_y1 [expr { [$core yMax] / double($dbu) }]
-set channel_low  $core_y0
-set channel_high $core_y1
+set band_low  $core_y0
+set band_high $core_y1
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } continue
   set box [$inst getBBox]
-  if { [$inst getOrient] eq "R0" } {
-    set channel_high [expr { min($channel_high, [$box yMin] / double($dbu)) }]
-  } else {
-    set channel_low [expr { max($channel_low, [$box yMax] / double($dbu)) }]
+  if { [$box yMax] == [$core yMax] } {
+    set band_high [expr { min($band_high, [$box yMin] / double($dbu)) }]
   }
 }
 
@@ -63,11 +62,11 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $mesh
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $mesh_pitch \
   -offset $mesh_offset -extend_to_core_ring
 
-# Over channel A the TopMetal2 straps come three times as often. The dense
-# set keeps the phase of the main set, so each main strap lies on a dense
-# strap of the same net.
-set first [expr { int(ceil(($channel_low - $core_y0 - $mesh_offset) / $dense_pitch)) }]
-set last  [expr { int(floor(($channel_high - $core_y0 - $mesh_offset - $dense_pitch / 2 - $strap_width) / $dense_pitch)) }]
+# Over the logic band the TopMetal2 straps come three times as often. The
+# dense set keeps the phase of the main set, so each main strap lies on a
+# dense strap of the same net.
+set first [expr { int(ceil(($band_low - $core_y0 - $mesh_offset) / $dense_pitch)) }]
+set last  [expr { int(floor(($band_high - $core_y0 - $mesh_offset - $dense_pitch / 2 - $strap_width) / $dense_pitch)) }]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $dense_pitch \
   -offset [expr { $mesh_offset + $first * $dense_pitch }] -number_of_straps [expr { $last - $first + 1 }] \
   -extend_to_core_ring
