@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit bench-signoff early floorplan-check ci
+.PHONY: help model model-check bench unit bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
 
 help:
-	@echo "targets: model model-check bench unit bench-signoff synth floorplan place ci-flow eqcheck early four-state scan-shift ci"
+	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow eqcheck early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -67,4 +67,33 @@ ci:
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Whole sign-off: layout to GDS, the sign-off command and the own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/racon_top.v
+
+floorplan-final:
+	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/final/racon_top.def --stage place
+
+signoff:
+	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

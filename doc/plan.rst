@@ -171,9 +171,25 @@ the pads and the core, the core is about 2,860 um wide.
 
 The core height follows from 52% utilization, counting cells, taps and
 macros over the core area. The ten macros cover 0.80 mm2 at four taps. The
-first placed netlist gives the cell area, and the outline is fixed at RTL
-freeze. The planning figure of about 0.75 mm2 of cells gives a core of about
-1,040 um and a die of about 1,740 um.
+planning figure of about 0.75 mm2 of cells gave a core of about 1,040 um. The
+first placed netlist needed more: at 1,040 um placement reached 55.5%, and at
+1,100 um it reaches 52.5%, which sets the outline.
+
+The RTL is frozen at commit ``f337352``, and the outline with it. The table
+gives the frozen outline.
+
+=====================  ========================  =================
+Item                   Size (um)                 Area (um2)
+=====================  ========================  =================
+Die                    3,570.00 x 1,803.06       6,436,924
+Core                   2,868.96 x 1,099.98       3,155,799
+Macros (ten)           --                        798,885
+=====================  ========================  =================
+
+Utilization is 52.5% after detailed placement of the scan-stitched netlist,
+and 55.1% in the routed layout, where the clock trees, hold buffers and
+repair add about 2.6 points. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 7.2 Regions
 -----------

@@ -265,7 +265,10 @@ module racon_tb;
     set_ring_period(RING_FAST_NS);
     release_core_reset();
     release_time = $realtime;
-    watch_clear("power_up.clear", release_time);
+    // At the pinned ring period a STATUS read takes longer than the clear,
+    // so the pinned run leaves the clear's timing to the other runs
+    if (!ring_period_pinned)
+      watch_clear("power_up.clear", release_time);
     set_ring_period(RING_PERIOD_NS);
     if ($realtime < release_time + CLEAR_WAIT_NS)
       #(release_time + CLEAR_WAIT_NS - $realtime);
@@ -933,12 +936,16 @@ module racon_tb;
     end
     saved_period = ring_period_ns;
     set_ring_period(RING_FAST_NS);
-    if (!same_coef)
-      ring.memory_write_block(MEM_COEF, 8'd0, 64, expected.coef_image);
-    if (!same_cal)
-      ring.memory_write_block(MEM_CAL, 8'd0, 256, expected.cal_image);
-    if (!same_code)
-      ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
+    if (ring_period_pinned) begin
+      load_used_memories();
+    end else begin
+      if (!same_coef)
+        ring.memory_write_block(MEM_COEF, 8'd0, 64, expected.coef_image);
+      if (!same_cal)
+        ring.memory_write_block(MEM_CAL, 8'd0, 256, expected.cal_image);
+      if (!same_code)
+        ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
+    end
     expect_sticky("memories.loaded", 32'd0);
     set_ring_period(saved_period);
     for (int index = 0; index < 256; index++) begin
@@ -946,7 +953,28 @@ module racon_tb;
       chip_cal[index]  = expected.cal_image[index];
       chip_code[index] = expected.code_image[index];
     end
-    chip_images_valid = 1'b1;
+    chip_images_valid = !ring_period_pinned;
+  endtask
+
+  // At the ring's specified period a full load takes over a millisecond, so
+  // the pinned run writes only coefficient bank 0 and the calibration words
+  // that the model looks up
+  task automatic load_used_memories();
+    bit used [256];
+    int address;
+    ring.memory_write_block(MEM_COEF, 8'd0, 32, expected.coef_image);
+    for (int index = 0; index < 256; index++)
+      used[index] = 1'b0;
+    for (int index = 0; index < expected.descriptor_count; index++)
+      used[expected.descriptor_value[index][19:12]] = 1'b1;
+    for (int index = 0; index < expected.retune_count; index++)
+      used[{expected.retune_bin[index][4:0], expected.retune_frac[index][2:0]}] = 1'b1;
+    for (int index = 0; index < 256; index++)
+      if (used[index]) begin
+        address = index;
+        ring.memory_write(MEM_CAL, address[7:0], expected.cal_image[index]);
+      end
+    ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
   endtask
 
   // Configuration reaches the core at once while no frame is in flight
@@ -1387,7 +1415,9 @@ module racon_tb;
     real         throughput;
     bit          key_checked;
 
-    watchdog_ns = 1.0e6;
+    watchdog_ns = 3.0e6;
+    set_ring_period(RING_PERIOD_NS);
+    ring_period_pinned = 1'b1;
     prepare_case("chip/virus");
     for (int frame = 0; frame < expected.count_rows; frame++)
       if (!expected.holdoff[frame] && (expected.qualifying[frame] != 32 || expected.descriptors[frame] != 1))
@@ -1397,8 +1427,6 @@ module racon_tb;
       fail("virus.case", "the case is too short for the measurement window");
 
     start_case(1'b1);
-    set_ring_period(RING_PERIOD_NS);
-    ring_period_pinned = 1'b1;
 
     // Steady activity: the log is written every frame and the key is on
     wait (synth.key_cycles > 0);
