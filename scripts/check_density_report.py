@@ -19,10 +19,12 @@ def main():
     if len(reports) != 1:
         print(f"check_density: FAIL expected one density report in {folder}, found {len(reports)}")
         return 1
+    seen = set()
     for log in logs:
         for line in open(log, errors="replace"):
             match = re.search(r"(\w+)\s+Density % = ([\d.]+)%\s+\[(.*)\]", line)
-            if match:
+            if match and match.group(1) not in seen:
+                seen.add(match.group(1))
                 print(f"check_density: {match.group(1):10s} {match.group(2):>6s} %  [{match.group(3)}]")
     counts = collections.Counter()
     try:
