@@ -26,6 +26,7 @@ run read.
 3  fdc616f  detailed place          0.000     0.000     -0.27      --        --            --          52.5         Core 1,100 um (outline)
 4  fdc616f  trial global route      --        --        --         8,746     --            --          52.5         Vertical layers across row M (congestion)
 5  f7a5fbd  routed, whole sign-off  +0.164    0.000     +0.031     0         72 (density)  939,143     55.1         No fill or seal ring (signoff_1)
+6  611f4bc  GDS, whole sign-off     +0.529    0.000     +0.029     0         0             941,441     55.1         Sealed and filled; IR 0.92% (signoff_2)
 =  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -41,4 +42,8 @@ Record                      Decision
 ``congestion.rst``          Row M crossings are the routing problem
 ``function.rst``            Bench, coverage, mutants and crossings on the RTL
 ``signoff_1.rst``           First whole sign-off: what passed, causes of the misses
+``signoff_2.rst``           Sign-off of the sealed layout: timing, power, IR map, DRC, LVS
 ==========================  ================================================================
+
+``signoff.csv`` holds the main figures of run 6, written by the sign-off
+command's ``--record`` option; later whole runs are held within 2% of it.

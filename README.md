@@ -7,34 +7,53 @@ its own noise floor and the frame's strongest bin, and an accepted
 interrogation retunes the transmit synthesizer and keys a Morse reply after a
 programmed delay. A daisy-chained register ring carries configuration,
 readback and memory BIST. The chip holds about 36,000 logic cells, ten SRAMs
-and a 65-pad ring.
+and a 65-pad ring, with seal ring and fill.
 
-![Placed layout](doc/images/layout.png)
+![Final layout](doc/images/layout.png)
 
-The picture is the placed trial netlist (commit `fdc616f`, run 3 of
-[runs/README.rst](runs/README.rst)): memory row N on the north edge, row M
-below channel A, the south band above the pad row.
+The picture is the final layout of commit `fb178cb` (`make signoff` on a
+clean checkout): memory row N on the north edge, row M below channel A, the
+south band with `coef_ram` and `log_ram` above the 36-pad south edge, metal
+fill and the seal ring.
 
 ## Targets and results
 
-The design is **not signed off**. The table gives each target of the
-requirement against the latest measured figure and the run that made it.
+The design is **not signed off**: no single sign-off run has yet passed every
+check on one layout. The RTL and the outline are frozen (commit `f337352`,
+die 3,570.00 x 1,803.06 um, 6,436,924 um2). The table gives each target of
+the requirement against the latest figure and the run that made it
+([runs/signoff_2.rst](runs/signoff_2.rst)).
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Retune latency | at most 160 core cycles | 98.6 cycles | bench `test=latency` on the RTL, commit `270601c` | met on RTL |
-| Throughput | 50 MS/s | 50.00 MS/s | bench `test=virus` on the RTL, commit `270601c` | met on RTL |
-| Setup, every mode, slow corner with OCV | no negative slack | func: worst +0.49 ns at placement, ideal clocks, estimated wires | run 3 | open: no clock tree or routing yet |
-| Hold, every mode, slow and fast | no negative slack | -0.27 ns at fast before the clock tree | run 3 | open |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | not measured | -- | open |
-| Core clock skew | at most 0.7 ns | no clock tree yet | -- | open |
-| Utilization at RTL freeze | 52% | 52.5% placed at a 1,100 um core | run 3 | open: RTL not frozen |
+| Retune latency | at most 160 core cycles | 99.4 cycles | bench `test=latency`, sign-off run of commit `fb178cb` | met |
+| Throughput | 50 MS/s | 50.00 MS/s | bench `test=virus`, same run | met |
+| Setup, every mode, slow corner with 5% OCV | no negative slack | +0.529 ns (func, bist); shift +10 ns | whole sign-off of the sealed layout (runs/signoff_2.rst) | met |
+| Hold, every mode, slow and fast | no negative slack | +0.029 ns | same run | met |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.92% (10.99 mV, VDD) at 122.96 mW | sign-off power and ir on that layout with the corrected bench | met |
+| Core clock skew | at most 0.7 ns | 0.452 / 0.286 / 0.208 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl` on the final layout | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.1% routed with clock trees and repair | runs/outline.rst, runs/signoff_2.rst | met at freeze |
+| DRC with seal ring and fill, LVS | clean | 0 markers (main rules and density), LVS clean | runs/signoff_2.rst | met; the kit's extra rules not run |
 | Size | about 31,000 cells | 35,698 logic cells at four taps | runs/sizing.rst | 15% over the estimate |
 
-The sign-off function checks on the RTL (commit `270601c`): bench PASS on all
-11 runs, coverage PASS, crossings PASS on the synthesized netlist, mutants
-FAIL (22 of 30 caught, bar 26). The open items stand in
-[signoff/pending](signoff/pending).
+On that layout every sign-off check passed except those that read a bench
+run broken by an intermediate bench change (bench, coverage, mutants,
+gatesim and the throughput goal); the same layout then passed bench, power
+and IR with the corrected bench. The earlier functional runs on the RTL give
+coverage 98.0% of lines and 97.9% of branches and 27 of 30 mutants caught
+(16 of 20 in control logic). The open items stand in
+[signoff/pending](signoff/pending) and below.
+
+Open:
+
+- The shift-mode multicycle on the memories' BIST enables has no proof or
+  bench assertion yet (pending row).
+- Hold at the fast corner is 0.029 ns, positive but below the flow's 0.1 ns
+  aim at the memories.
+- The kit's extra DRC rules have not been run (left to the release run).
+- Flat timing across a hierarchy does not apply: the chip is one level.
+- Three taps would come nearer the cell estimate but give nine SRAMs; the
+  design keeps four (runs/sizing.rst).
 
 ## Layout of the repository
 
@@ -49,7 +68,7 @@ FAIL (22 of 30 caught, bar 26). The open items stand in
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Table of runs and run records |
-| `scripts/` | Own checks (floorplan targets) and the bench runner |
+| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, four-state, scan shift, IR map) and the bench runner |
 
 ## Use
 
@@ -57,7 +76,12 @@ The test command is `make ci` (what `.ci/run` calls): the model's self-check,
 the sign-off groups lock, design, bench, coverage and mutants, the flow
 through global placement with its constraint, macro and supply checks, the
 floorplan target check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed layout. Other targets: `make model`
+`signoff run --early` on the placed layout. `make signoff` rebuilds the
+layout to GDS with seal ring and fill, runs the whole sign-off command and
+the own checks: the four-state bring-up, the scan shift through every chain
+of the final netlist, core clock skew at every corner, TopMetal2 spacing,
+density, each of those checks against a planted fault, and the floorplan
+targets. Other targets: `make model`
 (rewrites `tests/cases/`), `make bench` (all bench runs), `make synth`,
 `make place`, `make eqcheck`. Build output goes to `build/`, which may be a
 link to a cache folder.
