@@ -78,3 +78,26 @@ The shift-mode multicycle on the memories' BIST enables has no proof or
 assertion yet. Hold at the fast corner is 0.029 ns, below the 0.1 ns that
 the flow aims for at the memories; the flow's next run, with a memory-only
 repair margin, reached 0.040 ns in the layout-timing check alone.
+
+5 Whole run from a clean checkout
+=================================
+
+``make signoff`` on a clean checkout of commit ``fb178cb`` rebuilt the layout
+to GDS in about 10 minutes and ran the sign-off command in 38 minutes. Every
+check passed but ``record``, which found no recorded figures because
+``runs/signoff.csv`` was committed after the checkout:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 2138 s
+   PASS  power        5 of 5 items passed, 2217 s
+   PASS  ir           2 of 2 items passed, 2304 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL racon (not signed off): 29 passed; failed: record
+
+Its figures: setup +0.501 ns, hold +0.037 ns, power 123.04 mW, cell area
+944,410 um2, all within 2% of the recorded ones. Of the own checks that
+followed, the four-state bring-up, the scan shift of the final netlist, the
+skew check (0.457, 0.293 and 0.208 ns) and the TopMetal2 spacing check
+passed; the density check, the planted-fault checks and the floorplan check
+had not finished when this record was written.

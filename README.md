@@ -18,8 +18,17 @@ fill and the seal ring.
 
 ## Targets and results
 
-The design is **not signed off**: no single sign-off run has yet passed every
-check on one layout. The RTL and the outline are frozen (commit `f337352`,
+The design is **not signed off**. The last `make signoff`, on a clean
+checkout of commit `fb178cb`, ended SIGNOFF FAIL with 29 checks passed and one
+failed: `record`, because the recorded figures (`runs/signoff.csv`) were
+committed after that checkout. Its figures lie within the record's 2% of the
+committed ones (setup +0.501 ns, hold +0.037 ns, power 123.04 mW), so the next
+whole run is expected to pass that check too; it has not been run. The own
+checks of that run that finished before this commit passed: the four-state
+bring-up, the scan shift through all four chains of the final netlist (2,109,
+2,108, 2,108 and 2,108 flops), core clock skew at every corner and TopMetal2
+spacing. The density check, the planted-fault checks and the final floorplan
+check of that run had not finished. The RTL and the outline are frozen (commit `f337352`,
 die 3,570.00 x 1,803.06 um, 6,436,924 um2). The table gives each target of
 the requirement against the latest figure and the run that made it
 ([runs/signoff_2.rst](runs/signoff_2.rst)).
@@ -31,7 +40,7 @@ the requirement against the latest figure and the run that made it
 | Setup, every mode, slow corner with 5% OCV | no negative slack | +0.529 ns (func, bist); shift +10 ns | whole sign-off of the sealed layout (runs/signoff_2.rst) | met |
 | Hold, every mode, slow and fast | no negative slack | +0.029 ns | same run | met |
 | Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.92% (10.99 mV, VDD) at 122.96 mW | sign-off power and ir on that layout with the corrected bench | met |
-| Core clock skew | at most 0.7 ns | 0.452 / 0.286 / 0.208 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl` on the final layout | met |
+| Core clock skew | at most 0.7 ns | 0.457 / 0.293 / 0.208 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl` in the clean `make signoff` run | met |
 | Utilization at RTL freeze | 52% | 52.5% placed; 55.1% routed with clock trees and repair | runs/outline.rst, runs/signoff_2.rst | met at freeze |
 | DRC with seal ring and fill, LVS | clean | 0 markers (main rules and density), LVS clean | runs/signoff_2.rst | met; the kit's extra rules not run |
 | Size | about 31,000 cells | 35,698 logic cells at four taps | runs/sizing.rst | 15% over the estimate |
