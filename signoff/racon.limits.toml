@@ -124,3 +124,8 @@ min = 50.0
 [[goal]]
 figure = "bench_retune_latency_cycles"
 max = 160
+
+# Outline frozen at RTL freeze: 3,570.00 x 1,803.06 um at 52.5 % placed utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6436925
