@@ -99,7 +99,7 @@ KIT_LAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 final: route
 	$(LAYOUT_MAKE) finish
 	mkdir -p $(FINAL_DIR)
-	python3 scripts/final_def.py $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/racon_top.v
 	cp $(LAYOUT_RESULTS)/6_final.spef $(FINAL_SPEF)
 	size=$$(awk '/^DIEAREA/ { print $$8 / 1000.0, $$7 / 1000.0; exit }' $(FINAL_DEF)) && \

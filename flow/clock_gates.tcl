@@ -63,7 +63,7 @@ foreach gate $gates {
     $copy setPlacementStatus PLACED
 
     set leaf [odb::dbInst_create $block [$db findMaster $leaf_buffer] "[$copy getName]_leaf"]
-    set leaf_net [odb::dbNet_create $block "[$copy getName]_leaf"]
+    set leaf_net [odb::dbNet_create $block "[$copy getName]_leaf_clk"]
     $leaf_net setSigType CLOCK
     foreach item $group {
       set iterm [lindex $item 0]

@@ -125,4 +125,31 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* \
   -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]]
 
+# ----------------------------------------------------------------------------
+# Port shapes
+# ----------------------------------------------------------------------------
+
+# Each signal port takes its bond pad's Metal5 shape, because Metal5 is the
+# top routing layer and TopMetal2 above it carries only the supply grid. The
+# supply ports keep their TopMetal2 shapes.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } continue
+  set bpins [$bterm getBPins]
+  if { [llength $bpins] != 1 } { error "pad_ring: port [$bterm getName] has [llength $bpins] shapes" }
+  set bpin [lindex $bpins 0]
+  set boxes [$bpin getBoxes]
+  if { [llength $boxes] != 1 } { error "pad_ring: port [$bterm getName] has [llength $boxes] boxes" }
+  set box [lindex $boxes 0]
+  set status [$bpin getPlacementStatus]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $port_layer {*}$rect
+  $bpin setPlacementStatus $status
+  incr moved
+}
+puts "pad_ring: $moved signal ports on their bond pads' Metal5"
+
 remove_io_rows
