@@ -6,7 +6,7 @@
 # Scripts of the stages after placement; a change to one of them restarts
 # the flow at its stage alone.
 CTS_SCRIPTS        = flow/clock_gates.tcl flow/cluster.tcl flow/cts_post.tcl flow/modes.tcl
-ROUTE_SCRIPTS      = flow/global_route_pre.tcl flow/global_route_post.tcl flow/modes.tcl
+ROUTE_SCRIPTS      = flow/global_route_pre.tcl flow/global_route_post.tcl flow/route_hold.tcl flow/modes.tcl
 LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk

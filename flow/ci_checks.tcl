@@ -22,7 +22,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RACON_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # ----------------------------------------------------------------------------
 # Constraints of one mode

@@ -36,6 +36,9 @@ export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gd
 
 export CORNERS = slow fast
 
+# Wire and via parasitics of each corner as sign-off extracts them
+export LAYER_PARASITICS_FILE = $(RACON_ROOT)/flow/parasitics.tcl
+
 # ----------------------------------------------------------------------------
 # Die and core
 # ----------------------------------------------------------------------------
@@ -105,6 +108,11 @@ export SKIP_PIN_SWAP          = 1
 export SETUP_SLACK_MARGIN     = 0.05
 export HOLD_SLACK_MARGIN      = 0.1
 
+# The routed layout's own repair keeps the same margins; the flow clears
+# its variables before routing.
+export RACON_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export RACON_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -113,6 +121,7 @@ export MIN_ROUTING_LAYER            = Metal2
 export MAX_ROUTING_LAYER            = Metal5
 export PRE_GLOBAL_ROUTE_TCL         = $(RACON_ROOT)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(RACON_ROOT)/flow/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL        = $(RACON_ROOT)/flow/route_hold.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

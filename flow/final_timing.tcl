@@ -3,9 +3,10 @@
 # Slack of every mode and corner on the routed layout
 # ============================================================================
 
-# The routed database is timed with its extracted parasitics, the three
-# modes at the slow and the fast corner. Sign-off extracts each corner on
-# its own, so these figures are the flow's view, not sign-off's.
+# The routed database is timed with its extracted parasitics, scaled by
+# corner as sign-off scales them, the three modes at the slow and the fast
+# corner. Sign-off extracts on its own, so these figures are the flow's
+# view, not sign-off's.
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -14,15 +15,8 @@ foreach corner {slow fast} {
   }
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] modes.tcl]
-read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
-foreach mode {shift bist} {
-  foreach corner {slow fast} {
-    read_spef -corner ${mode}_$corner $::env(RESULTS_DIR)/6_final.spef
-  }
-}
+racon_read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set report [open $::env(RACON_REPORT) w]
 puts $report "# written by flow/final_timing.tcl"

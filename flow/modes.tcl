@@ -19,6 +19,9 @@ foreach mode {shift bist} {
 }
 set_mode func
 
+# The new scenes take their corner's wire parasitics
+source [file join [file dirname [info script]] parasitics.tcl]
+
 # Hold into the memories is repaired with 0.1 ns beyond the margin of the
 # other registers. Routing and sign-off's own extraction took up to 0.07 ns
 # of it there, and 0.1 ns must remain. The repairs call this; reports and

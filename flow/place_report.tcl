@@ -13,7 +13,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(RACON_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
