@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check check-faults ci-flow eqcheck
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check antenna-strict drc-extra check-faults ci-flow eqcheck
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -148,6 +148,30 @@ density-check:
 
 layout-checks: skew-check grid-check density-check
 
+# The stricter antenna deck counts a diode only where a layer at or below
+# the one etched joins it. It runs on one layout at a time, for an hour or
+# less, so it is not part of every layout.
+ANTENNA_DIR = $(FLOW_BUILD)/antenna
+KIT_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict:
+	rm -rf $(ANTENNA_DIR) && mkdir -p $(ANTENNA_DIR)
+	python3 scripts/strict_antenna.py --deck $(KIT_DECKS)/antenna.drc --output $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) -rd topcell=racon_top \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(LAYOUT_THREADS) \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1
+	python3 scripts/count_markers.py --name antenna-strict $(ANTENNA_DIR)/antenna.lyrdb
+
+# The kit's extra DRC rules, which the sign-off leaves out above 10,000
+# cells even at a release, run by the sign-off's own drc check from a copy
+# of the configuration that turns them on.
+DRC_EXTRA_CONFIG = $(FLOW_BUILD)/racon_drc_extra.toml
+
+drc-extra:
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/racon.toml > $(DRC_EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out build/signoff/drc_extra
+
 # Each layout check must fail on a fault planted in the final DEF.
 FAULT_DIR = $(FLOW_BUILD)/faults
 
@@ -160,6 +184,11 @@ check-faults:
 	  openroad -no_splash -exit tests/cases/layout/clock_skew_fault.tcl > $(FAULT_DIR)/skew.log 2>&1
 	if $(MAKE) --no-print-directory -f flow.mk skew-check FINAL_DEF=$(FAULT_DIR)/skew.def CHECK_DIR=$(FAULT_DIR); then \
 	  echo "check-faults: the skew check passed a planted fault"; exit 1; fi
+	if python3 scripts/count_markers.py --name antenna-strict tests/cases/layout/antenna_marker.lyrdb; then \
+	  echo "check-faults: the marker count passed a planted marker"; exit 1; fi
+	grep -v 'area(#{var}) / area' $(KIT_DECKS)/antenna.drc > $(FAULT_DIR)/antenna.drc
+	if python3 scripts/strict_antenna.py --deck $(FAULT_DIR)/antenna.drc --output $(FAULT_DIR)/strict.drc; then \
+	  echo "check-faults: the strict deck was written from a deck it does not match"; exit 1; fi
 	@echo "check-faults: every layout check failed on its fault"
 
 # ----------------------------------------------------------------------------

@@ -16,8 +16,9 @@ synth = "$synth"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
-# The kit's extra rules run on one core and take over an hour on this die;
-# they are left to the release run
+# The kit's extra rules run on one core and take over an hour on this die,
+# and the sign-off leaves them out above 10,000 cells, at a release too.
+# They run on their own, from a copy of this file, by make drc-extra.
 [decks]
 extra_rules = false
 
