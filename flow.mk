@@ -67,11 +67,14 @@ place: $(LAYOUT_RESULTS)/1_2_yosys.v
 # Clock tree and routing
 # ----------------------------------------------------------------------------
 
-# Each stage keeps its database. A stage whose scripts are newer than its
-# database is cleared, so that it and the stages after it run again.
-restart_stage = if [ -f $(LAYOUT_RESULTS)/$(2) ] && [ -n "$$(find $(3) -newer $(LAYOUT_RESULTS)/$(2))" ]; then \
+# Each stage keeps its database, and each late stage a fingerprint of its
+# scripts' content. A stage whose fingerprint has changed is cleared, so
+# that it and the stages after it run again.
+restart_stage = sum=$$(cat $(3) | sha256sum | cut -c1-64); stamp=$(LAYOUT_RESULTS)/$(1)_scripts.sha256; \
+	if [ -f $(LAYOUT_RESULTS)/$(2) ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then \
 	  echo "$(1) scripts changed: the flow restarts there"; \
-	  $(LAYOUT_MAKE) $(if $(filter cts,$(1)),clean_cts) clean_route clean_finish; fi
+	  $(LAYOUT_MAKE) $(if $(filter cts,$(1)),clean_cts) clean_route clean_finish; fi; \
+	mkdir -p $(LAYOUT_RESULTS) && echo $$sum > $$stamp
 
 cts: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(call restart_stage,cts,4_1_cts.odb,$(CTS_SCRIPTS))
