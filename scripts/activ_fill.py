@@ -34,6 +34,58 @@ def fill_cell(layout, name, layer, width, height):
     return cell
 
 
+def drop_close_squares(top, square, size, space):
+    """Remove top-up squares nearer than space to another top-up square.
+
+    Each free space is filled on its own grid, so squares of neighbouring
+    spaces can come closer than the fill-to-fill spacing (MFil.b). The
+    squares are visited in a fixed order and one that is too near a kept
+    square is removed; an array that loses a square is replaced by its
+    kept squares.
+    """
+    arrays = []
+    for instance in top.each_inst():
+        if instance.cell_index == square.cell_index():
+            arrays.append(instance)
+    placements = []
+    for number, instance in enumerate(arrays):
+        array = instance.cell_inst
+        for trans in array.each_trans():
+            placements.append((trans.disp.y, trans.disp.x, number, trans))
+    placements.sort(key=lambda item: (item[0], item[1]))
+
+    bucket = 2 * size
+    kept = {}
+    dropped = {}
+    for y, x, number, trans in placements:
+        column, row = x // bucket, y // bucket
+        near = False
+        for other_column in (column - 1, column, column + 1):
+            for other_row in (row - 1, row, row + 1):
+                for other_x, other_y in kept.get((other_column, other_row), ()):
+                    gap_x = max(0, abs(x - other_x) - size)
+                    gap_y = max(0, abs(y - other_y) - size)
+                    if gap_x * gap_x + gap_y * gap_y < space * space:
+                        near = True
+                        break
+                if near:
+                    break
+            if near:
+                break
+        if near:
+            dropped.setdefault(number, set()).add((x, y))
+        else:
+            kept.setdefault((column, row), []).append((x, y))
+
+    for number, removed in dropped.items():
+        instance = arrays[number]
+        keep = [trans for trans in instance.cell_inst.each_trans() if (trans.disp.x, trans.disp.y) not in removed]
+        instance.delete()
+        for trans in keep:
+            top.insert(db.CellInstArray(square.cell_index(), trans))
+    return sum(len(removed) for removed in dropped.values())
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fill outside the cells of a sealed GDS")
     parser.add_argument("--gds", required=True)
@@ -120,7 +172,8 @@ def main():
         top.fill_region_multi(metal_free, square.cell_index(), db.Box(0, 0, 1 * um, 1 * um),
                               db.Vector(pitch, 0), db.Vector(0, pitch), db.Vector(int(0.6 * um), int(0.6 * um)),
                               None, db.Box())
-        print(f"activ_fill: {name} filled, {time.time() - start:.0f} s")
+        dropped = drop_close_squares(top, square, 1 * um, int(0.42 * um))
+        print(f"activ_fill: {name} filled, {dropped} squares dropped for spacing, {time.time() - start:.0f} s")
 
     # A fill cell that found no room would stand as a second top cell.
     for name in ["racon_fill_activ", "racon_fill_poly"] + [f"racon_fill_{name.lower()}" for _, name in METALS]:
