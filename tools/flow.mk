@@ -112,7 +112,7 @@ CI_CHECKS = ci_checks() { \
 EQUIVALENCE_LIBS = $(foreach lib,$(SLOW_LIBS),$(realpath $(lib)))
 
 EQUIVALENCE_CHECK = equivalence_check() { \
-	  mkdir -p $(FLOW_BUILD)/eqcheck && folder=$$(realpath $(FLOW_BUILD)/eqcheck) && \
+	  mkdir -p $(FLOW_BUILD)/equivalence && folder=$$(realpath $(FLOW_BUILD)/equivalence) && \
 	  rm -rf $$folder/* && mkdir -p $$folder/in && \
 	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes \
 	    $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $$folder/in/reference.v \
