@@ -16,7 +16,7 @@ SIGNOFF_OUT    = build/signoff
 .PHONY: help model model-check bench unit bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
 
 help:
-	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow eqcheck early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -54,7 +54,7 @@ early: ci-flow
 # Landing check
 # ----------------------------------------------------------------------------
 
-CI_STEPS = model-check bench-signoff ci-flow eqcheck early
+CI_STEPS = model-check bench-signoff ci-flow equivalence early
 
 ci:
 	@passed=0; failed=0; \

@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check check-faults ci-flow eqcheck
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check check-faults ci-flow equivalence
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -186,5 +186,5 @@ ci-flow: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(CI_CHECKS) $(LAYOUT_RESULTS)/3_3_place_gp.odb $(abspath $(FLOW_BUILD))/ci
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/ci/placed.def --stage place
 
-eqcheck: $(FLOW_BUILD)/ci/placed_functional.v
+equivalence: $(FLOW_BUILD)/ci/placed_functional.v
 	$(EQUIVALENCE_CHECK) $(abspath $(FLOW_BUILD))/ci/placed_functional.v

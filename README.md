@@ -92,7 +92,7 @@ of the final netlist, core clock skew at every corner, TopMetal2 spacing,
 density, each of those checks against a planted fault, and the floorplan
 targets. Other targets: `make model`
 (rewrites `tests/cases/`), `make bench` (all bench runs), `make synth`,
-`make place`, `make eqcheck`. Build output goes to `build/`, which may be a
+`make place`, `make equivalence`. Build output goes to `build/`, which may be a
 link to a cache folder.
 
 The project needs the `signoff` command, the team tools named in
