@@ -85,18 +85,23 @@ module racon_ring_host
   // One frame: 41 shifts, then the latch cycle
   // ==========================================================================
 
+  // The shifts of every frame run in the one process below, to which the
+  // frame task hands its request. Inlined into each of the bench's calls,
+  // the shift loop made the simulator's build of the bench take many minutes.
+  logic [40:0] request_bits;
+  logic [40:0] request_answer;
+  int          requested = 0;
+  int          shifted   = 0;
+
   // Inputs change on the falling edge and ring_dout is sampled there, half a
   // cycle after the rising edge that shifted it.
-  task automatic frame(input logic write, input logic [7:0] address, input logic [31:0] data,
-                       output logic [40:0] answer);
-    logic [40:0] outgoing;
-    frame_active   = 1'b1;
-    reset_in_frame = !ring_rst_n;
-    outgoing = {write, address, data};
+  initial forever begin
+    logic [40:0] answer;
+    wait (shifted != requested);
     for (int bit_index = 40; bit_index >= 0; bit_index--) begin
       @(negedge ring_clk);
       answer[bit_index] = ring_dout;
-      ring_din   = outgoing[bit_index];
+      ring_din   = request_bits[bit_index];
       ring_latch = 1'b0;
       if (bit_index == 40) begin
         frame_start_time = $realtime;
@@ -115,9 +120,21 @@ module racon_ring_host
       if (previous_frame[39:32] == REG_ID && answer[31:0] !== ID_VALUE)
         fail($sformatf("ring ID answer: expected %08h actual %08h", ID_VALUE, answer[31:0]));
     end
-    previous_frame = outgoing;
+    previous_frame = request_bits;
     previous_valid = !reset_in_frame;
     frame_count++;
+    request_answer = answer;
+    shifted++;
+  end
+
+  task automatic frame(input logic write, input logic [7:0] address, input logic [31:0] data,
+                       output logic [40:0] answer);
+    frame_active   = 1'b1;
+    reset_in_frame = !ring_rst_n;
+    request_bits   = {write, address, data};
+    requested++;
+    wait (shifted == requested);
+    answer = request_answer;
 
     // Hold the latch through its rising edge
     @(posedge ring_clk);
