@@ -11,7 +11,9 @@ POPPY   ?= poppy
 # Four-state simulator for the own checks, with its thread count pinned
 SIM_COMMAND ?= $(POPPY) sim --threads 4
 
-LAYOUT_THREADS = 8
+SYNTH_THREADS       ?= 4
+LAYOUT_THREADS      ?= 8
+EQUIVALENCE_THREADS ?= 4
 
 FLOW_BUILD  ?= build/flow
 RACON_TAPS  ?= 4
@@ -41,7 +43,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(notdir $(RTL_FILES)) > $(SYNTH_DIR)/files.f
-	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_DIR)/files.f $(RACON_TAPS) \
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(SYNTH_DIR)/files.f $(RACON_TAPS) $(SYNTH_THREADS) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 	@if [ ! -f $(SYNTH_DIR)/first_cell_count.txt ]; then cp $(SYNTH_DIR)/cell_count.txt $(SYNTH_DIR)/first_cell_count.txt; fi
@@ -134,7 +136,7 @@ EQUIVALENCE_CHECK = equivalence_check() { \
 	    echo "hints: ['in/stages']"; \
 	    echo "report_json: report.json"; \
 	    echo "log_file: eqcheck.log"; \
-	    echo "threads: 4"; \
+	    echo "threads: $(EQUIVALENCE_THREADS)"; \
 	    echo "budget_wall_s: 1800"; } > $$folder/job.yaml && \
 	  cd $$folder && $(EQCHECK) --config job.yaml; }; equivalence_check
 

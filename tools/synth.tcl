@@ -3,10 +3,11 @@
 # Synthesis of racon_top with gatesyn
 # ============================================================================
 #
-# gatesyn tools/synth.tcl OUT_DIR SDC_FILE FILE_LIST [TAPS]
+# gatesyn tools/synth.tcl OUT_DIR SDC_FILE FILE_LIST [TAPS] [THREADS]
 
-lassign $argv out_dir sdc_file file_list taps
+lassign $argv out_dir sdc_file file_list taps threads
 if { $taps eq "" } { set taps 4 }
+if { $threads eq "" } { set threads 4 }
 file mkdir $out_dir
 
 # ----------------------------------------------------------------------------
@@ -64,7 +65,7 @@ set_dont_use {
 # Settings
 # ----------------------------------------------------------------------------
 
-set_thread_count 4
+set_thread_count $threads
 set_keep_registers
 set_register_policy keep
 set_design_rules -same_polarity -keep_macros
