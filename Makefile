@@ -43,12 +43,15 @@ unit:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS      ?= 4
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/placed.def --out $(SIGNOFF_OUT)/early
+# The early run reads the design that ci-flow placed and does not place it
+# again.
+early: $(FLOW_BUILD)/ci/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
 # Landing check
