@@ -57,20 +57,8 @@ early: $(FLOW_BUILD)/ci/placed.def
 # Landing check
 # ----------------------------------------------------------------------------
 
-CI_STEPS = model-check bench-signoff ci-flow equivalence early
-
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	scripts/run_ci.sh
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: layout to GDS, the sign-off command and the own checks

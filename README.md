@@ -85,7 +85,9 @@ The test command is `make ci` (what `.ci/run` calls): the model's self-check,
 the sign-off groups lock, design, bench, coverage and mutants, the flow
 through global placement with its constraint, macro and supply checks, the
 floorplan target check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed layout. `make signoff` rebuilds the
+`signoff run --early` on the placed layout. The sign-off groups run beside
+the flow, on 12 and 3 cores. Each step writes its log to `build/ci/`, and the
+run ends with a table of step times. `make signoff` rebuilds the
 layout to GDS with seal ring and fill, runs the whole sign-off command and
 the own checks: the four-state bring-up, the scan shift through every chain
 of the final netlist, core clock skew at every corner, TopMetal2 spacing,
