@@ -43,6 +43,7 @@ Record                      Decision
 ``function.rst``            Bench, coverage, mutants and crossings on the RTL
 ``signoff_1.rst``           First whole sign-off: what passed, causes of the misses
 ``signoff_2.rst``           Sign-off of the sealed layout: timing, power, IR map, DRC, LVS
+``ci_time.rst``             CI steps in two lanes, the bench's frames in one process
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 6, written by the sign-off
