@@ -16,7 +16,7 @@ SIGNOFF_OUT    = build/signoff
 .PHONY: help model model-check bench unit bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
 
 help:
-	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow eqcheck early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -43,31 +43,22 @@ unit:
 # ----------------------------------------------------------------------------
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS      ?= 4
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
-early: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/placed.def --out $(SIGNOFF_OUT)/early
+# The early run reads the design that ci-flow placed and does not place it
+# again.
+early: $(FLOW_BUILD)/ci/placed.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
 # Landing check
 # ----------------------------------------------------------------------------
 
-CI_STEPS = model-check bench-signoff ci-flow eqcheck early
-
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	scripts/run_ci.sh
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
