@@ -37,9 +37,21 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 SYNTH_DIR     = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/racon_top.v
 
+# Inputs are fingerprinted by content. A stamp is rewritten only when its
+# fingerprint changes, so that a checkout or a touch rebuilds nothing and an
+# edit always rebuilds.
+content_stamp = mkdir -p $(@D) && { echo taps $(RACON_TAPS); sha256sum $(1); } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: content-changed
+content-changed:
+
+$(SYNTH_DIR)/inputs.sha256: content-changed
+	@$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
 # The sources are copied beside the netlist, so that the equivalence check
 # reads exactly what was synthesized while the RTL moves on.
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/rtl && mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	printf '$(abspath $(SYNTH_DIR))/rtl/%s\n' $(notdir $(RTL_FILES)) > $(SYNTH_DIR)/files.f
@@ -68,7 +80,10 @@ LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 # placement script change. Later stages restart by their own scripts.
 LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_STAGE_SCRIPTS) flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl))
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SCRIPTS)
+$(LAYOUT_RESULTS)/inputs.sha256: $(SYNTH_NETLIST) content-changed
+	@$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SCRIPTS))
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_RESULTS)/inputs.sha256
 	mkdir -p $(LAYOUT_RESULTS)
 	echo 7142.8 > $(LAYOUT_RESULTS)/clock_period.txt
 	touch $(LAYOUT_RESULTS)/1_1_yosys_canonicalize.rtlil
