@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
 
 help:
-	@echo "targets: model model-check bench unit bench-signoff synth floorplan place layout ci-flow eqcheck early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bench-signoff synth floorplan place layout ci-flow eqcheck early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -37,6 +37,14 @@ bench:
 
 unit:
 	tb/unit/run_filter_fft.sh 4
+
+# Memory BIST bench, and the same with one access planted beside a BIST
+# enable change, which passes only when the enable check reports it
+unit-bist:
+	tb/unit/run_bist.sh clean
+
+unit-bist-planted:
+	tb/unit/run_bist.sh planted
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used on every landing

@@ -12,6 +12,7 @@ module bist_tb;
   // BIST_RESULT indices of the two-port memories, in array order
   localparam int TWO_PORT = 7;
   localparam int TWO_PORT_INDEX [TWO_PORT] = '{0, 1, 2, 3, 4, 6, 7};
+  localparam int MEMORY_PORTS = 2 * TWO_PORT + 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -100,21 +101,13 @@ module bist_tb;
       tp_rd_addr[m] <= write_address + 8'd1 + 8'($urandom_range(0, 253));
     end
 
-    // No access in the cycle before or after a BIST enable changes
-    logic enable_before = 1'b0;
-    logic access_before = 1'b0;
-
+    // Accesses beside a BIST enable change are left to the bound check
     always @(posedge clk) begin
       logic enable_now;
-      logic access_now;
       enable_now = u_ram.u_macro.A_BIST_EN;
-      access_now = u_ram.u_macro.A_MEN | u_ram.u_macro.B_MEN
-                 | u_ram.u_macro.A_BIST_MEN | u_ram.u_macro.B_BIST_MEN;
       if (checking) begin
         if (u_ram.u_macro.A_BIST_EN !== u_ram.u_macro.B_BIST_EN)
           fail($sformatf("two-port %0d: BIST enables differ", m));
-        if (enable_now !== enable_before && (access_now || access_before))
-          fail($sformatf("two-port %0d: access next to a BIST enable change", m));
         if (!enable_now && (u_ram.u_macro.A_BIST_MEN || u_ram.u_macro.B_BIST_MEN))
           fail($sformatf("two-port %0d: BIST access with BIST disabled", m));
         if (enable_now && (u_ram.u_macro.A_MEN || u_ram.u_macro.B_MEN))
@@ -122,8 +115,6 @@ module bist_tb;
         if (!rst_n && (u_ram.u_macro.A_MEN || u_ram.u_macro.B_MEN))
           fail($sformatf("two-port %0d: access during reset", m));
       end
-      enable_before <= enable_now;
-      access_before <= access_now;
     end
   end
 
@@ -190,22 +181,11 @@ module bist_tb;
   );
 
   `define ONE_PORT_MONITOR(NAME)                                                      \
-    logic NAME``_enable_before = 1'b0;                                                \
-    logic NAME``_access_before = 1'b0;                                                \
     always @(posedge clk) begin                                                       \
-      logic enable_now;                                                               \
-      logic access_now;                                                               \
-      enable_now = NAME.g_macro.u_macro.A_BIST_EN;                                    \
-      access_now = NAME.g_macro.u_macro.A_MEN | NAME.g_macro.u_macro.A_BIST_MEN;      \
-      if (checking && enable_now !== NAME``_enable_before                              \
-          && (access_now || NAME``_access_before))                                    \
-        fail(`"NAME: access next to a BIST enable change`");                          \
-      if (checking && enable_now && NAME.g_macro.u_macro.A_MEN)                       \
+      if (checking && NAME.g_macro.u_macro.A_BIST_EN && NAME.g_macro.u_macro.A_MEN)   \
         fail(`"NAME: functional access during BIST`");                                \
       if (checking && !rst_n && NAME.g_macro.u_macro.A_MEN)                           \
         fail(`"NAME: access during reset`");                                          \
-      NAME``_enable_before <= enable_now;                                             \
-      NAME``_access_before <= access_now;                                             \
     end
 
   `ONE_PORT_MONITOR(coef_ram)
@@ -226,6 +206,17 @@ module bist_tb;
       g_two_port[5].u_ram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[8'h25][3]  = 1'b1;
       cal_ram.g_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[8'h10][30]      = 1'b1;
       coef_ram.g_macro.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[6'h3F][60]     = 1'b0;
+    end
+  end
+
+  // With +plant_access, coef_ram makes a BIST write at the first edge after
+  // its BIST enable rises, which the bound enable check must report.
+  initial begin
+    if ($test$plusargs("plant_access")) begin
+      @(posedge coef_ram.bist_enable);
+      force coef_ram.bist_write = 1'b1;
+      repeat (2) @(negedge clk);
+      release coef_ram.bist_write;
     end
   end
 
@@ -414,6 +405,17 @@ module bist_tb;
     if (result !== 25'd0)
       fail($sformatf("BIST after reset result %07h", result));
     check_all_zero();
+
+    // Every port bound and armed; each of the five runs raises and drops
+    // the enable of every port
+    $display("BIST-ENABLE %0d ports bound, %0d armed, %0d enable changes, %0d beside an access",
+             bist_enable_check_pkg::ports_bound, bist_enable_check_pkg::ports_armed,
+             bist_enable_check_pkg::changes, bist_enable_check_pkg::violations);
+    if (bist_enable_check_pkg::ports_bound != MEMORY_PORTS || bist_enable_check_pkg::ports_armed != MEMORY_PORTS)
+      fail($sformatf("enable check on %0d and armed on %0d of %0d memory ports", bist_enable_check_pkg::ports_bound,
+                     bist_enable_check_pkg::ports_armed, MEMORY_PORTS));
+    if (bist_enable_check_pkg::changes != 10 * MEMORY_PORTS)
+      fail($sformatf("%0d BIST enable changes seen", bist_enable_check_pkg::changes));
 
     if (errors == 0)
       $display("BENCH PASS");
