@@ -66,6 +66,7 @@
   "bench": {
     "top": "racon_tb",
     "files": [
+      "tb/bist_enable_check.sv",
       "tb/racon_tb_pkg.sv",
       "tb/racon_case.sv",
       "tb/racon_adc_source.sv",

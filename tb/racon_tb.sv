@@ -148,6 +148,9 @@ module racon_tb;
   // Reporting
   // ==========================================================================
 
+  // Four delay lines, hist_ram and state_ram on two ports, four memories on one
+  localparam int MEMORY_PORTS = 2 * 6 + 4;
+
   string test_name;
   int    check_count = 0;
   bit    failed = 1'b0;
@@ -1849,6 +1852,14 @@ module racon_tb;
       "margins": test_margins();
       default:   fail("bench", {"unknown test ", test_name});
     endcase
+
+    // The memory enable check must have been bound to every port and
+    // armed by reset
+    $display("BIST-ENABLE %0d ports bound, %0d armed, %0d enable changes, %0d beside an access",
+             bist_enable_check_pkg::ports_bound, bist_enable_check_pkg::ports_armed,
+             bist_enable_check_pkg::changes, bist_enable_check_pkg::violations);
+    expect_equal("bist_enable.ports_bound", MEMORY_PORTS, bist_enable_check_pkg::ports_bound);
+    expect_equal("bist_enable.ports_armed", MEMORY_PORTS, bist_enable_check_pkg::ports_armed);
 
     if (!any_failed()) begin
       $display("BENCH test=%s %0d checks at %.1f ns", test_name, check_count, $realtime);
