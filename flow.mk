@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check grid-check density-check check-faults ci-flow eqcheck
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check check-faults ci-flow eqcheck
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -147,6 +147,16 @@ density-check:
 	python3 scripts/check_density_report.py $(FLOW_BUILD)/density
 
 layout-checks: skew-check grid-check density-check
+
+# Slack of the memory BIST enable checks at the slow corner, one report a mode
+bist-enable-report:
+	@for mode in func shift bist; do \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(FINAL_SPEF) \
+	  RACON_MODE=$$mode RACON_REPORT=$(abspath $(CHECK_DIR))/bist_enable_$$mode.txt \
+	  openroad -no_splash -exit scripts/report_bist_enable.tcl > $(CHECK_DIR)/bist_enable_$$mode.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/bist_enable_$$mode.log; exit 1; }; \
+	  echo "$$mode: $$(grep -cE 'slack +-?[0-9]' $(CHECK_DIR)/bist_enable_$$mode.txt) pins timed, $$(grep -c 'no path' $(CHECK_DIR)/bist_enable_$$mode.txt) held by case analysis"; \
+	done
 
 # Each layout check must fail on a fault planted in the final DEF.
 FAULT_DIR = $(FLOW_BUILD)/faults
