@@ -20,6 +20,10 @@ DEFAULT_NETLIST = os.path.join(ROOT, "build", "flow", "ci", "placed.v")
 
 CHAINS = 4
 EXTRA_BITS = 64
+
+# Full loads of random bits, each ended by one capture, after the compare
+CAPTURES = 4
+
 SIM_TIMEOUT_S = 600
 
 # Pins held in shift mode, as the testbench drives them
@@ -447,6 +451,7 @@ def crossed_copy(netlist, cells, chains, path):
 
 def write_file_list(path, netlist_path, pdk_root):
     lines = ["// Written by scripts/scan_shift.py",
+             os.path.join(ROOT, "tb", "bist_enable_check.sv"),
              os.path.join(ROOT, "tb", "scan_shift_tb.sv"),
              netlist_path]
     lines += [os.path.join(pdk_root, model) for model in STDCELL_MODELS + IO_MODELS]
@@ -455,10 +460,10 @@ def write_file_list(path, netlist_path, pdk_root):
         handle.write("\n".join(lines) + "\n")
 
 
-def simulate(name, file_list, chains, seed):
+def simulate(name, file_list, chains, seed, captures):
     command = shlex.split(os.environ["SIM_COMMAND"])
     command += ["-f", file_list, "--top", "scan_shift_tb", "--timescale", "1ns/1ps",
-                "--seed", str(seed), "+pattern_seed=%d" % seed]
+                "--seed", str(seed), "+pattern_seed=%d" % seed, "+captures=%d" % captures]
     for index, chain in enumerate(chains):
         command += ["+length%d=%d" % (index, len(chain["flops"])), "+invert%d=%d" % (index, chain["invert"])]
     log = os.path.join(WORK, name + ".log")
@@ -552,7 +557,7 @@ def main():
     # Intact netlist
     file_list = os.path.join(WORK, "netlist.f")
     write_file_list(file_list, netlist_path, pdk_root)
-    passed, code, failing, lines, seconds, log = simulate("shift", file_list, chains, options.seed)
+    passed, code, failing, lines, seconds, log = simulate("shift", file_list, chains, options.seed, CAPTURES)
     for line in lines:
         if line.startswith("SCAN-SHIFT"):
             print("  " + line)
@@ -573,7 +578,7 @@ def main():
     crossed_list = os.path.join(WORK, "netlist_crossed.f")
     write_file_list(crossed_list, crossed_path, pdk_root)
     crossed_passed, crossed_code, crossed_failing, crossed_lines, crossed_seconds, crossed_log = \
-        simulate("shift_crossed", crossed_list, chains, options.seed)
+        simulate("shift_crossed", crossed_list, chains, options.seed, 0)
     for line in crossed_lines:
         if line.startswith("SCAN-SHIFT"):
             print("  " + line)

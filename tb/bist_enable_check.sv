@@ -12,6 +12,7 @@ package bist_enable_check_pkg;
   int ports_armed = 0;
   int changes     = 0;
   int violations  = 0;
+  int unknown     = 0;
 
   // A bench whose mode does not claim the relation (scan shift and capture)
   // clears this, so that violations are counted instead of failing the run.
@@ -60,6 +61,8 @@ module bist_enable_check #(
 
     if (armed && bist_enable !== enable_before) begin
       changes++;
+      if ($isunknown({bist_enable, enable_before, memory_enable, bist_memory_enable}))
+        unknown++;
       if (access_now || access_before) begin
         violations++;
         side = access_before ? "before" : "after";

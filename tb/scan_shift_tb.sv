@@ -15,9 +15,13 @@ module scan_shift_tb;
   localparam int  EXTRA     = 64;
   localparam real PERIOD_NS = 50.0;
 
+  // Memory ports that the BIST enable check must be bound to
+  localparam int MEMORY_PORTS = 16;
+
   int length [CHAINS];
   bit invert [CHAINS];
   int seed;
+  int captures;
 
   function automatic void read_options();
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -28,6 +32,8 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("pattern_seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("captures=%d", captures))
+      captures = 4;
   endfunction
 
   // ==========================================================================
@@ -35,6 +41,7 @@ module scan_shift_tb;
   // ==========================================================================
 
   logic       core_clk = 1'b0;
+  logic       scan_en  = 1'b1;
   logic [3:0] scan_in;
   wire  [3:0] scan_out;
   wire        synth_clk;
@@ -69,7 +76,7 @@ module scan_shift_tb;
     .synth_pa_en (synth_pa_en),
     .synth_lock  (1'b0),
     .test_mode   (1'b1),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
@@ -110,6 +117,22 @@ module scan_shift_tb;
   endfunction
 
   // ==========================================================================
+  // Memory BIST enables
+  // ==========================================================================
+
+  // Every chain flop takes arbitrary values in shift and capture, the BIST
+  // enables and the memory enables among them, so the relation that the
+  // memories need in operation is not claimed here. The check is bound all
+  // the same and its tallies are reported.
+  initial bist_enable_check_pkg::claimed = 1'b0;
+
+  function automatic void report_enables(input string phase);
+    $display("SCAN-SHIFT BIST-ENABLE %s: %0d ports bound, %0d armed, %0d enable changes, %0d beside an access, %0d with an unknown pin",
+             phase, bist_enable_check_pkg::ports_bound, bist_enable_check_pkg::ports_armed,
+             bist_enable_check_pkg::changes, bist_enable_check_pkg::violations, bist_enable_check_pkg::unknown);
+  endfunction
+
+  // ==========================================================================
   // Shift and compare
   // ==========================================================================
 
@@ -118,6 +141,7 @@ module scan_shift_tb;
 
   initial begin
     int cycles;
+    int longest;
     bit any_failed;
 
     read_options();
@@ -156,7 +180,30 @@ module scan_shift_tb;
       end
     end
 
+    report_enables("shift");
+
+    // Captures between full loads of random bits, not compared
+    longest = 0;
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (length[chain] > longest)
+        longest = length[chain];
+    for (int pattern_index = 0; pattern_index < captures; pattern_index++) begin
+      for (int edge_index = 0; edge_index <= longest; edge_index++) begin
+        @(negedge core_clk);
+        scan_in = 4'($urandom);
+        scan_en = (edge_index != longest);
+      end
+      @(negedge core_clk);
+      scan_en = 1'b1;
+    end
+    report_enables($sformatf("shift and %0d captures", captures));
+
     any_failed = 1'b0;
+    if (bist_enable_check_pkg::ports_bound != MEMORY_PORTS) begin
+      $display("SCAN-SHIFT BIST-ENABLE check bound to %0d of %0d memory ports",
+               bist_enable_check_pkg::ports_bound, MEMORY_PORTS);
+      any_failed = 1'b1;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("SCAN-SHIFT chain %0d: %0d flops, %s, %0d bits compared, %0d mismatches",
                chain, length[chain], invert[chain] ? "inverting" : "not inverting",
