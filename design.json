@@ -66,7 +66,6 @@
   "bench": {
     "top": "racon_tb",
     "files": [
-      "tb/bist_enable_check.sv",
       "tb/racon_tb_pkg.sv",
       "tb/racon_case.sv",
       "tb/racon_adc_source.sv",

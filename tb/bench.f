@@ -7,6 +7,7 @@ tb/unit/sg13g2_slgcp_1.sv
 tb/unit/sg13g2_mux2_1.sv
 tb/unit/sg13g2_io_pads.sv
 -f rtl/files.f
++define+BIST_ENABLE_CHECK
 tb/bist_enable_check.sv
 tb/racon_tb_pkg.sv
 tb/racon_case.sv

@@ -1853,13 +1853,16 @@ module racon_tb;
       default:   fail("bench", {"unknown test ", test_name});
     endcase
 
-    // The memory enable check must have been bound to every port and
-    // armed by reset
+    // The memory enable check, which bench.f binds, must have been bound to
+    // every port and armed by reset. The sign-off's runs do not take it,
+    // because its bench rules refuse a bind.
+`ifdef BIST_ENABLE_CHECK
     $display("BIST-ENABLE %0d ports bound, %0d armed, %0d enable changes, %0d beside an access",
              bist_enable_check_pkg::ports_bound, bist_enable_check_pkg::ports_armed,
              bist_enable_check_pkg::changes, bist_enable_check_pkg::violations);
     expect_equal("bist_enable.ports_bound", MEMORY_PORTS, bist_enable_check_pkg::ports_bound);
     expect_equal("bist_enable.ports_armed", MEMORY_PORTS, bist_enable_check_pkg::ports_armed);
+`endif
 
     if (!any_failed()) begin
       $display("BENCH test=%s %0d checks at %.1f ns", test_name, check_count, $realtime);
