@@ -110,8 +110,9 @@ register placed at the macro pins leaves about 1.2 ns for the clock skew
 between the macro and the register and for the wire. No logic stands between
 a read port and its register. The two ports of a two-port macro are never
 used on one address in one cycle, ``A_DLY`` and ``B_DLY`` are tied to 1, and
-no functional access is made in the cycle before or after a BIST enable
-changes.
+neither memory enable of a port (``A_MEN``, ``A_BIST_MEN``) is high at the
+clock edge before or after a change of its BIST enable, as the macro
+datasheet requires in its operation tables.
 
 6 Clocks
 ========
@@ -154,6 +155,18 @@ and the BIST enable at 0. ``shift`` holds ``test_mode`` at 1 with
 ``core_clk`` at 50 ns and leaves ``scan_en`` free, so that both the shift
 paths and the capture paths between domains are timed. ``bist`` holds the
 BIST enable at 1 and times the BIST ports at 140 MHz.
+
+The memory Liberty has no arc on ``A_BIST_EN`` or ``B_BIST_EN``, which select
+the macro clock and inputs. Each is given a data check against the clock pin
+of its own port in every mode, with no exception: an enable launched on a
+rising edge must settle 1.0 ns before the following falling edge. It then
+changes only while the clock is high, and the 1.0 ns is the largest input
+setup of the memories at the slow corner (0.97 ns) rounded up. The rule of
+section 5 that no access is made at the edge before or after an enable change
+holds in ``func`` and ``bist`` operation, where the testbench checks it at
+every memory port. It does not hold in scan shift and capture, where the
+collar and wrapper flip-flops take arbitrary values, and the timing check does
+not depend on it.
 
 7 Floorplan
 ===========

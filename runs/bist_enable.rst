@@ -1,0 +1,157 @@
+.. ============================================================================
+.. bist_enable.rst
+.. Memory BIST enable relation and its timing check
+.. ============================================================================
+
+=========================================
+Run record: memory BIST enable relation
+=========================================
+
+1 Relation
+==========
+
+Each memory port selects its functional or BIST pins, and its clock, with
+``A_BIST_EN`` (``B_BIST_EN`` on port B of the two-port memories). The macro
+datasheet, in its operation tables, allows no read, write or write-through in
+the cycle before and after the enable changes, with ``A_MEN`` and
+``A_BIST_MEN`` both low. The relation checked is therefore: when the enable
+sampled at a rising edge of the port clock differs from the one sampled at the
+edge before, neither memory enable of that port is high at either of the two
+edges. Both enables count, selected or not, and an unknown level counts as
+high. In the wrappers these pins are ``macro_enable`` or ``write_enable`` and
+``read_enable`` (gated by ``allow``) and the collar's ``bist_write`` and
+``bist_read``.
+
+The check is ``tb/bist_enable_check.sv``, an always block with ``$error`` that
+is bound by module name to the five memory macros, once per port. It runs on
+the kit models in the RTL and in every netlist, where the wrappers are gone.
+It arms at the first edge with the enable low and no access, which reset
+gives, so power-up values are not judged. Each bound instance prints its name
+at time 0 and counts itself. The chip and unit benches fail when the count or
+the number of armed ports is not their number of memory ports (16 and 18),
+the unit bench also when the enable changes are not the 180 of its five BIST
+runs, and the scan shift bench when fewer than 16 ports are bound. With the
+bind statements pointed at names that do not
+exist, the unit bench printed ``enable check on 0 and armed on 0 of 18 memory
+ports`` and failed.
+
+2 Planted access
+================
+
+``make unit-bist-planted`` runs the unit BIST bench with ``+plant_access``,
+which forces ``coef_ram``'s ``bist_write`` high for the first edge after its
+BIST enable rises. The run passes only when the check reports exactly that
+access and nothing fails before it. Both simulators reported it:
+
+.. code-block:: text
+
+   BIST-ENABLE FAIL bist_tb.coef_ram.g_macro.u_macro.u_bist_enable_check_a:
+     A_BIST_EN 0 to 1 with an access at the edge after (A_MEN 0, A_BIST_MEN 1)
+   run_bist: PASS, the planted access on coef_ram was reported
+
+3 Runs of the check
+===================
+
+The table lists every run that carried the check. Changes and accesses are
+summed over the bound ports.
+
+=============================  ==========  =====  =======  =========  ==================================
+Run                            Simulator   Ports  Changes  Beside an  Result
+                                                           access
+=============================  ==========  =====  =======  =========  ==================================
+Unit BIST bench                Verilator   18     180      0          PASS (``make unit-bist``)
+Unit BIST bench                team        18     180      0          PASS
+Unit bench, planted access     Verilator   18     --       1          failure seen as expected
+Unit bench, planted access     team        18     180      1          failure seen as expected
+Chip bench, 12 runs, RTL       Verilator   16     2 x 32   0          12 PASS; only ``ring`` and
+                                                                      ``bist`` move the enables
+Chip bench ``bist``, RTL       team        16     32       0          check clean; run fails on older
+                                                                      RTL assertions (section 6)
+Sign-off bench, bind listed    Verilator   16     0        0          3 runs PASS, then stopped
+                                                                      (section 6)
+Scan shift, final netlist      team        16     21,402   18,602     not claimed; scan shift PASS
+Shift and 4 captures, same     team        16     87,367   74,750     not claimed
+=============================  ==========  =====  =======  =========  ==================================
+
+The Verilator build of the chip bench took 1,014 s on a loaded machine and the
+12 runs 12 s. The scan shift of the final netlist took 221 s with the
+captures and 78 s for the crossed copy.
+
+4 Scan shift
+============
+
+In scan shift every chain flip-flop takes arbitrary values. The chains of the
+final netlist hold all ten collars' ``bist_enable``, ``bist_write`` and
+``bist_read`` flip-flops and all ten wrappers' ``allow`` flip-flops, so the
+enables and the memory enables toggle with the shifted bits. Of 21,402 enable
+changes in the compared shift, 18,602 had an access beside them (491 of the
+changes had an unknown pin, so at least 18,111 are fully known). The relation
+does not hold in shift, and the shift-mode multicycle that relied on it could
+not stand. The check stays claimed in ``func`` and ``bist`` operation; the
+scan shift bench clears its claim and reports the tallies.
+
+5 Constraint
+============
+
+The data check of each enable is now made against mid-cycle in every mode and
+needs no exception. The enable must settle 1.0 ns before the falling edge of
+its port clock. It then changes only while the clock is high, and is steady
+through the low phase and at the next rising edge, where each selected input
+keeps its own Liberty setup (at most 0.97 ns, on ``A_MEN`` at the slow
+corner, which sets the 1.0 ns). A data check is made on the edge that
+launches the data: with ``-fall_from`` the timer checks against the falling
+edge half a cycle before the launch, which no path can meet without a
+multicycle again. The check is therefore written from the rising edge with a
+negative setup, ``-(core_period / 2 - 1.0)``, which is -2.571 ns at 140 MHz and
+-24.0 ns at 50 ns.
+
+The table compares the constraint and its results on the final layout of the
+main flow run (netlist, DEF and parasitics written at 01:42 UTC, copied
+unchanged). Slack is at the slow corner.
+
+=========================================  =========================  =========================
+Item                                       Before                     After
+=========================================  =========================  =========================
+Exception on the enables                   multicycle -setup 1,       none
+                                           shift only
+Required time after the launching edge     next edge less 3.571 ns    period / 2 - 1.0 ns
+  at 50 ns (shift)                         46.43 ns                   24.0 ns
+  at 140 MHz (func, bist), held by case    -3.571 ns (no multicycle   2.571 ns
+  analysis                                 there); 3.571 ns intended
+Worst enable slack, shift                  45.461 ns (``cal_ram``)    23.033 ns (``cal_ram``)
+Timer warnings on the enables, shift       16, not a valid endpoint   0
+Layout flow warnings, shift (placed)       1, no path can end at      0
+                                           16 pins
+Sign-off slack check                       PASS, 57 of 57 items       PASS, 57 of 57 items
+Setup / hold slack, every mode             +0.461 / +0.124 ns         +0.461 / +0.124 ns
+=========================================  =========================  =========================
+
+In ``func`` and ``bist`` the case analysis holds the enables, so no enable
+path is timed there. Had the enables moved at 140 MHz, the worst path (3.03 ns
+arrival against a memory clock at 2.13 ns) would keep about 1.6 ns. The
+layout flow's warning in shift did not fail the placed-design checks, whose
+pattern does not match its wording; the placed design's shift WNS was
+0.00 ns before and after. ``make ci-flow LAYOUT_THREADS=4`` with the new
+constraint passed the constraint, memory and supply checks in every mode
+with no timer warning, and the floorplan check with 45 of 45.
+
+6 Not checked
+=============
+
+- The sign-off's design check refuses a bind in the bench (``bench/inside``,
+  six places). The bind is therefore listed in ``tb/bench.f`` only, which
+  also defines ``BIST_ENABLE_CHECK`` for the port count in the chip bench,
+  and the design check passes 14 of 14. The sign-off's own bench and
+  gate-level runs do not carry the check. With the bind in their file list
+  for one trial run, the sign-off's RTL bench bound all 16 ports and passed
+  ``latency``, ``sweep`` and ``virus``, but its gate-level builds had not
+  finished after 47 minutes on four cores and the run was stopped. No
+  gate-level run of the chip bench has carried the check, so on a netlist it
+  has run only in scan shift and capture, where the relation is not claimed.
+  Giving the five memories a model of their own under ``[[macro]]`` that
+  holds the check would put it into those runs.
+- The chip bench under the team simulator fails ``bist`` on RTL assertions
+  that fail without this change too (``bin_detector``, ``sram_2p``
+  same-address, ``descriptor_log``, ``reply_keyer``), at the four-state start.
+- No hold check is made on the enables. On the final layout the enable
+  reaches the macro 0.9 ns after the macro clock edge that launched it.
