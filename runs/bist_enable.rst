@@ -69,6 +69,8 @@ Chip bench ``bist``, RTL       team        16     32       0          check clea
                                                                       RTL assertions (section 6)
 Sign-off bench, bind listed    Verilator   16     0        0          3 runs PASS, then stopped
                                                                       (section 6)
+Chip bench ``bist``, final     team        16     0        0          BENCH FAIL at 299.8 us on the
+netlist                                                               synthesizer port, before BIST
 Scan shift, final netlist      team        16     21,402   18,602     not claimed; scan shift PASS
 Shift and 4 captures, same     team        16     87,367   74,750     not claimed
 =============================  ==========  =====  =======  =========  ==================================
@@ -146,12 +148,18 @@ with no timer warning, and the floorplan check with 45 of 45.
   for one trial run, the sign-off's RTL bench bound all 16 ports and passed
   ``latency``, ``sweep`` and ``virus``, but its gate-level builds had not
   finished after 47 minutes on four cores and the run was stopped. No
-  gate-level run of the chip bench has carried the check, so on a netlist it
-  has run only in scan shift and capture, where the relation is not claimed.
+  gate-level run of the chip bench has carried the check through a BIST run,
+  so on a netlist it has run only in scan shift and capture, where the
+  relation is not claimed. A four-state run of ``test=bist`` on the final
+  netlist with the team simulator bound all 16 ports, then stopped at
+  299.8 us on the bench's own synthesizer port check (``synth_word changed
+  from 55f to 5dc without a load``), before the BIST part; that failure was
+  not looked into.
   Giving the five memories a model of their own under ``[[macro]]`` that
   holds the check would put it into those runs.
 - The chip bench under the team simulator fails ``bist`` on RTL assertions
   that fail without this change too (``bin_detector``, ``sram_2p``
-  same-address, ``descriptor_log``, ``reply_keyer``), at the four-state start.
+  same-address, ``descriptor_log``, ``reply_keyer``; 366 reports in the
+  run, from 4.6 us on). The memory enable check itself reported nothing there.
 - No hold check is made on the enables. On the final layout the enable
   reaches the macro 0.9 ns after the macro clock edge that launched it.
