@@ -125,6 +125,10 @@ Timer warnings on the enables, shift       16, not a valid endpoint   0
 Layout flow warnings, shift (placed)       1, no path can end at      0
                                            16 pins
 Sign-off slack check                       PASS, 57 of 57 items       PASS, 57 of 57 items
+Sign-off exceptions check                  PASS, 26 exceptions, 1     PASS, 25 exceptions, no
+                                           multicycle noted as in     multicycle; sdc 31 of 31
+                                           need of proof              and constrained 26 of 26
+Excepted endpoints                         1,472                      1,456
 Setup / hold slack, every mode             +0.461 / +0.124 ns         +0.461 / +0.124 ns
 =========================================  =========================  =========================
 
@@ -161,5 +165,8 @@ with no timer warning, and the floorplan check with 45 of 45.
   that fail without this change too (``bin_detector``, ``sram_2p``
   same-address, ``descriptor_log``, ``reply_keyer``; 366 reports in the
   run, from 4.6 us on). The memory enable check itself reported nothing there.
+- The figure ``exceptions`` falls from 26 to 25, more than the 2% that the
+  sign-off's record check allows against ``runs/signoff.csv``, which was not
+  renewed here. The next whole run with ``--record`` renews it.
 - No hold check is made on the enables. On the final layout the enable
   reaches the macro 0.9 ns after the macro clock edge that launched it.
