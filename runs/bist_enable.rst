@@ -69,8 +69,8 @@ Chip bench ``bist``, RTL       team        16     32       0          check clea
                                                                       RTL assertions (section 6)
 Sign-off bench, bind listed    Verilator   16     0        0          3 runs PASS, then stopped
                                                                       (section 6)
-Chip bench ``bist``, final     team        16     0        0          BENCH FAIL at 299.8 us on the
-netlist                                                               synthesizer port, before BIST
+Chip bench ``bist``, netlist   team        16     0        0          BENCH FAIL at 299.8 us on the
+                                                                      synthesizer port, before BIST
 Scan shift, final netlist      team        16     21,402   18,602     not claimed; scan shift PASS
 Shift and 4 captures, same     team        16     87,367   74,750     not claimed
 =============================  ==========  =====  =======  =========  ==================================
@@ -118,8 +118,8 @@ Exception on the enables                   multicycle -setup 1,       none
                                            shift only
 Required time after the launching edge     next edge less 3.571 ns    period / 2 - 1.0 ns
   at 50 ns (shift)                         46.43 ns                   24.0 ns
-  at 140 MHz (func, bist), held by case    -3.571 ns (no multicycle   2.571 ns
-  analysis                                 there); 3.571 ns intended
+  at 140 MHz (func, bist)                  -3.571 ns (no multicycle   2.571 ns
+                                           there); 3.571 ns intended
 Worst enable slack, shift                  45.461 ns (``cal_ram``)    23.033 ns (``cal_ram``)
 Timer warnings on the enables, shift       16, not a valid endpoint   0
 Layout flow warnings, shift (placed)       1, no path can end at      0
@@ -133,7 +133,7 @@ Setup / hold slack, every mode             +0.461 / +0.124 ns         +0.461 / +
 =========================================  =========================  =========================
 
 In ``func`` and ``bist`` the case analysis holds the enables, so no enable
-path is timed there. Had the enables moved at 140 MHz, the worst path (3.03 ns
+path is timed there and the 140 MHz figures apply only if it is lifted. Had the enables moved at 140 MHz, the worst path (3.03 ns
 arrival against a memory clock at 2.13 ns) would keep about 1.6 ns. The
 layout flow's warning in shift did not fail the placed-design checks, whose
 pattern does not match its wording; the placed design's shift WNS was
