@@ -132,6 +132,11 @@ Excepted endpoints                         1,472                      1,456
 Setup / hold slack, every mode             +0.461 / +0.124 ns         +0.461 / +0.124 ns
 =========================================  =========================  =========================
 
+The main flow wrote a new final layout at 02:59 UTC. With the new constraint
+it passed the sign-off slack check with 57 of 57 items (setup +0.494 ns, hold
++0.124 ns), and its worst enable slack in shift is 23.087 ns (``cal_ram``).
+The scan shift and the before runs were not repeated on it.
+
 In ``func`` and ``bist`` the case analysis holds the enables, so no enable
 path is timed there and the 140 MHz figures apply only if it is lifted. Had the enables moved at 140 MHz, the worst path (3.03 ns
 arrival against a memory clock at 2.13 ns) would keep about 1.6 ns. The
