@@ -115,7 +115,7 @@ CI_CHECKS = ci_checks() { \
 	    $(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/ci_checks.tcl) RACON_MODE=$$mode \
 	      RACON_ODB=$$1 RACON_CI_DIR=$$2 > $$2/ci_$$mode.log 2>&1 || \
 	      { grep 'ci_checks' $$2/ci_$$mode.log; return 1; }; \
-	    if grep -E '\[WARNING STA-[0-9]+\] .*(there is no|not found|matches nothing|not a valid|is dropped|left out)' $$2/ci_$$mode.log; then \
+	    if grep -E '\[WARNING STA-[0-9]+\] .*(there is no|not found|matches nothing|not a valid|is dropped|left out|no path can end)' $$2/ci_$$mode.log; then \
 	      echo "ci_checks: $$mode constraints name objects that do not exist"; return 1; fi; \
 	  done; \
 	  echo "ci_checks: every mode passes"; }; ci_checks
