@@ -18,16 +18,20 @@ and estimated wires. Area is standard-cell area without fill. A dash means
 the stage did not produce the figure. The commit is the one whose files the
 run read.
 
-=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+== =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 #  Commit   Stage reached           WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC           Area (um2)  Util (%)     Note
-=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+== =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 1  e9b421c  synthesis               --        --        --         --        --            --          --           TAPS 3, 4, 5 sizing (sizing)
 2  e9b421c  detailed place          0.000     0.000     -0.27      --        --            --          57.1 / 55.5  Core 1,040 um, over the 56% ceiling (outline)
 3  fdc616f  detailed place          0.000     0.000     -0.27      --        --            --          52.5         Core 1,100 um (outline)
 4  fdc616f  trial global route      --        --        --         8,746     --            --          52.5         Vertical layers across row M (congestion)
 5  f7a5fbd  routed, whole sign-off  +0.164    0.000     +0.031     0         72 (density)  939,143     55.1         No fill or seal ring (signoff_1)
 6  611f4bc  GDS, whole sign-off     +0.529    0.000     +0.029     0         0             941,441     55.1         Sealed and filled; IR 0.92% (signoff_2)
-=  =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
+7  19c15d6  GDS, layout checks      +0.501    0.000     +0.037     0         6,298 extra   --          55.9         Ports and net names at source; extra rules, strict antenna (port_shapes, hold_margin, decks)
+8  66edbb8  GDS, layout checks      +0.461    0.000     +0.124     0         0             964,669     55.9         Sign-off's parasitics, hold repair after routing (hold_margin, port_shapes)
+9  2576089  GDS, flow report        +0.454    0.000     +0.125     0         --            964,669     55.9         Fill spacing: no fill-to-fill marker on Metal2 to Metal5 (decks)
+10 86d2d04  GDS, whole sign-off     +0.494    0.000     +0.124     1 track   0             965,606     55.9         SIGNOFF PASS, recorded; IR 0.84% (signoff_3, decks)
+== =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
 =========
@@ -44,7 +48,12 @@ Record                      Decision
 ``signoff_1.rst``           First whole sign-off: what passed, causes of the misses
 ``signoff_2.rst``           Sign-off of the sealed layout: timing, power, IR map, DRC, LVS
 ``ci_time.rst``             CI steps in two lanes, the bench's frames in one process
+``bist_enable.rst``         The BIST enable relation holds in operation, not in shift; the enable check needs no exception
+``port_shapes.rst``         Net names and port shapes made at source; no edit after routing
+``hold_margin.rst``         Sign-off's parasitics in the flow and hold repair after routing
+``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed
+``signoff_3.rst``           Sign-off of the closing layout, recorded
 ==========================  ================================================================
 
-``signoff.csv`` holds the main figures of run 6, written by the sign-off
+``signoff.csv`` holds the main figures of run 10, written by the sign-off
 command's ``--record`` option; later whole runs are held within 2% of it.
