@@ -70,5 +70,6 @@ mutants        ``nothing fails under the pending row``          The row was remo
 record         ``runs/signoff.csv has no row``                  Recorded on the next whole run.
 =============  ===============================================  ===================================================
 
-Not run or not judged in this run: the kit's extra DRC rules (left to the
-release run), metal fill and the seal ring.
+Not run or not judged in this run: the kit's extra DRC rules, metal fill
+and the seal ring. The sign-off leaves the extra rules out above 10,000
+cells at a release too; they were first run on run 7 (``decks.rst``).

@@ -73,7 +73,9 @@ the synchronized core reset, which fans out through 22 buffers to the FFT:
 4 Not run or open
 =================
 
-The kit's extra DRC rules were not run (they are left to the release run).
+The kit's extra DRC rules were not run. The sign-off leaves them out above
+10,000 cells at a release too, so they are run on their own
+(``decks.rst``).
 The shift-mode multicycle on the memories' BIST enables has no proof or
 assertion yet. Hold at the fast corner is 0.029 ns, below the 0.1 ns that
 the flow aims for at the memories; the flow's next run, with a memory-only
