@@ -406,6 +406,8 @@ module racon_tb;
         if (taken - done_time < (CLEAR_CYCLES - 30) * core_period_ns - 600.0)
           during++;
         after++;
+      end else if (value[STATUS_BIST_BUSY] !== 1'b1) begin
+        fail(name, $sformatf("STATUS %08h at %.1f ns shows neither bist_busy nor bist_done", value, taken));
       end
       if ($realtime > limit)
         fail(name, $sformatf("bist_done not shown after %.0f ns (STATUS %08h)", timeout_ns, value));
@@ -1825,6 +1827,51 @@ module racon_tb;
     set_ring_period(RING_PERIOD_NS);
     run_case("bist.after", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
     expect_sticky("bist.sticky", 32'd0);
+    check_bist_handover("bist.handover");
+  endtask
+
+  // bist_busy falls in the cycle that bist_done rises, so from a launch on
+  // STATUS shows one of the two. Each round starts the back-to-back reads a
+  // few ring cycles later after the launch, which moves the reads across the
+  // last cycles of the test.
+  localparam int HANDOVER_ROUNDS = 16;
+  localparam int HANDOVER_STEP   = 3;
+
+  task automatic check_bist_handover(input string name);
+    logic [40:0] answer;
+    logic [31:0] value;
+    realtime     limit;
+    int          reads;
+    bit          running;
+    bit          finished;
+
+    set_ring_period(RING_FAST_NS);
+    reads = 0;
+    for (int round = 0; round < HANDOVER_ROUNDS; round++) begin
+      ring.write_register(REG_BIST_CONTROL, 32'd1);
+      ring.idle(1 + round * HANDOVER_STEP);
+      limit    = $realtime + 40000.0;
+      running  = 1'b0;
+      finished = 1'b0;
+      ring.frame(1'b0, REG_STATUS, 32'd0, answer);
+      while (!finished) begin
+        ring.frame(1'b0, REG_STATUS, 32'd0, answer);
+        value = answer[31:0];
+        reads++;
+        if (value[STATUS_BIST_BUSY] === 1'b1)
+          running = 1'b1;
+        else if (value[STATUS_BIST_DONE] === 1'b1)
+          finished = running;
+        else if (running)
+          fail(name, $sformatf("round %0d: STATUS %08h shows neither bist_busy nor bist_done", round, value));
+        if ($realtime > limit)
+          fail(name, $sformatf("round %0d: no end of the test seen (STATUS %08h)", round, value));
+      end
+      #(CLEAR_WAIT_NS);
+    end
+    read_register(REG_BIST_RESULT, value);
+    expect_equal({name, ".result"}, 32'h0, value);
+    pass(name, $sformatf("%0d launches, %0d STATUS reads, busy or done in each", HANDOVER_ROUNDS, reads));
   endtask
 
 
