@@ -80,16 +80,16 @@ A scratch monitor, bound into the RTL bench and not kept, counted in all 12
 runs the cycles in which each of these mutants could reach anything beyond
 its own net. The runs took 1,110,838 core cycles, 46,404 of them in BIST.
 
-======  ===========================================  ===========  =========
-Mutant  Condition counted                            Cycles       Condition
-                                                     checked      met
-======  ===========================================  ===========  =========
-4       ``clear_busy`` high, detector hold-off low   18,980       0
-8       Stage 3 tail used, mutated tail differs      144,158      0
-91      ``cal_ram`` data used after a write          1,361        0
-96      Pass 2 token without ``pass2_ok`` or kill    142,253      0
-10, 105 Any collar reports a fail                    1,110,838    0
-======  ===========================================  ===========  =========
+=======  ===========================================  ===========  =========
+Mutant   Condition counted                            Cycles       Condition
+                                                      checked      met
+=======  ===========================================  ===========  =========
+4        ``clear_busy`` high, detector hold-off low   18,980       0
+8        Stage 3 tail used, mutated tail differs      144,158      0
+91       ``cal_ram`` data used after a write          1,361        0
+96       Pass 2 token without ``pass2_ok`` or kill    142,253      0
+10, 105  Any collar reports a fail                    1,110,838    0
+=======  ===========================================  ===========  =========
 
 **Mutant 4.** The filter's clear and the detector's clear both start on
 ``clear_req`` and run for 256 cycles. The detector's hold-off also lasts
