@@ -53,6 +53,7 @@ Record                      Decision
 ``hold_margin.rst``         Sign-off's parasitics in the flow and hold repair after routing
 ``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed
 ``signoff_3.rst``           Sign-off of the closing layout, recorded
+``mutant_tests.rst``        BIST busy and done check catches mutant 97; six survivors shown out of reach at the pins
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 10, written by the sign-off

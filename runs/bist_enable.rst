@@ -65,6 +65,8 @@ Unit bench, planted access     Verilator   18     --       1          failure se
 Unit bench, planted access     team        18     180      1          failure seen as expected
 Chip bench, 12 runs, RTL       Verilator   16     2 x 32   0          12 PASS; only ``ring`` and
                                                                       ``bist`` move the enables
+Same, with the BIST status     Verilator   16     32, 544  0          12 PASS (``ring``, ``bist``);
+rounds of the mutant tests                                            ``mutant_tests.rst``
 Chip bench ``bist``, RTL       team        16     32       0          check clean; run fails on older
                                                                       RTL assertions (section 6)
 Sign-off bench, bind listed    Verilator   16     0        0          3 runs PASS, then stopped

@@ -54,5 +54,24 @@ check of all fill shapes of run 9 on Metal2 to Metal5 found no marker.
 4 Closing layout
 ================
 
-The figures of the closing layout are given in the sign-off record of that
-run.
+Both decks ran once on the sealed and filled GDS of run 10 (flow of commit
+``86d2d04``). A clean checkout of commit ``b66c8a0`` rebuilt a GDS whose
+content equals it shape for shape (KLayout's layout compare), and the same
+DEF byte for byte, so the two runs stand for the final GDS.
+
+========================================  ==============  ==============
+Deck                                      Run 7           Run 10
+========================================  ==============  ==============
+Main rules and density (sign-off)         0               0
+Extra rules, fill spacing (MxFil.b)       6,298           0
+Extra rules, all other rule sets          0               0
+Strict antenna deck, 31 rules             0               0
+Run time, extra rules / strict antenna    69 / 36 min     81 / 36 min
+========================================  ==============  ==============
+
+The extra-rules run ended ``PASS drc 3 of 3 items passed, 4855 s`` with the
+771 ``Pad.fR`` markers of the kit's bond pads noted and not counted. The
+strict deck ended ``antenna-strict: 0 markers in 0 categories of 31
+rules``. The strict deck was not seen to fail on a planted long net in a
+GDS; its marker count and its deck writer were seen to fail on planted
+inputs in ``make -f flow.mk check-faults``.

@@ -49,7 +49,9 @@ TopMetal2 spacing fault and density within the kit's limits.
 
 The stricter antenna deck ran on this GDS (``make antenna-strict``,
 36 minutes) and found no marker in its 31 rules. The kit's extra DRC rules
-ran on it by ``make drc-extra``; their result is given in ``decks.rst``.
+ran on it by ``make drc-extra`` (81 minutes) and found no marker; the 771
+``Pad.fR`` markers of the kit's bond pads are noted and not counted by the
+sign-off (``decks.rst``).
 
 4 Left open
 ===========
