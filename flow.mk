@@ -214,6 +214,8 @@ layout:
 	$(LAYOUT_IMAGE) $(FINAL_DEF) $(abspath $(FLOW_BUILD))/final.png; \
 	$(PYTHON_EXE) scripts/gds_image.py --gds $(FINAL_GDS) --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --output $(FLOW_BUILD)/final_gds.png > $(FLOW_BUILD)/final_gds.png.log 2>&1; \
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
+	  --output $(FLOW_BUILD)/layout_picture.png > $(FLOW_BUILD)/layout_picture.png.log 2>&1; \
 	status=0; $(MAKE) -f flow.mk layout-checks > $(FLOW_BUILD)/layout_checks.log 2>&1 || status=1; \
 	cat $(FLOW_BUILD)/layout_checks.log; \
 	python3 scripts/layout_summary.py --build $(FLOW_BUILD) --results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) \
