@@ -83,7 +83,7 @@ the third: the ring shift register takes ``ring_din`` from the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises, and bits presented on the
 first two are lost. With ``test_mode`` high every
 domain takes its reset from ``core_rst_n`` directly. The minimum low time of
-each pin is 250 ns, which covers five ring cycles, two adc cycles and 35 core
+each pin is 250 ns, which covers five ring cycles, 25 adc cycles and 35 core
 cycles. The table below gives what each reset does on its own.
 
 ==============  ===================  ==========================================================
