@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final pad-table
 
 help:
-	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bench-signoff synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -67,6 +67,17 @@ early: $(FLOW_BUILD)/ci/placed.def
 
 ci:
 	scripts/run_ci.sh
+
+# ----------------------------------------------------------------------------
+# Integration notes: pad table from the final layout
+# ----------------------------------------------------------------------------
+
+PAD_DEF ?= $(FINAL_DEF)
+
+pad-table:
+	python3 scripts/pad_table.py --def $(PAD_DEF) \
+	  --lef $(PLATFORM_DIR_IHP)/lef/sg13g2_io.lef $(PLATFORM_DIR_IHP)/lef/bondpad_70x70.lef \
+	  --liberty $(PLATFORM_DIR_IHP)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --out doc/pad_table.rst
 
 # ----------------------------------------------------------------------------
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
