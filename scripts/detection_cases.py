@@ -25,7 +25,7 @@ def logged(results):
 def main():
     # Logged width of one pulse at a bin centre
     print("width: pulse frames -> logged width, default thresholds K 32, F 160")
-    for amplitude in (200, 500, 1000, 3000):
+    for amplitude in (200, 500, 1000, 2000):
         widths = []
         for frames in (1, 4, 8):
             scenario = sc.Scenario("width", 70, sc.base_config(width_min=1, width_max=31), sc.REPLY_CODE, 201)
