@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -184,6 +184,39 @@ bist-enable-report:
 	    || { tail -5 $(CHECK_DIR)/bist_enable_$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep -cE 'slack +-?[0-9]' $(CHECK_DIR)/bist_enable_$$mode.txt) pins timed, $$(grep -c 'no path' $(CHECK_DIR)/bist_enable_$$mode.txt) held by case analysis"; \
 	done
+
+# Full timing reports of every mode, one corner a session with the
+# extraction scaled as sign-off scales it (capacitance x1.12 slow, x0.88
+# fast). The three modes of a corner run side by side.
+TIMING_DIR = $(FLOW_BUILD)/timing
+
+timing-reports:
+	rm -rf $(TIMING_DIR) && mkdir -p $(TIMING_DIR)
+	grep -q '^\*C_UNIT 1 PF$$' $(FINAL_SPEF)
+	@status=0; \
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; scale=1.12; sides="max min";; \
+	    typ)  libs="$(TYP_LIBS)";  scale=1;    sides="max min";; \
+	    fast) libs="$(FAST_LIBS)"; scale=0.88; sides="min";; \
+	  esac; \
+	  spef=$(TIMING_DIR)/racon_top_$$corner.spef; \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$$scale' PF/' $(FINAL_SPEF) > $$spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "timing-reports: $$spef not scaled"; exit 1; }; \
+	  pids=""; \
+	  for mode in func shift bist; do \
+	    RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$libs signoff/views/bondpad_70x70_$$corner.lib" \
+	    RACON_DEF=$(FINAL_DEF) RACON_SPEF=$$spef RACON_MODE=$$mode RACON_CORNER=$$corner RACON_SIDES="$$sides" \
+	    RACON_REPORT=$(abspath $(TIMING_DIR))/$${mode}_$$corner.txt \
+	    openroad -no_splash -exit -threads 1 scripts/report_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in func shift bist; do \
+	    grep '^report_timing' $(TIMING_DIR)/$${mode}_$$corner.log || tail -5 $(TIMING_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
 
 # Each layout check must fail on a fault planted in the final DEF.
 FAULT_DIR = $(FLOW_BUILD)/faults
