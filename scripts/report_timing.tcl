@@ -39,11 +39,6 @@ if { [catch { read_spef $::env(RACON_SPEF) } why] } {
 # Slack by check
 # ----------------------------------------------------------------------------
 
-proc check_name {role side} {
-  if { $role in {recovery removal} } { return $role }
-  expr { $side eq "max" ? "setup" : "hold" }
-}
-
 set checks {}
 foreach side $sides {
   foreach check [expr { $side eq "max" ? {setup recovery} : {hold removal} }] {
@@ -52,7 +47,8 @@ foreach side $sides {
   set ends [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
   if { [llength $ends] < 1000 } { fail "$side: only [llength $ends] endpoints timed" }
   foreach end $ends {
-    set check [check_name [$end check_role] $side]
+    set check [$end check_role]
+    if { $check ni {recovery removal} } { set check [expr { $side eq "max" ? "setup" : "hold" }] }
     set slack [get_property $end slack]
     dict with checks $check {
       incr endpoints
