@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -184,6 +184,17 @@ bist-enable-report:
 	    || { tail -5 $(CHECK_DIR)/bist_enable_$$mode.log; exit 1; }; \
 	  echo "$$mode: $$(grep -cE 'slack +-?[0-9]' $(CHECK_DIR)/bist_enable_$$mode.txt) pins timed, $$(grep -c 'no path' $(CHECK_DIR)/bist_enable_$$mode.txt) held by case analysis"; \
 	done
+
+# IR maps of both rails and the channel A strap table, from the ir folder of
+# a sign-off output and the final DEF
+IR_RUN   = build/signoff/racon
+IR_LABEL =
+
+ir-maps:
+	python3 scripts/ir_map.py --ir-dir $(IR_RUN)/ir --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --label "$(IR_LABEL)" --out-dir doc/images
+	python3 scripts/ir_channel.py --ir-dir $(IR_RUN)/ir --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --tech-lef $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
 
 # Each layout check must fail on a fault planted in the final DEF.
 FAULT_DIR = $(FLOW_BUILD)/faults
