@@ -119,7 +119,7 @@ def via_rows(design, net, layers, numbers, channel):
 def rule_text(limits, layer, per_cut):
     if layer not in limits:
         return "none stated", None
-    value, is_cut = limits[layer]
+    value = limits[layer][0]
     return ("%.1f mA/cut" % value if per_cut else "%.0f mA/um" % value), value
 
 

@@ -22,7 +22,7 @@ import supply_def
 ANCHORS = [(48, 18, 59), (65, 69, 171), (57, 162, 252), (27, 229, 181),
            (116, 254, 93), (201, 239, 52), (251, 185, 56), (245, 105, 24), (201, 41, 4)]
 LEVELS = 200
-BACKGROUND, EMPTY, WHITE, BLACK, GREY = 200, 201, 202, 203, 204
+BACKGROUND, EMPTY, WHITE, BLACK = 200, 201, 202, 203
 
 GLYPHS = {
     "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
@@ -74,7 +74,7 @@ def palette():
         low = min(int(position), len(ANCHORS) - 2)
         fraction = position - low
         colours.append(tuple(int(round(a + (b - a) * fraction)) for a, b in zip(ANCHORS[low], ANCHORS[low + 1])))
-    colours += [(255, 255, 255), (90, 90, 90), (255, 255, 255), (0, 0, 0), (160, 160, 160)]
+    colours += [(255, 255, 255), (90, 90, 90), (255, 255, 255), (0, 0, 0)]
     return colours
 
 
@@ -106,10 +106,6 @@ def text(image, left, top, string, colour, scale=2):
                     image[y:y + scale, x:x + scale] = colour
         left += 6 * scale
     return left
-
-
-def text_width(string, scale=2):
-    return len(string) * 6 * scale
 
 
 def rectangle(image, box, colour, thickness=1, fill=None):
