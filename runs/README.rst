@@ -54,6 +54,7 @@ Record                      Decision
 ``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed
 ``signoff_3.rst``           Sign-off of the closing layout, recorded
 ``mutant_tests.rst``        BIST busy and done check catches mutant 97; six survivors shown out of reach at the pins
+``timing_reports.rst``      Timing reports of run 10 by mode and corner, all met; pad nets explain the gap to sign-off
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 10, written by the sign-off

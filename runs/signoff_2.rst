@@ -50,12 +50,11 @@ Throughput, bench                            50.00 MS/s
 Every check of the whole run passed except those that read the broken bench
 run, and the record check, which the run itself wrote. The power split is
 95.0 mW internal, 28.0 mW switching and 0.01 mW leakage, with 34.6 mW in
-the memories and 21.6 mW in the clock network. The map below (from
-``scripts/ir_map.py`` on the run's voltages, white is the worst drop) shows
-the deepest drop in the middle of the south band, where the FFT now stands,
-and in channel A.
-
-.. image:: ../doc/images/ir_map.png
+the memories and 21.6 mW in the clock network. A map drawn from
+the run's voltages by an earlier version of ``scripts/ir_map.py`` showed the
+deepest drop in the middle of the south band, where the FFT now stands, and
+in channel A. That picture is no longer kept; the maps of the closing layout
+are in the IR report (``doc/ir_report.rst``).
 
 3 Timing excerpt
 ================
