@@ -23,11 +23,15 @@ fi
 build_dir=${BUILD_DIR:-$root/build/tb/$simulator}
 mkdir -p "$build_dir"
 
-# Runs are the arguments (test names), else the plusargs of design.json
+# Runs are the arguments (test names, or whole plusargs), else the plusargs
+# of design.json
 runs=()
 if [ $# -gt 0 ]; then
   for name in "$@"; do
-    runs+=("+test=$name")
+    case "$name" in
+      +*) runs+=("$name") ;;
+      *) runs+=("+test=$name") ;;
+    esac
   done
 else
   while IFS= read -r entry; do

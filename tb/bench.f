@@ -9,6 +9,7 @@ tb/unit/sg13g2_io_pads.sv
 -f rtl/files.f
 +define+BIST_ENABLE_CHECK
 tb/bist_enable_check.sv
+tb/bist_memory_fault.sv
 tb/racon_tb_pkg.sv
 tb/racon_case.sv
 tb/racon_adc_source.sv

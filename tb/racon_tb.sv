@@ -1830,6 +1830,48 @@ module racon_tb;
     check_bist_handover("bist.handover");
   endtask
 
+  // ==========================================================================
+  // Test bistfault: a stuck read data bit on code_ram must be reported
+  // ==========================================================================
+
+  // Runs only with the fault bind of bench.f and +memory_fault=ADDRESS. With
+  // no fault on, BIST_RESULT reads 0 and the run fails.
+  localparam int MEMORY_INDEX_CODE = 10;
+
+  task automatic test_bistfault();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [7:0]  fault_address;
+    realtime     launch_time;
+    realtime     done_time;
+    realtime     seen;
+    real         duration;
+
+    watchdog_ns = 1.0e6;
+    if (!$value$plusargs("memory_fault=%h", fault_address))
+      fault_address = 8'h5A;
+    expected = {7'd0, 1'b1, fault_address, 4'(MEMORY_INDEX_CODE), 1'b0, 11'(1 << MEMORY_INDEX_CODE)};
+
+    power_up();
+    set_ring_period(RING_FAST_NS);
+    ring.write_register(REG_BIST_CONTROL, 32'd1);
+    launch_time = ring.latch_time;
+    wait_status(STATUS_BIST_BUSY, 1'b1, 2000.0, "bistfault.busy", seen);
+    pass("bistfault.busy", $sformatf("seen %.1f ns after the launch", seen - launch_time));
+
+    watch_bist_end("bistfault.end", 60000.0, 1'b0, done_time);
+    duration = cycles(done_time - launch_time);
+    expect_true("bistfault.duration", duration > 2500.0 && duration < 3500.0,
+                $sformatf("bist_done %.0f core cycles after the launch", duration));
+    read_register(REG_BIST_RESULT, value);
+    $display("BISTFAULT BIST_RESULT %08h: fail bits %03h, first memory %0d, address %02h, any fail %0d",
+             value, value[10:0], value[15:12], value[23:16], value[24]);
+    expect_equal("bistfault.result", expected, value);
+    read_status(status);
+    expect_equal("bistfault.status", 32'h0A, status & 32'h1FF);
+  endtask
+
   // bist_busy falls in the cycle that bist_done rises, so from a launch on
   // STATUS shows one of the two. Each round starts the back-to-back reads a
   // few ring cycles later after the launch, which moves the reads across the
@@ -1897,6 +1939,7 @@ module racon_tb;
       "bist":    test_bist();
       "floor":   test_floor();
       "margins": test_margins();
+      "bistfault": test_bistfault();
       default:   fail("bench", {"unknown test ", test_name});
     endcase
 
