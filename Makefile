@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final
 
 help:
-	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bench-signoff synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -45,6 +45,13 @@ unit-bist:
 
 unit-bist-planted:
 	tb/unit/run_bist.sh planted
+
+# Chip bench BIST with a stuck read data bit on code_ram, on the RTL and on
+# the final netlist, each also run without the fault, when it must fail
+BIST_FAULT_NETLIST ?= $(FLOW_BUILD)/final/racon_top.v
+
+bist-fault:
+	scripts/bist_fault.sh $(BIST_FAULT_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used on every landing
