@@ -161,6 +161,10 @@ changes and none beside an access. Each ``bistfault`` run counted 32 changes
 and none beside an access. The netlist build took about five minutes and each
 fault run under a second.
 
+The bench with the new run added still passes the sign-off's own bench
+(``signoff run --only design,bench``: 14 and 17 items passed), with the
+figures unchanged (retune latency 99.4 core cycles, 50 MS/s).
+
 4 Open
 ======
 
