@@ -14,8 +14,9 @@ The chip bench's ``test=bist`` run launches memory BIST over the ring while a
 reply is keyed and frames arrive, polls ``STATUS`` until ``bist_done``, reads
 ``BIST_RESULT`` and ``STATUS``, reads zeros back from the ring memories and
 then detects a case after the clear. March C- runs on all ten memories in
-parallel, and ``BIST_RESULT`` carries one fail bit per memory in bits 10:0,
-so a value of 0 is a pass of every memory.
+parallel, and ``BIST_RESULT`` carries one fail bit per memory in bits 10:0
+(index 4 is unused with four taps), so a value of 0 is a pass of every
+memory.
 
 The gate-level check of the sign-off (run 10, recorded in the sign-off run
 record of the closing layout) ran it on the final routed netlist, which the
@@ -26,8 +27,7 @@ the same layout and holds the same logic cells. It differs only in keeping
 the supply pads and dropping the nine antenna diodes. The run passed from the
 three random starts and from all ones (``final/test=bist: passes from seed1,
 seed2, seed3, ones``), and the four logs are identical apart from the wall
-time. The excerpt below is from the
-start of seed 1.
+time. The excerpt below is from the start of seed 1.
 
 .. code-block:: text
 
