@@ -72,7 +72,7 @@ ci:
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final
+SIGNOFF_STEPS = signoff-run views four-state scan-shift-final layout-checks check-faults floorplan-final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon

@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence views
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -150,6 +150,64 @@ density-check:
 	python3 scripts/check_density_report.py $(FLOW_BUILD)/density
 
 layout-checks: skew-check grid-check density-check
+
+# Hand-off views of the final layout, each held against its reference. A
+# model that differs from flat timing fails the target once every view is
+# written.
+VIEWS_DIR   = $(FLOW_BUILD)/views
+VIEWS_LEFS  = $(firstword $(LAYOUT_LEFS)) $(VIEWS_DIR)/racon_top.lef
+VIEWS_SCALE = slow:1.12 typ:1 fast:0.88
+views_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+
+views:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/faults
+	cp $(FINAL_GDS) $(VIEWS_DIR)/racon_top.gds
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) \
+	  RACON_LEF=$(abspath $(VIEWS_DIR))/racon_top.lef > $(VIEWS_DIR)/abstract.log 2>&1
+	grep -q '^MACRO racon_top' $(VIEWS_DIR)/racon_top.lef
+	python3 scripts/check_lef_pins.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/racon_top.lef
+	for kind in shift layer rename drop; do \
+	  python3 tests/cases/views/lef_fault.py $$kind $(VIEWS_DIR)/racon_top.lef $(VIEWS_DIR)/faults/$$kind.lef || exit 1; \
+	  if python3 scripts/check_lef_pins.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/faults/$$kind.lef > $(VIEWS_DIR)/faults/$$kind.log; then \
+	    echo "views: the pin check passed a planted $$kind"; exit 1; fi; \
+	done
+	for scale in $(VIEWS_SCALE); do \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${scale#*:} PF/" $(FINAL_SPEF) > $(VIEWS_DIR)/racon_top_$${scale%:*}.spef; \
+	  grep -q "^\*C_UNIT $${scale#*:} PF$$" $(VIEWS_DIR)/racon_top_$${scale%:*}.spef || exit 1; \
+	done
+	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(TYP_LIBS)" RACON_DEF=$(FINAL_DEF) \
+	  RACON_NETLIST=$(VIEWS_DIR)/racon_top.v RACON_NETLIST_PHYSICAL=$(VIEWS_DIR)/racon_top_physical.v \
+	  openroad -no_splash -exit scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
+	grep '^views_netlist' $(VIEWS_DIR)/netlist.log
+	for mode in func shift bist; do \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
+	  RACON_SDC=constraints/racon_$$mode.sdc RACON_OUTPUT=$(VIEWS_DIR)/racon_top_$$mode.sdc \
+	  openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	  grep -q '^create_clock' $(VIEWS_DIR)/racon_top_$$mode.sdc || exit 1; \
+	done
+	$(foreach corner,slow typ fast, \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(call views_libs,$(corner))" RACON_DEF=$(FINAL_DEF) \
+	  RACON_SPEF=$(VIEWS_DIR)/racon_top_$(corner).spef RACON_SDC=$(SDC_FUNC) RACON_CORNER=$(corner) \
+	  RACON_MODEL=$(VIEWS_DIR)/racon_top_$(corner).lib RACON_REPORT=$(VIEWS_DIR)/ports_flat_$(corner).tsv \
+	  RACON_REPORT_UNDERATED=$(VIEWS_DIR)/ports_underated_$(corner).tsv \
+	  openroad -no_splash -exit scripts/views_timing_model.tcl > $(VIEWS_DIR)/model_$(corner).log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/model_$(corner).log; exit 1; }; \
+	  RACON_LEFS="$(VIEWS_LEFS)" RACON_MODEL=$(VIEWS_DIR)/racon_top_$(corner).lib RACON_REPORT=$(VIEWS_DIR)/ports_model_$(corner).tsv \
+	  openroad -no_splash -exit scripts/views_model_check.tcl > $(VIEWS_DIR)/model_check_$(corner).log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/model_check_$(corner).log; exit 1; };)
+	awk 'NR == 2 { $$4 += 0.1 } { print }' OFS='\t' $(VIEWS_DIR)/ports_underated_slow.tsv > $(VIEWS_DIR)/faults/ports_model.tsv
+	python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/ports_underated_slow.tsv \
+	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
+	  --output $(VIEWS_DIR)/faults/ports_same.txt > /dev/null
+	if python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/faults/ports_model.tsv \
+	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
+	  --output $(VIEWS_DIR)/faults/ports_planted.txt > $(VIEWS_DIR)/faults/ports_planted.log; then \
+	  echo "views: the model comparison passed a planted slack"; exit 1; fi
+	@status=0; for corner in slow typ fast; do \
+	  python3 scripts/compare_port_timing.py --corner $$corner --model $(VIEWS_DIR)/ports_model_$$corner.tsv \
+	    --flat $(VIEWS_DIR)/ports_flat_$$corner.tsv --flat-underated $(VIEWS_DIR)/ports_underated_$$corner.tsv \
+	    --output $(VIEWS_DIR)/model_$$corner.txt || status=1; \
+	done; exit $$status
 
 # The stricter antenna deck counts a diode only where a layer at or below
 # the one etched joins it. It runs on one layout at a time, for an hour or
