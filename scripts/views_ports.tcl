@@ -46,3 +46,19 @@ proc racon_report_ports {file_name} {
   }
   close $file
 }
+
+# Worst setup and hold slack of each capturing clock, sorted
+proc racon_report_groups {file_name} {
+  set lines {}
+  foreach {check side} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set clock [get_property $path endpoint_clock]
+      set name [expr { $clock eq "" ? "unclocked" : [get_full_name $clock] }]
+      lappend lines [format "%s\t%s\t%.4f" $name $check [get_property $path slack]]
+    }
+  }
+  if { ![llength $lines] } { error "racon_report_groups: no path timed" }
+  set file [open $file_name w]
+  puts $file [join [lsort $lines] "\n"]
+  close $file
+}
