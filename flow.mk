@@ -178,13 +178,32 @@ views:
 	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(TYP_LIBS)" RACON_DEF=$(FINAL_DEF) \
 	  RACON_NETLIST=$(VIEWS_DIR)/racon_top.v RACON_NETLIST_PHYSICAL=$(VIEWS_DIR)/racon_top_physical.v \
 	  openroad -no_splash -exit scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
-	grep '^views_netlist' $(VIEWS_DIR)/netlist.log
+	@components=$$(awk '/^COMPONENTS/ { print $$2; exit }' $(FINAL_DEF)); \
+	physical=$$(sed -n 's/^views_netlist: .*, \([0-9]*\) of them physical$$/\1/p' $(VIEWS_DIR)/netlist.log); \
+	count() { grep -cE '^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(' $$1; }; \
+	echo "views: $$(count $(VIEWS_DIR)/racon_top_physical.v) and $$(count $(VIEWS_DIR)/racon_top.v) instances written," \
+	  "$$components in the DEF, $$physical of them physical"; \
+	test -n "$$physical" && test "$$(count $(VIEWS_DIR)/racon_top_physical.v)" = "$$components" && \
+	  test "$$(count $(VIEWS_DIR)/racon_top.v)" = "$$((components - physical))"
 	for mode in func shift bist; do \
-	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
-	  RACON_SDC=constraints/racon_$$mode.sdc RACON_OUTPUT=$(VIEWS_DIR)/racon_top_$$mode.sdc \
-	  openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -5 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
-	  grep -q '^create_clock' $(VIEWS_DIR)/racon_top_$$mode.sdc || exit 1; \
+	  for pass in source written; do \
+	    env RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
+	    RACON_SDC=constraints/racon_$$mode.sdc RACON_OUTPUT=$(VIEWS_DIR)/racon_top_$$mode.sdc \
+	    RACON_REPORT=$(VIEWS_DIR)/sdc_$${mode}_$$pass.tsv $$([ $$pass = written ] && echo RACON_WRITTEN=$(VIEWS_DIR)/racon_top_$$mode.sdc) \
+	    openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$pass.log 2>&1 \
+	      || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$pass.log; exit 1; }; \
+	  done; \
+	  cmp $(VIEWS_DIR)/sdc_$${mode}_source.tsv $(VIEWS_DIR)/sdc_$${mode}_written.tsv \
+	    || { echo "views: $$mode constraints time differently once written"; exit 1; }; \
+	  echo "views: $$mode constraints read back, $$(wc -l < $(VIEWS_DIR)/sdc_$${mode}_written.tsv) clock group checks equal"; \
 	done
+	sed '0,/^set_clock_uncertainty -setup 0.2000 core_clk$$/s//set_clock_uncertainty -setup 0.3000 core_clk/' \
+	  $(VIEWS_DIR)/racon_top_func.sdc > $(VIEWS_DIR)/faults/func.sdc
+	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
+	  RACON_WRITTEN=$(VIEWS_DIR)/faults/func.sdc RACON_REPORT=$(VIEWS_DIR)/faults/sdc_func.tsv \
+	  openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/faults/sdc_func.log 2>&1
+	if cmp -s $(VIEWS_DIR)/sdc_func_source.tsv $(VIEWS_DIR)/faults/sdc_func.tsv; then \
+	  echo "views: the constraint read-back passed a planted uncertainty"; exit 1; fi
 	$(foreach corner,slow typ fast, \
 	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(call views_libs,$(corner))" RACON_DEF=$(FINAL_DEF) \
 	  RACON_SPEF=$(VIEWS_DIR)/racon_top_$(corner).spef RACON_SDC=$(SDC_FUNC) RACON_CORNER=$(corner) \
