@@ -28,14 +28,14 @@ File                                   Written by                  Corner      H
 ``racon_top_slow.lib``                 ``write_timing_model``      slow        flat timing of the routed design            fail: see section 2
 ``racon_top_typ.lib``                  ``write_timing_model``      typical     flat timing of the routed design            fail: see section 2
 ``racon_top_fast.lib``                 ``write_timing_model``      fast        flat timing of the routed design            fail: see section 2
-``racon_top_physical.v``               ``write_verilog``           all         DEF component count                         159,054 instances, equal
+``racon_top_physical.v``               ``write_verilog``           all         DEF component count (instance lines)        159,054 instances, equal
 ``racon_top.v``                        ``write_verilog``           all         DEF count less physical cells               50,855 instances, equal
 ``racon_top_slow.spef``                flow extraction, C x 1.12   slow        unit line only                              not held
 ``racon_top_typ.spef``                 flow extraction             typical     unit line only                              not held
 ``racon_top_fast.spef``                flow extraction, C x 0.88   fast        unit line only                              not held
-``racon_top_func.sdc``                 ``write_sdc``               func        clock lines present                         not held
-``racon_top_shift.sdc``                ``write_sdc``               shift       clock lines present                         not held
-``racon_top_bist.sdc``                 ``write_sdc``               bist        clock lines present                         not held
+``racon_top_func.sdc``                 ``write_sdc``               func        source constraints, slow (read back)        equal: 13 clock group checks
+``racon_top_shift.sdc``                ``write_sdc``               shift       source constraints, slow (read back)        equal: 2 clock group checks
+``racon_top_bist.sdc``                 ``write_sdc``               bist        source constraints, slow (read back)        equal: 13 clock group checks
 =====================================  ==========================  ==========  ==========================================  ========================================
 
 The physical cells left out of ``racon_top.v`` are the masters of class
@@ -140,7 +140,21 @@ check passes any of them. It failed on all four.
 The model comparison is held to the same rule: a copy of the underated flat
 table passes it, and the same table with one slack raised by 0.1 ns fails.
 
-4 Not held
+4 Constraints
+=============
+
+Each mode's constraints are read from the source files on the final
+netlist, with the slow corner's Liberty files and parasitics, because
+``at_mean_arrival`` picks its reference register from the layout's clock
+arrivals, and written out with ``write_sdc``. A second session reads the
+written file back on the same netlist. Both sessions record the worst setup
+and hold slack of every clock group, and ``make views`` fails unless the two
+records are equal. They were equal in every mode (13 checks in ``func`` and
+``bist``, 2 in ``shift``). A copy of the ``func`` file with the setup
+uncertainty of ``core_clk`` raised from 0.2 to 0.3 ns changed the record,
+and the target fails if it does not.
+
+5 Not held
 ==========
 
 The following were not held against an independent reference:
@@ -148,11 +162,8 @@ The following were not held against an independent reference:
 * The corner SPEF files are checked only for their unit line. They are
   the flow's own extraction, not sign-off's, which extracts the layout
   again with its own rules.
-* The mode SDC files are written from the source constraints on the final
-  netlist at the slow corner, with the slow corner's parasitics, because
-  ``at_mean_arrival`` picks its reference register from the layout's
-  clock arrivals. They were not timed again against the source
-  constraints, nor compared with sign-off's effective constraints.
+* The mode SDC files were timed only at the slow corner, and were not
+  compared with sign-off's effective constraints.
 * The netlists are checked by instance count. The netlist without
   physical cells differs from the flow's final netlist in 110 lines of a
   sorted comparison, among them the bus connections of the ten memories,
