@@ -184,7 +184,11 @@ views:
 	echo "views: $$(count $(VIEWS_DIR)/racon_top_physical.v) and $$(count $(VIEWS_DIR)/racon_top.v) instances written," \
 	  "$$components in the DEF, $$physical of them physical"; \
 	test -n "$$physical" && test "$$(count $(VIEWS_DIR)/racon_top_physical.v)" = "$$components" && \
-	  test "$$(count $(VIEWS_DIR)/racon_top.v)" = "$$((components - physical))"
+	  test "$$(count $(VIEWS_DIR)/racon_top.v)" = "$$((components - physical))" || exit 1; \
+	awk '!done && /^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(/ { done = 1; next } { print }' $(VIEWS_DIR)/racon_top.v \
+	  > $(VIEWS_DIR)/faults/racon_top.v; \
+	if test "$$(count $(VIEWS_DIR)/faults/racon_top.v)" = "$$((components - physical))"; then \
+	  echo "views: the instance count passed a netlist with one instance left out"; exit 1; fi
 	for mode in func shift bist; do \
 	  for pass in source written; do \
 	    env RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
