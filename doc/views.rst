@@ -28,7 +28,7 @@ File                                   Written by                  Corner      H
 ``racon_top_slow.lib``                 ``write_timing_model``      slow        flat timing of the routed design            fail: see section 2
 ``racon_top_typ.lib``                  ``write_timing_model``      typical     flat timing of the routed design            fail: see section 2
 ``racon_top_fast.lib``                 ``write_timing_model``      fast        flat timing of the routed design            fail: see section 2
-``racon_top_physical.v``               ``write_verilog``           all         DEF component count (instance lines)        159,054 instances, equal
+``racon_top_physical.v``               ``write_verilog``           all         DEF component count                         159,054 instances, equal
 ``racon_top.v``                        ``write_verilog``           all         DEF count less physical cells               50,855 instances, equal
 ``racon_top_slow.spef``                flow extraction, C x 1.12   slow        unit line only                              not held
 ``racon_top_typ.spef``                 flow extraction             typical     unit line only                              not held
@@ -41,7 +41,9 @@ File                                   Written by                  Corner      H
 The physical cells left out of ``racon_top.v`` are the masters of class
 CORE SPACER, CORE ANTENNACELL, PAD SPACER and COVER: core fill, pad fill,
 pad corners, antenna diodes and the 65 bond pads (108,199 instances). The
-pad cells stay, so every port still reaches its pad.
+pad cells stay, so every port still reaches its pad. ``make views`` counts
+the instances of both netlists against the DEF's components and fails on a
+difference, and a copy with one instance left out fails the count.
 
 2 Timing models
 ===============
@@ -110,7 +112,9 @@ by that amount.
 
 The synthesizer outputs have no arcs in any model. They are launched by
 ``core_half_clk``, a clock generated at an internal clock multiplexer
-rather than at a port, and the model writer gives them no arc. The flat worst slacks of these outputs, derated, are the figures to use:
+rather than at a port, and the model writer gives them no arc. Until the
+models carry them, the derated flat worst slacks below are the figures to
+use for these outputs.
 
 ==========  =============  ============
 Corner      Setup (ns)     Hold (ns)
