@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence views
+.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports views
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -266,6 +266,50 @@ bist-enable-report:
 	  echo "$$mode: $$(grep -cE 'slack +-?[0-9]' $(CHECK_DIR)/bist_enable_$$mode.txt) pins timed, $$(grep -c 'no path' $(CHECK_DIR)/bist_enable_$$mode.txt) held by case analysis"; \
 	done
 
+# Full timing reports of every mode, one corner a session with the
+# extraction scaled as sign-off scales it (capacitance x1.12 slow, x0.88
+# fast). The three modes of a corner run side by side.
+TIMING_DIR = $(FLOW_BUILD)/timing
+
+timing-reports:
+	rm -rf $(TIMING_DIR) && mkdir -p $(TIMING_DIR)
+	grep -q '^\*C_UNIT 1 PF$$' $(FINAL_SPEF)
+	@status=0; \
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS)"; scale=1.12; sides="max min";; \
+	    typ)  libs="$(TYP_LIBS)";  scale=1;    sides="max min";; \
+	    fast) libs="$(FAST_LIBS)"; scale=0.88; sides="min";; \
+	  esac; \
+	  spef=$(TIMING_DIR)/racon_top_$$corner.spef; \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$$scale' PF/' $(FINAL_SPEF) > $$spef; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "timing-reports: $$spef not scaled"; exit 1; }; \
+	  pids=""; \
+	  for mode in func shift bist; do \
+	    RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$libs signoff/views/bondpad_70x70_$$corner.lib" \
+	    RACON_DEF=$(FINAL_DEF) RACON_SPEF=$$spef RACON_MODE=$$mode RACON_CORNER=$$corner RACON_SIDES="$$sides" \
+	    RACON_REPORT=$(abspath $(TIMING_DIR))/$${mode}_$$corner.txt \
+	    openroad -no_splash -exit -threads 1 scripts/report_timing.tcl > $(TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in func shift bist; do \
+	    grep '^report_timing' $(TIMING_DIR)/$${mode}_$$corner.log || tail -5 $(TIMING_DIR)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+# IR maps of both rails and the channel A strap table, from the ir folder of
+# a sign-off output and the final DEF
+IR_RUN   = build/signoff/racon
+IR_LABEL =
+
+ir-maps:
+	python3 scripts/ir_map.py --ir-dir $(IR_RUN)/ir --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --label "$(IR_LABEL)" --out-dir doc/images
+	python3 scripts/ir_channel.py --ir-dir $(IR_RUN)/ir --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
+	  --tech-lef $(PLATFORM_DIR_IHP)/lef/sg13g2_tech.lef
+
 # Each layout check must fail on a fault planted in the final DEF.
 FAULT_DIR = $(FLOW_BUILD)/faults
 
@@ -295,6 +339,8 @@ layout:
 	$(LAYOUT_IMAGE) $(FINAL_DEF) $(abspath $(FLOW_BUILD))/final.png; \
 	$(PYTHON_EXE) scripts/gds_image.py --gds $(FINAL_GDS) --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	  --output $(FLOW_BUILD)/final_gds.png > $(FLOW_BUILD)/final_gds.png.log 2>&1; \
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) \
+	  --output $(FLOW_BUILD)/layout_picture.png > $(FLOW_BUILD)/layout_picture.png.log 2>&1; \
 	status=0; $(MAKE) -f flow.mk layout-checks > $(FLOW_BUILD)/layout_checks.log 2>&1 || status=1; \
 	cat $(FLOW_BUILD)/layout_checks.log; \
 	python3 scripts/layout_summary.py --build $(FLOW_BUILD) --results $(LAYOUT_RESULTS) --logs $(LAYOUT_LOGS) \
