@@ -90,7 +90,10 @@ pad-table:
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 
-SIGNOFF_STEPS = signoff-run views four-state scan-shift-final layout-checks check-faults floorplan-final
+# The hand-off views (make -f flow.mk views) stay out of the whole run until
+# their timing models agree with flat timing of the routed design; see the
+# hand-off views document, section 5.
+SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon

@@ -12,8 +12,9 @@ Faience-Racon hand-off views
 
 The hand-off views are built by ``make views`` from the final layout in
 ``build/flow/final`` and from the router's database, into
-``build/flow/views``. ``make signoff`` runs the target after the sign-off
-command. Nothing in that folder is committed. The figures below come from
+``build/flow/views``. ``make signoff`` does not run the target yet,
+because the timing models do not agree with flat timing (section 5).
+Nothing in that folder is committed. The figures below come from
 the final layout that passed sign-off run 10 (flow of commit 86d2d04), with
 ``make views`` run on a copy of that layout.
 

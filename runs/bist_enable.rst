@@ -158,10 +158,11 @@ with no timer warning, and the floorplan check with 45 of 45.
   gate-level runs do not carry the check. With the bind in their file list
   for one trial run, the sign-off's RTL bench bound all 16 ports and passed
   ``latency``, ``sweep`` and ``virus``, but its gate-level builds had not
-  finished after 47 minutes on four cores and the run was stopped. No
-  gate-level run of the chip bench has carried the check through a BIST run,
-  so on a netlist it has run only in scan shift and capture, where the
-  relation is not claimed. A four-state run of ``test=bist`` on the final
+  finished after 47 minutes on four cores and the run was stopped. The own
+  netlist build of ``make bist-fault`` (``bist_netlist.rst``) later carried
+  the check through ``test=bist`` on the final netlist, two-state and
+  zero-delay, from one start: 16 ports, 544 enable changes, none beside an
+  access. A four-state run of ``test=bist`` on the final
   netlist with the team simulator bound all 16 ports, then stopped at
   299.8 us on the bench's own synthesizer port check (``synth_word changed
   from 55f to 5dc without a load``), before the BIST part; that failure was

@@ -56,8 +56,51 @@ sign-off (``decks.rst``).
 4 Left open
 ===========
 
-The mutants that survive are the three of the whole draw and four of the
-control draw that the sign-off lists (a hold-off term of the bridge, a stage
-valid of the FFT, a BIST compare stage, a write select of ``cal_ram``, a
-detector qualifier and two BIST controller terms). Each needs a better test;
-none was written in this run.
+The mutants that survived this run were three of the whole draw and four of
+the control draw (a hold-off term of the bridge, a stage valid of the FFT, a
+BIST compare stage, a write select of ``cal_ram``, a detector qualifier and
+two BIST controller terms). A later check of the BIST status catches one of
+them; the other six are reasoned out of reach at the pins in
+``mutant_tests.rst``.
+
+5 Whole run from a clean checkout
+=================================
+
+``make signoff`` on a clean checkout of commit ``b66c8a0``, with an empty
+build folder, synthesized the RTL, laid it out to the sealed and filled GDS
+(28 minutes), ran the whole sign-off and the own checks, 75 minutes in all.
+Its DEF equals run 10's byte for byte and its GDS shape for shape. The
+excerpt gives the verdicts:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS racon: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   === signoff-run passed
+   four-state: PASS, no unknown control output over 201098 core edges; unknown ring_din caught
+   === four-state passed
+   pass  scan chains balanced (2108 to 2109 flops)
+   === scan-shift-final passed
+   check_clock_skew: slow skew 0.483 ns over 8750 sinks (limit 0.700)
+   check_topmetal2_spacing: 153 TopMetal2 shapes, 56 wider than 5 um, 0 violations
+   check_density: pass
+   === layout-checks passed
+   check-faults: every layout check failed on its fault
+   === check-faults passed
+   check_floorplan: core 2869.0 x 1100.0 um, utilization 55.9%
+   === floorplan-final passed
+   signoff: 6 passed, 0 failed
+
+Its figures equal run 10's: setup +0.494 ns, hold +0.124 ns, power
+124.36 mW, IR 0.84% on VDD and 0.62% on VSS, 36,800 synthesized cells.
+The scan shift of the final netlist reported the memory BIST enable check
+on all 16 memory ports (not claimed in shift: 21,402 enable changes, 18,602
+beside an access).
+
+The bench of commit ``b66c8a0`` is the one the sign-off read. The BIST
+status check of the mutant tests came later (``mutant_tests.rst``); on the
+final tests a run of bench, coverage, mutants, gate-level simulation and
+power on the same layout (commit ``bb42797``, ``--only
+bench,gatesim,power,coverage,mutants -j 4``) passed all five: bench 17 of 17,
+gate-level 24 of 24, power 124.36 mW, coverage 98.0% and 97.9%, mutants 27
+of 30 and 17 of 20.

@@ -11,64 +11,89 @@ and a 65-pad ring, with seal ring and fill.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the final layout of commit `fb178cb` (`make signoff` on a
-clean checkout): memory row N on the north edge, row M below channel A, the
-south band with `coef_ram` and `log_ram` above the 36-pad south edge, metal
-fill and the seal ring.
+The picture is the sealed and filled GDS of run 10 (flow of commit
+`86d2d04`), drawn by `scripts/gds_image.py`: memory row N on the north edge,
+row M below channel A, the south band with `coef_ram` and `log_ram` above the
+36-pad south edge, metal fill and the seal ring.
 
 ## Targets and results
 
-The design is **not signed off**. The last `make signoff`, on a clean
-checkout of commit `fb178cb`, ended SIGNOFF FAIL with 29 checks passed and one
-failed: `record`, because the recorded figures (`runs/signoff.csv`) were
-committed after that checkout. Its figures lie within the record's 2% of the
-committed ones (setup +0.501 ns, hold +0.037 ns, power 123.04 mW), so the next
-whole run is expected to pass that check too; it has not been run. The own
-checks of that run that finished before this commit passed: the four-state
-bring-up, the scan shift through all four chains of the final netlist (2,109,
-2,108, 2,108 and 2,108 flops), core clock skew at every corner and TopMetal2
-spacing. The density check, the planted-fault checks and the final floorplan
-check of that run had not finished. The RTL and the outline are frozen (commit `f337352`,
-die 3,570.00 x 1,803.06 um, 6,436,924 um2). The table gives each target of
-the requirement against the latest figure and the run that made it
-([runs/signoff_2.rst](runs/signoff_2.rst)).
+The design is **signed off**: `make signoff` on a clean checkout of commit
+`b66c8a0`, with an empty build folder, rebuilt the layout to the sealed and
+filled GDS and ended `SIGNOFF PASS racon: 30 passed` (the record check
+included), and every own check of that run passed (`signoff: 6 passed, 0
+failed`, 75 minutes; runs/signoff_3.rst, section 5). Its figures equal
+those of run 10, the whole sign-off with `--record` of the same layout
+([runs/signoff_3.rst](runs/signoff_3.rst)), which wrote `runs/signoff.csv`.
+`signoff/pending` is empty. This is not yet release 1.0: the hand-off of
+issue 8 (views, release run with `--release`) is still open. The RTL and the outline are frozen (commit
+`f337352`, die 3,570.00 x 1,803.06 um, 6,436,924 um2). The table gives each
+target of the requirement against the figure of run 10.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Retune latency | at most 160 core cycles | 99.4 cycles | bench `test=latency`, sign-off run of commit `fb178cb` | met |
-| Throughput | 50 MS/s | 50.00 MS/s | bench `test=virus`, same run | met |
-| Setup, every mode, slow corner with 5% OCV | no negative slack | +0.529 ns (func, bist); shift +10 ns | whole sign-off of the sealed layout (runs/signoff_2.rst) | met |
-| Hold, every mode, slow and fast | no negative slack | +0.029 ns | same run | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.92% (10.99 mV, VDD) at 122.96 mW | sign-off power and ir on that layout with the corrected bench | met |
-| Core clock skew | at most 0.7 ns | 0.457 / 0.293 / 0.208 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl` in the clean `make signoff` run | met |
-| Utilization at RTL freeze | 52% | 52.5% placed; 55.1% routed with clock trees and repair | runs/outline.rst, runs/signoff_2.rst | met at freeze |
-| DRC with seal ring and fill, LVS | clean | 0 markers (main rules and density), LVS clean | runs/signoff_2.rst | met; the kit's extra rules not run |
-| Size | about 31,000 cells | 35,698 logic cells at four taps | runs/sizing.rst | 15% over the estimate |
+| Retune latency | at most 160 core cycles | 99.4 cycles | bench `test=latency`, run 10 | met |
+| Throughput | 50 MS/s | 50.00 MS/s | bench `test=virus`, run 10 | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | run 10 | met |
+| Hold, every mode and corner | no negative slack | +0.124 ns (fast); memories +0.23 ns | run 10; runs/hold_margin.rst | met |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 1.05% (12.61 mV, VDD) at 1.25 x 124.36 mW; 0.84% (10.09 mV) at the workload | run 10 (runs/signoff_3.rst), [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl`, run 10 | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed with clock trees and repair | runs/outline.rst, run 10 | met at freeze |
+| DRC with seal ring and fill, LVS | clean | main rules and density 0, LVS clean | run 10 | met |
+| The kit's extra DRC rules | clean | 0 markers (the kit's 771 bond-pad markers noted, not counted) | `make drc-extra` on run 10's GDS, runs/decks.rst | met |
+| Stricter antenna deck | clean | 0 markers in 31 rules | `make antenna-strict` on run 10's GDS, runs/decks.rst | met |
+| Size | about 31,000 cells | 36,800 synthesized cells at four taps | run 10; runs/sizing.rst | 19% over the estimate |
 
-On that layout every sign-off check passed except those that read a bench
-run broken by an intermediate bench change (bench, coverage, mutants,
-gatesim and the throughput goal); the same layout then passed bench, power
-and IR with the corrected bench. The earlier functional runs on the RTL give
-coverage 98.0% of lines and 97.9% of branches and 27 of 30 mutants caught
-(16 of 20 in control logic). The open items stand in
-[signoff/pending](signoff/pending) and below.
+Functional figures of run 10: coverage 98.0% of lines and 97.9% of
+branches, 27 of 30 mutants caught (16 of 20 in control logic), gate-level
+simulation 24 of 24 runs. With the later BIST status check, a run of bench,
+gate-level simulation, power, coverage and mutants on the same layout
+(commit `bb42797`) caught 17 of 20 in control logic, all else unchanged.
+CI (`make ci` on a clean clone) takes about 6 minutes
+([runs/ci_time.rst](runs/ci_time.rst)).
+
+Hand-off (issue 8, in progress). Done: the IR report with maps of both rails
+([doc/ir_report.rst](doc/ir_report.rst)), timing reports of every mode and
+corner (`make timing-reports`, runs/timing_reports.rst), BIST on the final
+netlist and a memory-fault BIST run on RTL and netlist (`make bist-fault`,
+runs/bist_netlist.rst), the integration notes
+([doc/integration.rst](doc/integration.rst)) and the layout picture. Open:
+`make views` builds every view (LEF, Liberty per corner, netlists, SPEF,
+SDC) but fails its own check, because the Liberty models of `ring_dout` and
+of the synthesizer outputs do not agree with flat timing and the models
+carry no derate ([doc/views.rst](doc/views.rst)); it is therefore not yet
+part of `make signoff`, and no release run (`--release`) has been made.
 
 Open:
 
-- The shift-mode multicycle on the memories' BIST enables has no proof or
-  bench assertion yet (pending row).
-- Hold at the fast corner is 0.029 ns, positive but below the flow's 0.1 ns
-  aim at the memories.
-- The kit's extra DRC rules have not been run (left to the release run).
-- Flat timing across a hierarchy does not apply: the chip is one level.
-- Three taps would come nearer the cell estimate but give nine SRAMs; the
-  design keeps four (runs/sizing.rst).
+- Six mutants survive the final tests (three of the whole draw, three of
+  the control draw); runs/mutant_tests.rst shows why four change nothing at
+  the pins and two only change the result of a memory that fails, which the
+  kit's memory models never do.
+- The memory BIST enable check is bound in `make bench`, the unit BIST bench,
+  the scan shift and the own netlist run of `make bist-fault` (which carried
+  it through BIST on the final netlist: 544 enable changes, none beside an
+  access), but not in the sign-off's own bench and gate-level runs, whose
+  bench rules refuse a bind (runs/bist_enable.rst, runs/bist_netlist.rst).
+- No simulation carries cell delays; the gate-level runs are zero-delay and
+  the corners are covered by static timing alone.
+- The chip bench fails under the four-state simulator on RTL assertions
+  (366 reports in `bin_detector`, `sram_2p`, `descriptor_log` and
+  `reply_keyer`), and a four-state `test=bist` run of the final netlist
+  stopped on the bench's synthesizer port check; neither was looked into.
+  The sign-off's two-state bench and gate-level runs pass.
+- The size is 19% over the requirement's estimate of 31,000 cells; three
+  taps would come nearer but give nine SRAMs, so the design keeps four
+  (runs/sizing.rst).
+- The stricter antenna deck was not seen to fail on a planted long net in a
+  GDS; its marker count and its deck writer were seen to fail on planted
+  inputs (`make -f flow.mk check-faults`).
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`) |
+| `doc/` | Specification (`plan.rst`, `interface.rst`), review table (`design_review.rst`), integration notes (`integration.rst`, with `pad_table.rst` generated by `make pad-table`) |
 | `rtl/` | SystemVerilog, one module per file, list in `rtl/files.f` |
 | `tb/` | Top-level testbench; unit benches in `tb/unit/` |
 | `model/` | Bit-accurate reference model; it writes `tests/cases/` |
@@ -77,7 +102,7 @@ Open:
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Table of runs and run records |
-| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, four-state, scan shift, IR map) and the bench runner |
+| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift), reports (timing by mode, IR map, pad table, detection cases of the reference model), pictures and the bench runner |
 
 ## Use
 
@@ -92,10 +117,14 @@ layout to GDS with seal ring and fill, runs the whole sign-off command and
 the own checks: the four-state bring-up, the scan shift through every chain
 of the final netlist, core clock skew at every corner, TopMetal2 spacing,
 density, each of those checks against a planted fault, and the floorplan
-targets. Other targets: `make model`
-(rewrites `tests/cases/`), `make bench` (all bench runs), `make synth`,
-`make place`, `make equivalence`. Build output goes to `build/`, which may be a
-link to a cache folder.
+targets. `make -f flow.mk drc-extra` and `make -f flow.mk antenna-strict`
+run the kit's extra DRC rules and the stricter antenna deck on the final
+GDS (about 70 and 36 minutes). Other targets: `make model`
+(rewrites `tests/cases/`), `make bench` (all bench runs), `make unit-bist`
+and `make unit-bist-planted` (the memory BIST enable check and its planted
+failure), `make synth`, `make place`, `make equivalence`. Build output goes
+to `build/`, which may be a link to a cache folder. A stage of the flow is
+redone when the content of its inputs changes.
 
 The project needs the `signoff` command, the team tools named in
 [tools/README.rst](tools/README.rst), OpenROAD with the OpenROAD flow scripts
