@@ -49,8 +49,8 @@ branches, 27 of 30 mutants caught (16 of 20 in control logic), gate-level
 simulation 24 of 24 runs. With the later BIST status check, a run of bench,
 gate-level simulation, power, coverage and mutants on the same layout
 (commit `bb42797`) caught 17 of 20 in control logic, all else unchanged.
-CI (`make ci` on a clean clone) takes about 6 minutes
-([runs/ci_time.rst](runs/ci_time.rst)).
+CI (`.ci/run` on a clean clone with an empty home folder) passed all five
+steps in 7.6 minutes on commit `8369fc4` ([runs/ci_time.rst](runs/ci_time.rst)).
 
 Hand-off (issue 8, in progress). Done: the IR report with maps of both rails
 ([doc/ir_report.rst](doc/ir_report.rst)), timing reports of every mode and
