@@ -78,7 +78,7 @@ LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 # synthesis steps are marked done, in order, so that make starts at the
 # floorplan whenever the netlist, the constraints or a floorplan or
 # placement script change. Later stages restart by their own scripts.
-LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_STAGE_SCRIPTS) flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl,$(wildcard flow/*.tcl))
+LAYOUT_SCRIPTS = flow/config.mk $(filter-out $(LATE_STAGE_SCRIPTS) flow/ci_checks.tcl flow/place_report.tcl flow/layout_image.tcl flow/views_abstract.tcl,$(wildcard flow/*.tcl))
 
 $(LAYOUT_RESULTS)/inputs.sha256: $(SYNTH_NETLIST) content-changed
 	@$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FILES) $(LAYOUT_SCRIPTS))
