@@ -13,7 +13,7 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff early floorplan-check ci signoff signoff-run scan-shift-final floorplan-final pad-table
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
 
 help:
 	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
@@ -90,13 +90,16 @@ pad-table:
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 
-# The hand-off views (make -f flow.mk views) stay out of the whole run until
-# their timing models agree with flat timing of the routed design; see the
-# hand-off views document, section 5.
-SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final
+# The hand-off views are built from the final layout and held against their
+# references (hand-off views document).
+SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon
+
+# The release bars of the sign-off, on the layout that make signoff built
+release:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/racon_top.v

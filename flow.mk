@@ -177,7 +177,7 @@ views:
 	done
 	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(TYP_LIBS)" RACON_DEF=$(FINAL_DEF) \
 	  RACON_NETLIST=$(VIEWS_DIR)/racon_top.v RACON_NETLIST_PHYSICAL=$(VIEWS_DIR)/racon_top_physical.v \
-	  openroad -no_splash -exit scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
+	  $(LAYOUT_RUN) scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
 	@components=$$(awk '/^COMPONENTS/ { print $$2; exit }' $(FINAL_DEF)); \
 	physical=$$(sed -n 's/^views_netlist: .*, \([0-9]*\) of them physical$$/\1/p' $(VIEWS_DIR)/netlist.log); \
 	count() { grep -cE '^ +[A-Za-z_][A-Za-z0-9_]* +[^ ]+ +\(' $$1; }; \
@@ -194,7 +194,7 @@ views:
 	    env RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
 	    RACON_SDC=constraints/racon_$$mode.sdc RACON_OUTPUT=$(VIEWS_DIR)/racon_top_$$mode.sdc \
 	    RACON_REPORT=$(VIEWS_DIR)/sdc_$${mode}_$$pass.tsv $$([ $$pass = written ] && echo RACON_WRITTEN=$(VIEWS_DIR)/racon_top_$$mode.sdc) \
-	    openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$pass.log 2>&1 \
+	    $(LAYOUT_RUN) scripts/views_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$pass.log 2>&1 \
 	      || { tail -5 $(VIEWS_DIR)/sdc_$${mode}_$$pass.log; exit 1; }; \
 	  done; \
 	  cmp $(VIEWS_DIR)/sdc_$${mode}_source.tsv $(VIEWS_DIR)/sdc_$${mode}_written.tsv \
@@ -205,27 +205,41 @@ views:
 	  $(VIEWS_DIR)/racon_top_func.sdc > $(VIEWS_DIR)/faults/func.sdc
 	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(VIEWS_DIR)/racon_top_slow.spef \
 	  RACON_WRITTEN=$(VIEWS_DIR)/faults/func.sdc RACON_REPORT=$(VIEWS_DIR)/faults/sdc_func.tsv \
-	  openroad -no_splash -exit scripts/views_sdc.tcl > $(VIEWS_DIR)/faults/sdc_func.log 2>&1
+	  $(LAYOUT_RUN) scripts/views_sdc.tcl > $(VIEWS_DIR)/faults/sdc_func.log 2>&1
 	if cmp -s $(VIEWS_DIR)/sdc_func_source.tsv $(VIEWS_DIR)/faults/sdc_func.tsv; then \
 	  echo "views: the constraint read-back passed a planted uncertainty"; exit 1; fi
 	$(foreach corner,slow typ fast, \
 	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(call views_libs,$(corner))" RACON_DEF=$(FINAL_DEF) \
 	  RACON_SPEF=$(VIEWS_DIR)/racon_top_$(corner).spef RACON_SDC=$(SDC_FUNC) RACON_CORNER=$(corner) \
 	  RACON_MODEL=$(VIEWS_DIR)/racon_top_$(corner).lib RACON_REPORT=$(VIEWS_DIR)/ports_flat_$(corner).tsv \
-	  RACON_REPORT_UNDERATED=$(VIEWS_DIR)/ports_underated_$(corner).tsv \
-	  openroad -no_splash -exit scripts/views_timing_model.tcl > $(VIEWS_DIR)/model_$(corner).log 2>&1 \
+	  RACON_REPORT_UNDERATED=$(VIEWS_DIR)/ports_underated_$(corner).tsv RACON_FORWARDED=$(VIEWS_DIR)/forwarded_$(corner).tsv \
+	  $(LAYOUT_RUN) scripts/views_timing_model.tcl > $(VIEWS_DIR)/model_$(corner).log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/model_$(corner).log; exit 1; }; \
+	  cp $(VIEWS_DIR)/racon_top_$(corner).lib $(VIEWS_DIR)/faults/racon_top_$(corner)_unclocked.lib; \
+	  python3 scripts/model_forwarded_clock.py --model $(VIEWS_DIR)/racon_top_$(corner).lib \
+	    --table $(VIEWS_DIR)/forwarded_$(corner).tsv || exit 1; \
 	  RACON_LEFS="$(VIEWS_LEFS)" RACON_MODEL=$(VIEWS_DIR)/racon_top_$(corner).lib RACON_REPORT=$(VIEWS_DIR)/ports_model_$(corner).tsv \
-	  openroad -no_splash -exit scripts/views_model_check.tcl > $(VIEWS_DIR)/model_check_$(corner).log 2>&1 \
+	  $(LAYOUT_RUN) scripts/views_model_check.tcl > $(VIEWS_DIR)/model_check_$(corner).log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/model_check_$(corner).log; exit 1; };)
-	awk 'NR == 2 { $$4 += 0.1 } { print }' OFS='\t' $(VIEWS_DIR)/ports_underated_slow.tsv > $(VIEWS_DIR)/faults/ports_model.tsv
-	python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/ports_underated_slow.tsv \
+	awk 'NR == 2 { $$4 += 0.1 } { print }' OFS='\t' $(VIEWS_DIR)/ports_flat_slow.tsv > $(VIEWS_DIR)/faults/ports_model.tsv
+	python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/ports_flat_slow.tsv \
 	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
 	  --output $(VIEWS_DIR)/faults/ports_same.txt > /dev/null
 	if python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/faults/ports_model.tsv \
 	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
 	  --output $(VIEWS_DIR)/faults/ports_planted.txt > $(VIEWS_DIR)/faults/ports_planted.log; then \
 	  echo "views: the model comparison passed a planted slack"; exit 1; fi
+	cp $(VIEWS_DIR)/racon_top_slow.lib $(VIEWS_DIR)/faults/racon_top_slow_twice.lib
+	if python3 scripts/model_forwarded_clock.py --model $(VIEWS_DIR)/faults/racon_top_slow_twice.lib \
+	  --table $(VIEWS_DIR)/forwarded_slow.tsv > $(VIEWS_DIR)/faults/forwarded_twice.log; then \
+	  echo "views: the forwarded clock's arc was added twice to one model"; exit 1; fi
+	RACON_LEFS="$(VIEWS_LEFS)" RACON_MODEL=$(VIEWS_DIR)/faults/racon_top_slow_unclocked.lib \
+	  RACON_REPORT=$(VIEWS_DIR)/faults/ports_unclocked.tsv \
+	  $(LAYOUT_RUN) scripts/views_model_check.tcl > $(VIEWS_DIR)/faults/model_check_unclocked.log 2>&1
+	if python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/faults/ports_unclocked.tsv \
+	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
+	  --output $(VIEWS_DIR)/faults/ports_unclocked.txt > $(VIEWS_DIR)/faults/ports_unclocked.log; then \
+	  echo "views: the model comparison passed a model without the forwarded clock's arc"; exit 1; fi
 	@status=0; for corner in slow typ fast; do \
 	  python3 scripts/compare_port_timing.py --corner $$corner --model $(VIEWS_DIR)/ports_model_$$corner.tsv \
 	    --flat $(VIEWS_DIR)/ports_flat_$$corner.tsv --flat-underated $(VIEWS_DIR)/ports_underated_$$corner.tsv \

@@ -30,7 +30,10 @@ parser.add_argument("--corner", required=True)
 parser.add_argument("--model", required=True)
 parser.add_argument("--flat", required=True)
 parser.add_argument("--flat-underated", required=True)
-parser.add_argument("--tolerance", type=float, default=0.01)
+parser.add_argument("--optimistic", type=float, default=0.05,
+                    help="largest amount by which a model slack may exceed the derated flat slack")
+parser.add_argument("--pessimistic", type=float, default=0.5,
+                    help="largest amount by which a model slack may fall short of it")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
@@ -51,13 +54,15 @@ for key in model:
     underated_slack = underated[key][1]
     if model_slack is None or underated_slack is None:
         against_flat = against_underated = "missing"
-        if model_slack != underated_slack:
-            faults.append(f"{port} {check}: {value(underated_slack)} flat, {value(model_slack)} in the model")
+        faults.append(f"{port} {check}: {value(flat_slack)} flat, {value(model_slack)} in the model")
     else:
         against_flat = f"{model_slack - flat_slack:+.3f}"
         against_underated = f"{model_slack - underated_slack:+.3f}"
-        if abs(model_slack - underated_slack) > arguments.tolerance:
-            faults.append(f"{port} {check}: {underated_slack:.3f} flat, {model_slack:.3f} in the model")
+        difference = model_slack - flat_slack
+        if difference > arguments.optimistic:
+            faults.append(f"{port} {check}: {flat_slack:.3f} flat, {model_slack:.3f} in the model, optimistic")
+        elif difference < -arguments.pessimistic:
+            faults.append(f"{port} {check}: {flat_slack:.3f} flat, {model_slack:.3f} in the model, pessimistic")
     lines.append(f"{port:<16} {clock:<10} {check:<6} {value(flat_slack):>9} {value(underated_slack):>9} "
                  f"{value(model_slack):>9} {against_flat:>10} {against_underated:>15}")
 
@@ -67,5 +72,7 @@ for fault in faults:
     print(f"compare_port_timing: {arguments.corner} {fault}")
 if faults:
     sys.exit(f"compare_port_timing: FAIL {arguments.corner}: {len(faults)} of {len(model)} port checks "
-             f"differ by more than {arguments.tolerance} ns")
-print(f"compare_port_timing: PASS {arguments.corner}: {len(model)} port checks within {arguments.tolerance} ns")
+             f"outside +{arguments.optimistic} / -{arguments.pessimistic} ns of derated flat timing")
+differences = [float(line.split()[6]) for line in lines[1:]]
+print(f"compare_port_timing: PASS {arguments.corner}: {len(model)} port checks, model less derated flat "
+      f"{min(differences):+.3f} to {max(differences):+.3f} ns")

@@ -40,21 +40,32 @@ close $file
 read_verilog $wrapper
 link_design racon_chip
 
-# Constraints of the interfaces as the functional mode sets them. The
-# model's arcs already hold the chip's delays, and a derate here would scale
-# its output arcs alone, so none is set.
+# Constraints of the interfaces as the functional mode sets them, with the
+# mode's derates: the model's delay arcs hold underated delays, as the model
+# writer gives them, and take the derates here as an integrator's timing
+# would give them.
 set racon_mode func
 set core_period 7.1428
 source constraints/racon_common.sdc
-unset_timing_derate
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_generated_clock -name synth_clk -source [get_ports core_clk] -divide_by 2 [get_ports synth_clk]
-set_clock_uncertainty -setup 0.2  [get_clocks {core_clk synth_clk}]
-set_clock_uncertainty -hold  0.05 [get_clocks {core_clk synth_clk}]
+set_clock_uncertainty -setup 0.2  [get_clocks core_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 source constraints/adc_interface.sdc
 source constraints/ring_interface.sdc
-set_output_delay -clock synth_clk -max 6.4 [get_ports {synth_word[*] synth_load synth_key synth_tr synth_pa_en}]
-set_output_delay -clock synth_clk -min 0.0 [get_ports {synth_word[*] synth_load synth_key synth_tr synth_pa_en}]
+
+# The forwarded clock leaves the model through its arc from core_clk, which
+# gives its latency. Inside the chip the synthesizer outputs are launched by
+# the divided clock, on the core_clk edges that raise synth_clk; the model
+# launches them from core_clk, so the integrator's constraints move the
+# launch back by one core period for setup and keep the same edge for hold.
+create_generated_clock -name synth_clk -source [get_ports core_clk] -divide_by 2 [get_ports synth_clk]
+set_clock_uncertainty -setup 0.2  [get_clocks synth_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks synth_clk]
+set synth_outputs [get_ports {synth_word[*] synth_load synth_key synth_tr synth_pa_en}]
+set_output_delay -clock synth_clk -max 6.4 $synth_outputs
+set_output_delay -clock synth_clk -min 0.0 $synth_outputs
+set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
+set_multicycle_path 1 -hold  -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 
