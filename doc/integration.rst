@@ -115,6 +115,30 @@ and half-rate domains, and the ``adc_clk`` and ``ring_clk`` pins are not
 used. The detector also sets a lower bound on ``core_clk`` against
 ``adc_clk`` (section 9.5).
 
+3.3 Timing models
+-----------------
+
+``make views`` writes a Liberty model of the chip for each corner (hand-off
+views document, section 2). The models hold underated delays, so board or
+system timing must apply the chip's variation of 0.95 early and 1.05 late to
+their delay arcs. ``synth_clk`` must be defined as a clock divided by two
+from ``core_clk`` at the model's ``synth_clk`` pin, whose arc gives its
+latency. The model launches the synthesizer outputs from ``core_clk``, while
+the chip launches them on the ``core_clk`` edges that raise ``synth_clk``,
+so the constraints must move the setup launch back by one core period:
+
+.. code-block:: tcl
+
+   create_generated_clock -name synth_clk -source [get_ports core_clk] \
+     -divide_by 2 [get_ports synth_clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
+   set_multicycle_path 1 -hold  -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
+
+With these, every port check of the models lies within 0.05 ns
+(optimistic) and 0.40 ns (pessimistic) of the chip's flat timing. The
+synthesizer outputs carry the largest pessimism, because the model cannot
+remove the variation on the clock path that they share with ``synth_clk``.
+
 4 Power-up and reset
 ====================
 
@@ -344,13 +368,16 @@ The items below were open at hand-off.
 
 * The memory BIST enable check (run record of the memory BIST enable
   relation, section 6) is not carried by the sign-off's own bench and
-  gate-level runs. No gate-level run of the chip bench has carried it
-  through a BIST run.
+  gate-level runs. One zero-delay, two-state run of the final netlist
+  carried it through the BIST run (run record of BIST on the final
+  netlist).
 * Six mutants of the design survive and are out of reach at the pins (run
   record of tests for surviving mutants, sections 3 and 5). Four cannot
-  change any pin. Two change only the result of a failing test, and no run
-  has made a memory fail, because the memory models never fail, so the
-  failure report of ``BIST_RESULT`` is not tested.
+  change any pin. Two change only the result of a failing test. The
+  sign-off's bench cannot make a memory fail, because the kit's memory
+  models never fail. The own memory-fault run fails one bit of
+  ``code_ram`` and reads the failure in ``BIST_RESULT`` on the RTL and on
+  the final netlist, but it was not run against these two mutants.
 * The chip bench under the four-state simulator fails the ``bist`` run on
   RTL assertions. A four-state ``bist`` run of the final netlist stopped on
   the bench's synthesizer port check before its BIST part. Neither was
