@@ -228,8 +228,14 @@ module racon_tb;
     end
   end
 
+  // The design's assertions wait for the first core reset. Until then its
+  // registers hold no defined state, and a four-state run would report every
+  // assertion on unknown values from the first core edge.
+  initial $assertoff(0, dut);
+
   task automatic assert_core_reset();
     core_rst_n       = 1'b0;
+    $asserton(0, dut);
     core_reset_start = $realtime;
     core_reset_watch = 1'b1;
     synth.port_reset();
