@@ -770,9 +770,12 @@ module racon_tb;
     read_status(status);
     expect_equal("ring.write_done_in_a_frame", 0, status[STATUS_MEM_BUSY]);
 
-    // log_ram keeps its word when the ring writes it
+    // log_ram keeps its word when the ring writes it. No descriptor has been
+    // logged yet, so the word is unknown in a four-state run. A fixed pattern
+    // is written then, because the complement of an unknown word is unknown
+    // too and a write that got through would not show.
     ring.memory_read(MEM_LOG, 8'h05, log_word);
-    ring.memory_write(MEM_LOG, 8'h05, ~log_word);
+    ring.memory_write(MEM_LOG, 8'h05, $isunknown(log_word) ? 64'hA5A5_0FF0_5A5A_F00F : ~log_word);
     ring.memory_read(MEM_LOG, 8'h05, word);
     expect_equal("ring.log_ram.read_only", log_word, word);
     expect_sticky("ring.windows_sticky", 32'd0);
