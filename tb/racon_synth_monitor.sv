@@ -116,7 +116,15 @@ module racon_synth_monitor (
   // Port checks, on synth_clk rising edges only
   // ==========================================================================
 
-  always @(posedge synth_clk) begin
+  // The outputs are taken as they stood just before the edge, as the
+  // synthesizer samples them. In a zero-delay netlist the output registers
+  // switch in the same time step as synth_clk at the pin, and the order of
+  // evaluation would otherwise decide which value the checks see.
+  clocking port @(posedge synth_clk);
+    input synth_word, synth_load, synth_key, synth_tr, synth_pa_en;
+  endclocking
+
+  always @(port) begin
     if (armed) begin
       cycle_count++;
 
@@ -126,31 +134,32 @@ module racon_synth_monitor (
                        core_period_ns));
       last_edge_time = $realtime;
 
-      if ($isunknown({synth_word, synth_load, synth_key, synth_tr, synth_pa_en}))
+      if ($isunknown({port.synth_word, port.synth_load, port.synth_key, port.synth_tr, port.synth_pa_en}))
         fail("unknown value on an output");
 
-      if (synth_load && previous_load)
+      if (port.synth_load && previous_load)
         fail("synth_load high for two synth_clk cycles");
-      if (!synth_load && synth_word !== previous_word)
-        fail($sformatf("synth_word changed from %03h to %03h without a load", previous_word, synth_word));
-      if (synth_load && synth_pa_en)
+      if (!port.synth_load && port.synth_word !== previous_word)
+        fail($sformatf("synth_word changed from %03h to %03h without a load", previous_word,
+                       port.synth_word));
+      if (port.synth_load && port.synth_pa_en)
         fail("load while the amplifier is enabled");
-      if (synth_pa_en && !synth_tr)
+      if (port.synth_pa_en && !port.synth_tr)
         fail("synth_pa_en high with synth_tr low");
-      if (synth_key && !synth_pa_en)
+      if (port.synth_key && !port.synth_pa_en)
         fail("synth_key high with synth_pa_en low");
 
-      if (synth_load) begin
+      if (port.synth_load) begin
         if (load_count < MAX_EVENTS) begin
           load_time[load_count] = $realtime;
-          load_word[load_count] = synth_word;
+          load_word[load_count] = port.synth_word;
         end
         load_count++;
         last_load_time = $realtime;
         any_load       = 1'b1;
       end
 
-      if (synth_pa_en && !previous_pa) begin
+      if (port.synth_pa_en && !previous_pa) begin
         if (any_load && ($realtime - last_load_time) < (lock_blank_cycles - 2) * core_period_ns)
           fail($sformatf("amplifier enabled %.1f ns after a load, inside the %0d-cycle lock blank",
                          $realtime - last_load_time, lock_blank_cycles));
@@ -159,44 +168,45 @@ module racon_synth_monitor (
         pa_rise_count++;
       end
 
-      if (synth_tr && !previous_tr) begin
+      if (port.synth_tr && !previous_tr) begin
         if (tr_rise_count < MAX_EVENTS)
           tr_rise_time[tr_rise_count] = $realtime;
         tr_rise_count++;
       end
-      if (!synth_tr && previous_tr) begin
+      if (!port.synth_tr && previous_tr) begin
         if (tr_fall_count < MAX_EVENTS)
           tr_fall_time[tr_fall_count] = $realtime;
         tr_fall_count++;
       end
 
-      if (synth_key) begin
+      if (port.synth_key) begin
         key_cycles++;
         key_high_time = $realtime;
       end
-      if (synth_key !== previous_key) begin
+      if (port.synth_key !== previous_key) begin
         if (key_edge_count < MAX_EVENTS) begin
           key_edge_time[key_edge_count]  = $realtime;
-          key_edge_level[key_edge_count] = synth_key;
+          key_edge_level[key_edge_count] = port.synth_key;
         end
         key_edge_count++;
       end
-      if (!synth_pa_en && previous_pa) begin
+      if (!port.synth_pa_en && previous_pa) begin
         if (pa_fall_count < MAX_EVENTS)
           pa_fall_time[pa_fall_count] = $realtime;
         pa_fall_count++;
       end
 
-      if (trace && (synth_load || synth_key !== previous_key || synth_tr !== previous_tr
-                    || synth_pa_en !== previous_pa))
+      if (trace && (port.synth_load || port.synth_key !== previous_key
+                    || port.synth_tr !== previous_tr || port.synth_pa_en !== previous_pa))
         $display("TRACE %12.1f ns synth load %b word %03h key %b tr %b pa_en %b lock %b", $realtime,
-                 synth_load, synth_word, synth_key, synth_tr, synth_pa_en, synth_lock);
+                 port.synth_load, port.synth_word, port.synth_key, port.synth_tr, port.synth_pa_en,
+                 synth_lock);
 
-      previous_word = synth_word;
-      previous_load = synth_load;
-      previous_key  = synth_key;
-      previous_tr   = synth_tr;
-      previous_pa   = synth_pa_en;
+      previous_word = port.synth_word;
+      previous_load = port.synth_load;
+      previous_key  = port.synth_key;
+      previous_tr   = port.synth_tr;
+      previous_pa   = port.synth_pa_en;
     end
   end
 
@@ -209,8 +219,8 @@ module racon_synth_monitor (
 
   initial lock_generation = 0;
 
-  always @(posedge synth_clk) begin
-    if (lock_mode == LOCK_FOLLOW && synth_load) begin
+  always @(port) begin
+    if (lock_mode == LOCK_FOLLOW && port.synth_load) begin
       lock_generation++;
       synth_lock = 1'b0;
       fork
