@@ -165,14 +165,17 @@ with no timer warning, and the floorplan check with 45 of 45.
   access. A four-state run of ``test=bist`` on the final
   netlist with the team simulator bound all 16 ports, then stopped at
   299.8 us on the bench's own synthesizer port check (``synth_word changed
-  from 55f to 5dc without a load``), before the BIST part; that failure was
-  not looked into.
+  from 55f to 5dc without a load``), before the BIST part. That failure was
+  a sampling race in the bench's monitor, and the run record of the chip
+  bench in four-state simulation (section 4) gives the fix.
   Giving the five memories a model of their own under ``[[macro]]`` that
   holds the check would put it into those runs.
 - The chip bench under the team simulator fails ``bist`` on RTL assertions
   that fail without this change too (``bin_detector``, ``sram_2p``
   same-address, ``descriptor_log``, ``reply_keyer``; 366 reports in the
-  run, from 4.6 us on). The memory enable check itself reported nothing there.
+  run, from 4.6 ns to 0.2 us, before the first reset). The memory enable
+  check itself reported nothing there. The bench now holds the assertions
+  off until that reset (same record, section 2).
 - The figure ``exceptions`` falls from 26 to 25, more than the 2% that the
   sign-off's record check allows against ``runs/signoff.csv``, which was not
   renewed here. The next whole run with ``--record`` renews it.

@@ -173,8 +173,10 @@ simulator that takes SDF and the kit's cell models with specify blocks, and
 an SDF written from the slow corner's extraction. Only one fault (one bit, one
 word, one memory, stuck at 1) was run. The team simulator was tried on the
 RTL fault run and failed both ways on the RTL assertions that already fail
-the chip bench under it from 4.6 us on (``bin_detector``, ``sram_2p``,
-``descriptor_log``, ``reply_keyer``, ``synth_port``). With the fault it still
+the chip bench under it from 4.6 ns to 0.2 us, before the first reset
+(``bin_detector``, ``sram_2p``, ``descriptor_log``, ``reply_keyer``,
+``synth_port``). The run record of the chip bench in four-state simulation
+gives their cause and the fix in the bench. With the fault it still
 read ``BIST_RESULT`` 0x015AA400, but as those runs fail whatever happens,
 every judged run here is Verilator's. The existing ``test=bist`` run was repeated
 on the own netlist build from seed 1 only.
