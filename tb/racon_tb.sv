@@ -228,8 +228,14 @@ module racon_tb;
     end
   end
 
+  // The design's assertions wait for the first core reset. Until then its
+  // registers hold no defined state, and a four-state run would report every
+  // assertion on unknown values from the first core edge.
+  initial $assertoff(0, dut);
+
   task automatic assert_core_reset();
     core_rst_n       = 1'b0;
+    $asserton(0, dut);
     core_reset_start = $realtime;
     core_reset_watch = 1'b1;
     synth.port_reset();
@@ -764,9 +770,12 @@ module racon_tb;
     read_status(status);
     expect_equal("ring.write_done_in_a_frame", 0, status[STATUS_MEM_BUSY]);
 
-    // log_ram keeps its word when the ring writes it
+    // log_ram keeps its word when the ring writes it. No descriptor has been
+    // logged yet, so the word is unknown in a four-state run. A fixed pattern
+    // is written then, because the complement of an unknown word is unknown
+    // too and a write that got through would not show.
     ring.memory_read(MEM_LOG, 8'h05, log_word);
-    ring.memory_write(MEM_LOG, 8'h05, ~log_word);
+    ring.memory_write(MEM_LOG, 8'h05, $isunknown(log_word) ? 64'hA5A5_0FF0_5A5A_F00F : ~log_word);
     ring.memory_read(MEM_LOG, 8'h05, word);
     expect_equal("ring.log_ram.read_only", log_word, word);
     expect_sticky("ring.windows_sticky", 32'd0);
