@@ -56,6 +56,7 @@ Record                      Decision
 ``mutant_tests.rst``        BIST busy and done check catches mutant 97; six survivors shown out of reach at the pins
 ``timing_reports.rst``      Timing reports of run 10 by mode and corner, all met; pad nets explain the gap to sign-off
 ``bist_netlist.rst``        BIST passes zero-delay on the final netlist; a code_ram fault is reported on RTL and netlist
+``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 10, written by the sign-off
