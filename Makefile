@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
 
 help:
-	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -52,6 +52,13 @@ BIST_FAULT_NETLIST ?= $(FLOW_BUILD)/final/racon_top.v
 
 bist-fault:
 	scripts/bist_fault.sh $(BIST_FAULT_NETLIST)
+
+# The code_ram fault run on the sign-off's mutated design, with no mutant and
+# with mutants 10 and 105, built from the mutation check's record
+BIST_FAULT_MUTATED ?= $(SIGNOFF_OUT)/record/mutants/mutated.v
+
+bist-fault-mutants:
+	scripts/bist_fault.sh --mutants $(BIST_FAULT_MUTATED)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used on every landing

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # bist_fault.sh
-# Memory fault BIST runs on the RTL and a netlist
+# Memory fault BIST runs on the RTL, netlists and mutants
 # ============================================================================
 
 set -uo pipefail
@@ -9,21 +9,16 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+mode=netlist
+if [ "${1:-}" = "--mutants" ]; then
+  mode=mutants
+  mutated=${2:-}
+fi
 netlist=${1:-build/flow/final/racon_top.v}
 fault_address=${FAULT_ADDRESS:-5a}
 jobs=${JOBS:-4}
 work=build/checks/bist_fault
 mkdir -p "$work"
-
-liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-if [ -z "${PDK_ROOT:-}" ] || [ ! -f "$liberty" ]; then
-  echo "bist-fault: FAIL, standard cell Liberty not found (PDK_ROOT=${PDK_ROOT:-unset})"
-  exit 2
-fi
-if [ ! -f "$netlist" ]; then
-  echo "bist-fault: FAIL, netlist $netlist is missing"
-  exit 2
-fi
 
 failures=()
 
@@ -42,6 +37,100 @@ judge() {
     grep -m3 -E '^BENCH FAIL|^CHECK .* FAIL|%Error' "$log" | sed 's/^/    /'
   fi
 }
+
+# ----------------------------------------------------------------------------
+# Mutants of the sign-off
+# ----------------------------------------------------------------------------
+
+# The mutated design is the flat netlist that the sign-off's mutation check
+# writes, with the unmutated top and the net list beside it. A mutant is
+# chosen at run time with +signoff_mutant=N, and N equal to the number of
+# mutants selects none.
+if [ "$mode" = mutants ]; then
+  if [ -z "$mutated" ] || [ ! -f "$mutated" ]; then
+    echo "bist-fault: FAIL, mutated design '${mutated}' is missing (give the sign-off's mutants/mutated.v)"
+    exit 2
+  fi
+  mutants_dir=$(cd "$(dirname "$mutated")" && pwd)
+  for companion in rtl30.sv nets.v; do
+    if [ ! -f "$mutants_dir/$companion" ]; then
+      echo "bist-fault: FAIL, $companion is missing beside $mutated"
+      exit 2
+    fi
+  done
+  width=$(grep -oE 'module signoff_select\(output \[[0-9]+:0\]' "$mutated" | grep -oE '[0-9]+' | head -1)
+  if [ -z "$width" ]; then
+    echo "bist-fault: FAIL, no mutant selector found in $mutated"
+    exit 2
+  fi
+  none=$(( width + 1 ))
+
+  mutant_dir=$work/mutants
+  mkdir -p "$mutant_dir"
+  {
+    echo "// Written by scripts/bist_fault.sh"
+    echo "-f tb/unit/sram_models.f"
+    echo "tb/unit/sg13g2_slgcp_1.sv"
+    echo "tb/unit/sg13g2_mux2_1.sv"
+    echo "tb/unit/sg13g2_io_pads.sv"
+    sed -e 's#//.*##' -e '/^[[:space:]]*$/d' -e '/racon_top.sv/d' rtl/files.f
+    echo "$mutants_dir/rtl30.sv"
+    echo "$mutants_dir/nets.v"
+    echo "$mutants_dir/$(basename "$mutated")"
+    sed -e '1,/^-f rtl\/files.f/d' tb/bench.f
+  } > "$mutant_dir/bench.f"
+
+  if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      --top-module racon_tb -Mdir "$mutant_dir/obj" -o racon_tb -f "$mutant_dir/bench.f" \
+      > "$mutant_dir/build.log" 2>&1; then
+    echo "bist-fault: FAIL, mutated design bench build failed, see $mutant_dir/build.log"
+    exit 1
+  fi
+
+  # The design without a mutant must pass with the fault and fail without
+  # it. Mutant 105 clears the any-fail bit and must be caught. Mutant 10
+  # removes the read compare of dl_ram_0, which a code_ram fault cannot show,
+  # so it is run and listed, not judged.
+  run_mutant() {
+    local name=$1 number=$2 fault=$3
+    local log=$mutant_dir/$name.log
+    # shellcheck disable=SC2086
+    "$mutant_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault $fault \
+      +period_ns=7.1428 +signoff_mutant=$number > "$log" 2>&1
+    echo $?
+  }
+
+  code=$(run_mutant none "$none" "+memory_fault=$fault_address")
+  judge "mutants/none/fault" "pass" "$code" "$mutant_dir/none.log"
+  code=$(run_mutant none_no_fault "$none" "")
+  judge "mutants/none/no_fault" "fail" "$code" "$mutant_dir/none_no_fault.log"
+  code=$(run_mutant mutant105 105 "+memory_fault=$fault_address")
+  judge "mutants/105/fault" "fail" "$code" "$mutant_dir/mutant105.log"
+  grep -m1 -E '^BENCH FAIL' "$mutant_dir/mutant105.log" | sed 's/^/    /'
+  code=$(run_mutant mutant10 10 "+memory_fault=$fault_address")
+  printf '%-34s %-5s (not judged)     %s\n' "mutants/10/fault" \
+    "$(grep -qx 'BENCH PASS' "$mutant_dir/mutant10.log" && echo pass || echo fail)" \
+    "$(grep -m1 -E '^BISTFAULT' "$mutant_dir/mutant10.log" | sed 's/^BISTFAULT //')"
+
+  if [ ${#failures[@]} -gt 0 ]; then
+    echo "bist-fault: FAIL, ${failures[*]}"
+    exit 1
+  fi
+  echo "bist-fault: PASS, code_ram fault at $fault_address catches mutant 105 of $mutated and passes without a mutant"
+  exit 0
+fi
+
+liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+if [ -z "${PDK_ROOT:-}" ] || [ ! -f "$liberty" ]; then
+  echo "bist-fault: FAIL, standard cell Liberty not found (PDK_ROOT=${PDK_ROOT:-unset})"
+  exit 2
+fi
+if [ ! -f "$netlist" ]; then
+  echo "bist-fault: FAIL, netlist $netlist is missing"
+  exit 2
+fi
 
 # ----------------------------------------------------------------------------
 # RTL
