@@ -25,14 +25,14 @@ No.   Draw     Place                             Change                         
 8     all      ``fft_stage.sv:73``               ``stored_valid[2]`` inverted in the         No visible change
                                                  feedback shift enable of stage 3
 10    all      ``bist_collar.sv:116``            ``expect_valid[1]`` of the ``dl_ram_0``     Needs a failing
-                                                 collar stuck at 0                           memory
+                                                 collar stuck at 0                           ``dl_ram_0``
 91    control  ``sram_1p.sv:160``                ``macro_write`` stuck at 0 in ``A_REN`` of  No visible change
                                                  ``cal_ram``
 96    control  ``bin_detector.sv:618``           ``pass2_ok`` stuck at 1 in ``live``         No visible change
 97    control  ``mbist_ctrl.sv:145``             End-of-exit condition inverted in the       Caught by the
                                                  logic of ``busy``                           ``bist`` run
-105   control  ``mbist_ctrl.sv:189``             ``any_fail`` stuck at 0                     Needs a failing
-                                                 memory
+105   control  ``mbist_ctrl.sv:189``             ``any_fail`` stuck at 0                     Caught by the
+                                                                                             ``bistfault`` run
 ====  =======  ================================  ==========================================  ===================
 
 2 New check: BIST busy and done
@@ -128,9 +128,12 @@ bit 24 of ``BIST_RESULT`` and lets the index and address follow the lowest
 failing memory to the end instead of keeping the first in time. During the test every macro takes its BIST pins alone and
 the functional enables are removed, and the test writes every word before it
 reads, so no pin sequence can make a memory fail. The kit's models never
-fail, and no collar reported a fail in any run. Catching these two needs a
-memory model with a fault, which the sign-off's bench does not take, because
-it builds with the kit's models.
+fail, and no collar reported a fail in any run. The sign-off's bench builds
+with the kit's models and takes no bind, so its mutation check cannot catch
+either. The own bench adds a stuck read data bit on ``code_ram``, and its
+``bistfault`` run catches mutant 105 on the mutated design (section 5).
+Mutant 10 is shown by a fault in ``dl_ram_0``, but no judged run has one,
+because the run's expected value names ``code_ram`` alone.
 
 4 Results
 =========
@@ -165,11 +168,84 @@ with ``test=bist`` at 1,041.3 us and 2.8 s. The BIST enable check now counts
 544 enable changes in that run (17 tests of 32 changes), none beside an
 access.
 
-5 Left open
+5 Memory fault runs on the mutated design
+=========================================
+
+The own bench (``tb/bench.f``, with the memory fault bind and the BIST
+enable check) was built with Verilator against the sign-off's mutated design
+of the last whole run, read from the mutation check's record: the flat
+mutated netlist, the unmutated top and the net list. Standard cells and
+macros take the same models as the RTL bench. A mutant is chosen at run time
+with ``+signoff_mutant=N``, and N = 150, one past the last mutant, selects
+none. ``make bist-fault-mutants`` (``scripts/bist_fault.sh --mutants``,
+with ``BIST_FAULT_MUTATED`` naming the mutated netlist) repeats the build and
+the runs below, from the random start of seed 1. Each is a single
+``bistfault`` run of at most 29.8 us, and the build took 4.8 minutes on
+3 threads.
+
+The fault is the one of the run record of memory BIST on the final netlist,
+section 2: bit 5 of the ``code_ram`` read data stuck at 1 at address 0x5A.
+The results are listed in the next table.
+
+=========  ========  ============  ==========================================  =============
+Mutant     Fault     BIST_RESULT   Bench verdict                               Outcome
+=========  ========  ============  ==========================================  =============
+none       0x5A      0x015AA400    ``BENCH PASS``                              must pass
+none       none      0x00000000    ``BENCH FAIL bistfault.result``             must fail
+105        0x5A      0x005AA400    ``BENCH FAIL bistfault.result``             caught
+10         0x5A      0x015AA400    ``BENCH PASS``                              not caught
+=========  ========  ============  ==========================================  =============
+
+Mutant 105 clears bit 24, and the run stops at the result check:
+
+.. code-block:: text
+
+   BISTFAULT BIST_RESULT 005aa400: fail bits 400, first memory 10, address 5a, any fail 0
+   BENCH FAIL bistfault.result: expected 15aa400 actual 5aa400 at 28948.7 ns
+
+Without a mutant the same build passes all 8 checks, with 16 enable check
+ports bound and armed and 32 enable changes, none beside an access:
+
+.. code-block:: text
+
+   BISTFAULT BIST_RESULT 015aa400: fail bits 400, first memory 10, address 5a, any fail 1
+   CHECK bistfault.result                   ok   15aa400
+   BENCH test=bistfault 8 checks at 29788.7 ns
+   BENCH PASS
+
+A scratch bind, not kept, held bit 5 of the port B read data of the
+``dl_ram[0]`` macro at 1 at a chosen address, alone or together with the
+``code_ram`` fault. These runs started from all ones. Their values show what
+each mutant changes, but every one of them ends in ``BENCH FAIL`` on the good
+design too, since ``test=bistfault`` expects ``code_ram`` (index 10) as the
+only failing memory and stops at the first mismatch.
+
+===================================  ============  ============  ============
+Faults                               No mutant     Mutant 10     Mutant 105
+===================================  ============  ============  ============
+``dl_ram_0`` at 0x5A                 0x015A0001    0x00000000    0x005A0001
+``dl_ram_0`` at 0x5A, code at 0xC3   0x015A0401    0x01C3A400    0x005A0401
+``dl_ram_0`` at 0xF0, code at 0x10   0x0110A401    not run       0x00F00401
+===================================  ============  ============  ============
+
+Mutant 10 drops the ``dl_ram_0`` fail entirely. With both memories faulted
+it reads exactly the value that the bench expects for the ``code_ram``
+fault, so that run passes under the mutant and fails without it. In the last
+row ``code_ram`` fails first in time and ``dl_ram_0`` has the lower index.
+The design keeps ``code_ram`` and address 0x10, while mutant 105 reports
+memory 0 at 0xF0 as well as clearing bit 24.
+
+The sign-off's own mutation check does not run this bench, so its score is
+unchanged (section 4): 27 of 30 and 17 of 20, with 10 and 105 still counted
+as survivors there.
+
+6 Left open
 ===========
 
-Mutants 4, 8, 91 and 96 cannot be shown at the pins. Mutants 10 and 105 are
-not caught, and a bench with a memory model that fails on a chosen bit would
-catch them. The 11-cycle window of mutant 97 is seen by the ``bist`` run at
+Mutants 4, 8, 91 and 96 cannot be shown at the pins. Mutant 105 is caught
+only by the own bench. Mutant 10 is not caught by any judged run. It needs
+a ``dl_ram_0`` fault with an expected ``BIST_RESULT`` for that memory
+(0x015A0001 at 0x5A), and that value is set in the ``bistfault`` test of the
+chip bench, which is also the sign-off's bench and was not changed here. The 11-cycle window of mutant 97 is seen by the ``bist`` run at
 the sign-off's period in 4 of 16 new rounds and in the first test end.
 At another core period the hit rounds will move.
