@@ -1831,18 +1831,22 @@ module racon_tb;
   endtask
 
   // ==========================================================================
-  // Test bistfault: a stuck read data bit on code_ram must be reported
+  // Test bistfault: a stuck read data bit on one memory must be reported
   // ==========================================================================
 
-  // Runs only with the fault bind of bench.f and +memory_fault=ADDRESS. With
-  // no fault on, BIST_RESULT reads 0 and the run fails.
-  localparam int MEMORY_INDEX_CODE = 10;
+  // Runs only with the fault bind of bench.f and +memory_fault=ADDRESS, on
+  // the memory that +fault_memory names (code_ram if none is given). With no
+  // fault on, BIST_RESULT reads 0 and the run fails.
+  localparam int MEMORY_INDEX_CODE        = 10;
+  localparam int MEMORY_INDEX_DL_RAM_0    = 0;
 
   task automatic test_bistfault();
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] expected;
     logic [7:0]  fault_address;
+    string       fault_memory;
+    int          index;
     realtime     launch_time;
     realtime     done_time;
     realtime     seen;
@@ -1851,7 +1855,14 @@ module racon_tb;
     watchdog_ns = 1.0e6;
     if (!$value$plusargs("memory_fault=%h", fault_address))
       fault_address = 8'h5A;
-    expected = {7'd0, 1'b1, fault_address, 4'(MEMORY_INDEX_CODE), 1'b0, 11'(1 << MEMORY_INDEX_CODE)};
+    if (!$value$plusargs("fault_memory=%s", fault_memory))
+      fault_memory = "code_ram";
+    case (fault_memory)
+      "code_ram": index = MEMORY_INDEX_CODE;
+      "dl_ram_0": index = MEMORY_INDEX_DL_RAM_0;
+      default:    fail("bistfault.memory", {"unknown memory ", fault_memory});
+    endcase
+    expected = {7'd0, 1'b1, fault_address, 4'(index), 1'b0, 11'(1 << index)};
 
     power_up();
     set_ring_period(RING_FAST_NS);
