@@ -46,14 +46,15 @@ unit-bist:
 unit-bist-planted:
 	tb/unit/run_bist.sh planted
 
-# Chip bench BIST with a stuck read data bit on code_ram, on the RTL and on
-# the final netlist, each also run without the fault, when it must fail
+# Chip bench BIST with a stuck read data bit on code_ram or dl_ram_0, on the
+# RTL and on the final netlist, each also run without the fault, when it must
+# fail
 BIST_FAULT_NETLIST ?= $(FLOW_BUILD)/final/racon_top.v
 
 bist-fault:
 	scripts/bist_fault.sh $(BIST_FAULT_NETLIST)
 
-# The code_ram fault run on the sign-off's mutated design, with no mutant and
+# The memory fault runs on the sign-off's mutated design, with no mutant and
 # with mutants 10 and 105, built from the mutation check's record
 BIST_FAULT_MUTATED ?= $(SIGNOFF_OUT)/record/mutants/mutated.v
 

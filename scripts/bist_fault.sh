@@ -89,36 +89,35 @@ if [ "$mode" = mutants ]; then
     exit 1
   fi
 
-  # The design without a mutant must pass with the fault and fail without
-  # it. Mutant 105 clears the any-fail bit and must be caught. Mutant 10
-  # removes the read compare of dl_ram_0, which a code_ram fault cannot show,
-  # so it is run and listed, not judged.
+  # The design without a mutant must pass with each fault and fail without
+  # it. Mutant 105 clears the any-fail bit and mutant 10 removes the read
+  # compare of dl_ram_0, so each must be caught by a fault in a memory that
+  # it changes. A code_ram fault cannot show mutant 10.
   run_mutant() {
-    local name=$1 number=$2 fault=$3
-    local log=$mutant_dir/$name.log
-    # shellcheck disable=SC2086
-    "$mutant_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault $fault \
-      +period_ns=7.1428 +signoff_mutant=$number > "$log" 2>&1
-    echo $?
+    local name=$1 number=$2 expect=$3
+    shift 3
+    local log=$mutant_dir/${name//\//.}.log
+    "$mutant_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault "$@" \
+      +period_ns=7.1428 +signoff_mutant="$number" > "$log" 2>&1
+    judge "mutants/$name" "$expect" $? "$log"
+    if [ "$expect" = fail ]; then
+      grep -m1 -E '^BENCH FAIL' "$log" | sed 's/^/    /'
+    fi
   }
 
-  code=$(run_mutant none "$none" "+memory_fault=$fault_address")
-  judge "mutants/none/fault" "pass" "$code" "$mutant_dir/none.log"
-  code=$(run_mutant none_no_fault "$none" "")
-  judge "mutants/none/no_fault" "fail" "$code" "$mutant_dir/none_no_fault.log"
-  code=$(run_mutant mutant105 105 "+memory_fault=$fault_address")
-  judge "mutants/105/fault" "fail" "$code" "$mutant_dir/mutant105.log"
-  grep -m1 -E '^BENCH FAIL' "$mutant_dir/mutant105.log" | sed 's/^/    /'
-  code=$(run_mutant mutant10 10 "+memory_fault=$fault_address")
-  printf '%-34s %-5s (not judged)     %s\n' "mutants/10/fault" \
-    "$(grep -qx 'BENCH PASS' "$mutant_dir/mutant10.log" && echo pass || echo fail)" \
-    "$(grep -m1 -E '^BISTFAULT' "$mutant_dir/mutant10.log" | sed 's/^BISTFAULT //')"
+  run_mutant none/code_ram/fault "$none" pass +memory_fault="$fault_address"
+  run_mutant none/code_ram/no_fault "$none" fail
+  run_mutant none/dl_ram_0/fault "$none" pass +fault_memory=dl_ram_0 +memory_fault="$fault_address"
+  run_mutant none/dl_ram_0/no_fault "$none" fail +fault_memory=dl_ram_0
+  run_mutant 105/code_ram/fault 105 fail +memory_fault="$fault_address"
+  run_mutant 105/dl_ram_0/fault 105 fail +fault_memory=dl_ram_0 +memory_fault="$fault_address"
+  run_mutant 10/dl_ram_0/fault 10 fail +fault_memory=dl_ram_0 +memory_fault="$fault_address"
 
   if [ ${#failures[@]} -gt 0 ]; then
     echo "bist-fault: FAIL, ${failures[*]}"
     exit 1
   fi
-  echo "bist-fault: PASS, code_ram fault at $fault_address catches mutant 105 of $mutated and passes without a mutant"
+  echo "bist-fault: PASS, faults at $fault_address catch mutants 10 and 105 of $mutated and pass without a mutant"
   exit 0
 fi
 
@@ -143,6 +142,14 @@ judge rtl/fault "pass" $? "$rtl_dir/test_bistfault_memory_fault_$fault_address.l
 
 BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh bistfault > "$work/rtl_no_fault.out" 2>&1
 judge rtl/no_fault "fail" $? "$rtl_dir/test_bistfault.log"
+
+BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh \
+  "+test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address" > "$work/rtl_dl_ram_0_fault.out" 2>&1
+judge rtl/dl_ram_0/fault "pass" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0_memory_fault_$fault_address.log"
+
+BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh "+test=bistfault +fault_memory=dl_ram_0" \
+  > "$work/rtl_dl_ram_0_no_fault.out" 2>&1
+judge rtl/dl_ram_0/no_fault "fail" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0.log"
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -198,6 +205,12 @@ for start in seed1 seed2 seed3 ones; do
   "$net_dir/obj/racon_tb" $init +test=bistfault +memory_fault=$fault_address +period_ns=7.1428 \
     > "$log" 2>&1
   judge "netlist/fault/$start" "pass" $? "$log"
+
+  log=$net_dir/dl_ram_0_fault.$start.log
+  # shellcheck disable=SC2086
+  "$net_dir/obj/racon_tb" $init +test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address \
+    +period_ns=7.1428 > "$log" 2>&1
+  judge "netlist/dl_ram_0/fault/$start" "pass" $? "$log"
 done
 
 # Another word, and the plain BIST run with the fault bind left off
@@ -216,6 +229,11 @@ log=$net_dir/no_fault.seed1.log
   > "$log" 2>&1
 judge netlist/no_fault/seed1 "fail" $? "$log"
 
+log=$net_dir/dl_ram_0_no_fault.seed1.log
+"$net_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault +fault_memory=dl_ram_0 \
+  +period_ns=7.1428 > "$log" 2>&1
+judge netlist/dl_ram_0/no_fault/seed1 "fail" $? "$log"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -224,5 +242,5 @@ if [ ${#failures[@]} -gt 0 ]; then
   echo "bist-fault: FAIL, ${failures[*]}"
   exit 1
 fi
-echo "bist-fault: PASS, code_ram fault at $fault_address reported on the RTL and on $netlist, and missed without it"
+echo "bist-fault: PASS, code_ram and dl_ram_0 faults at $fault_address reported on the RTL and on $netlist, and missed without them"
 exit 0
