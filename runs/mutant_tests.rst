@@ -24,8 +24,8 @@ No.   Draw     Place                             Change                         
                                                  ``holdoff``
 8     all      ``fft_stage.sv:73``               ``stored_valid[2]`` inverted in the         No visible change
                                                  feedback shift enable of stage 3
-10    all      ``bist_collar.sv:116``            ``expect_valid[1]`` of the ``dl_ram_0``     Needs a failing
-                                                 collar stuck at 0                           ``dl_ram_0``
+10    all      ``bist_collar.sv:116``            ``expect_valid[1]`` of the ``dl_ram_0``     Caught by the
+                                                 collar stuck at 0                           ``bistfault`` run
 91    control  ``sram_1p.sv:160``                ``macro_write`` stuck at 0 in ``A_REN`` of  No visible change
                                                  ``cal_ram``
 96    control  ``bin_detector.sv:618``           ``pass2_ok`` stuck at 1 in ``live``         No visible change
@@ -130,10 +130,10 @@ the functional enables are removed, and the test writes every word before it
 reads, so no pin sequence can make a memory fail. The kit's models never
 fail, and no collar reported a fail in any run. The sign-off's bench builds
 with the kit's models and takes no bind, so its mutation check cannot catch
-either. The own bench adds a stuck read data bit on ``code_ram``, and its
-``bistfault`` run catches mutant 105 on the mutated design (section 5).
-Mutant 10 is shown by a fault in ``dl_ram_0``, but no judged run has one,
-because the run's expected value names ``code_ram`` alone.
+either. The own bench adds a stuck read data bit on ``code_ram`` or on port
+B of ``dl_ram_0``, and its ``bistfault`` run catches mutant 105 with either
+fault and mutant 10 with the ``dl_ram_0`` fault on the mutated design
+(section 5).
 
 4 Results
 =========
@@ -180,72 +180,106 @@ with ``+signoff_mutant=N``, and N = 150, one past the last mutant, selects
 none. ``make bist-fault-mutants`` (``scripts/bist_fault.sh --mutants``,
 with ``BIST_FAULT_MUTATED`` naming the mutated netlist) repeats the build and
 the runs below, from the random start of seed 1. Each is a single
-``bistfault`` run of at most 29.8 us, and the build took 4.8 minutes on
+``bistfault`` run of at most 29.8 us, and the build took 4.7 minutes on
 3 threads.
 
-The fault is the one of the run record of memory BIST on the final netlist,
-section 2: bit 5 of the ``code_ram`` read data stuck at 1 at address 0x5A.
-The results are listed in the next table.
+Each fault holds bit 5 of a memory's read data at 1 while the word at 0x5A
+is on the macro's outputs. ``+fault_memory`` chooses the memory: ``code_ram``
+(port A of its macro, the default) or ``dl_ram_0`` (port B, the read port
+of the two-port macro). The ``bistfault`` run then expects the
+``BIST_RESULT`` of that memory, 0x015AA400 for ``code_ram`` and 0x015A0001
+for ``dl_ram_0``. The results are listed in the next table, and the script
+ended ``bist-fault: PASS``.
 
-=========  ========  ============  ==========================================  =============
-Mutant     Fault     BIST_RESULT   Bench verdict                               Outcome
-=========  ========  ============  ==========================================  =============
-none       0x5A      0x015AA400    ``BENCH PASS``                              must pass
-none       none      0x00000000    ``BENCH FAIL bistfault.result``             must fail
-105        0x5A      0x005AA400    ``BENCH FAIL bistfault.result``             caught
-10         0x5A      0x015AA400    ``BENCH PASS``                              not caught
-=========  ========  ============  ==========================================  =============
+=======  ============  =====  ============  ================================  =========
+Mutant   Memory        Fault  BIST_RESULT   Bench verdict                     Outcome
+=======  ============  =====  ============  ================================  =========
+none     ``code_ram``  on     0x015AA400    ``BENCH PASS``                    must pass
+none     ``code_ram``  off    0x00000000    ``BENCH FAIL bistfault.result``   must fail
+none     ``dl_ram_0``  on     0x015A0001    ``BENCH PASS``                    must pass
+none     ``dl_ram_0``  off    0x00000000    ``BENCH FAIL bistfault.result``   must fail
+105      ``code_ram``  on     0x005AA400    ``BENCH FAIL bistfault.result``   caught
+105      ``dl_ram_0``  on     0x005A0001    ``BENCH FAIL bistfault.result``   caught
+10       ``dl_ram_0``  on     0x00000000    ``BENCH FAIL bistfault.result``   caught
+=======  ============  =====  ============  ================================  =========
 
-Mutant 105 clears bit 24, and the run stops at the result check:
+A run with the fault off names the memory but leaves out ``+memory_fault``,
+so it expects that memory's value and reads 0. Mutant 10 removes the
+read compare of the ``dl_ram_0`` collar, so the fault is never reported:
+
+.. code-block:: text
+
+   MEMORY-FAULT racon_tb.dut.u_core.dl_ram[0].u_sram.u_macro.u_bist_memory_fault_b:
+     port B read data bit 5 stuck at 1 at address 5a
+   BISTFAULT BIST_RESULT 00000000: fail bits 000, first memory 0, address 00, any fail 0
+   BENCH FAIL bistfault.result: expected 15a0001 actual 0 at 28948.7 ns
+
+Mutant 105 clears bit 24 with either fault:
 
 .. code-block:: text
 
    BISTFAULT BIST_RESULT 005aa400: fail bits 400, first memory 10, address 5a, any fail 0
    BENCH FAIL bistfault.result: expected 15aa400 actual 5aa400 at 28948.7 ns
 
-Without a mutant the same build passes all 8 checks, with 16 enable check
-ports bound and armed and 32 enable changes, none beside an access:
+Without a mutant the same build passes all 8 checks with either fault, with
+16 enable check ports bound and armed and 36 enable changes, none beside an
+access (32 with the bench before the ``dl_ram_0`` fault, see section 6):
 
 .. code-block:: text
 
-   BISTFAULT BIST_RESULT 015aa400: fail bits 400, first memory 10, address 5a, any fail 1
-   CHECK bistfault.result                   ok   15aa400
+   BISTFAULT BIST_RESULT 015a0001: fail bits 001, first memory 0, address 5a, any fail 1
+   CHECK bistfault.result                   ok   15a0001
    BENCH test=bistfault 8 checks at 29788.7 ns
    BENCH PASS
 
-A scratch bind, not kept, held bit 5 of the port B read data of the
-``dl_ram[0]`` macro at 1 at a chosen address, alone or together with the
-``code_ram`` fault. These runs started from all ones. Their values show what
-each mutant changes, but every one of them ends in ``BENCH FAIL`` on the good
-design too, since ``test=bistfault`` expects ``code_ram`` (index 10) as the
-only failing memory and stops at the first mismatch.
+The script's verdict was seen to fail once on a planted bad input. A copy
+of the script, not kept, expected the mutant 10 run to pass. It reused the
+build, gave the same seven results and ended on that run, with exit code 1:
+
+.. code-block:: text
+
+   mutants/10/dl_ram_0/fault          fail  (expected pass)  BIST_RESULT 00000000: ...
+       BENCH FAIL bistfault.result: expected 15a0001 actual 0 at 28948.7 ns
+   bist-fault: FAIL, mutants/10/dl_ram_0/fault
+
+An earlier scratch bind, not kept, faulted ``dl_ram_0`` and ``code_ram``
+together, from all ones. The committed bind takes one memory at a time, so
+these runs are not repeated by the script. They show the "first in time"
+part of mutant 105.
 
 ===================================  ============  ============  ============
 Faults                               No mutant     Mutant 10     Mutant 105
 ===================================  ============  ============  ============
-``dl_ram_0`` at 0x5A                 0x015A0001    0x00000000    0x005A0001
 ``dl_ram_0`` at 0x5A, code at 0xC3   0x015A0401    0x01C3A400    0x005A0401
 ``dl_ram_0`` at 0xF0, code at 0x10   0x0110A401    not run       0x00F00401
 ===================================  ============  ============  ============
 
-Mutant 10 drops the ``dl_ram_0`` fail entirely. With both memories faulted
-it reads exactly the value that the bench expects for the ``code_ram``
-fault, so that run passes under the mutant and fails without it. In the last
-row ``code_ram`` fails first in time and ``dl_ram_0`` has the lower index.
-The design keeps ``code_ram`` and address 0x10, while mutant 105 reports
-memory 0 at 0xF0 as well as clearing bit 24.
+In the last row ``code_ram`` fails first in time and ``dl_ram_0`` has the
+lower index. The design keeps ``code_ram`` and address 0x10, while mutant
+105 reports memory 0 at 0xF0 as well as clearing bit 24.
 
 The sign-off's own mutation check does not run this bench, so its score is
 unchanged (section 4): 27 of 30 and 17 of 20, with 10 and 105 still counted
-as survivors there.
+as survivors there. The memory choice changed only ``test_bistfault`` in the
+chip bench, and the sign-off's bench group passed 17 of 17 items afterwards,
+with the figures of section 4.
 
 6 Left open
 ===========
 
-Mutants 4, 8, 91 and 96 cannot be shown at the pins. Mutant 105 is caught
-only by the own bench. Mutant 10 is not caught by any judged run. It needs
-a ``dl_ram_0`` fault with an expected ``BIST_RESULT`` for that memory
-(0x015A0001 at 0x5A), and that value is set in the ``bistfault`` test of the
-chip bench, which is also the sign-off's bench and was not changed here. The 11-cycle window of mutant 97 is seen by the ``bist`` run at
-the sign-off's period in 4 of 16 new rounds and in the first test end.
+Mutants 4, 8, 91 and 96 cannot be shown at the pins. Mutants 10 and 105
+are caught only by the own bench, which the sign-off's mutation check does
+not run, so both still count as survivors in its score. Only one bit of one
+word is faulted, in ``code_ram`` or in ``dl_ram_0``. The other eight
+memories and two faults at once have no committed run. The script runs the
+mutated design from the start of seed 1 only. From seed 2 the build without a
+mutant stops at 19.0 us in ``test=bistfault`` and in ``test=bist`` alike, on
+the BIST enable check of ``dl_ram_0`` port B (``B_BIST_EN 0 to 1 with an
+access at the edge after (B_MEN 0, B_BIST_MEN 1)``). The bench from before
+the ``dl_ram_0`` fault stops there too, so the fault bind is not the cause,
+and the final netlist passes from seed 2. It was not traced. Seeds 1 and 3 to
+6 passed with 32 to 42 enable changes, and the count moves with the start
+and with any change to the bench's variables, which shifts the random
+start values. The 11-cycle window of mutant 97 is seen by the ``bist`` run
+at the sign-off's period in 4 of 16 new rounds and in the first test end.
 At another core period the hit rounds will move.
