@@ -77,37 +77,50 @@ sign-off's static timing of the ``bist`` mode, not by this run.
 ==================
 
 No earlier chip bench run made BIST report a failure. ``tb/bist_memory_fault.sv``
-adds one: bound to the 256 x 16 macro model, which holds ``code_ram`` alone
-(index 10), it forces bit 5 of the macro's read data pins to 1 while the word
-at the address given by ``+memory_fault=ADDRESS`` (hex) is on them. The force
-is applied and released at the falling edge of the port clock after each
-read, away from the rising edge at which the collar samples. Because it acts
-on the model's pins, the same bind runs on the RTL and on any netlist. It is
-listed in ``tb/bench.f`` only, like the enable check, because the sign-off's
-bench rules refuse a bind. It is inert without the plusarg.
+adds one. It forces bit 5 of one memory's read data pins to 1 while the word
+at the address given by ``+memory_fault=ADDRESS`` (hex) is on them, and
+``+fault_memory`` chooses the memory:
+
+============  ========================================  =====  ============
+Memory        Macro model and port                      Index  Plusarg
+============  ========================================  =====  ============
+``code_ram``  256 x 16, port A (holds ``code_ram``      10     default
+              alone)
+``dl_ram_0``  two-port 256 x 32, port B (read port),    0      ``dl_ram_0``
+              armed only in the ``dl_ram[0]`` instance
+============  ========================================  =====  ============
+
+The force is applied and released at the falling edge of the port clock
+after each read, away from the rising edge at which the collar samples.
+Because it acts on the model's pins, the same bind runs on the RTL and on any
+netlist, where the macro instances keep their names. It is listed in
+``tb/bench.f`` only, like the enable check, because the sign-off's bench
+rules refuse a bind. It is inert without ``+memory_fault``.
 
 The bench's ``test=bistfault`` run brings the chip up, launches BIST, waits for
 ``bist_done`` and reads ``BIST_RESULT`` and ``STATUS``. It expects the value
-below for the address of ``+memory_fault`` (0x5A if none is given). The run
-is not in the sign-off's list of runs.
+below for the chosen memory and the address of ``+memory_fault`` (0x5A if
+none is given), and an unknown memory name fails the run. The run is not in
+the sign-off's list of runs.
 
-=============  =======  ====================================
-Field          Bits     Expected
-=============  =======  ====================================
-Fail bits      10:0     0x400 (``code_ram`` only)
-First memory   15:12    10
-Address        23:16    fault address
-Any fail       24       1
-=============  =======  ====================================
+=============  =======  ============  ============
+Field          Bits     ``code_ram``  ``dl_ram_0``
+=============  =======  ============  ============
+Fail bits      10:0     0x400         0x001
+First memory   15:12    10            0
+Address        23:16    address       address
+Any fail       24       1             1
+=============  =======  ============  ============
 
 ``make bist-fault`` runs ``scripts/bist_fault.sh`` on the RTL with the bench
 runner and on a netlist (``BIST_FAULT_NETLIST``, by default the flow's final
 netlist). For the netlist the script turns the standard cells into logic from
 the typical Liberty with Yosys, keeps the clock gate and clock mux cells on
 the bench's models, and builds the bench with Verilator as the sign-off does.
-Each build runs the fault at 0x5A, which must pass, and once without it,
-which must fail. The netlist also runs the fault from every start and at a
-second word, and the plain ``test=bist`` run.
+Each build runs each memory's fault at 0x5A, which must pass, and once
+without it, which must fail. The netlist also runs both faults from every
+start, the ``code_ram`` fault at a second word, and the plain ``test=bist``
+run.
 
 3 Results
 =========
@@ -115,23 +128,29 @@ second word, and the plain ``test=bist`` run.
 ``make bist-fault``, with ``BIST_FAULT_NETLIST`` set to the hand-off copy of
 the final netlist, ended ``bist-fault: PASS``. Every run is zero-delay, for the reasons
 given in section 1. The table lists the runs, with ``BIST_RESULT`` as read
-over the ring.
+over the ring. The ``dl_ram_0`` rows were added later, when the whole script
+was run again on the flow's final ``racon_top.v`` and the ``code_ram`` rows
+gave the same values.
 
-==========================  =========  ==========================  ============  ======
-Run                         Design     Start                       BIST_RESULT   Result
-==========================  =========  ==========================  ============  ======
-fault at 0x5A               RTL        bench runner                0x015AA400    PASS
-no fault                    RTL        bench runner                0x00000000    FAIL
-``test=bist``, no fault     RTL        bench runner                0x00000000    PASS
-fault at 0x5A               netlist    seed 1, 2, 3 and all ones   0x015AA400    PASS
-fault at 0xC3               netlist    seed 2                      0x01C3A400    PASS
-``test=bist``, no fault     netlist    seed 1                      0x00000000    PASS
-no fault                    netlist    seed 1                      0x00000000    FAIL
-==========================  =========  ==========================  ============  ======
+================================  =========  ==========================  ============  ======
+Run                               Design     Start                       BIST_RESULT   Result
+================================  =========  ==========================  ============  ======
+fault at 0x5A                     RTL        bench runner                0x015AA400    PASS
+no fault                          RTL        bench runner                0x00000000    FAIL
+``dl_ram_0`` fault at 0x5A        RTL        bench runner                0x015A0001    PASS
+``dl_ram_0``, no fault            RTL        bench runner                0x00000000    FAIL
+``test=bist``, no fault           RTL        bench runner                0x00000000    PASS
+fault at 0x5A                     netlist    seed 1, 2, 3 and all ones   0x015AA400    PASS
+``dl_ram_0`` fault at 0x5A        netlist    seed 1, 2, 3 and all ones   0x015A0001    PASS
+fault at 0xC3                     netlist    seed 2                      0x01C3A400    PASS
+``test=bist``, no fault           netlist    seed 1                      0x00000000    PASS
+no fault                          netlist    seed 1                      0x00000000    FAIL
+``dl_ram_0``, no fault            netlist    seed 1                      0x00000000    FAIL
+================================  =========  ==========================  ============  ======
 
-Both runs without the fault failed as they must, which shows that the
+Every run without the fault failed as it must, which shows that the
 ``bistfault`` run checks the reported failure and not only the end of the
-test. The netlist log with the fault reads:
+test. The ``code_ram`` netlist log with the fault reads:
 
 .. code-block:: text
 
@@ -153,25 +172,51 @@ and without it:
    BISTFAULT BIST_RESULT 00000000: fail bits 000, first memory 0, address 00, any fail 0
    BENCH FAIL bistfault.result: expected 15aa400 actual 0 at 28948.7 ns
 
+The ``dl_ram_0`` fault is armed in one instance of the two-port macro only:
+
+.. code-block:: text
+
+   MEMORY-FAULT racon_tb.dut.u_core.dl_ram[0].u_sram.u_macro.u_bist_memory_fault_b:
+     port B read data bit 5 stuck at 1 at address 5a
+   BISTFAULT BIST_RESULT 015a0001: fail bits 001, first memory 0, address 5a, any fail 1
+   CHECK bistfault.result                   ok   15a0001
+   BENCH PASS
+
 The ``test=bist`` run on the own netlist build passed with the present bench,
 which has 35 checks against the 31 of the bench that the sign-off ran. It is
 the first gate-level run of the chip bench to carry the memory BIST enable
 check through BIST: the check counted 16 ports bound and armed, 544 enable
 changes and none beside an access. Each ``bistfault`` run counted 32 changes
 and none beside an access. The netlist build took about five minutes and each
-fault run under a second.
+fault run under a second. In the later run the netlist counts depended on
+the start. ``test=bist`` from seed 1 counted 548 changes, and each
+``bistfault`` run 32 from all ones, 36 from seed 1 and 64 from seeds 2 and
+3, the same for both memories and none beside an access. The RTL runs
+counted 32. A random start gives every variable a value in turn, so a bind
+added to the bench moves the start values. On the sign-off's mutated design
+the bench from before and after the ``dl_ram_0`` fault gave 32 and 36
+changes from seed 1 with the same ``BIST_RESULT``, and the netlist counts
+are taken to differ for the same reason.
 
 The bench with the new run added still passes the sign-off's own bench
 (``signoff run --only design,bench``: 14 and 17 items passed), with the
-figures unchanged (retune latency 99.4 core cycles, 50 MS/s).
+figures unchanged (retune latency 99.4 core cycles, 50 MS/s). With the
+``dl_ram_0`` choice added to ``test_bistfault`` the bench group passed again
+on 3 jobs:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 252 s
+   figures: bench_retune_latency_cycles=99.4 bench_virus_start_ns=5.9484e+05 bench_throughput_msps=50
 
 4 Open
 ======
 
 No run with cell delays was made. A timed gate-level run would need a
 simulator that takes SDF and the kit's cell models with specify blocks, and
-an SDF written from the slow corner's extraction. Only one fault (one bit, one
-word, one memory, stuck at 1) was run. The team simulator was tried on the
+an SDF written from the slow corner's extraction. Only two faults were run,
+each one bit of one word stuck at 1, in ``code_ram`` or in ``dl_ram_0``,
+never both at once. The team simulator was tried on the
 RTL fault run and failed both ways on the RTL assertions that already fail
 the chip bench under it from 4.6 us on (``bin_detector``, ``sram_2p``,
 ``descriptor_log``, ``reply_keyer``, ``synth_port``). With the fault it still
