@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # bist_fault.sh
-# Memory fault BIST runs on the RTL and a netlist
+# Memory fault BIST runs on the RTL, netlists and mutants
 # ============================================================================
 
 set -uo pipefail
@@ -9,21 +9,16 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+mode=netlist
+if [ "${1:-}" = "--mutants" ]; then
+  mode=mutants
+  mutated=${2:-}
+fi
 netlist=${1:-build/flow/final/racon_top.v}
 fault_address=${FAULT_ADDRESS:-5a}
 jobs=${JOBS:-4}
 work=build/checks/bist_fault
 mkdir -p "$work"
-
-liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-if [ -z "${PDK_ROOT:-}" ] || [ ! -f "$liberty" ]; then
-  echo "bist-fault: FAIL, standard cell Liberty not found (PDK_ROOT=${PDK_ROOT:-unset})"
-  exit 2
-fi
-if [ ! -f "$netlist" ]; then
-  echo "bist-fault: FAIL, netlist $netlist is missing"
-  exit 2
-fi
 
 failures=()
 
@@ -44,6 +39,99 @@ judge() {
 }
 
 # ----------------------------------------------------------------------------
+# Mutants of the sign-off
+# ----------------------------------------------------------------------------
+
+# The mutated design is the flat netlist that the sign-off's mutation check
+# writes, with the unmutated top and the net list beside it. A mutant is
+# chosen at run time with +signoff_mutant=N, and N equal to the number of
+# mutants selects none.
+if [ "$mode" = mutants ]; then
+  if [ -z "$mutated" ] || [ ! -f "$mutated" ]; then
+    echo "bist-fault: FAIL, mutated design '${mutated}' is missing (give the sign-off's mutants/mutated.v)"
+    exit 2
+  fi
+  mutants_dir=$(cd "$(dirname "$mutated")" && pwd)
+  for companion in rtl30.sv nets.v; do
+    if [ ! -f "$mutants_dir/$companion" ]; then
+      echo "bist-fault: FAIL, $companion is missing beside $mutated"
+      exit 2
+    fi
+  done
+  width=$(grep -oE 'module signoff_select\(output \[[0-9]+:0\]' "$mutated" | grep -oE '[0-9]+' | head -1)
+  if [ -z "$width" ]; then
+    echo "bist-fault: FAIL, no mutant selector found in $mutated"
+    exit 2
+  fi
+  none=$(( width + 1 ))
+
+  mutant_dir=$work/mutants
+  mkdir -p "$mutant_dir"
+  {
+    echo "// Written by scripts/bist_fault.sh"
+    echo "-f tb/unit/sram_models.f"
+    echo "tb/unit/sg13g2_slgcp_1.sv"
+    echo "tb/unit/sg13g2_mux2_1.sv"
+    echo "tb/unit/sg13g2_io_pads.sv"
+    sed -e 's#//.*##' -e '/^[[:space:]]*$/d' -e '/racon_top.sv/d' rtl/files.f
+    echo "$mutants_dir/rtl30.sv"
+    echo "$mutants_dir/nets.v"
+    echo "$mutants_dir/$(basename "$mutated")"
+    sed -e '1,/^-f rtl\/files.f/d' tb/bench.f
+  } > "$mutant_dir/bench.f"
+
+  if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -Wno-MODDUP -Wno-UNOPTFLAT --x-initial unique --x-assign unique \
+      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+      --top-module racon_tb -Mdir "$mutant_dir/obj" -o racon_tb -f "$mutant_dir/bench.f" \
+      > "$mutant_dir/build.log" 2>&1; then
+    echo "bist-fault: FAIL, mutated design bench build failed, see $mutant_dir/build.log"
+    exit 1
+  fi
+
+  # The design without a mutant must pass with each fault and fail without
+  # it. Mutant 105 clears the any-fail bit and mutant 10 removes the read
+  # compare of dl_ram_0, so each must be caught by a fault in a memory that
+  # it changes. A code_ram fault cannot show mutant 10.
+  run_mutant() {
+    local name=$1 number=$2 expect=$3
+    shift 3
+    local log=$mutant_dir/${name//\//.}.log
+    "$mutant_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault "$@" \
+      +period_ns=7.1428 +signoff_mutant="$number" > "$log" 2>&1
+    judge "mutants/$name" "$expect" $? "$log"
+    if [ "$expect" = fail ]; then
+      grep -m1 -E '^BENCH FAIL' "$log" | sed 's/^/    /'
+    fi
+  }
+
+  run_mutant none/code_ram/fault "$none" pass +memory_fault="$fault_address"
+  run_mutant none/code_ram/no_fault "$none" fail
+  run_mutant none/dl_ram_0/fault "$none" pass +fault_memory=dl_ram_0 +memory_fault="$fault_address"
+  run_mutant none/dl_ram_0/no_fault "$none" fail +fault_memory=dl_ram_0
+  run_mutant 105/code_ram/fault 105 fail +memory_fault="$fault_address"
+  run_mutant 105/dl_ram_0/fault 105 fail +fault_memory=dl_ram_0 +memory_fault="$fault_address"
+  run_mutant 10/dl_ram_0/fault 10 fail +fault_memory=dl_ram_0 +memory_fault="$fault_address"
+
+  if [ ${#failures[@]} -gt 0 ]; then
+    echo "bist-fault: FAIL, ${failures[*]}"
+    exit 1
+  fi
+  echo "bist-fault: PASS, faults at $fault_address catch mutants 10 and 105 of $mutated and pass without a mutant"
+  exit 0
+fi
+
+liberty=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+if [ -z "${PDK_ROOT:-}" ] || [ ! -f "$liberty" ]; then
+  echo "bist-fault: FAIL, standard cell Liberty not found (PDK_ROOT=${PDK_ROOT:-unset})"
+  exit 2
+fi
+if [ ! -f "$netlist" ]; then
+  echo "bist-fault: FAIL, netlist $netlist is missing"
+  exit 2
+fi
+
+# ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
@@ -54,6 +142,14 @@ judge rtl/fault "pass" $? "$rtl_dir/test_bistfault_memory_fault_$fault_address.l
 
 BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh bistfault > "$work/rtl_no_fault.out" 2>&1
 judge rtl/no_fault "fail" $? "$rtl_dir/test_bistfault.log"
+
+BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh \
+  "+test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address" > "$work/rtl_dl_ram_0_fault.out" 2>&1
+judge rtl/dl_ram_0/fault "pass" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0_memory_fault_$fault_address.log"
+
+BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh "+test=bistfault +fault_memory=dl_ram_0" \
+  > "$work/rtl_dl_ram_0_no_fault.out" 2>&1
+judge rtl/dl_ram_0/no_fault "fail" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0.log"
 
 # ----------------------------------------------------------------------------
 # Netlist
@@ -109,6 +205,12 @@ for start in seed1 seed2 seed3 ones; do
   "$net_dir/obj/racon_tb" $init +test=bistfault +memory_fault=$fault_address +period_ns=7.1428 \
     > "$log" 2>&1
   judge "netlist/fault/$start" "pass" $? "$log"
+
+  log=$net_dir/dl_ram_0_fault.$start.log
+  # shellcheck disable=SC2086
+  "$net_dir/obj/racon_tb" $init +test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address \
+    +period_ns=7.1428 > "$log" 2>&1
+  judge "netlist/dl_ram_0/fault/$start" "pass" $? "$log"
 done
 
 # Another word, and the plain BIST run with the fault bind left off
@@ -127,6 +229,11 @@ log=$net_dir/no_fault.seed1.log
   > "$log" 2>&1
 judge netlist/no_fault/seed1 "fail" $? "$log"
 
+log=$net_dir/dl_ram_0_no_fault.seed1.log
+"$net_dir/obj/racon_tb" +verilator+rand+reset+2 +verilator+seed+1 +test=bistfault +fault_memory=dl_ram_0 \
+  +period_ns=7.1428 > "$log" 2>&1
+judge netlist/dl_ram_0/no_fault/seed1 "fail" $? "$log"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
@@ -135,5 +242,5 @@ if [ ${#failures[@]} -gt 0 ]; then
   echo "bist-fault: FAIL, ${failures[*]}"
   exit 1
 fi
-echo "bist-fault: PASS, code_ram fault at $fault_address reported on the RTL and on $netlist, and missed without it"
+echo "bist-fault: PASS, code_ram and dl_ram_0 faults at $fault_address reported on the RTL and on $netlist, and missed without them"
 exit 0
