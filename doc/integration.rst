@@ -371,17 +371,18 @@ The items below were open at hand-off.
   gate-level runs. One zero-delay, two-state run of the final netlist
   carried it through the BIST run (run record of BIST on the final
   netlist).
-* Six mutants of the design survive and are out of reach at the pins (run
-  record of tests for surviving mutants, sections 3 and 5). Four cannot
-  change any pin. Two change only the result of a failing test. The
+* Six mutants of the design survive the sign-off's bench (run record of
+  tests for surviving mutants, sections 3 and 5). Four cannot change any
+  pin. Two change only the result of a failing test. The
   sign-off's bench cannot make a memory fail, because the kit's memory
-  models never fail. The own memory-fault run fails one bit of
-  ``code_ram`` and reads the failure in ``BIST_RESULT`` on the RTL and on
-  the final netlist, but it was not run against these two mutants.
-* The chip bench under the four-state simulator fails the ``bist`` run on
-  RTL assertions. A four-state ``bist`` run of the final netlist stopped on
-  the bench's synthesizer port check before its BIST part. Neither was
-  looked into.
+  models never fail. The own memory-fault runs fail one bit of
+  ``code_ram`` or ``dl_ram_0`` and read the failure in ``BIST_RESULT`` on
+  the RTL and on the final netlist, and they catch both mutants, but the
+  sign-off's mutation check does not run them.
+* The chip bench passes under the four-state simulator on the RTL and on
+  the final netlist, after three faults of the bench were fixed (run record
+  of the chip bench in four-state simulation). Those runs used one start,
+  and no check covers the design before its first reset.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).

@@ -31,6 +31,7 @@ run read.
 8  66edbb8  GDS, layout checks      +0.461    0.000     +0.124     0         0             964,669     55.9         Sign-off's parasitics, hold repair after routing (hold_margin, port_shapes)
 9  2576089  GDS, flow report        +0.454    0.000     +0.125     0         --            964,669     55.9         Fill spacing: no fill-to-fill marker on Metal2 to Metal5 (decks)
 10 86d2d04  GDS, whole sign-off     +0.494    0.000     +0.124     1 track   0             965,606     55.9         SIGNOFF PASS, recorded; IR 0.84% (signoff_3, decks)
+11 3721591  GDS, release           +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0: clean make signoff and release bars pass; same DEF as run 10 (release_1)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -53,9 +54,10 @@ Record                      Decision
 ``hold_margin.rst``         Sign-off's parasitics in the flow and hold repair after routing
 ``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed
 ``signoff_3.rst``           Sign-off of the closing layout, recorded
-``mutant_tests.rst``        BIST busy and done check catches mutant 97; six survivors shown out of reach at the pins
+``mutant_tests.rst``        BIST busy and done check catches mutant 97; own memory-fault runs catch 10 and 105; four survivors out of reach at the pins
 ``timing_reports.rst``      Timing reports of run 10 by mode and corner, all met; pad nets explain the gap to sign-off
-``bist_netlist.rst``        BIST passes zero-delay on the final netlist; a code_ram fault is reported on RTL and netlist
+``bist_netlist.rst``        BIST passes zero-delay on the final netlist; code_ram and dl_ram_0 faults are reported on RTL and netlist
+``release_1.rst``           Release 1.0 from a clean checkout: sign-off, own checks, views and release bars pass
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 

@@ -16,19 +16,22 @@ The picture is the sealed and filled GDS of run 10 (flow of commit
 row M below channel A, the south band with `coef_ram` and `log_ram` above the
 36-pad south edge, metal fill and the seal ring.
 
-## Targets and results
+## Release 1.0
 
-The design is **signed off**: `make signoff` on a clean checkout of commit
-`b66c8a0`, with an empty build folder, rebuilt the layout to the sealed and
-filled GDS and ended `SIGNOFF PASS racon: 30 passed` (the record check
-included), and every own check of that run passed (`signoff: 6 passed, 0
-failed`, 75 minutes; runs/signoff_3.rst, section 5). Its figures equal
-those of run 10, the whole sign-off with `--record` of the same layout
-([runs/signoff_3.rst](runs/signoff_3.rst)), which wrote `runs/signoff.csv`.
-`signoff/pending` is empty. This is not yet release 1.0: the hand-off of
-issue 8 (views, release run with `--release`) is still open. The RTL and the outline are frozen (commit
-`f337352`, die 3,570.00 x 1,803.06 um, 6,436,924 um2). The table gives each
-target of the requirement against the figure of run 10.
+Release 1.0 is commit `3721591`. `make signoff` on a clean checkout of that
+commit, with an empty build folder, rebuilt the layout to the sealed and
+filled GDS, ended `SIGNOFF PASS racon: 30 passed` (the record check
+included), and passed every own check, the hand-off views included
+(`signoff: 7 passed, 0 failed`). `make release` (`signoff run
+signoff/racon.toml --release`) on that build then ended `SIGNOFF PASS` with
+nothing open. `signoff/pending` is empty. The run, its figures and the views
+are in [runs/release_1.rst](runs/release_1.rst). The RTL and the outline are
+frozen (commit `f337352`, die 3,570.00 x 1,803.06 um, 6,436,924 um2). The
+release layout equals that of run 10 (flow of commit `86d2d04`), the whole
+sign-off with `--record` that wrote `runs/signoff.csv`, and the table gives
+each target of the requirement against its figures.
+
+## Targets and results
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -44,47 +47,51 @@ target of the requirement against the figure of run 10.
 | Stricter antenna deck | clean | 0 markers in 31 rules | `make antenna-strict` on run 10's GDS, runs/decks.rst | met |
 | Size | about 31,000 cells | 36,800 synthesized cells at four taps | run 10; runs/sizing.rst | 19% over the estimate |
 
-Functional figures of run 10: coverage 98.0% of lines and 97.9% of
-branches, 27 of 30 mutants caught (16 of 20 in control logic), gate-level
-simulation 24 of 24 runs. With the later BIST status check, a run of bench,
-gate-level simulation, power, coverage and mutants on the same layout
-(commit `bb42797`) caught 17 of 20 in control logic, all else unchanged.
+Functional figures of run 10 and of the release run: coverage 98.0% of
+lines and 97.9% of branches, 27 of 30 mutants caught (17 of 20 in control
+logic with the BIST status check), gate-level simulation 24 of 24 runs.
 CI (`.ci/run` on a clean clone with an empty home folder) passed all five
 steps in 7.6 minutes on commit `8369fc4` ([runs/ci_time.rst](runs/ci_time.rst)).
 
-Hand-off (issue 8, in progress). Done: the IR report with maps of both rails
-([doc/ir_report.rst](doc/ir_report.rst)), timing reports of every mode and
-corner (`make timing-reports`, runs/timing_reports.rst), BIST on the final
-netlist and a memory-fault BIST run on RTL and netlist (`make bist-fault`,
-runs/bist_netlist.rst), the integration notes
-([doc/integration.rst](doc/integration.rst)) and the layout picture. Open:
-`make views` builds every view (LEF, Liberty per corner, netlists, SPEF,
-SDC) but fails its own check, because the Liberty models of `ring_dout` and
-of the synthesizer outputs do not agree with flat timing and the models
-carry no derate ([doc/views.rst](doc/views.rst)); it is therefore not yet
-part of `make signoff`, and no release run (`--release`) has been made.
+Hand-off, all built from the final layout:
+
+| Item | Where | State |
+|---|---|---|
+| Sealed and filled GDS | `build/flow/final/racon_top.gds` (`make signoff`) | signed off |
+| LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode | `build/flow/views/` (`make views`, part of `make signoff`); [doc/views.rst](doc/views.rst) | held against its reference, all pass (the SPEF files by their unit line only) |
+| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD, 0.62% VSS; 1.05% at 1.25 x |
+| Timing reports of every mode and corner | `make timing-reports`, [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
+| BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass, zero-delay |
+| Integration notes and pad table | [doc/integration.rst](doc/integration.rst), `make pad-table` | complete |
 
 Open:
 
-- Six mutants survive the final tests (three of the whole draw, three of
-  the control draw); runs/mutant_tests.rst shows why four change nothing at
-  the pins and two only change the result of a memory that fails, which the
-  kit's memory models never do.
-- The memory BIST enable check is bound in `make bench`, the unit BIST bench,
-  the scan shift and the own netlist run of `make bist-fault` (which carried
-  it through BIST on the final netlist: 544 enable changes, none beside an
-  access), but not in the sign-off's own bench and gate-level runs, whose
-  bench rules refuse a bind (runs/bist_enable.rst, runs/bist_netlist.rst).
+- Four mutants survive the sign-off's bench and are shown out of reach at
+  the pins; mutants 10 and 105, which change only the report of a failing
+  memory, are caught by the own memory-fault runs (`make
+  bist-fault-mutants`), which the sign-off's mutation check does not run, so
+  they still count as survivors there ([runs/mutant_tests.rst](runs/mutant_tests.rst)).
+- The timing models are 25 to 31 ps optimistic on input setup (the writer
+  leaves the derate off the capture clock's pad and multiplexer) and up to
+  0.40 ns pessimistic on the synthesizer outputs; an integrator must apply
+  the chip's derates and a multicycle relation for `synth_clk`
+  ([doc/views.rst](doc/views.rst), section 2).
+- The memory BIST enable check is bound in the own benches, the scan shift
+  and the own netlist runs, not in the sign-off's bench and gate-level runs,
+  whose bench rules refuse a bind. The own build of the sign-off's mutated
+  design without a mutant stops on that check from the random start of seed
+  2; the RTL and the final netlist pass from every start tried; not traced
+  ([runs/mutant_tests.rst](runs/mutant_tests.rst), section 6).
 - No simulation carries cell delays; the gate-level runs are zero-delay and
   the corners are covered by static timing alone.
-- The chip bench fails under the four-state simulator on RTL assertions
-  (366 reports in `bin_detector`, `sram_2p`, `descriptor_log` and
-  `reply_keyer`), and a four-state `test=bist` run of the final netlist
-  stopped on the bench's synthesizer port check; neither was looked into.
-  The sign-off's two-state bench and gate-level runs pass.
+- The chip bench now passes in the four-state simulator on the RTL and the
+  final netlist (three bench faults fixed, no RTL fault;
+  [runs/four_state_bench.rst](runs/four_state_bench.rst)); those runs used
+  one start, and nothing checks the design before its first reset.
 - The size is 19% over the requirement's estimate of 31,000 cells; three
   taps would come nearer but give nine SRAMs, so the design keeps four
-  (runs/sizing.rst).
+  (runs/sizing.rst). The locked limit `cells = 62000` is twice that
+  estimate; nothing fails on it, so it has no pending row.
 - The stricter antenna deck was not seen to fail on a planted long net in a
   GDS; its marker count and its deck writer were seen to fail on planted
   inputs (`make -f flow.mk check-faults`).
@@ -117,12 +124,14 @@ layout to GDS with seal ring and fill, runs the whole sign-off command and
 the own checks: the four-state bring-up, the scan shift through every chain
 of the final netlist, core clock skew at every corner, TopMetal2 spacing,
 density, each of those checks against a planted fault, and the floorplan
-targets. `make -f flow.mk drc-extra` and `make -f flow.mk antenna-strict`
+targets, and the hand-off views with their checks (`make views`). `make
+release` runs the sign-off's release bars on that build. `make -f flow.mk drc-extra` and `make -f flow.mk antenna-strict`
 run the kit's extra DRC rules and the stricter antenna deck on the final
 GDS (about 70 and 36 minutes). Other targets: `make model`
 (rewrites `tests/cases/`), `make bench` (all bench runs), `make unit-bist`
 and `make unit-bist-planted` (the memory BIST enable check and its planted
-failure), `make synth`, `make place`, `make equivalence`. Build output goes
+failure), `make bist-fault` and `make bist-fault-mutants` (memory faults on
+RTL and netlist, and against the sign-off's mutated design), `make synth`, `make place`, `make equivalence`. Build output goes
 to `build/`, which may be a link to a cache folder. A stage of the flow is
 redone when the content of its inputs changes.
 
