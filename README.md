@@ -51,7 +51,8 @@ Functional figures of run 10 and of the release run: coverage 98.0% of
 lines and 97.9% of branches, 27 of 30 mutants caught (17 of 20 in control
 logic with the BIST status check), gate-level simulation 24 of 24 runs.
 CI (`.ci/run` on a clean clone with an empty home folder) passed all five
-steps in 7.6 minutes on commit `8369fc4` ([runs/ci_time.rst](runs/ci_time.rst)).
+steps in 7.2 minutes on commit `d35cb5e`, the release record's commit
+([runs/ci_time.rst](runs/ci_time.rst) gives the steps).
 
 Hand-off, all built from the final layout:
 
