@@ -284,13 +284,40 @@ margins    PASS                                                         PASS    
 
 Each run after the fix has the same number of checks as on the RTL.
 
-6 Open
+6 Random starts
+===============
+
+The twelve RTL runs were then repeated in the same simulator from random
+two-state starts of the design (starts 2 to 7), on the fixed bench. Starts 2
+and 3 passed. From start 4 every run reported two BIST enable changes beside
+an access, on ``hist_ram`` port A and ``dl_ram_2`` port A, at 11.7 ns,
+before the bench's first reset at 0.2 us:
+
+.. code-block:: text
+
+   BIST-ENABLE FAIL racon_tb.dut.u_core.hist_ram.u_macro.u_bist_enable_check_a:
+     A_BIST_EN 0 to 1 with an access at the edge after (A_MEN 1, A_BIST_MEN 1)
+
+The enable check armed at the first edge with the enable low and no access,
+taking that for the reset state, while the design ran from its random start
+with the clocks already running. This is a fault of the check. In the chip
+bench (``BIST_ENABLE_CHECK`` defined) the check now arms only after the
+first fall of ``core_rst_n``; in the unit BIST bench and the scan shift
+simulation, which have no such reset, it arms as before. The chip bench's
+own check that every port was armed still runs, so a check that never arms
+fails the run. After the change starts 4 to 7 passed all twelve runs, and
+``ring``, ``bist`` and ``resets`` passed in Verilator (544 enable changes in
+``bist``, none beside an access, as before).
+
+7 Open
 ======
 
-* Every four-state run started from unknown values with seed 1 only. No
-  random two-state start of the RTL was run in the four-state simulator.
-* The sign-off's gate-level and mutant checks, which repeat the bench on
-  netlists and mutants in Verilator, were not run with the fixed bench.
+* The four-state runs started from unknown values with seeds 1 to 3, and
+  the random two-state starts were 2 to 7 (section 6); the netlist runs
+  used seed 1 only.
+* The sign-off's gate-level and mutant checks ran with the fixed bench in
+  the release run (run record of release 1.0) and passed; the enable check of
+  section 6 is not part of that bench.
 * The netlist runs carried no delays. Timing at the synthesizer pins rests
   on the sign-off's static timing, as before.
 * Nothing checks the design before its first reset now. Its behaviour there

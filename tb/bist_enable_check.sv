@@ -18,6 +18,14 @@ package bist_enable_check_pkg;
   // clears this, so that violations are counted instead of failing the run.
   bit claimed = 1'b1;
 
+  // The chip bench runs its clocks before the first reset, when a random
+  // start can move the enables, so there the check waits for that reset.
+`ifdef BIST_ENABLE_CHECK
+  bit reset_seen = 1'b0;
+`else
+  bit reset_seen = 1'b1;
+`endif
+
 endpackage
 
 module bist_enable_check #(
@@ -48,8 +56,8 @@ module bist_enable_check #(
   // before and after the BIST enable changes. An unknown level counts as an
   // access, and an enable that turns unknown as a change.
   //
-  // The check starts at the first edge with the enable low and no access,
-  // which reset gives; before it the pins hold their power-up values.
+  // The check starts at the first edge after the chip's first reset with the
+  // enable low and no access; before it the pins hold their power-up values.
   logic armed = 1'b0;
   logic enable_before;
   logic access_before;
@@ -72,7 +80,7 @@ module bist_enable_check #(
       end
     end
 
-    if (!armed && bist_enable === 1'b0 && !access_now) begin
+    if (!armed && reset_seen && bist_enable === 1'b0 && !access_now) begin
       armed = 1'b1;
       ports_armed++;
     end
@@ -112,3 +120,21 @@ bind RM_IHPSG13_2P_256x32_c2_bm_bist bist_enable_check #(.PORT("A")) u_bist_enab
 bind RM_IHPSG13_2P_256x32_c2_bm_bist bist_enable_check #(.PORT("B")) u_bist_enable_check_b (
   .clk (B_CLK), .bist_enable (B_BIST_EN), .memory_enable (B_MEN), .bist_memory_enable (B_BIST_MEN)
 );
+
+`ifdef BIST_ENABLE_CHECK
+
+// First reset of the chip bench
+module bist_enable_reset_watch (
+  input logic core_rst_n
+);
+
+  initial begin
+    @(negedge core_rst_n);
+    bist_enable_check_pkg::reset_seen = 1'b1;
+  end
+
+endmodule
+
+bind racon_tb bist_enable_reset_watch u_bist_enable_reset_watch (.core_rst_n (core_rst_n));
+
+`endif
