@@ -29,7 +29,10 @@ are in [runs/release_1.rst](runs/release_1.rst). The RTL and the outline are
 frozen (commit `f337352`, die 3,570.00 x 1,803.06 um, 6,436,924 um2). The
 release layout equals that of run 10 (flow of commit `86d2d04`), the whole
 sign-off with `--record` that wrote `runs/signoff.csv`, and the table gives
-each target of the requirement against its figures.
+each target of the requirement against its figures. Later commits change
+records, the README, an own GDS comparison script and the own chip bench's
+enable check (under a define that no step of `make signoff` sets); no file
+that `make signoff` reads otherwise changed.
 
 ## Targets and results
 
@@ -86,9 +89,11 @@ Open:
 - No simulation carries cell delays; the gate-level runs are zero-delay and
   the corners are covered by static timing alone.
 - The chip bench now passes in the four-state simulator on the RTL and the
-  final netlist (three bench faults fixed, no RTL fault;
-  [runs/four_state_bench.rst](runs/four_state_bench.rst)); those runs used
-  one start, and nothing checks the design before its first reset.
+  final netlist (three bench faults fixed, no RTL fault), and from random
+  starts 2 to 7 of the RTL once the BIST enable check waited for the first
+  reset ([runs/four_state_bench.rst](runs/four_state_bench.rst)); the
+  netlist runs used one start, and nothing checks the design before its
+  first reset.
 - The size is 19% over the requirement's estimate of 31,000 cells; three
   taps would come nearer but give nine SRAMs, so the design keeps four
   (runs/sizing.rst). The locked limit `cells = 62000` is twice that
