@@ -181,3 +181,106 @@ with no timer warning, and the floorplan check with 45 of 45.
   renewed here. The next whole run with ``--record`` renews it.
 - No hold check is made on the enables. On the final layout the enable
   reaches the macro 0.9 ns after the macro clock edge that launched it.
+
+7 Stops before the first reset
+==============================
+
+The stop of the own bench on the sign-off's mutated design from seed 2 (run
+record of the tests for surviving mutants, section 6) is at 19.0 ns, not
+19.0 us. The simulator prints the time of an assertion in picoseconds
+(``[19000]``), and the edge is the third core clock edge, at 18.855 ns. The
+chip bench holds both reset pins high for the first 201 ns and asserts them
+only then, so that every synchronizer sees a falling reset. Until then the
+core runs from its random start values, and the check arms at the first edge
+that shows the enable low and no access, which a random start can give before
+any reset.
+
+Scratch prints at the pins of ``dl_ram_0`` and in its collar gave the first
+three edges below (``B_MEN`` was 0 throughout). ``B_BIST_EN`` and
+``B_BIST_MEN`` are driven by the collar's ``bist_enable`` and ``bist_read``
+flip-flops (``_0674_`` and ``_0675_`` in the mutated design), and both load
+from the collar's command register ``command_q`` (``_0678_``), which takes
+the sequencer's ``command`` one edge later.
+
+==========  ==================  =============  =========  ==========  ==========
+Edge (ns)   Sequencer command   ``command_q``  B_BIST_EN  B_BIST_MEN  Check
+==========  ==================  =============  =========  ==========  ==========
+4.571       ``11111111``        ``10010100``   0          1           not armed
+11.713      ``00000001``        ``11111111``   0          0           armed
+18.855      ``00000001``        ``00000001``   1          1           stop
+==========  ==================  =============  =========  ==========  ==========
+
+The sequencer's command register starts at all ones, so the collar holds the
+enable and read bits together and loads ``bist_enable`` and ``bist_read`` at
+the same edge. After a reset the sequencer raises the enable bit four cycles
+before the first operation bit, so this pair is reached only from a random
+start.
+
+.. code-block:: text
+
+   TRACE 18.855 ns armed=1 en=1 men=0 bist_men=1 a_bist_men=1 a_men=1
+     command_q=00000001 command=00000001 rst_n=1 core_rst_n=1
+   [19000] %Error: bist_enable_check.sv:70: ... BIST-ENABLE FAIL
+     racon_tb.dut.u_core.dl_ram[0].u_sram.u_macro.u_bist_enable_check_b:
+     B_BIST_EN 0 to 1 with an access at the edge after (B_MEN 0, B_BIST_MEN 1)
+
+The simulator draws each start value from the seed and a hash of the
+register's scope and name. The mutated design names its registers by number,
+the RTL by hierarchy and the netlist by cell instance, so one seed gives each
+build other start values, and each build stops from other seeds. The RTL runs
+of ``make bist-fault`` pass no start options, so they start from zero.
+
+The table gives seeds 1 to 12 of the three builds, built as
+``scripts/bist_fault.sh`` builds them (the RTL as the bench runner does). Each
+seed ran ``test=bist`` and ``test=bistfault`` with the ``code_ram`` fault and
+with the ``dl_ram_0`` fault at 0x5A, at 7.1428 ns. A seed that stops stops
+all three runs at the same edge.
+
+=====================  ============  ===========================================  =======
+Build                  Seeds that    First report                                 Time
+                       stop
+=====================  ============  ===========================================  =======
+Mutated design,        2, 12         ``dl_ram_0`` port B, 0 to 1, access at the   19.0 ns
+no mutant                            edge after (2) or before (12)
+RTL                    2, 8          ``cal_ram`` port A, access before (2),       19.0 ns,
+                                     ``state_ram`` port A, access after (8)       12.0 ns
+Final netlist          5             ``state_ram`` port B, access after           12.0 ns
+=====================  ============  ===========================================  =======
+
+Every other seed passed all three runs, with 544 to 578 enable changes in
+``test=bist`` and 32 to 66 in ``test=bistfault``, none beside an access. In
+RTL seed 8 the collar's random ``command_q`` (``10000101``) loaded the enable
+and ``bist_write`` together at the first edge, just before the core's
+synchronized reset fell from a random synchronizer start and cleared it, with
+the pin still high. The failing seeds
+were run again with ``+verilator+error+limit+100`` to see the rest of the run.
+Every report was at 12.0 or 19.0 ns (1 to 5 ports a run), and each run then
+read the expected ``BIST_RESULT`` (0x015AA400, 0x015A0001, or 0 for
+``test=bist``) and ended in ``BENCH PASS``. These runs are diagnostics only,
+and the stops stand as failures.
+
+The start-up sequence of the integration notes (section 4) applies the
+supplies with both resets low and starts the clocks afterwards. The reset is
+asserted asynchronously, so the command registers of the sequencer and of
+every collar are 0 before the first clock edge. During reset ``bist_write``
+and ``bist_read`` load 0 at the first edge and ``bist_enable`` can only hold
+or fall. After the release every enable change comes from the sequencer.
+This rise of the enable beside an access therefore cannot follow the
+documented reset. It needs the core clocked with its reset pin high from
+power-up, as the bench does.
+
+Even then it does not matter. Memory contents are undefined at power-up, the
+core writes 0 to the delay-line, history and state memories after every core
+reset, and ``coef_ram``, ``cal_ram`` and ``code_ram`` are written over the
+ring after the reset, with BIST first where it is run. The collars' expected
+read flags, failure flags and failure addresses and the sequencer's result
+are reset asynchronously, so no BIST result carries anything from before the
+reset.
+
+The check arms before the first reset, which is a weakness of the bench: 5 of
+36 starts stop on power-up values and never reach BIST. Arming the check at
+the first core reset would remove these stops. The bench and the design were
+left unchanged. Not run: starts beyond seed 12, the mutated design with a
+mutant other than none from seeds 2 to 12, and the four-state simulator. The
+fall of an enable in the first two reset cycles beside a power-up access,
+which silicon can show in principle, is not judged because the check is not yet armed.

@@ -273,11 +273,13 @@ not run, so both still count as survivors in its score. Only one bit of one
 word is faulted, in ``code_ram`` or in ``dl_ram_0``. The other eight
 memories and two faults at once have no committed run. The script runs the
 mutated design from the start of seed 1 only. From seed 2 the build without a
-mutant stops at 19.0 us in ``test=bistfault`` and in ``test=bist`` alike, on
-the BIST enable check of ``dl_ram_0`` port B (``B_BIST_EN 0 to 1 with an
-access at the edge after (B_MEN 0, B_BIST_MEN 1)``). The bench from before
-the ``dl_ram_0`` fault stops there too, so the fault bind is not the cause,
-and the final netlist passes from seed 2. It was not traced. Seeds 1 and 3 to
+mutant stops at 19.0 ns, before the first reset, in ``test=bistfault`` and in
+``test=bist`` alike, on the BIST enable check of ``dl_ram_0`` port B
+(``B_BIST_EN 0 to 1 with an access at the edge after (B_MEN 0, B_BIST_MEN
+1)``). The bench from before the ``dl_ram_0`` fault stops there too, so the
+fault bind is not the cause, and the final netlist passes from seed 2. The run
+record of the memory BIST enable relation (section 7) traces the stop to the
+random start values. Seeds 1 and 3 to
 6 passed with 32 to 42 enable changes, and the count moves with the start
 and with any change to the bench's variables, which shifts the random
 start values. The 11-cycle window of mutant 97 is seen by the ``bist`` run
