@@ -277,10 +277,13 @@ read flags, failure flags and failure addresses and the sequencer's result
 are reset asynchronously, so no BIST result carries anything from before the
 reset.
 
-The check arms before the first reset, which is a weakness of the bench: 5 of
-36 starts stop on power-up values and never reach BIST. Arming the check at
-the first core reset would remove these stops. The bench and the design were
-left unchanged. Not run: starts beyond seed 12, the mutated design with a
+The check armed before the first reset, which was a weakness of the bench:
+5 of 36 starts stopped on power-up values and never reached BIST. The chip
+bench's check now arms at the first core reset (run record of the chip bench
+in four-state simulation, section 6), and the design was left unchanged.
+With that bench the RTL ``test=bist`` run passed from seeds 2, 5, 8 and 12,
+each with 544 enable changes and none beside an access; the netlist and the
+mutated design were not run again from those seeds. Not run: starts beyond seed 12, the mutated design with a
 mutant other than none from seeds 2 to 12, and the four-state simulator. The
 fall of an enable in the first two reset cycles beside a power-up access,
 which silicon can show in principle, is not judged because the check is not yet armed.
