@@ -279,7 +279,8 @@ mutant stops at 19.0 ns, before the first reset, in ``test=bistfault`` and in
 1)``). The bench from before the ``dl_ram_0`` fault stops there too, so the
 fault bind is not the cause, and the final netlist passes from seed 2. The run
 record of the memory BIST enable relation (section 7) traces the stop to the
-random start values. Seeds 1 and 3 to
+random start values, and the check now arms at the first reset; the mutated
+design was not run again from seed 2. Seeds 1 and 3 to
 6 passed with 32 to 42 enable changes, and the count moves with the start
 and with any change to the bench's variables, which shifts the random
 start values. The 11-cycle window of mutant 97 is seen by the ``bist`` run
