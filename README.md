@@ -82,10 +82,9 @@ Open:
   ([doc/views.rst](doc/views.rst), section 2).
 - The memory BIST enable check is bound in the own benches, the scan shift
   and the own netlist runs, not in the sign-off's bench and gate-level runs,
-  whose bench rules refuse a bind. The own build of the sign-off's mutated
-  design without a mutant stops on that check from the random start of seed
-  2; the RTL and the final netlist pass from every start tried; not traced
-  ([runs/mutant_tests.rst](runs/mutant_tests.rst), section 6).
+  whose bench rules refuse a bind. From some random starts the check used
+  to stop before the first reset, on power-up values; it now arms at the
+  first reset ([runs/bist_enable.rst](runs/bist_enable.rst), section 7).
 - No simulation carries cell delays; the gate-level runs are zero-delay and
   the corners are covered by static timing alone.
 - The chip bench now passes in the four-state simulator on the RTL and the
