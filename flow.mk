@@ -92,6 +92,7 @@ FINAL_DIR   = $(FLOW_BUILD)/final
 FINAL_DEF   = $(FINAL_DIR)/racon_top.def
 FINAL_GDS   = $(FINAL_DIR)/racon_top.gds
 FINAL_SPEF  = $(FINAL_DIR)/racon_top.spef
+FINAL_ODB   = $(LAYOUT_RESULTS)/6_final.odb
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_LAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
@@ -153,16 +154,20 @@ layout-checks: skew-check grid-check density-check
 
 # Hand-off views of the final layout, each held against its reference. A
 # model that differs from flat timing fails the target once every view is
-# written.
-VIEWS_DIR   = $(FLOW_BUILD)/views
-VIEWS_LEFS  = $(firstword $(LAYOUT_LEFS)) $(VIEWS_DIR)/racon_top.lef
-VIEWS_SCALE = slow:1.12 typ:1 fast:0.88
-views_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+# written. The parasitics of every view are those that sign-off extracted
+# from the same DEF, taken from the sign-off run's folder.
+VIEWS_DIR     = $(FLOW_BUILD)/views
+VIEWS_SIGNOFF = build/signoff/racon
+VIEWS_LEFS    = $(firstword $(LAYOUT_LEFS)) $(VIEWS_DIR)/racon_top.lef
+VIEWS_CORNERS = slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+views_libs    = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+VIEWS_SPEF    = views_spef() { python3 scripts/views_parasitics.py --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  $(foreach corner,$(VIEWS_CORNERS),--corner $(corner)) "$$@"; }; views_spef
 
 views:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/faults
 	cp $(FINAL_GDS) $(VIEWS_DIR)/racon_top.gds
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) \
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/views_abstract.tcl) RACON_ODB=$(abspath $(FINAL_ODB)) \
 	  RACON_LEF=$(abspath $(VIEWS_DIR))/racon_top.lef > $(VIEWS_DIR)/abstract.log 2>&1
 	grep -q '^MACRO racon_top' $(VIEWS_DIR)/racon_top.lef
 	python3 scripts/check_lef_pins.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/racon_top.lef
@@ -171,10 +176,18 @@ views:
 	  if python3 scripts/check_lef_pins.py --def $(FINAL_DEF) --lef $(VIEWS_DIR)/faults/$$kind.lef > $(VIEWS_DIR)/faults/$$kind.log; then \
 	    echo "views: the pin check passed a planted $$kind"; exit 1; fi; \
 	done
-	for scale in $(VIEWS_SCALE); do \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${scale#*:} PF/" $(FINAL_SPEF) > $(VIEWS_DIR)/racon_top_$${scale%:*}.spef; \
-	  grep -q "^\*C_UNIT $${scale#*:} PF$$" $(VIEWS_DIR)/racon_top_$${scale%:*}.spef || exit 1; \
-	done
+	$(VIEWS_SPEF) --signoff $(VIEWS_SIGNOFF) --output-dir $(VIEWS_DIR)
+	{ cat $(FINAL_DEF); echo '# planted'; } > $(VIEWS_DIR)/faults/racon_top.def
+	if $(VIEWS_SPEF) --signoff $(VIEWS_SIGNOFF) --def $(VIEWS_DIR)/faults/racon_top.def \
+	  --output-dir $(VIEWS_DIR)/faults/parasitics > $(VIEWS_DIR)/faults/parasitics_def.log 2>&1; then \
+	  echo "views: sign-off's parasitics were taken for a DEF that sign-off did not read"; exit 1; fi
+	rm -rf $(VIEWS_DIR)/faults/signoff && mkdir -p $(VIEWS_DIR)/faults/signoff/parasitics
+	cp $(VIEWS_SIGNOFF)/report.json $(VIEWS_DIR)/faults/signoff/
+	$(foreach corner,$(wordlist 2,9,$(VIEWS_CORNERS)),ln -s $(abspath $(VIEWS_SIGNOFF))/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
+	  $(VIEWS_DIR)/faults/signoff/parasitics/;)
+	if $(VIEWS_SPEF) --signoff $(VIEWS_DIR)/faults/signoff --output-dir $(VIEWS_DIR)/faults/parasitics \
+	  > $(VIEWS_DIR)/faults/parasitics_missing.log 2>&1; then \
+	  echo "views: sign-off's parasitics were taken with one corner missing"; exit 1; fi
 	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(TYP_LIBS)" RACON_DEF=$(FINAL_DEF) \
 	  RACON_NETLIST=$(VIEWS_DIR)/racon_top.v RACON_NETLIST_PHYSICAL=$(VIEWS_DIR)/racon_top_physical.v \
 	  $(LAYOUT_RUN) scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }

@@ -3,5 +3,5 @@
 # LEF abstract of the chip from the routed database
 # ============================================================================
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(RACON_ODB)
 write_abstract_lef $::env(RACON_LEF)
