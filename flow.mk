@@ -253,6 +253,18 @@ views:
 	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
 	  --output $(VIEWS_DIR)/faults/ports_unclocked.txt > $(VIEWS_DIR)/faults/ports_unclocked.log; then \
 	  echo "views: the model comparison passed a model without the forwarded clock's arc"; exit 1; fi
+	python3 tests/cases/views/model_fault.py adc_iq 0.010 $(VIEWS_DIR)/racon_top_slow.lib \
+	  $(VIEWS_DIR)/faults/racon_top_slow_optimistic.lib
+	RACON_LEFS="$(VIEWS_LEFS)" RACON_MODEL=$(VIEWS_DIR)/faults/racon_top_slow_optimistic.lib \
+	  RACON_REPORT=$(VIEWS_DIR)/faults/ports_optimistic.tsv \
+	  $(LAYOUT_RUN) scripts/views_model_check.tcl > $(VIEWS_DIR)/faults/model_check_optimistic.log 2>&1
+	if python3 scripts/compare_port_timing.py --corner planted --model $(VIEWS_DIR)/faults/ports_optimistic.tsv \
+	  --flat $(VIEWS_DIR)/ports_flat_slow.tsv --flat-underated $(VIEWS_DIR)/ports_underated_slow.tsv \
+	  --output $(VIEWS_DIR)/faults/ports_optimistic.txt > $(VIEWS_DIR)/faults/ports_optimistic.log; then \
+	  echo "views: the model comparison passed a model 10 ps optimistic on adc_iq setup"; exit 1; fi
+	grep '^compare_port_timing: planted ' $(VIEWS_DIR)/faults/ports_optimistic.log
+	test "$$(grep -c '^compare_port_timing: planted adc_iq setup: .*, optimistic$$' $(VIEWS_DIR)/faults/ports_optimistic.log)" = 1
+	test "$$(grep -c '^compare_port_timing: planted ' $(VIEWS_DIR)/faults/ports_optimistic.log)" = 1
 	@status=0; for corner in slow typ fast; do \
 	  python3 scripts/compare_port_timing.py --corner $$corner --model $(VIEWS_DIR)/ports_model_$$corner.tsv \
 	    --flat $(VIEWS_DIR)/ports_flat_$$corner.tsv --flat-underated $(VIEWS_DIR)/ports_underated_$$corner.tsv \

@@ -30,7 +30,7 @@ parser.add_argument("--corner", required=True)
 parser.add_argument("--model", required=True)
 parser.add_argument("--flat", required=True)
 parser.add_argument("--flat-underated", required=True)
-parser.add_argument("--optimistic", type=float, default=0.05,
+parser.add_argument("--optimistic", type=float, default=0.001,
                     help="largest amount by which a model slack may exceed the derated flat slack")
 parser.add_argument("--pessimistic", type=float, default=0.5,
                     help="largest amount by which a model slack may fall short of it")
@@ -56,13 +56,15 @@ for key in model:
         against_flat = against_underated = "missing"
         faults.append(f"{port} {check}: {value(flat_slack)} flat, {value(model_slack)} in the model")
     else:
-        against_flat = f"{model_slack - flat_slack:+.3f}"
-        against_underated = f"{model_slack - underated_slack:+.3f}"
+        against_flat = f"{model_slack - flat_slack:+.4f}"
+        against_underated = f"{model_slack - underated_slack:+.4f}"
         difference = model_slack - flat_slack
         if difference > arguments.optimistic:
-            faults.append(f"{port} {check}: {flat_slack:.3f} flat, {model_slack:.3f} in the model, optimistic")
+            faults.append(f"{port} {check}: {flat_slack:.4f} flat, {model_slack:.4f} in the model, "
+                          f"{difference:+.4f} ns, optimistic")
         elif difference < -arguments.pessimistic:
-            faults.append(f"{port} {check}: {flat_slack:.3f} flat, {model_slack:.3f} in the model, pessimistic")
+            faults.append(f"{port} {check}: {flat_slack:.4f} flat, {model_slack:.4f} in the model, "
+                          f"{difference:+.4f} ns, pessimistic")
     lines.append(f"{port:<16} {clock:<10} {check:<6} {value(flat_slack):>9} {value(underated_slack):>9} "
                  f"{value(model_slack):>9} {against_flat:>10} {against_underated:>15}")
 
@@ -75,4 +77,4 @@ if faults:
              f"outside +{arguments.optimistic} / -{arguments.pessimistic} ns of derated flat timing")
 differences = [float(line.split()[6]) for line in lines[1:]]
 print(f"compare_port_timing: PASS {arguments.corner}: {len(model)} port checks, model less derated flat "
-      f"{min(differences):+.3f} to {max(differences):+.3f} ns")
+      f"{min(differences):+.4f} to {max(differences):+.4f} ns")
