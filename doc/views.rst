@@ -11,12 +11,27 @@ Faience-Racon hand-off views
 =======
 
 The hand-off views are built by ``make views`` from the final layout in
-``build/flow/final`` and from the router's database, into
-``build/flow/views``, and ``make signoff`` runs the target as its last step.
-Nothing in that folder is committed. The figures below come from the final
-layout of sign-off run 10 (flow of commit 86d2d04), with ``make views`` of
-the commit that added this section; the release record in ``runs/`` gives
-those of the release build.
+``build/flow/final``, the router's database and the parasitics of the
+sign-off run in ``build/signoff/racon``, into ``build/flow/views``.
+``make signoff`` runs the target as its last step, after the sign-off run.
+Nothing in that folder is committed. The figures below come from the
+release 1.0 layout (run 11, the same DEF as run 10), with ``make views`` of
+commit 5d68533 (run record of the timing models and parasitics of the
+views).
+
+The target takes its layout and its folders from make variables, so that
+another layout can build its views beside these. The table gives them with
+their defaults.
+
+=================  ============================================  ============================================
+Variable           Default                                       Contents
+=================  ============================================  ============================================
+``FINAL_DEF``      ``build/flow/final/racon_top.def``            Final DEF
+``FINAL_GDS``      ``build/flow/final/racon_top.gds``            Sealed and filled GDS
+``FINAL_ODB``      router's ``6_final.odb``                      Database that the abstract is written from
+``VIEWS_SIGNOFF``  ``build/signoff/racon``                       Output folder of the sign-off run
+``VIEWS_DIR``      ``build/flow/views``                          Views and their check reports
+=================  ============================================  ============================================
 
 The table lists every view, the target that writes it and what it was held
 against.
@@ -24,16 +39,16 @@ against.
 =====================================  ==========================  ==========  ==========================================  ========================================
 File                                   Written by                  Corner      Held against                                Result
 =====================================  ==========================  ==========  ==========================================  ========================================
-``racon_top.gds``                      copy of the final GDS       all         sign-off's GDS (byte comparison, by hand)   identical
+``racon_top.gds``                      copy of the final GDS       all         GDS that sign-off read (SHA-256)            equal
 ``racon_top.lef``                      ``write_abstract_lef``      all         DEF ports, outline (``check_lef_pins.py``)  pass: 53 pins, 65 shapes
-``racon_top_slow.lib``                 ``write_timing_model``      slow        derated flat timing of the routed design    pass: -0.403 to +0.031 ns (section 2)
-``racon_top_typ.lib``                  ``write_timing_model``      typical     derated flat timing of the routed design    pass: -0.258 to +0.028 ns (section 2)
-``racon_top_fast.lib``                 ``write_timing_model``      fast        derated flat timing of the routed design    pass: -0.175 to +0.025 ns (section 2)
+``racon_top_slow.lib``                 ``write_timing_model``      slow        derated flat timing of the routed design    pass: -0.394 to +0.000 ns (section 2)
+``racon_top_typ.lib``                  ``write_timing_model``      typical     derated flat timing of the routed design    pass: -0.249 to +0.000 ns (section 2)
+``racon_top_fast.lib``                 ``write_timing_model``      fast        derated flat timing of the routed design    pass: -0.167 to +0.000 ns (section 2)
 ``racon_top_physical.v``               ``write_verilog``           all         DEF component count                         159,054 instances, equal
 ``racon_top.v``                        ``write_verilog``           all         DEF count less physical cells               50,855 instances, equal
-``racon_top_slow.spef``                flow extraction, C x 1.12   slow        unit line only                              not held
-``racon_top_typ.spef``                 flow extraction             typical     unit line only                              not held
-``racon_top_fast.spef``                flow extraction, C x 0.88   fast        unit line only                              not held
+``racon_top_slow.spef``                copy of sign-off's          slow        sign-off's record of its DEF and GDS        copied: 51,174 nets, C x 1.12
+``racon_top_typ.spef``                 copy of sign-off's          typical     sign-off's record of its DEF and GDS        copied: 51,174 nets
+``racon_top_fast.spef``                copy of sign-off's          fast        sign-off's record of its DEF and GDS        copied: 51,174 nets, C x 0.88
 ``racon_top_func.sdc``                 ``write_sdc``               func        source constraints, slow (read back)        equal: 13 clock group checks
 ``racon_top_shift.sdc``                ``write_sdc``               shift       source constraints, slow (read back)        equal: 2 clock group checks
 ``racon_top_bist.sdc``                 ``write_sdc``               bist        source constraints, slow (read back)        equal: 13 clock group checks
@@ -60,10 +75,9 @@ included, into an arc that a wrapper then delayed again by 1.2 ns.
 
 Each model is written in its own session, with the Liberty files of its
 corner alone, the final DEF, the functional constraints with propagated
-clocks, and the flow's extraction with the corner's capacitance scale
-(1.12 slow, 0.88 fast), as the layout's final timing reads it. The
-constraints set no driving cell, only an input slew of 0.5 ns, so no
-driving cell's delay enters the arcs.
+clocks, and sign-off's extraction of that corner (section 5), as sign-off
+timed the layout. The constraints set no driving cell, only an input slew
+of 0.5 ns, so no driving cell's delay enters the arcs.
 
 The model writer gives each output an arc from the clock port that launches
 it, with early and late tables over the clock's slew and the load, and each
@@ -97,12 +111,19 @@ constraints give ``at_mean_arrival``, because a model has no internal
 register to refer to.
 
 A check fails when the model's slack exceeds the derated flat slack by more
-than 0.05 ns (the model is optimistic against the signed-off timing) or
-falls short of it by more than 0.5 ns. A copy of the flat table passes the
-comparison, and the same table with one slack raised by 0.1 ns fails it.
-The slow model as the writer left it, without the forwarded clock's arc,
-fails it too (32 of 64 checks, the synthesizer outputs), and
-``model_forwarded_clock.py`` refuses a model that already has the arc.
+than 0.001 ns (the model is optimistic against the signed-off timing) or
+falls short of it by more than 0.5 ns. The writer rounds its table values
+to 0.01 ps, and no input check differed from flat timing by more than
+0.005 ps, so the 1 ps bound leaves room for rounding alone. ``make views``
+plants four faults, and fails unless the comparison fails on each:
+
+* A copy of the flat table passes, and the same table with one slack
+  raised by 0.1 ns fails on that check.
+* The slow model as the writer left it, without the forwarded clock's arc,
+  fails on the 32 synthesizer output checks.
+* A copy of the slow model with every value of the ``adc_iq`` setup check
+  lowered by 10 ps fails on that check alone (+0.0100 ns).
+* ``model_forwarded_clock.py`` refuses a model that already has the arc.
 
 2.2 Results
 -----------
@@ -113,36 +134,34 @@ A positive value means the model is optimistic.
 ==========  ======================  ==================  ==================  ========
 Corner      Checks                  Against derated     Against underated   Result
 ==========  ======================  ==================  ==================  ========
-slow        inputs, setup (15)      +0.031              -0.420 to -0.211    pass
-slow        inputs, hold (15)       0.000               -0.202 to -0.188    pass
-slow        ``ring_dout`` setup     -0.002              -0.611              pass
-slow        ``ring_dout`` hold      -0.001              -0.608              pass
-slow        synthesizer, setup      -0.403 to -0.388    -1.003 to -0.998    pass
-slow        synthesizer, hold       -0.400 to -0.385    -0.987 to -0.980    pass
-typical     inputs, setup (15)      +0.028              -0.259 to -0.135    pass
-typical     inputs, hold (15)       0.000               -0.126 to -0.121    pass
-typical     ``ring_dout`` setup     -0.002              -0.381              pass
-typical     ``ring_dout`` hold      0.000               -0.368              pass
-typical     synthesizer, setup      -0.258 to -0.248    -0.626 to -0.622    pass
-typical     synthesizer, hold       -0.256 to -0.246    -0.605 to -0.601    pass
-fast        inputs, setup (15)      +0.025              -0.168 to -0.092    pass
-fast        inputs, hold (15)       0.000               -0.085 to -0.082    pass
-fast        ``ring_dout`` setup     -0.002              -0.260              pass
-fast        ``ring_dout`` hold      -0.001              -0.251              pass
-fast        synthesizer, setup      -0.175 to -0.168    -0.429 to -0.427    pass
-fast        synthesizer, hold       -0.175 to -0.168    -0.411 to -0.409    pass
+slow        inputs, setup (15)      0.000               -0.433 to -0.225    pass
+slow        inputs, hold (15)       0.000               -0.194 to -0.180    pass
+slow        ``ring_dout`` setup     -0.005              -0.550              pass
+slow        ``ring_dout`` hold      -0.001              -0.545              pass
+slow        synthesizer, setup      -0.394 to -0.378    -0.963 to -0.957    pass
+slow        synthesizer, hold       -0.393 to -0.378    -0.950 to -0.944    pass
+typical     inputs, setup (15)      0.000               -0.271 to -0.148    pass
+typical     inputs, hold (15)       0.000               -0.119 to -0.114    pass
+typical     ``ring_dout`` setup     -0.002              -0.343              pass
+typical     ``ring_dout`` hold      -0.001              -0.331              pass
+typical     synthesizer, setup      -0.249 to -0.239    -0.598 to -0.595    pass
+typical     synthesizer, hold       -0.247 to -0.237    -0.578 to -0.574    pass
+fast        inputs, setup (15)      0.000               -0.180 to -0.104    pass
+fast        inputs, hold (15)       0.000               -0.079 to -0.076    pass
+fast        ``ring_dout`` setup     -0.001              -0.235              pass
+fast        ``ring_dout`` hold      -0.001              -0.226              pass
+fast        synthesizer, setup      -0.167 to -0.161    -0.411 to -0.409    pass
+fast        synthesizer, hold       -0.166 to -0.159    -0.392 to -0.389    pass
 ==========  ======================  ==================  ==================  ========
 
-The differences that remain, and their causes:
+No port check of any corner is optimistic by more than 0.005 ps. The
+differences that remain are pessimistic, and their causes are these:
 
-* Input setup checks are 25 to 31 ps optimistic. The writer's setup
-  checks take the capture clock's pad and clock multiplexer without the
-  early derate: flat timing of ``adc_iq`` at the slow corner with those two
-  cells underated gives 3.388 ns, against 3.359 ns derated and 3.389 ns in
-  the model. Hold checks match to the picosecond.
-* ``ring_dout`` matches within 2 ps once the wrapper derates the model's
-  arc as the flat timing derates the path.
-* The synthesizer outputs are 0.17 to 0.40 ns pessimistic. In the chip the
+* ``ring_dout`` is up to 5.2 ps pessimistic (slow setup). The writer's arc
+  from ``ring_clk`` is 5.0 to 5.4 ps longer, underated, than the flat path
+  at its own table points (clock slews of 0.24 and 1.2 ns, 10 pF), so the
+  difference is not an interpolation error. Its cause was not traced.
+* The synthesizer outputs are 0.16 to 0.39 ns pessimistic. In the chip the
   launch clock and ``synth_clk`` share the path from the ``core_clk`` pad
   through the divider, and flat timing removes the derate's pessimism on
   that shared path. The model holds the two as separate arcs from
@@ -186,23 +205,60 @@ records are equal. They were equal in every mode (13 checks in ``func`` and
 uncertainty of ``core_clk`` raised from 0.2 to 0.3 ns changed the record,
 and the target fails if it does not.
 
-5 Not held
+5 Parasitics
+============
+
+The corner SPEF files are sign-off's own extraction of the final layout,
+copied from the ``parasitics`` folder of the sign-off run by
+``scripts/views_parasitics.py``. Sign-off extracts the layout once, with the
+kit's extraction rules and its own via resistances, and
+writes one file per corner. The three files differ only in their
+capacitance unit. The table gives the file behind each view.
+
+==========================  ==========================  ================  ==========
+View                        Sign-off file               Capacitance unit  Nets
+==========================  ==========================  ================  ==========
+``racon_top_slow.spef``     ``slow_1p08V_125C.spef``    1.12 pF           51,174
+``racon_top_typ.spef``      ``typ_1p20V_25C.spef``      1 pF              51,174
+``racon_top_fast.spef``     ``fast_1p32V_m40C.spef``    0.88 pF           51,174
+==========================  ==========================  ================  ==========
+
+Before it copies them, the script reads the sign-off report beside them
+and compares the SHA-256 of the DEF and the GDS that the report names with
+those of the final DEF and GDS. It fails on a difference, on a missing
+report and on a missing corner file. Every sign-off run empties its output
+folder first, so the report and the parasitics come from one run.
+``make views`` plants two faults, a copy of the DEF with one line added and
+a sign-off folder without the slow corner's file, and fails unless the
+script fails on both.
+
+Sign-off's extraction carries no parasitics on the 49 nets that join a
+signal port to its pad cell at the bond pad, where the flow's extraction
+gives each about 1.6 pF (1.8 pF at slow). The timer then takes those nets
+as ideal, as sign-off does. Note that the model writer does not time such
+a net as flat timing does. Models written from the flow's extraction were
+25 to 31 ps optimistic on every input setup check, because their checks
+carried less of the data port's net delay than flat timing (run record of
+the timing models and parasitics of the views). Models must therefore be
+written from sign-off's extraction, as ``make views`` does.
+
+6 Not held
 ==========
 
 The following were not held against an independent reference:
 
-* The corner SPEF files are checked only for their unit line. They are
-  the flow's own extraction, not sign-off's, which extracts the layout
-  again with its own rules.
+* The corner SPEF files are sign-off's, so nothing outside sign-off holds
+  their content. They are tied to the layout by sign-off's record of the
+  DEF and GDS that it read.
 * The mode SDC files were timed only at the slow corner, and were not
   compared with sign-off's effective constraints.
 * The netlists are checked by instance count. The netlist without
   physical cells differs from the flow's final netlist in 110 lines of a
   sorted comparison, among them the bus connections of the ten memories,
   which are written in another form; the rest was not examined.
-* The GDS was compared with sign-off's copy by hand, not by the target.
-* The models were timed against the flow's extraction only. They were not
-  compared with sign-off's timing reports.
+* The models were timed against flat timing in the layout tool's timer
+  with sign-off's extraction. They were not compared with sign-off's own
+  timing reports.
 * The forwarded clock's arc is measured at three slews and four loads and
   read between them by the timer's interpolation; it was compared with
   flat timing at the constraints' 0.5 ns slew and 10 pF load only.
