@@ -134,10 +134,17 @@ so the constraints must move the setup launch back by one core period:
    set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
    set_multicycle_path 1 -hold  -start -from [get_clocks core_clk] -to [get_clocks synth_clk]
 
-With these, every port check of the models lies within 0.05 ns
-(optimistic) and 0.40 ns (pessimistic) of the chip's flat timing. The
-synthesizer outputs carry the largest pessimism, because the model cannot
-remove the variation on the clock path that they share with ``synth_clk``.
+With these, no port check of the models is optimistic against the chip's
+flat timing with sign-off's parasitics by more than 0.005 ps, and none is
+pessimistic by more than 0.40 ns (hand-off views document, section 2.2).
+The synthesizer outputs carry the largest pessimism, because the model
+cannot remove the variation on the clock path that they share with
+``synth_clk``.
+
+The SPEF files handed off with the models are sign-off's extraction of the
+final layout at each corner, and the models were written from them. In
+that extraction the 49 nets that join a signal port to its pad cell carry
+no parasitics, so the board's load and input slew act on the pad directly.
 
 4 Power-up and reset
 ====================
@@ -383,6 +390,12 @@ The items below were open at hand-off.
   the final netlist, after three faults of the bench were fixed (run record
   of the chip bench in four-state simulation). Those runs used one start,
   and no check covers the design before its first reset.
+* The timing models are pessimistic by up to 0.39 ns on the synthesizer
+  outputs and by up to 5 ps on ``ring_dout``, whose cause was not traced
+  (hand-off views document, section 2.2). They were held against flat
+  timing with sign-off's parasitics in the layout tool's timer, not
+  against sign-off's own timing reports. The SPEF files are sign-off's,
+  and nothing outside sign-off holds their content.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).
