@@ -44,6 +44,7 @@ if not set(model) == set(flat) == set(underated):
     sys.exit("compare_port_timing: FAIL the three tables time different ports")
 
 faults = []
+differences = []
 lines = [f"{'port':<16} {'clock':<10} {'check':<6} {'flat':>9} {'underated':>9} {'model':>9} "
          f"{'model-flat':>10} {'model-underated':>15}"]
 value = lambda slack: "none" if slack is None else f"{slack:.3f}"
@@ -52,13 +53,14 @@ for key in model:
     clock, model_slack = model[key]
     flat_slack = flat[key][1]
     underated_slack = underated[key][1]
-    if model_slack is None or underated_slack is None:
+    if model_slack is None or flat_slack is None or underated_slack is None:
         against_flat = against_underated = "missing"
         faults.append(f"{port} {check}: {value(flat_slack)} flat, {value(model_slack)} in the model")
     else:
         against_flat = f"{model_slack - flat_slack:+.4f}"
         against_underated = f"{model_slack - underated_slack:+.4f}"
         difference = model_slack - flat_slack
+        differences.append(difference)
         if difference > arguments.optimistic:
             faults.append(f"{port} {check}: {flat_slack:.4f} flat, {model_slack:.4f} in the model, "
                           f"{difference:+.4f} ns, optimistic")
@@ -75,6 +77,5 @@ for fault in faults:
 if faults:
     sys.exit(f"compare_port_timing: FAIL {arguments.corner}: {len(faults)} of {len(model)} port checks "
              f"outside +{arguments.optimistic} / -{arguments.pessimistic} ns of derated flat timing")
-differences = [float(line.split()[6]) for line in lines[1:]]
 print(f"compare_port_timing: PASS {arguments.corner}: {len(model)} port checks, model less derated flat "
-      f"{min(differences):+.4f} to {max(differences):+.4f} ns")
+      f"{min(differences):+.6f} to {max(differences):+.6f} ns")
