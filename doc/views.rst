@@ -16,7 +16,7 @@ sign-off run in ``build/signoff/racon``, into ``build/flow/views``.
 ``make signoff`` runs the target as its last step, after the sign-off run.
 Nothing in that folder is committed. The figures below come from the
 release 1.0 layout (run 11, the same DEF as run 10), with ``make views`` of
-commit 5d68533 (run record of the timing models and parasitics of the
+commit 9b5909e (run record of the timing models and parasitics of the
 views).
 
 The target takes its layout and its folders from make variables, so that
@@ -158,7 +158,7 @@ No port check of any corner is optimistic by more than 0.005 ps. The
 differences that remain are pessimistic, and their causes are these:
 
 * ``ring_dout`` is up to 5.2 ps pessimistic (slow setup). The writer's arc
-  from ``ring_clk`` is 5.0 to 5.4 ps longer, underated, than the flat path
+  from ``ring_clk`` is 5.4 ps longer, underated, than the flat path even
   at its own table points (clock slews of 0.24 and 1.2 ns, 10 pF), so the
   difference is not an interpolation error. Its cause was not traced.
 * The synthesizer outputs are 0.16 to 0.39 ns pessimistic. In the chip the
