@@ -181,6 +181,7 @@ views:
 	if $(VIEWS_SPEF) --signoff $(VIEWS_SIGNOFF) --def $(VIEWS_DIR)/faults/racon_top.def \
 	  --output-dir $(VIEWS_DIR)/faults/parasitics > $(VIEWS_DIR)/faults/parasitics_def.log 2>&1; then \
 	  echo "views: sign-off's parasitics were taken for a DEF that sign-off did not read"; exit 1; fi
+	grep 'is not the DEF that sign-off read' $(VIEWS_DIR)/faults/parasitics_def.log
 	rm -rf $(VIEWS_DIR)/faults/signoff && mkdir -p $(VIEWS_DIR)/faults/signoff/parasitics
 	cp $(VIEWS_SIGNOFF)/report.json $(VIEWS_DIR)/faults/signoff/
 	$(foreach corner,$(wordlist 2,9,$(VIEWS_CORNERS)),ln -s $(abspath $(VIEWS_SIGNOFF))/parasitics/$(word 2,$(subst =, ,$(corner))).spef \
@@ -188,6 +189,7 @@ views:
 	if $(VIEWS_SPEF) --signoff $(VIEWS_DIR)/faults/signoff --output-dir $(VIEWS_DIR)/faults/parasitics \
 	  > $(VIEWS_DIR)/faults/parasitics_missing.log 2>&1; then \
 	  echo "views: sign-off's parasitics were taken with one corner missing"; exit 1; fi
+	grep '$(word 2,$(subst =, ,$(firstword $(VIEWS_CORNERS)))).spef is missing' $(VIEWS_DIR)/faults/parasitics_missing.log
 	RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(TYP_LIBS)" RACON_DEF=$(FINAL_DEF) \
 	  RACON_NETLIST=$(VIEWS_DIR)/racon_top.v RACON_NETLIST_PHYSICAL=$(VIEWS_DIR)/racon_top_physical.v \
 	  $(LAYOUT_RUN) scripts/views_netlist.tcl > $(VIEWS_DIR)/netlist.log 2>&1 || { tail -5 $(VIEWS_DIR)/netlist.log; exit 1; }
