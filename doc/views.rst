@@ -16,7 +16,7 @@ sign-off run in ``build/signoff/racon``, into ``build/flow/views``.
 ``make signoff`` runs the target as its last step, after the sign-off run.
 Nothing in that folder is committed. The figures below come from the
 release 1.0 layout (run 11, the same DEF as run 10), with ``make views`` of
-commit 9b5909e (run record of the timing models and parasitics of the
+commit 1621473 (run record of the timing models and parasitics of the
 views).
 
 The target takes its layout and its folders from make variables, so that

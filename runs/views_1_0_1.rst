@@ -89,7 +89,8 @@ those of the final layout. It fails on a difference and on a missing
 report or corner file. The model sessions, their flat reference and the
 constraint read-back all read these copies, so the models are written from
 the extraction that sign-off timed. A copy of the DEF with one line added
-and a sign-off folder without the slow corner's file both fail.
+and a sign-off folder without the slow corner's file both fail, each with
+its own message (commit ``1621473``).
 
 The model check now fails on any optimism over 1 ps (commit ``5d68533``).
 The writer rounds its tables to 0.01 ps, and no check was optimistic by
@@ -138,7 +139,7 @@ and the synthesizer outputs are up to 9 ps less.
 5 Report lines
 ==============
 
-``make views`` of commit ``9b5909e`` took 40 s on two threads, and the
+``make views`` of commit ``1621473`` took 42 s on two threads, and the
 target passed. The old target took 50 s on one thread.
 
 .. code-block:: text
