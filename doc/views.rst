@@ -113,9 +113,10 @@ register to refer to.
 A check fails when the model's slack exceeds the derated flat slack by more
 than 0.001 ns (the model is optimistic against the signed-off timing) or
 falls short of it by more than 0.5 ns. The writer rounds its table values
-to 0.01 ps, and no input check differed from flat timing by more than
-0.005 ps, so the 1 ps bound leaves room for rounding alone. ``make views``
-plants four faults, and fails unless the comparison fails on each:
+to 0.01 ps, and no check of the release layout was optimistic by more than
+0.005 ps, so the 1 ps bound allows for that rounding and little more.
+``make views`` plants four faults, and fails unless the comparison fails
+on each:
 
 * A copy of the flat table passes, and the same table with one slack
   raised by 0.1 ns fails on that check.
@@ -210,10 +211,10 @@ and the target fails if it does not.
 
 The corner SPEF files are sign-off's own extraction of the final layout,
 copied from the ``parasitics`` folder of the sign-off run by
-``scripts/views_parasitics.py``. Sign-off extracts the layout once, with the
-kit's extraction rules and its own via resistances, and
-writes one file per corner. The three files differ only in their
-capacitance unit. The table gives the file behind each view.
+``scripts/views_parasitics.py``. Sign-off extracts the layout once, with
+the kit's extraction rules and its own via resistances, and writes one file
+per corner. The three files differ only in their capacitance unit. The
+table gives the file behind each view.
 
 ==========================  ==========================  ================  ==========
 View                        Sign-off file               Capacitance unit  Nets
