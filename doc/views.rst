@@ -161,7 +161,9 @@ differences that remain are pessimistic, and their causes are these:
 * ``ring_dout`` is up to 5.2 ps pessimistic (slow setup). The writer's arc
   from ``ring_clk`` is 5.4 ps longer, underated, than the flat path even
   at its own table points (clock slews of 0.24 and 1.2 ns, 10 pF), so the
-  difference is not an interpolation error. Its cause was not traced.
+  difference is not an interpolation error. The early table equals flat
+  timing there, so only the late table carries it. Its cause was not
+  traced.
 * The synthesizer outputs are 0.16 to 0.39 ns pessimistic. In the chip the
   launch clock and ``synth_clk`` share the path from the ``core_clk`` pad
   through the divider, and flat timing removes the derate's pessimism on

@@ -174,6 +174,9 @@ the same results as before, and every planted fault of the target failed.
 * The derate and port net sessions of section 2 were run at the slow
   corner only. The typical and fast corners show the same pattern in the
   figures of section 4.
-* The cause of the ``ring_dout`` pessimism was not traced.
+* The cause of the ``ring_dout`` pessimism was not traced. At a clock
+  slew of 0.24 ns and 10 pF the early table of the writer's rising arc
+  equals flat timing's early arrival (10.8874 ns underated), and only the
+  late table lies above it, by 5.4 ps (10.8990 against 10.8937 ns).
 * The models were compared with flat timing in the layout tool's timer
   with sign-off's extraction, not with sign-off's own timing reports.
