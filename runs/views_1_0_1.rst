@@ -38,8 +38,8 @@ No derate                                       3.6022      3.6316      +29.4
 Early derates only                              3.5143      3.5437      +29.4
 Late derates only                               3.4464      3.4773      +30.9
 Both, as the constraints set them               3.3586      3.3895      +30.9
-Both, input port nets without parasitics        3.6226      3.6226      0.0
-Both, clock port nets without parasitics        3.2950      3.3259      +30.9
+Both, 15 data port nets without parasitics      3.6226      3.6226      0.0
+Both, 2 clock port nets without parasitics      3.2950      3.3259      +30.9
 Both, sign-off's extraction                     3.5585      3.5585      0.0
 ==============================================  ==========  ==========  ===========
 
@@ -67,10 +67,10 @@ data input nets made the model and flat timing agree to 0.01 ps, and a copy
 without those of the two clock port nets left the 30.9 ps in place. The
 hold checks take the net's early delay and agreed to 0.01 ps throughout.
 
-The views notes had put the optimism down to an early derate that the
-writer left off the capture clock's pad and multiplexer. That matched
-``adc_iq`` to 1.7 ps by chance: with those two cells underated in flat
-timing, ``ring_din`` lands 8 ps short of its model (26.930 against
+The hand-off views document had put the optimism down to an early derate
+that the writer left off the capture clock's pad and multiplexer. That
+matched ``adc_iq`` to 1.7 ps by chance. With those two cells underated in
+flat timing, ``ring_din`` lands 8 ps short of its model (26.930 against
 26.938 ns), and the writer's checks are 29.4 ps optimistic with no derate
 at all.
 
