@@ -319,10 +319,20 @@ two.
 
 A bin that reaches the maximum width of ``WIDTH_LIMITS`` closes while it
 still qualifies. If an adjacent bin is still active in that frame, the group
-does not close and the descriptor of the long pulse is lost by absorption.
-In the model, two 20-frame radars starting six frames apart gave one
-descriptor in adjacent bins and two when three bins apart, with a maximum
-width of 16.
+does not close.
+
+In release 1.0 the closing bin is then absorbed and the descriptor of the
+long pulse is lost. The beacon neither logs nor answers it. In the model,
+two 20-frame radars starting six frames apart gave one descriptor in
+adjacent bins and two when three bins apart, with a maximum width of 16.
+
+In release 1.1 such a group gives one run in that frame, at the strongest of
+its bins that closed at the maximum width (interface specification,
+section 6.7). The run passes the same width test as any other. It is logged
+when accepted, and answered when it holds the tuned bin. A radar that
+arrives while the keyer answers the first is logged and not answered, as in
+release 1.0. A group that closes still gives a single run, and a frame still
+has at most 16 runs, so one long pulse is never logged twice in one frame.
 
 9.3 First load and reload
 -------------------------

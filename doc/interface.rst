@@ -395,20 +395,107 @@ widths are ``wmax`` and ``wmin`` from ``WIDTH_LIMITS``.
   own floor. Otherwise ``m`` is written and ``S`` becomes ``S - h + m``.
 
 A bin is active in a frame when it was open at the start of the frame or
-qualifies in it. Adjacent active bins form a group. A group closes when every
-one of its bins closes in this frame. Its closing is then one run, placed at
-its bin with the largest ``pk`` (the lowest bin on a tie), its peak bin,
-whose width, ``pk`` and ``frac`` (before they are cleared) the run takes. The
-run is accepted when ``wmin <= width <= wmax``. Every accepted run is an
-accepted interrogation: it is looked up (section 6.9) and logged, in
-ascending bin order. A frame can have at most 16 runs.
+qualifies in it. Adjacent active bins form a group, so two groups are always
+apart by at least one inactive bin. A group closes when every one of its bins
+closes in this frame. Its closing is then one run, placed at its bin with the
+largest ``pk`` (the lowest bin on a tie), its peak bin, whose width, ``pk``
+and ``frac`` (before they are cleared) the run takes. A bin closes at the
+limit when it qualifies and its new width is at least ``wmax``.
 
-When a group does not close, its bins that close are absorbed without a
-descriptor, because they are the spectral spread of a pulse that goes on in
-a neighbouring bin (typically its first frames, whose window holds only a
-few samples of the pulse). If the tuned bin is among them, the tuned
-interrogation moves to the group's open bin with the largest ``pk`` (the
-lowest on a tie), without a retune.
+Release 1.1 changes one rule, for a group that does not close. Every other
+rule of this specification is the same in both releases.
+
+* Release 1.0. Its bins that close are absorbed without a descriptor,
+  because they are the spectral spread of a pulse that goes on in a
+  neighbouring bin (typically its first frames, whose window holds only a
+  few samples of the pulse). A pulse that closes at the limit beside an
+  active bin is therefore lost.
+* Release 1.1. When some of its bins close at the limit, the group gives one
+  run in this frame. The run holds exactly those bins and is placed at the
+  strongest of them (largest ``pk``, the lowest bin on a tie), whose width,
+  ``pk`` and ``frac`` it takes. Its bins that close because they no longer
+  qualify are absorbed as in release 1.0. When none of its bins closes at the
+  limit, the group gives no run.
+
+A group that closes gives only the run above in both releases, even when
+some of its bins close at the limit in the same frame. Each group therefore
+gives at most one run in a frame, and a frame has at most 16 runs. A run is
+accepted when ``wmin <= width <= wmax``. Every accepted run is an accepted
+interrogation: it is looked up (section 6.9) and logged, in ascending bin
+order.
+
+If the tuned bin is among the absorbed bins, the tuned interrogation moves to
+the group's open bin with the largest ``pk`` (the lowest on a tie), without a
+retune. In release 1.1 a run of a group that does not close and that holds
+the tuned bin is the tuned interrogation's acceptance (section 6.8), also
+when the tuned bin is not the run's peak bin, and the tuned interrogation
+does not move.
+
+The table gives the outcome of each release where these cases meet. The
+group is taken not to close unless the case says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - Case
+     - Release 1.0
+     - Release 1.1
+   * - The group closes in the frame in which one of its bins closes at the
+       limit
+     - One run at the group's peak bin.
+     - The same run, and no other. A radar between two bins that close at
+       the limit together is logged once.
+   * - A bin closes at the limit
+     - Absorbed, no run.
+     - One run at that bin, with its width, ``pk`` and ``frac``.
+   * - Two or more bins close at the limit in one frame
+     - All absorbed, no run.
+     - One run, at the one with the largest ``pk`` (the lowest bin on a
+       tie).
+   * - The tuned bin closes at the limit
+     - Absorbed. The tuned interrogation moves to the group's strongest open
+       bin without a retune.
+     - The run is the tuned interrogation's acceptance. When it is accepted,
+       its word is loaded again if it differs from the word on the port, and
+       the reply starts. When it is rejected, the retune of section 6.8
+       follows.
+   * - The tuned bin closes at the limit, but another bin closing at the
+       limit has a larger ``pk``
+     - As above.
+     - As above. The run is placed at the other bin, and its word is loaded
+       again before the reply when it differs from the word on the port.
+   * - The tuned bin closes without qualifying while another bin closes at
+       the limit
+     - Both absorbed. The tuned interrogation moves.
+     - The same move. The run is logged when accepted and is not answered.
+   * - Another bin closes at the limit while the tuned bin stays open
+     - Absorbed. The tuned interrogation still waits.
+     - The run is logged when accepted and is not answered. The tuned
+       interrogation still waits.
+   * - A bin that closed at the limit qualifies in the next frame, because
+       its pulse goes on
+     - It opens a new pulse with ``width = 1``, whose onset is that frame.
+       The new pulse follows every rule above. It is a new candidate for the
+       retune choice only when no bin of its candidate run was open at the
+       start of the frame (section 6.8).
+     - The same. A pulse longer than ``wmax`` is therefore logged in parts,
+       one run for each closing at the limit, with onsets ``wmax`` frames
+       apart.
+   * - ``WIDTH_LIMITS`` changes while bins are open
+     - The new limits apply from the next frame boundary. A bin open at a
+       width of ``wmax`` or more closes at the limit as soon as it qualifies
+       again, with a width above ``wmax``, and its run is rejected.
+     - The same, for the run of a group that does not close too. When that
+       run holds the tuned bin, the retune of section 6.8 follows, where
+       release 1.0 moves the tuned interrogation.
+   * - Every bin qualifies, with ``wmin = wmax = 1``
+     - Every bin closes at the limit in every frame, so the 32 bins form one
+       group that closes. One run and one descriptor a frame.
+     - The same.
+   * - A second radar arrives while the keyer is busy
+     - Logged when accepted, not answered (section 6.8).
+     - The same, for the run of a group that does not close too.
 
 6.8 Retune choice
 -----------------
@@ -427,7 +514,9 @@ retunes the synthesizer when all of the following hold:
 
 The tuning word is ``cal_ram[{c, frac(c)}][11:0]``. The keyer then waits for
 the acceptance of the tuned interrogation, the run that contains ``c`` when
-``c`` closes, or the bin that it moved to as section 6.7 describes.
+``c`` closes, or the bin that it moved to as section 6.7 describes. In
+release 1.1 the run that a group which does not close gives at the limit is
+also the acceptance when it holds the tuned bin (section 6.7).
 
 When that run closes:
 
@@ -467,10 +556,16 @@ Bits     Field
          before this one
 =======  ====================================================================
 
+A release 1.1 run of a group that does not close (section 6.7) is looked up
+and logged in the same way. It carries the tuning word at its peak bin and
+that bin's ``frac``, the bin, the width (at least ``wmax``), ``pk``, bit 31
+as above, and the onset of a run that closed at the maximum width. It takes
+its place among the frame's descriptors in ascending bin order.
+
 Frame numbers count frames processed since the last clear, starting at 0
 with the first frame after it. ``log_ram`` is a circular buffer written at
 ``LOG_STATUS[7:0]``; after 256 descriptors the oldest are overwritten. A queue
-of 16 descriptors lets every run of one frame be logged.
+of 16 descriptors lets every run of one frame be logged, in both releases.
 
 6.10 Keyer
 ----------
