@@ -37,11 +37,11 @@ def code_image(elements, start=0):
 
 class Chip:
     def __init__(self, config, coef_ram, cal_ram, code_ram, taps=ch.DEFAULT_TAPS,
-                 lock_cycles=8, guard=90.0):
+                 lock_cycles=8, guard=90.0, release="1.0"):
         self.config = config
         self.taps = taps
         self.channelizer = ch.Channelizer(coef_ram, taps)
-        self.detector = det.Detector(config, cal_ram, taps)
+        self.detector = det.Detector(config, cal_ram, taps, release)
         self.keyer = det.Keyer(config, self.reply_cycles(code_ram, lock_cycles), guard)
         self.log = det.DescriptorLog()
 

@@ -50,6 +50,9 @@ def cal_address(b, frac):
     return (b << 3) | frac
 
 
+RELEASES = ("1.0", "1.1")
+
+
 def holdoff_frames(taps):
     # delay-line fill, then eight frames of history
     return 2 * taps + 7
@@ -127,8 +130,11 @@ class FrameResult:
 # ----------------------------------------------------------------------------
 
 class Detector:
-    def __init__(self, config, cal_ram, taps=4):
+    def __init__(self, config, cal_ram, taps=4, release="1.0"):
+        if release not in RELEASES:
+            raise ValueError("release {} is not one of {}".format(release, ", ".join(RELEASES)))
         self.config = config
+        self.release = release
         self.cal_ram = list(cal_ram)
         self.holdoff = holdoff_frames(taps)
         self.clear()
@@ -233,10 +239,19 @@ class Detector:
 
             # A closing bin beside one that stays open is spread from that
             # pulse, so it is dropped and points at the group's strongest bin.
+            # From release 1.1 the bins that closed at the width limit give
+            # one run at the strongest of them instead.
+            dropped = [i for i in members if i in closed]
+            limit = [i for i in dropped if q[i]]
+            if self.release != "1.0" and limit:
+                peak = max(limit, key=lambda i: (closed[i][1], -i))
+                width, pk, frac, onset = closed[peak]
+                accepted = cfg.width_min <= width <= cfg.width_max
+                result.runs.append(Run(limit, peak, width, pk, frac, onset, accepted, self.lookup(peak, frac)))
+                dropped = [i for i in dropped if not q[i]]
             target = max(remaining, key=lambda i: (unpack_state(self.state_ram[i])[3], -i))
-            for i in members:
-                if i in closed:
-                    result.absorbed[i] = target
+            for i in dropped:
+                result.absorbed[i] = target
 
         self.frame += 1
         return result

@@ -235,9 +235,9 @@ LOCK_NOTE = ("keyer model: synth_lock held high by the testbench, reply_cycles f
              "to idle, guard_cycles of doubt around the end of a reply")
 
 
-def chip_case(scenario):
+def chip_case(scenario, group="chip"):
     core, samples, results = scenario.run()
-    folder = os.path.join(CASES, "chip", scenario.name)
+    folder = os.path.join(CASES, group, scenario.name)
     hexfile.write_lines(os.path.join(folder, "samples.hex"), [hexfile.sample_word(s) for s in samples],
                         [scenario.note, "{} samples, {} frames".format(len(samples), len(results))])
     outputs.write_config(os.path.join(folder, "config.txt"), scenario.config,

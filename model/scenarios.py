@@ -27,6 +27,7 @@ class Scenario:
     virus: bool = False
     note: str = ""
     sigma: float = NOISE_SIGMA
+    release: str = "1.0"
 
     def add(self, b, start, length, amplitude, offset=0.0, phase=0.0):
         # offset in bins, towards higher bin numbers
@@ -45,7 +46,7 @@ class Scenario:
 
     def run(self, taps=ch.DEFAULT_TAPS):
         core = chip.Chip(self.config, ch.coef_ram_image(taps), chip.cal_ram_image(),
-                         self.code, taps)
+                         self.code, taps, release=self.release)
         samples = self.samples()
         return core, samples, core.run(samples)
 
@@ -158,6 +159,16 @@ def low_noise():
 
 ALL = (all_bins, latency, virus, strong_tones, spike_stronger, pulse_stronger,
        spike_offset, same_end, late_start, true_width, low_noise)
+
+
+# Release 1.0 absorbs bin 10 when it closes at the width limit of 16 beside
+# bin 11, which opened ten frames later, so only the second radar is logged.
+def limit_neighbour(release="1.1"):
+    s = Scenario("limit_neighbour", 100, base_config(), REPLY_CODE, 203, release=release,
+                 note="20-frame radars at bins 10 and 11, ten frames apart, maximum width 16")
+    s.add(10, frame_start(30, 0), 320, 800.0)
+    s.add(11, frame_start(40, 0), 320, 800.0, phase=1.0)
+    return s
 
 
 # ----------------------------------------------------------------------------

@@ -164,10 +164,30 @@ def check_silence(failures):
     print("floor test: forty silent frames, nothing qualifies")
 
 
-def check_groups(failures):
+def group_of(active, b):
+    low, high = b, b
+    while low > 0 and active[low - 1]:
+        low -= 1
+    while high < 31 and active[high + 1]:
+        high += 1
+    return set(range(low, high + 1))
+
+
+def run_fits_group(run, active, closing, q, release):
+    # a whole closed group, or from release 1.1 the bins of an open group
+    # that closed at the width limit
+    group = group_of(active, run.peak)
+    if group <= closing:
+        return set(run.bins) == group
+    limit = {b for b in group & closing if q[b]}
+    return release != "1.0" and set(run.bins) == limit
+
+
+def check_groups(failures, release="1.0"):
     # every closing bin ends in exactly one run or is absorbed
     for build in scenarios.ALL:
         scenario = build()
+        scenario.release = release
         was_open = [0] * 32
         for r in scenario.run()[2]:
             is_open = [det.unpack_state(word)[1] for word in r.states]
@@ -176,17 +196,119 @@ def check_groups(failures):
             members = [b for run in r.runs for b in run.bins]
             groups_ok = len(r.runs) <= 16 and all(
                 run.peak in run.bins and set(run.bins) <= closing
-                and not (run.bins[0] > 0 and active[run.bins[0] - 1])
-                and not (run.bins[-1] < 31 and active[run.bins[-1] + 1])
+                and run_fits_group(run, active, closing, r.q, release)
                 for run in r.runs)
             absorbed_ok = all(is_open[target] for target in r.absorbed.values())
             if (not groups_ok or not absorbed_ok or len(set(members)) != len(members)
                     or set(members) | set(r.absorbed) != closing or set(members) & set(r.absorbed)):
-                failures.append("{} frame {}: runs and absorbed bins do not match the groups".format(
-                    scenario.name, r.frame))
+                failures.append("release {} {} frame {}: runs and absorbed bins do not match the groups".format(
+                    release, scenario.name, r.frame))
                 return
             was_open = is_open
-    print("groups: closing bins split into whole runs and absorbed bins, all scenarios")
+    print("groups, release {}: closing bins split into runs and absorbed bins, all scenarios".format(release))
+
+
+def check_limit_neighbour(failures):
+    # the first radar closes at the width limit in frame 47 beside the second
+    logged = {}
+    for release in det.RELEASES:
+        results = scenarios.limit_neighbour(release).run()[2]
+        logged[release] = [(r.frame, run.peak, run.width, run.tuned) for r in results
+                           for run in r.runs if run.accepted]
+        if not any(10 in r.absorbed or any(10 in run.bins for run in r.runs)
+                   for r in results if r.frame == 47):
+            failures.append("release {}: bin 10 does not close in frame 47 beside an open bin".format(release))
+            return
+    first = [(47, 10, 16, True)]
+    if [entry for entry in logged["1.0"] if entry[1] == 10]:
+        failures.append("release 1.0 logs the first radar: {}".format(logged["1.0"]))
+    if [entry for entry in logged["1.1"] if entry[1] == 10] != first:
+        failures.append("release 1.1 does not log and answer the first radar: {}".format(logged["1.1"]))
+    if [entry for entry in logged["1.1"] if entry[1] == 11 and entry[3]]:
+        failures.append("release 1.1 answers the second radar: {}".format(logged["1.1"]))
+    print("width limit beside an open bin: (frame, bin, width, answered) {} at release 1.0, {} at 1.1".format(
+        logged["1.0"], logged["1.1"]))
+
+
+def scripted_frames(release, config, levels, frames, change=None):
+    # m of each bin set exactly, the keyer busy long after its first reply
+    core = chip.Chip(config, [0] * 64, chip.cal_ram_image(), chip.code_image([(1, 400)]), release=release)
+    results = []
+    for frame in range(frames):
+        if change:
+            change(frame, config)
+        m = levels(frame)
+        results.append(core.process_frame([(m.get(b, 0) << 6, 0) for b in range(32)]))
+    return results
+
+
+def limit_pair_levels(third_start):
+    # bin 10 leads in the first frame, bin 11 is the stronger pulse
+    def levels(frame):
+        m = {}
+        if 20 <= frame < 45:
+            m[10] = 1300 if frame == 20 else 1100
+            m[11] = 1200 if frame == 20 else 2000
+        if third_start <= frame < 45:
+            m[12] = 1100
+        return m
+    return levels
+
+
+def check_limit_pair(failures):
+    # bins 10 and 11 close at the limit together while bin 12 stays open,
+    # with the tuned bin 10 the weaker of the two
+    seen = {}
+    for release in det.RELEASES:
+        config = det.Config(detect_en=1, keyer_en=1, floor_k=1, peak_fraction=128, width_min=3, width_max=16)
+        results = scripted_frames(release, config, limit_pair_levels(25), 50)
+        tune = results[20].retunes
+        frame = results[35]
+        seen[release] = ([(run.bins, run.peak, run.width, run.tuned) for run in frame.runs],
+                         [event[:2] for event in frame.retunes], frame.moves)
+        if not tune or tune[0][:2] != ("tune", 10):
+            failures.append("release {} limit pair: first retune {}".format(release, tune))
+            return
+    expected = {"1.0": ([], [], [(10, 12)]),
+                "1.1": ([([10, 11], 11, 16, True)], [("reload", 11)], [])}
+    if seen != expected:
+        failures.append("limit pair, frame 35: {}".format(seen))
+        return
+    print("two bins at the limit beside an open bin, tuned bin the weaker: moved at 1.0, "
+          "one run at the stronger, reloaded and answered at 1.1")
+
+
+def check_limit_lowered(failures):
+    # WIDTH_LIMITS maximum lowered from 16 to 4 with bins 10 and 11 open at
+    # width 10 and bin 12 just opened
+    seen = {}
+    for release in det.RELEASES:
+        config = det.Config(detect_en=1, keyer_en=1, floor_k=1, peak_fraction=128, width_min=3, width_max=16)
+        lower = lambda frame, cfg: setattr(cfg, "width_max", 4 if frame >= 30 else 16)
+        results = scripted_frames(release, config, limit_pair_levels(29), 50, lower)
+        frame = results[30]
+        seen[release] = ([(run.peak, run.width, run.accepted) for run in frame.runs],
+                         len(frame.descriptors), [event[:2] for event in frame.retunes], frame.moves)
+    expected = {"1.0": ([], 0, [], [(10, 12)]),
+                "1.1": ([(11, 11, False)], 0, [("open", 12)], [])}
+    if seen != expected:
+        failures.append("limit lowered, frame 30: {}".format(seen))
+        return
+    print("maximum width lowered below open widths: moved at 1.0, run of width 11 rejected and "
+          "retuned to the open bin at 1.1")
+
+
+def check_virus_release(failures):
+    # every bin closes at the limit in every frame, as one group
+    scenario = scenarios.virus()
+    scenario.release = "1.1"
+    results = scenario.run()[2]
+    holdoff = det.holdoff_frames(ch.DEFAULT_TAPS)
+    counts = [len(r.descriptors) for r in results[holdoff:]]
+    if set(counts) != {1} or any(sum(r.q) != 32 for r in results[holdoff:]):
+        failures.append("release 1.1 virus: descriptors a frame {}".format(sorted(set(counts))))
+        return
+    print("virus, release 1.1: {} frames of 32 qualifying bins, one descriptor each".format(len(counts)))
 
 
 def main():
@@ -200,7 +322,12 @@ def main():
     check_detector(failures)
     check_holdoff(failures)
     check_silence(failures)
-    check_groups(failures)
+    for release in det.RELEASES:
+        check_groups(failures, release)
+    check_limit_neighbour(failures)
+    check_limit_pair(failures)
+    check_limit_lowered(failures)
+    check_virus_release(failures)
     for failure in failures:
         print("FAIL", failure)
     print("selfcheck", "failed" if failures else "passed")
