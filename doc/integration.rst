@@ -309,7 +309,8 @@ four taps.
 Adjacent active bins form one group, and a group gives one descriptor when
 all of its bins have closed, at its strongest bin (interface specification,
 section 6.7). A bin that closes while a neighbour in its group stays open is
-absorbed without a descriptor. Two radars one bin apart (1.5625 MHz) are
+absorbed without a descriptor, unless in release 1.1 it closes at the
+maximum width (section 9.2). Two radars one bin apart (1.5625 MHz) are
 therefore logged as one interrogation. In the model, two pulses at bins 10
 and 11 gave one descriptor, and the same pulses two or three bins apart gave
 two.
@@ -322,9 +323,7 @@ still qualifies. If an adjacent bin is still active in that frame, the group
 does not close.
 
 In release 1.0 the closing bin is then absorbed and the descriptor of the
-long pulse is lost. The beacon neither logs nor answers it. In the model,
-two 20-frame radars starting six frames apart gave one descriptor in
-adjacent bins and two when three bins apart, with a maximum width of 16.
+long pulse is lost. The beacon neither logs nor answers it.
 
 In release 1.1 such a group gives one run in that frame, at the strongest of
 its bins that closed at the maximum width (interface specification,
@@ -333,6 +332,25 @@ when accepted, and answered when it holds the tuned bin. A radar that
 arrives while the keyer answers the first is logged and not answered, as in
 release 1.0. A group that closes still gives a single run, and a frame still
 has at most 16 runs, so one long pulse is never logged twice in one frame.
+
+The model's self-check (``make model-check``) runs two 20-frame radars at
+bins 10 and 11, starting ten frames apart, with a maximum width of 16. The
+table gives the accepted runs of each release.
+
+=======  ==================================  ===================================
+Release  First radar, bin 10                 Second radar, bin 11
+=======  ==================================  ===================================
+1.0      Absorbed in frame 47, no            Width 16 in frame 59, answered, as
+         descriptor                          the tuned interrogation moved to it
+1.1      Width 16 in frame 47, answered      Width 16 in frame 59, logged and
+         after a reload                      not answered
+=======  ==================================  ===================================
+
+With the radars six frames apart the detection cases script logged one
+descriptor in adjacent bins and two when three bins apart, at both
+releases. That loss has another cause. The onset of the first radar, and then the
+first frames of the second, which held only part of its pulse, raised the
+noise floor of bin 11, so the second radar never qualified.
 
 9.3 First load and reload
 -------------------------

@@ -43,11 +43,13 @@ def main():
 
     # Maximum width beside a neighbour that still qualifies
     print("two 20-frame radars six frames apart, maximum width 16")
-    for spacing in (1, 3):
-        scenario = sc.Scenario("limit", 90, sc.base_config(width_max=16), sc.REPLY_CODE, 203)
-        scenario.add(10, sc.frame_start(30, 0), 16 * 20, 800.0)
-        scenario.add(10 + spacing, sc.frame_start(36, 0), 16 * 20, 800.0, phase=1.0)
-        print("  spacing %d: descriptors (bin, width) %s" % (spacing, logged(frame_results(scenario))))
+    for release in ("1.0", "1.1"):
+        for spacing in (1, 3):
+            scenario = sc.Scenario("limit", 90, sc.base_config(width_max=16), sc.REPLY_CODE, 203, release=release)
+            scenario.add(10, sc.frame_start(30, 0), 16 * 20, 800.0)
+            scenario.add(10 + spacing, sc.frame_start(36, 0), 16 * 20, 800.0, phase=1.0)
+            print("  release %s, spacing %d: descriptors (bin, width) %s"
+                  % (release, spacing, logged(frame_results(scenario))))
 
     # First load against the word of the accepted run, random tone offsets
     rng = np.random.default_rng(7)
