@@ -11,6 +11,11 @@ POPPY   ?= poppy
 # Four-state simulator for the own checks, with its thread count pinned
 SIM_COMMAND ?= $(POPPY) sim --threads 4
 
+# Two-state starts of the design for the early detection runs: zero, or
+# random with SEED replaced by the start's seed
+SIM_TWO_STATE_ZERO   ?= --two-state=0 --two-state-module racon_top
+SIM_TWO_STATE_RANDOM ?= --two-state=random:SEED --two-state-module racon_top
+
 SYNTH_THREADS       ?= 4
 LAYOUT_THREADS      ?= 8
 EQUIVALENCE_THREADS ?= 4
