@@ -1936,6 +1936,118 @@ module racon_tb;
     pass(name, $sformatf("%0d launches, %0d STATUS reads, busy or done in each", HANDOVER_ROUNDS, reads));
   endtask
 
+  // ==========================================================================
+  // Test early_detect: detection on before the memories, no second reset
+  // ==========================================================================
+
+  // The host enables detection and the keyer first and then loads the
+  // memories at the ring's specified period, while the model's case plays
+  // over and over. No core reset follows. The case is then played once more
+  // and its retunes and reply must come as from a cleared core.
+  // Shared with the forked processes, so kept outside the task
+  bit early_loading;
+  bit early_played;
+  bit early_indexed;
+  int early_plays;
+  int early_pa_index;
+  int early_key_index;
+  int early_tr_index;
+
+  task automatic test_early_detect();
+    int          logged;
+    int          address;
+    logic [31:0] status;
+    logic [31:0] frames;
+
+    watchdog_ns = 3.0e6;
+    load_case("chip/latency");
+    synth.set_lock_mode(synth.LOCK_HIGH);
+    power_up();
+    apply_case_config();
+
+    early_loading = 1'b1;
+    early_played  = 1'b0;
+    early_plays   = 0;
+    fork
+      begin
+        while (early_loading) begin
+          adc.start(adc.MODE_PLAY, expected.sample_count);
+          adc.wait_done();
+          early_plays++;
+        end
+        early_played = 1'b1;
+      end
+    join_none
+    ring.memory_write_block(MEM_COEF, 8'd0, 64, expected.coef_image);
+    ring.memory_write_block(MEM_CAL, 8'd0, 256, expected.cal_image);
+    ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
+    for (int index = 0; index < 256; index++) begin
+      chip_coef[index] = expected.coef_image[index];
+      chip_cal[index]  = expected.cal_image[index];
+      chip_code[index] = expected.code_image[index];
+    end
+    chip_images_valid = 1'b1;
+    early_loading = 1'b0;
+    wait (early_played);
+    #(4000.0);
+
+    read_status(status);
+    read_register(REG_FRAME_COUNT, frames);
+    pass("early_detect.loaded", $sformatf("%0d plays, %0d loads, %0d replies, T/R %b, %0d frames, STATUS %08h",
+                                          early_plays, synth.load_count, synth.pa_rise_count, synth_tr, frames,
+                                          status));
+
+    // Host recovery of the integration notes: CONTROL cleared, then written last
+    if ($test$plusargs("rewrite_control")) begin
+      ring.write_register(REG_CONTROL, 32'd0);
+      apply_case_config();
+    end
+
+    // Planted fault for the make target: a wrong word for the first retune
+    if ($test$plusargs("plant_cal_word"))
+      ring.memory_write(MEM_CAL, 8'hAC, ~expected.cal_image[8'hAC]);
+
+    // A reply that began during the load may still run, so the reply is
+    // followed from the case's first load, when the keyer must be idle.
+    // Onsets count frames since the last clear, here from the power-up.
+    early_indexed = 1'b0;
+    start_case(1'b0);
+    fork
+      begin
+        wait (synth.load_count > case_load_base);
+        early_pa_index  = synth.pa_rise_count;
+        early_key_index = synth.key_edge_count;
+        early_tr_index  = synth.tr_fall_count;
+        early_indexed   = 1'b1;
+      end
+    join_none
+    finish_case(4000.0);
+    if (synth.load_count == case_load_base && synth.tr_rise_count > 0)
+      fail("early_detect.retune", $sformatf("no load in the case, T/R %b, last risen at %.1f ns", synth_tr,
+                                            synth.tr_rise_time[synth.tr_rise_count - 1]));
+    check_retunes("early_detect", BOUND_TUNE_CYCLES, BOUND_OTHER_CYCLES);
+    read_log_status(logged, address);
+    logged = logged - case_log_count;
+    expect_equal("early_detect.log_count", expected.descriptor_count, logged);
+    if (logged > 0)
+      ring.memory_read_block(MEM_LOG, case_log_address[7:0], logged, log_image);
+    for (int index = 0; index < logged; index++) begin
+      logic [63:0] want;
+      want        = expected.descriptor_value[index];
+      want[63:56] = want[63:56] + case_log_count[7:0];
+      want[55:32] = want[55:32] + frames[23:0];
+      if (((log_image[(case_log_address + index) % 256] ^ want) & expected.descriptor_mask[index]) !== 64'd0)
+        fail($sformatf("early_detect.descriptor[%0d]", index),
+             $sformatf("expected %s actual %s", descriptor_text(want),
+                       descriptor_text(log_image[(case_log_address + index) % 256])));
+      pass($sformatf("early_detect.descriptor[%0d]", index), descriptor_text(want));
+    end
+    expect_true("early_detect.reply_followed", early_indexed, "the case's first load was seen");
+    expect_equal("early_detect.replies", 1, synth.pa_rise_count - early_pa_index);
+    check_reply("early_detect", early_pa_index, early_key_index, early_tr_index);
+    expect_sticky("early_detect.sticky", 32'd0);
+  endtask
+
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -1960,6 +2072,7 @@ module racon_tb;
       "floor":   test_floor();
       "margins": test_margins();
       "bistfault": test_bistfault();
+      "early_detect": test_early_detect();
       default:   fail("bench", {"unknown test ", test_name});
     endcase
 
