@@ -13,10 +13,10 @@ include checks.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
 
 help:
-	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
@@ -60,6 +60,15 @@ BIST_FAULT_MUTATED ?= $(SIGNOFF_OUT)/record/mutants/mutated.v
 
 bist-fault-mutants:
 	scripts/bist_fault.sh --mutants $(BIST_FAULT_MUTATED)
+
+# Detection and keyer enabled before the memory load, with no second core
+# reset, on the RTL and the final netlist from zero and random starts; the
+# recovery of the integration notes and a planted tuning word with it
+EARLY_DETECT_NETLIST ?= $(FLOW_BUILD)/final/racon_top.v
+
+early-detect:
+	SIM_COMMAND="$(SIM_COMMAND)" SIM_TWO_STATE_ZERO="$(SIM_TWO_STATE_ZERO)" \
+	  SIM_TWO_STATE_RANDOM="$(SIM_TWO_STATE_RANDOM)" scripts/early_detect.sh $(EARLY_DETECT_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Sign-off groups used on every landing
