@@ -183,6 +183,18 @@ A start-up sequence that follows the specification is:
 #. Write the configuration registers, ``CONTROL`` last with ``detect_en``
    and ``keyer_en``. Detection starts once ``STATUS.holdoff`` is low.
 
+The order of the last two steps is a rule of the interface specification
+(section 3.3): ``keyer_en`` must stay 0 until the three memories hold their
+images, after power-up and again after BIST. A reply ends only at a code element with the last-element bit,
+so a reply that detection starts on unloaded coefficients plays unloaded
+``code_ram`` words with the amplifier enabled and blocks every retune until
+it ends. With ``CONTROL`` written before the memories and no further reset,
+the chip did not retune on a later interrogation from six of eight random
+power-up states on the RTL (run record of detection enabled before the
+memory load). A host that has enabled the keyer too early writes ``CONTROL``
+with ``keyer_en`` at 0 after the memory load, which ends the reply at once,
+and then writes ``CONTROL`` again. No core reset is needed.
+
 5 Operating modes and static pins
 =================================
 
@@ -383,6 +395,15 @@ The items below were open at hand-off.
   the final netlist, after three faults of the bench were fixed (run record
   of the chip bench in four-state simulation). Those runs used one start,
   and no check covers the design before its first reset.
+* A reply runs until a ``code_ram`` element with the last-element bit and
+  has no other bound, and a ring write to ``code_ram`` does not end it
+  (run record of detection enabled before the memory load). The host
+  therefore keeps ``keyer_en`` at 0 until the memories are loaded (section
+  4). A later ECO should bound the length of a reply in core cycles,
+  independently of the ``code_ram`` contents, and end the reply at that
+  bound as clearing ``keyer_en`` does. Ending a reply on every ring write
+  to ``code_ram`` would not do, because the ring may rewrite the memories
+  during operation. The released RTL is unchanged.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).

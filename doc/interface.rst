@@ -111,6 +111,32 @@ Reset           Domains              Effect
 The memories keep their contents through either reset. During reset every
 memory enable is held low, synchronously with the memory's clock.
 
+3.3 Power-up and bring-up
+-------------------------
+
+At power-up ``coef_ram``, ``cal_ram`` and ``code_ram`` hold arbitrary words,
+and the clear after a core reset covers only the delay-line, history and
+state memories. The host must bring the chip up in the order below.
+
+#. Hold both resets low for at least 250 ns with the clocks running, then
+   release them.
+#. Write ``coef_ram``, ``cal_ram`` and ``code_ram`` through the memory
+   windows (section 4.4).
+#. Write the configuration registers, ``CONTROL`` last, and set
+   ``detect_en`` and ``keyer_en`` only in that write.
+
+``keyer_en`` must be 0 until the host has written the three memories, after
+power-up and again after BIST, which leaves every memory at zero. A reply ends only at a code element with the last-element bit (section 6.10),
+and a write to ``code_ram`` does not end it. Detection on unloaded
+coefficients can accept an interrogation, and the reply then plays unloaded
+``code_ram`` words with ``synth_pa_en`` high, for milliseconds or until a
+last element is written. No interrogation is answered until that reply ends.
+
+A host that has set ``keyer_en`` before the memories were loaded must write
+``CONTROL`` with ``keyer_en`` at 0 after the last memory word, which ends any
+reply at once, and then write ``CONTROL`` again. No core reset is needed,
+because the floor sums follow the history after eight frames.
+
 4 Register ring
 ===============
 
