@@ -11,6 +11,10 @@ POPPY   ?= poppy
 # Four-state simulator for the own checks, with its thread count pinned
 SIM_COMMAND ?= $(POPPY) sim --threads 4
 
+# Timed netlist runs: SDF on the design, the models' timing checks reported
+TIMED_SIM_THREADS ?= 2
+TIMED_SIM         ?= env POPPY=$(POPPY) TIMED_SIM_THREADS=$(TIMED_SIM_THREADS) tools/timed_sim.sh
+
 SYNTH_THREADS       ?= 4
 LAYOUT_THREADS      ?= 8
 EQUIVALENCE_THREADS ?= 4
