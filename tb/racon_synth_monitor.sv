@@ -91,9 +91,24 @@ module racon_synth_monitor (
   bit      armed = 1'b0;
   realtime last_edge_time = -1.0;
 
+  // In a timed netlist (+timed) the reset reaches the port registers through
+  // the pad and the reset tree, so a synth_clk edge already under way when
+  // the pin falls still shows the old outputs. Edges in the first two core
+  // cycles of a reset are not judged there, as the chip bench's reset watch
+  // does not judge them either.
+  bit      timed = 1'b0;
+  realtime reset_time = -1.0e9;
+
+  initial timed = $test$plusargs("timed");
+
+  function automatic bit reset_settling();
+    return timed && ($realtime - reset_time) < 2.0 * core_period_ns;
+  endfunction
+
   // The port registers return to 0 in a core reset
   function automatic void port_reset();
     armed          = 1'b1;
+    reset_time     = $realtime;
     last_edge_time = -1.0;
     previous_word  = 12'd0;
     previous_load  = 1'b0;
@@ -125,7 +140,7 @@ module racon_synth_monitor (
   endclocking
 
   always @(port) begin
-    if (armed) begin
+    if (armed && !reset_settling()) begin
       cycle_count++;
 
       // synth_clk is core_clk divided by two; a held core clock only lengthens it

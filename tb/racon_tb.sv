@@ -258,6 +258,10 @@ module racon_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // +reset_min holds both pins low for the specified minimum and releases
+  // them together
+  bit power_up_reset_min = 1'b0;
+
   // Both resets start high and fall once every domain has clocked its reset
   // synchronizer out of reset. Each synchronized reset then falls as well, so
   // every register with an asynchronous reset sees an edge, even where the
@@ -268,9 +272,15 @@ module racon_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     assert_core_reset();
-    #(400.0);
-    ring_rst_n = 1'b1;
-    ring.idle(3);
+    if (power_up_reset_min) begin
+      #(RESET_MIN_NS);
+      ring_rst_n = 1'b1;
+      release_core_reset();
+    end else begin
+      #(400.0);
+      ring_rst_n = 1'b1;
+      ring.idle(3);
+    end
     set_ring_period(RING_FAST_NS);
     release_core_reset();
     release_time = $realtime;
@@ -419,7 +429,10 @@ module racon_tb;
         fail(name, $sformatf("bist_done not shown after %.0f ns (STATUS %08h)", timeout_ns, value));
       taken = ring.latch_time;
     end
-    expect_true(name, during >= 2, $sformatf("hold-off shown in %0d reads early in the clear", during));
+    // At the pinned ring period one STATUS read (2.1 us) outlasts the clear
+    // (1.8 us), so only one read can fall inside it
+    expect_true(name, during >= (ring_period_pinned ? 1 : 2),
+                $sformatf("hold-off shown in %0d reads early in the clear", during));
   endtask
 
   task automatic clear_sticky();
@@ -973,6 +986,10 @@ module racon_tb;
   // At the ring's specified period a full load takes over a millisecond, so
   // the pinned run writes only coefficient bank 0 and the calibration words
   // that the model looks up
+  // Word of cal_ram that the reset test reads back after both resets. The
+  // pinned load leaves most words unwritten, so it reads a used one there.
+  logic [7:0] cal_kept_address = 8'hA5;
+
   task automatic load_used_memories();
     bit used [256];
     int address;
@@ -987,6 +1004,7 @@ module racon_tb;
       if (used[index]) begin
         address = index;
         ring.memory_write(MEM_CAL, address[7:0], expected.cal_image[index]);
+        cal_kept_address = address[7:0];
       end
     ring.memory_write_block(MEM_CODE, 8'd0, expected.code_length, expected.code_image);
   endtask
@@ -1744,8 +1762,8 @@ module racon_tb;
     wait_core_ready("resets.both.core_ready");
     read_register(REG_LOG_STATUS, value);
     expect_equal("resets.both.log_status", 0, value);
-    ring.memory_read(MEM_CAL, 8'hA5, word);
-    expect_equal("resets.both.cal_kept", chip_cal[8'hA5], word);
+    ring.memory_read(MEM_CAL, cal_kept_address, word);
+    expect_equal("resets.both.cal_kept", chip_cal[cal_kept_address], word);
     ring.memory_read(MEM_COEF, 8'h07, word);
     expect_equal("resets.both.coef_kept", chip_coef[8'h07], word);
     write_configuration(detect_all);
@@ -1829,12 +1847,16 @@ module racon_tb;
       end
     chip_images_valid = 1'b0;
 
-    // Detection after the clear and hold-off, from the model's case
-    load_case("chip/pulse_stronger");
-    load_case_memories();
-    configure_case();
-    set_ring_period(RING_PERIOD_NS);
-    run_case("bist.after", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    // Detection after the clear and hold-off, from the model's case. The
+    // case's frames are aligned with the clear as the fast ring places them,
+    // so the pinned ring leaves it out.
+    if (!ring_period_pinned) begin
+      load_case("chip/pulse_stronger");
+      load_case_memories();
+      configure_case();
+      set_ring_period(RING_PERIOD_NS);
+      run_case("bist.after", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
+    end
     expect_sticky("bist.sticky", 32'd0);
     check_bist_handover("bist.handover");
   endtask
@@ -1942,6 +1964,12 @@ module racon_tb;
       core_period_ns = 7.1428;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "ring";
+    // Timed netlist runs keep the ring at its specified period throughout,
+    // because ring_dout is only timed against the falling edge at 50 ns
+    if ($test$plusargs("ring_specified"))
+      ring_period_pinned = 1'b1;
+    if ($test$plusargs("reset_min"))
+      power_up_reset_min = 1'b1;
     $display("BENCH test=%s core_clk %.4f ns adc_clk %.1f ns ring_clk %.1f ns", test_name,
              core_period_ns, ADC_PERIOD_NS, ring_period_ns);
     synth.core_period_ns = core_period_ns;

@@ -198,6 +198,21 @@ module scan_shift_tb;
     end
     report_enables($sformatf("shift and %0d captures", captures));
 
+    // +unload shifts the captured state out, one line a chain, so that a
+    // timed run can be held against a zero-delay one
+    if ($test$plusargs("unload")) begin
+      string unloaded [CHAINS];
+      for (int edge_index = 0; edge_index < longest; edge_index++) begin
+        for (int chain = 0; chain < CHAINS; chain++)
+          if (edge_index < length[chain])
+            unloaded[chain] = {unloaded[chain], $sformatf("%b", scan_out[chain])};
+        scan_in = 4'd0;
+        @(negedge core_clk);
+      end
+      for (int chain = 0; chain < CHAINS; chain++)
+        $display("SCAN-SHIFT UNLOAD chain %0d %s", chain, unloaded[chain]);
+    end
+
     any_failed = 1'b0;
     if (bist_enable_check_pkg::ports_bound != MEMORY_PORTS) begin
       $display("SCAN-SHIFT BIST-ENABLE check bound to %0d of %0d memory ports",
