@@ -9,6 +9,7 @@ SHELL := /bin/bash
 
 include flow.mk
 include checks.mk
+include gate_delay.mk
 
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff

@@ -1,0 +1,72 @@
+# ============================================================================
+# gate_delay.mk
+# SDF of the final layout and timed gate-level runs
+# ============================================================================
+
+.PHONY: sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan gate-delay-fault
+
+# The layout and the parasitics are this build's by default. The release's
+# are named with GATE_DELAY_FINAL=/var/cache/racon-release2/flow/final and
+# GATE_DELAY_PARASITICS=/var/cache/racon-release2/signoff/racon/parasitics.
+GATE_DELAY_FINAL      ?= $(FINAL_DIR)
+GATE_DELAY_PARASITICS ?= build/signoff/racon/parasitics
+GATE_DELAY_DIR        ?= build/gate_delay
+GATE_DELAY_CORNERS    ?= slow fast
+GATE_DELAY_RUNS       ?= latency resets bist scan
+
+SDF_DIR   = $(GATE_DELAY_DIR)/sdf
+sdf_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) signoff/views/bondpad_70x70_$(1).lib
+sdf_spef  = $(GATE_DELAY_PARASITICS)/$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).spef
+
+# ----------------------------------------------------------------------------
+# SDF
+# ----------------------------------------------------------------------------
+
+# One session a corner, from the final DEF and the sign-off's extraction of
+# it; the memories' entries are then matched to the kit's models.
+sdf:
+	mkdir -p $(SDF_DIR)
+	$(foreach corner,$(GATE_DELAY_CORNERS), \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(call sdf_libs,$(corner))" RACON_DEF=$(GATE_DELAY_FINAL)/racon_top.def \
+	  RACON_SPEF=$(call sdf_spef,$(corner)) RACON_SDF=$(SDF_DIR)/racon_top_$(corner).raw.sdf \
+	  openroad -no_splash -exit -threads 1 scripts/write_sdf.tcl > $(SDF_DIR)/$(corner).log 2>&1 \
+	  || { tail -5 $(SDF_DIR)/$(corner).log; exit 1; }; \
+	  grep -q '^Found 0 partially unannotated drivers' $(SDF_DIR)/$(corner).log \
+	  || { echo "sdf: $(corner) parasitics cover part of a net"; exit 1; }; \
+	  python3 scripts/sdf_memories.py $(SDF_DIR)/racon_top_$(corner).raw.sdf $(SDF_DIR)/racon_top_$(corner).sdf || exit 1; \
+	  rm $(SDF_DIR)/racon_top_$(corner).raw.sdf;)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# Each run fails on a bench failure, on an SDF entry left unapplied without
+# a known reason, and on a timing-check message that the run record does
+# not explain.
+GATE_DELAY = gate_delay() { \
+	  TIMED_SIM="$(TIMED_SIM)" python3 scripts/gate_delay.py $$1 --corner $$2 --sdf $(SDF_DIR)/racon_top_$$2.sdf \
+	    --netlist $(GATE_DELAY_FINAL)/racon_top.v --out $(GATE_DELAY_DIR); }; gate_delay
+
+gate_delay_runs = @passed=0; failed=0; \
+	for run in $(1); do for corner in $(GATE_DELAY_CORNERS); do \
+	  if $(GATE_DELAY) $$run $$corner; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "gate-delay: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+gate-delay:
+	$(call gate_delay_runs,$(GATE_DELAY_RUNS))
+
+gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan:
+	$(call gate_delay_runs,$(@:gate-delay-%=%))
+
+# An SDF with one clock-to-output delay raised far must fail the latency run
+# on a timing check that the record does not explain.
+gate-delay-fault:
+	mkdir -p $(GATE_DELAY_DIR)/fault/sdf
+	python3 tests/cases/gate_delay/sdf_fault.py $(SDF_DIR)/racon_top_slow.sdf $(GATE_DELAY_DIR)/fault/sdf/racon_top_slow.sdf
+	@if $(MAKE) --no-print-directory -f Makefile gate-delay-latency GATE_DELAY_CORNERS=slow \
+	    SDF_DIR=$(GATE_DELAY_DIR)/fault/sdf GATE_DELAY_DIR=$(GATE_DELAY_DIR)/fault > $(GATE_DELAY_DIR)/fault/run.log 2>&1; then \
+	  cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the latency run passed a planted delay"; exit 1; fi; \
+	grep -E 'UNEXPLAINED .*synth_word\[0\]' $(GATE_DELAY_DIR)/fault/run.log \
+	  || { cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the run failed, but not on the planted delay"; exit 1; }; \
+	echo "gate-delay-fault: the latency run failed on the planted delay"
