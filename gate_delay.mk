@@ -59,14 +59,14 @@ gate-delay:
 gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan:
 	$(call gate_delay_runs,$(@:gate-delay-%=%))
 
-# An SDF with one clock-to-output delay raised far must fail the latency run
+# An SDF with one setup limit raised far must fail the latency run
 # on a timing check that the record does not explain.
 gate-delay-fault:
 	mkdir -p $(GATE_DELAY_DIR)/fault/sdf
 	python3 tests/cases/gate_delay/sdf_fault.py $(SDF_DIR)/racon_top_slow.sdf $(GATE_DELAY_DIR)/fault/sdf/racon_top_slow.sdf
 	@if $(MAKE) --no-print-directory -f Makefile gate-delay-latency GATE_DELAY_CORNERS=slow \
 	    SDF_DIR=$(GATE_DELAY_DIR)/fault/sdf GATE_DELAY_DIR=$(GATE_DELAY_DIR)/fault > $(GATE_DELAY_DIR)/fault/run.log 2>&1; then \
-	  cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the latency run passed a planted delay"; exit 1; fi; \
+	  cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the latency run passed a planted setup limit"; exit 1; fi; \
 	grep -E 'UNEXPLAINED .*synth_word\[0\]' $(GATE_DELAY_DIR)/fault/run.log \
-	  || { cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the run failed, but not on the planted delay"; exit 1; }; \
-	echo "gate-delay-fault: the latency run failed on the planted delay"
+	  || { cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the run failed, but not on the planted setup limit"; exit 1; }; \
+	echo "gate-delay-fault: the latency run failed on the planted setup limit"

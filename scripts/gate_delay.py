@@ -125,6 +125,11 @@ def pins_of(violation, checks):
     exact = sorted({pin for entry_kind, pin, limit in entries if abs(limit - violation["limit"]) <= 1.0})
     if exact:
         return exact
+    # The simulator moves a negative limit to zero and shifts the delayed
+    # signal instead, so a limit of zero belongs to one of the negative ones
+    negative = sorted({pin for entry_kind, pin, limit in entries if limit < 0.0})
+    if violation["limit"] == 0 and negative:
+        return negative
     return sorted({pin for entry_kind, pin, limit in entries}) or ["?"]
 
 
@@ -287,7 +292,15 @@ def judge_annotation(line, missing):
 # Runs
 # ----------------------------------------------------------------------------
 
+JUDGE_ONLY = False
+
+
 def timed_sim(command, file_list, top, sdf, violations, plusargs, log):
+    if JUDGE_ONLY:
+        with open(log) as handle:
+            lines = handle.read().splitlines()
+        code = int(next((line.split()[-1] for line in lines if line.startswith("TIMED-SIM exit ")), "1"))
+        return code, lines, 0.0
     started = time.time()
     with open(log, "w") as handle:
         result = subprocess.run(shlex.split(command) + [file_list, top, sdf, violations] + plusargs,
@@ -437,7 +450,10 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--record", default=RECORD)
+    parser.add_argument("--judge", action="store_true", help="judge the logs of an earlier run again")
     options = parser.parse_args()
+    global JUDGE_ONLY
+    JUDGE_ONLY = options.judge
 
     name = "%s/%s" % (options.run, options.corner)
     command = os.environ.get("TIMED_SIM")
