@@ -66,7 +66,7 @@ def read_classes(path):
             rows.append(cells)
     if len(rulers) != 3 or not rows:
         raise SystemExit("gate-delay: FAIL, the class table of %s could not be read" % path)
-    header = ["class", "runs", "corners", "instances", "pins", "checks", "window"]
+    header = ["class", "runs", "corners", "instances", "pins", "checks", "window", "verdict"]
     classes = []
     for cells in rows:
         if len(cells) < len(header):
@@ -74,6 +74,8 @@ def read_classes(path):
         row = dict(zip(header, cells))
         for key in ("runs", "corners", "instances", "pins", "checks"):
             row[key] = [part.strip() for part in row[key].split(",") if part.strip()]
+        if row["verdict"] not in ("explained", "miss"):
+            raise SystemExit("gate-delay: FAIL, class %s has verdict '%s'" % (row["class"], row["verdict"]))
         classes.append(row)
     return classes
 
@@ -522,7 +524,13 @@ def main():
     if len(unexplained) > 10:
         print("    ... %d more in %s" % (len(unexplained) - 10, os.path.relpath(work, ROOT)))
 
+    # A listed miss is explained by the record and still fails the run
+    misses = {row["class"] for row in classes if row["verdict"] == "miss"}
+    missed = {label: count for label, count in counts.items()
+              if any(part in misses for part in label.split("/"))}
     failures = []
+    if missed:
+        failures.append("listed misses: %s" % ", ".join("%s %d" % item for item in sorted(missed.items())))
     if not passed:
         failures.append("the bench failed (exit %s)" % code)
     if problems:
