@@ -207,10 +207,11 @@ The latency run at the slow corner, from its log:
 
 .. code-block:: text
 
-   [sdf] racon_top_slow.sdf (Max, scope racon_tb.dut): cells 48173/48173 matched
-     (0 not found, 0 CELLTYPE mismatch); IOPATH 172597 (172597 applied);
-     INTERCONNECT/PORT 127002 (126922 applied, 58 unresolved);
-     TIMINGCHECK 165800 (165800 applied); ... parse errors 0
+   gate-delay latency/slow: SDF build/gate_delay/sdf/racon_top_slow.sdf
+     cells in the SDF: 10 memories, 49 pads, 48113 standard cells, 1 top
+     annotated: cells 48173/48173 paths 172597/172597 interconnect 127002/126922 unresolved 58
+       checks 165800/165800 parse_errors 0 skipped 0 clamped 0 partial 0 default_paths 0 infeasible 10
+     interconnect not applied: 9 to antenna diodes, 49 to bond pads, 22 to output ports
    CHECK latency.retune[0]                  ok   tune frame 32 bin 21 frac 4 word 55f after 99.6 cycles
    CHECK latency.retune[1]                  ok   reload frame 41 bin 20 frac 4 word 5dc after 136.3 cycles
    CHECK latency.descriptor[0]              ok   00000021e08a45dc (seq 0 onset 33 tuned 1 pk 48 width 8 bin 20 frac 4 word 5dc)
@@ -218,7 +219,7 @@ The latency run at the slow corner, from its log:
    CHECK latency.reply                      ok   3 code elements keyed, then key, PA and T/R fell in order
    BENCH test=latency 12 checks at 242028.7 ns
    BENCH PASS
-   [tchk] timing checks (report-only, unit 1ps): 712 violation(s) on 671 instance(s)
+   timing-check messages: 712 (power-up 551, reset-assertion 115, scan-data 1, synchronizer 45)
    gate-delay latency/slow: PASS
 
 The BIST run at the fast corner:
@@ -405,20 +406,21 @@ The messages by class:
   ``core_rst_n`` at the slow corner, 3.1 to 7.5 ns after the fall, and 221
   at 9 falls at the fast corner, 1.6 to 2.9 ns after it (short by at most
   36 ps). None came at a fall of ``ring_rst_n`` alone.
-* Synchronizer: setup on ``D`` of the first stage of the status and memory
-  acknowledge synchronizers of the ring bridge, the BIST request
-  synchronizer, and the Gray pointer synchronizers of the capture FIFO, short
-  by at most 107 ps. Their count follows the traffic of the run.
-* Scan-data: ``SCD`` of ``u_core.u_synth.synth_word[0]``, short by 9 to 77
-  ps, at the slow corner. Its chain enters the half-rate domain from the
+* Synchronizer: setup on ``D`` of the first stage of the ring bridge's
+  synchronizers (status and memory acknowledge, configuration, memory and
+  BIST request) and of the Gray pointer synchronizers of the capture FIFO,
+  short by at most 108 ps. Their count follows the traffic of the run.
+* Scan-data: ``SCD`` of ``u_core.u_synth.synth_word[0]`` alone, short by
+  at most 99 ps at the slow corner and 34 ps at the fast one. Its chain enters the half-rate domain from the
   capture domain through ``scan_lockup_3_2092``, a latch clocked by
   ``adc_clk``. Static timing of the ``func`` mode at the slow corner bounds
   that crossing by the set_max_delay of 7.143 ns between the two clocks, met
   by 4.843 ns, and takes no setup relation to ``core_half_clk``, since the
   clocks are asynchronous. ``SCE`` is 0, so the flop takes ``D``.
-* Synchronizer or scan-data (fast corner only): a first stage of a
-  synchronizer whose ``D`` and ``SCD`` limits are equal to the picosecond
-  (134 ps), so the report cannot tell the two apart. Either is explained.
+* Synchronizer or scan-data (all but one at the fast corner): a first
+  stage of a synchronizer whose ``D`` and ``SCD`` limits are equal to the
+  picosecond (134 ps at the fast corner), so the report cannot tell the two
+  apart. Either is explained.
 
 5.1 Memories at a core reset
 ----------------------------
@@ -491,7 +493,7 @@ run fails on them.
 6 Bench changes for timed runs
 ==============================
 
-The chip bench was written for zero-delay runs, and five of its habits do
+The chip bench was written for zero-delay runs, and some of its habits do
 not hold with the layout's delays. Each change below is taken only under a
 plusarg that the sign-off's runs do not set, so the bench behaves as before
 for them.
@@ -529,7 +531,7 @@ Plusarg               Change                                                    
                       capture, one line a chain.                                    compared)
 ====================  ============================================================  ===========================
 
-None of the five is a fault of the design. The ring and the reset pulses
+None of them is a fault of the design. The ring and the reset pulses
 were moved to what the interface specification allows (sections 2 and 3.2),
 and the monitor to what a synthesizer sees at its pins. ``tb/gate_delay.f``
 lists the kit's timed models, the bench and ``tb/gate_delay_events.sv``,
@@ -589,11 +591,13 @@ target plants the second.
 * The typical corner was not run. The slow and fast corners bound it.
 * Violations do not turn outputs unknown, so a run shows the function of a
   netlist whose checks all hold. Every message was read and classed
-  instead, and none is a miss of the design. ``-tchk_xgen`` was not tried.
+  instead, and none but the listed miss is a miss of the design. Runs in
+  which a violation makes the flip-flop's output unknown were not tried.
 * The reset-assertion class explains any pin in the 10 ns after a reset pin
   falls, and the power-up class anything before the first reset. A real
-  miss inside those windows would be explained with them. The windows held
-  messages at the slow corner alone, on the first core edge of each fall.
+  miss inside those windows would be explained with them. Every message in
+  them came at the first core edge after a fall, or at the first edges of
+  the run.
 * The pin of a message is found from its limit. Where limits tie, every
   candidate must be explained, and after the power-up ``SCE`` is not taken
   beside another pin, because the bench holds ``scan_en`` from time zero.
