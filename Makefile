@@ -10,6 +10,7 @@ SHELL := /bin/bash
 include flow.mk
 include checks.mk
 include eco.mk
+include gate_delay.mk
 
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff

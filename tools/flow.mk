@@ -15,6 +15,9 @@ SIM_COMMAND ?= $(POPPY) sim --threads 4
 # random with SEED replaced by the start's seed
 SIM_TWO_STATE_ZERO   ?= --two-state=0 --two-state-module racon_top
 SIM_TWO_STATE_RANDOM ?= --two-state=random:SEED --two-state-module racon_top
+# Timed netlist runs: SDF on the design, the models' timing checks reported
+TIMED_SIM_THREADS ?= 2
+TIMED_SIM         ?= env POPPY=$(POPPY) TIMED_SIM_THREADS=$(TIMED_SIM_THREADS) tools/timed_sim.sh
 
 SYNTH_THREADS       ?= 4
 LAYOUT_THREADS      ?= 8
