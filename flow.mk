@@ -373,3 +373,25 @@ ci-flow: $(LAYOUT_RESULTS)/1_2_yosys.v
 
 equivalence: $(FLOW_BUILD)/ci/placed_functional.v
 	$(EQUIVALENCE_CHECK) $(abspath $(FLOW_BUILD))/ci/placed_functional.v
+
+# The final netlist against the RTL with scan held off. The copy that is
+# compared keeps every cell with an output pin but the lockup latches, whose
+# outputs reach only scan data pins (tools/README.rst, section 8).
+EQUIVALENCE_COPIES = $(FLOW_BUILD)/equivalence_copies
+
+.PHONY: equivalence-final equivalence-final-fault
+
+equivalence-final:
+	mkdir -p $(EQUIVALENCE_COPIES)
+	python3 scripts/equivalence_netlist.py $(FINAL_DIR)/racon_top.v $(EQUIVALENCE_COPIES)/final.v
+	$(call equivalence_final,$(abspath $(EQUIVALENCE_COPIES))/final.v,equivalence_final)
+
+# One AND of the final netlist made an OR, which the proof must report at
+# the register that it drives
+equivalence-final-fault:
+	mkdir -p $(EQUIVALENCE_COPIES)
+	python3 tests/cases/equivalence/gate_fault.py $(FINAL_DIR)/racon_top.v $(EQUIVALENCE_COPIES)/fault.v \
+	  > $(EQUIVALENCE_COPIES)/fault.txt && cat $(EQUIVALENCE_COPIES)/fault.txt
+	python3 scripts/equivalence_netlist.py $(EQUIVALENCE_COPIES)/fault.v $(EQUIVALENCE_COPIES)/fault_functional.v
+	register=$$(sed -n 's/^gate_fault: .*, register //p' $(EQUIVALENCE_COPIES)/fault.txt) && test -n "$$register" && \
+	  $(call equivalence_final_fault,$(abspath $(EQUIVALENCE_COPIES))/fault_functional.v,equivalence_final_fault,$$register)
