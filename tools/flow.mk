@@ -15,6 +15,10 @@ SYNTH_THREADS       ?= 4
 LAYOUT_THREADS      ?= 8
 EQUIVALENCE_THREADS ?= 4
 
+# Routed netlist in the sign-off
+EQUIVALENCE_FINAL_THREADS  = 2
+EQUIVALENCE_FINAL_BUDGET_S = 2400
+
 FLOW_BUILD  ?= build/flow
 RACON_TAPS  ?= 4
 
@@ -125,13 +129,15 @@ CI_CHECKS = ci_checks() { \
 # ----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level below.
+# it runs in the real build folder with its inputs one level below. The
+# arguments are the netlist, then optionally the job folder below the flow
+# build, the thread count and the wall budget in seconds.
 EQUIVALENCE_LIBS = $(foreach lib,$(SLOW_LIBS),$(realpath $(lib)))
 
 EQUIVALENCE_CHECK = equivalence_check() { \
-	  mkdir -p $(FLOW_BUILD)/equivalence && folder=$$(realpath $(FLOW_BUILD)/equivalence) && \
+	  mkdir -p $(FLOW_BUILD)/$${2:-equivalence} && folder=$$(realpath $(FLOW_BUILD)/$${2:-equivalence}) && \
 	  rm -rf $$folder/* && mkdir -p $$folder/in && \
-	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes \
+	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes $${3:+--threads $$3} \
 	    $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $$folder/in/reference.v \
 	    --findings $$folder/in/findings.txt $$(cat $(SYNTH_DIR)/files.f) > $$folder/reference.log 2>&1 && \
 	  cp $$1 $$folder/in/netlist.v && \
@@ -151,9 +157,21 @@ EQUIVALENCE_CHECK = equivalence_check() { \
 	    echo "hints: ['in/stages']"; \
 	    echo "report_json: report.json"; \
 	    echo "log_file: eqcheck.log"; \
-	    echo "threads: $(EQUIVALENCE_THREADS)"; \
-	    echo "budget_wall_s: 1800"; } > $$folder/job.yaml && \
+	    echo "threads: $${3:-$(EQUIVALENCE_THREADS)}"; \
+	    echo "budget_wall_s: $${4:-1800}"; } > $$folder/job.yaml && \
 	  cd $$folder && $(EQCHECK) --config job.yaml; }; equivalence_check
 
 comma := ,
 space := $(empty) $(empty)
+
+# Routed netlist in the sign-off, and the same with a planted fault. The
+# fault is seen only where the job ends not equivalent (exit 1) and its
+# report names the register that the fault reaches; no answer (exit 2) is
+# not a catch.
+equivalence_final = $(EQUIVALENCE_CHECK) $(1) $(2) $(EQUIVALENCE_FINAL_THREADS) $(EQUIVALENCE_FINAL_BUDGET_S)
+
+equivalence_final_fault = { $(call equivalence_final,$(1),$(2)) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -E 'Verdict|differs' $(FLOW_BUILD)/$(2).log; \
+	  if [ $$status -ne 1 ]; then echo "equivalence: the planted fault ended with exit $$status, not 1"; false; \
+	  elif ! grep -qF -- "$(3)" $(FLOW_BUILD)/$(2)/report.json; then echo "equivalence: the report does not name $(3)"; false; \
+	  else echo "equivalence: the planted fault was reported at $(3)"; fi; }
