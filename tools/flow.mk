@@ -166,12 +166,17 @@ space := $(empty) $(empty)
 
 # Routed netlist in the sign-off, and the same with a planted fault. The
 # fault is seen only where the job ends not equivalent (exit 1) and its
-# report names the register that the fault reaches; no answer (exit 2) is
-# not a catch.
+# report gives the register that the fault reaches as a failing point; no
+# answer (exit 2) is not a catch.
+export EQUIVALENCE_FAILING = import json, re, sys; \
+  failing = json.load(open(sys.argv[1]))["diagnosis"]["failing"]; \
+  sys.exit(not any(re.match(re.escape(sys.argv[2]) + r"([$$:]|$$)", point["candidate"]) for point in failing))
+
 equivalence_final = $(EQUIVALENCE_CHECK) $(1) $(2) $(EQUIVALENCE_FINAL_THREADS) $(EQUIVALENCE_FINAL_BUDGET_S)
 
-equivalence_final_fault = { $(call equivalence_final,$(1),$(2)) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
-	  grep -E 'Verdict|differs' $(FLOW_BUILD)/$(2).log; \
+equivalence_final_fault = { ( $(call equivalence_final,$(1),$(2)) ) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|suspect' $(FLOW_BUILD)/$(2).log; \
 	  if [ $$status -ne 1 ]; then echo "equivalence: the planted fault ended with exit $$status, not 1"; false; \
-	  elif ! grep -qF -- "$(3)" $(FLOW_BUILD)/$(2)/report.json; then echo "equivalence: the report does not name $(3)"; false; \
+	  elif ! python3 -c "$$EQUIVALENCE_FAILING" $(FLOW_BUILD)/$(2)/report.json "$(3)"; then \
+	    echo "equivalence: the report does not give $(3) as a failing point"; false; \
 	  else echo "equivalence: the planted fault was reported at $(3)"; fi; }
