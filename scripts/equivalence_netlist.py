@@ -6,12 +6,11 @@
 #
 # python3 scripts/equivalence_netlist.py final.v copy.v
 #
-# The copy is compared with the RTL in functional mode. Cells without an
-# output pin (fill, decap, tap, antenna diodes, pad ring fillers, corners and
-# bond pads) are dropped. Every other cell stays, latches and buffers
-# included. The scan enables of the scan flops are tied low, the scan output
-# pads are driven low as the RTL drives them before stitching, and the scan
-# output ports are removed.
+# The copy is compared with the RTL in functional mode, so the scan enables
+# of the scan flops are tied low. Cells without an output pin are dropped. A
+# lockup latch is replaced by a low tie only where its output reaches scan
+# data pins alone, through buffers and inverters, since those pins are then
+# never read. Every other cell stays.
 
 import argparse
 import re
