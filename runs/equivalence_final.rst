@@ -12,8 +12,9 @@ Run record: equivalence of the final routed netlist
 
 The routed netlist of release 1.0 (``build/flow/final/racon_top.v``, SHA-256
 ``89fb2b8b...``, 50,855 instances) was compared with the RTL by the
-equivalence checker, through the two new steps of ``make signoff``, on the
-synthesis outputs of the same build (``build/flow/synth``). The job, the
+equivalence checker by the two new steps of ``make signoff``, each run alone
+as a make target on a copy of the release build's final netlist and
+synthesis outputs (``build/flow/synth``). No whole ``make signoff`` was run. The job, the
 functional copy of the netlist and what both assume are given in section 8
 of the page on the team tools. The runs used 2 threads.
 
