@@ -180,3 +180,18 @@ equivalence_final_fault = { ( $(call equivalence_final,$(1),$(2)) ) > $(FLOW_BUI
 	  elif ! python3 -c "$$EQUIVALENCE_FAILING" $(FLOW_BUILD)/$(2)/report.json "$(3)"; then \
 	    echo "equivalence: the report does not give $(3) as a failing point"; false; \
 	  else echo "equivalence: the planted fault was reported at $(3)"; fi; }
+
+# A clock gate copy that the functional copy keeps is judged by exit 1 with
+# a failing point, or by exit 2 with the copy among the registers without a
+# partner. Exit 0 or any other end, the report missing included, fails.
+export EQUIVALENCE_UNPROVED = import json, sys; \
+  report = json.load(open(sys.argv[1])); diagnosis = report.get("diagnosis", {}); \
+  unmatched = {item["register"] for item in diagnosis.get("unmatched", []) if item["design"] == "candidate"}; \
+  sys.exit(not (report["exit_code"] == 1 and diagnosis.get("failing") or report["exit_code"] == 2 and sys.argv[2] in unmatched))
+
+equivalence_final_copy_fault = { ( $(call equivalence_final,$(1),$(2)) ) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|suspect|without partner' $(FLOW_BUILD)/$(2).log; \
+	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "equivalence: the kept copy ended with exit $$status"; false; \
+	  elif ! python3 -c "$$EQUIVALENCE_UNPROVED" $(FLOW_BUILD)/$(2)/report.json "$(3)"; then \
+	    echo "equivalence: the report does not hold the kept copy $(3) against the proof"; false; \
+	  else echo "equivalence: the kept copy $(3) stopped the proof (exit $$status)"; fi; }
