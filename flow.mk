@@ -376,10 +376,11 @@ equivalence: $(FLOW_BUILD)/ci/placed_functional.v
 
 # The final netlist against the RTL with scan held off. The copy that is
 # compared keeps every cell with an output pin but the lockup latches, whose
-# outputs reach only scan data pins (tools/README.rst, section 8).
+# outputs reach only scan data pins, and the clock gate copies whose inputs
+# trace to those of their originals (tools/README.rst, section 8).
 EQUIVALENCE_COPIES = $(FLOW_BUILD)/equivalence_copies
 
-.PHONY: equivalence-final equivalence-final-fault
+.PHONY: equivalence-final equivalence-final-fault equivalence-final-copy-fault
 
 equivalence-final:
 	mkdir -p $(EQUIVALENCE_COPIES)
@@ -395,3 +396,16 @@ equivalence-final-fault:
 	python3 scripts/equivalence_netlist.py $(EQUIVALENCE_COPIES)/fault.v $(EQUIVALENCE_COPIES)/fault_functional.v
 	register=$$(sed -n 's/^gate_fault: .*, register //p' $(EQUIVALENCE_COPIES)/fault.txt) && test -n "$$register" && \
 	  $(call equivalence_final_fault,$(abspath $(EQUIVALENCE_COPIES))/fault_functional.v,equivalence_final_fault,$$register)
+
+# One clock gate copy given another enable. The functional copy must keep
+# that copy rather than merge it, and the proof must then not pass.
+equivalence-final-copy-fault:
+	mkdir -p $(EQUIVALENCE_COPIES)
+	python3 tests/cases/equivalence/gate_copy_fault.py $(FINAL_DIR)/racon_top.v $(EQUIVALENCE_COPIES)/copy_fault.v \
+	  > $(EQUIVALENCE_COPIES)/copy_fault.txt && cat $(EQUIVALENCE_COPIES)/copy_fault.txt
+	python3 scripts/equivalence_netlist.py $(EQUIVALENCE_COPIES)/copy_fault.v $(EQUIVALENCE_COPIES)/copy_fault_functional.v \
+	  > $(EQUIVALENCE_COPIES)/copy_fault_functional.txt && cat $(EQUIVALENCE_COPIES)/copy_fault_functional.txt
+	copy=$$(sed -n 's/^gate_copy_fault: copy \([^ ]*\) .*/\1/p' $(EQUIVALENCE_COPIES)/copy_fault.txt) && test -n "$$copy" && \
+	  if ! grep -qF "clock gate copy $$copy kept" $(EQUIVALENCE_COPIES)/copy_fault_functional.txt; then \
+	    echo "equivalence: the copy $$copy with another enable was merged"; false; \
+	  else $(call equivalence_final_copy_fault,$(abspath $(EQUIVALENCE_COPIES))/copy_fault_functional.v,equivalence_final_copy_fault,$$copy); fi

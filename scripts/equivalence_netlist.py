@@ -10,7 +10,10 @@
 # of the scan flops are tied low. Cells without an output pin are dropped. A
 # lockup latch is replaced by a low tie only where its output reaches scan
 # data pins alone, through buffers and inverters, since those pins are then
-# never read. Every other cell stays.
+# never read. A clock gate copy named <gate>_copy_<n> is merged into its
+# original only where its CLK, GATE and SCE trace back through buffers and
+# inverters to the same driver, with the same polarity, as the original's.
+# Every other cell stays.
 
 import argparse
 import re
@@ -30,6 +33,10 @@ SCAN_FLOPS  = r"sg13g2_sdf\w*"
 LATCHES     = r"sg13g2_dl[lh]\w*"
 REPEATERS   = {r"sg13g2_buf_\d+": "X", r"sg13g2_inv_\d+": "Y", r"sg13g2_dlygate\w+": "X"}
 SCAN_OUTPUT = "scan_out"
+CLOCK_GATES = r"sg13g2_slgcp_\d+"
+GATE_INPUTS = ("CLK", "GATE", "SCE")
+GATE_OUTPUT = "GCLK"
+COPY        = re.compile(r"(.*)_copy_\d+")
 
 NAME     = r"(?:\\\S+\s|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(rf"\s*({NAME})\s*({NAME})\s*\((.*)\)\s*$", re.S)
@@ -80,6 +87,69 @@ def write(path, header, declarations, instances):
         output.write("endmodule\n")
 
 
+def merge_gate_copies(instances, ports):
+    """Clock gate copies merged into their originals where their inputs agree."""
+    drivers = {}
+    for instance in instances:
+        master, name, pins = instance
+        output = next((o for r, o in REPEATERS.items() if re.fullmatch(r, master)), None)
+        if output and (pins.get(output) or "").strip():
+            drivers.setdefault(pins[output].strip(), []).append(instance)
+
+    def source(net):
+        inverted, seen = 0, set()
+        while len(drivers.get(net, [])) == 1 and net not in seen:
+            seen.add(net)
+            master, name, pins = drivers[net][0]
+            net = (pins.get("A") or "").strip()
+            inverted ^= master.startswith("sg13g2_inv")
+        return net, inverted
+
+    by_name = {instance[1].lstrip("\\"): instance for instance in instances}
+    loads, in_buses = {}, set()
+    for instance in instances:
+        for pin, net in instance[2].items():
+            net = (net or "").strip()
+            if net.startswith("{"):
+                in_buses.update(member.strip() for member in net.strip("{}").split(","))
+            loads.setdefault(net, []).append((instance, pin))
+    merged, kept = [], []
+    for instance in instances:
+        master, name, pins = instance
+        match = COPY.fullmatch(name.lstrip("\\"))
+        if not re.fullmatch(CLOCK_GATES, master) or not match:
+            continue
+        original = by_name.get(match.group(1))
+        reason = None
+        if original is None or original[0] != master:
+            reason = "no original of the same cell"
+        elif COPY.fullmatch(match.group(1)):
+            reason = "its original is named as a copy too"
+        else:
+            for pin in GATE_INPUTS:
+                copy_source = source((pins.get(pin) or "").strip())
+                original_source = source((original[2].get(pin) or "").strip())
+                if not copy_source[0] or copy_source != original_source:
+                    reason = f"{pin} from {copy_source[0]} ({'inverted' if copy_source[1] else 'true'}), " \
+                             f"the original's from {original_source[0]} ({'inverted' if original_source[1] else 'true'})"
+                    break
+        output = (pins.get(GATE_OUTPUT) or "").strip()
+        target = original[2].get(GATE_OUTPUT) if original else None
+        if reason is None and (not output or not (target or "").strip() or output in in_buses
+                               or re.sub(r"\s*\[\d+\]$", "", output) in ports):
+            reason = f"{GATE_OUTPUT} is not a plain net"
+        if reason:
+            kept.append((name.strip().lstrip("\\"), reason))
+            continue
+        for load, pin in loads.get(output, []):
+            if load is not instance:
+                load[2][pin] = target
+        merged.append(instance)
+    dropped = {id(instance) for instance in merged}
+    instances[:] = [instance for instance in instances if id(instance) not in dropped]
+    return len(merged), kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -100,6 +170,10 @@ def main():
             sys.exit(f"equivalence_netlist: physical cell {name} drives {', '.join(sorted(extra))}")
         dropped[master] += 1
 
+    # Clock gate copies
+    ports = set(re.findall(r"[A-Za-z_][\w$]*", header.split("(", 1)[1]))
+    merged, copies_kept = merge_gate_copies(kept, ports)
+
     # Scan enables of the scan flops
     enable = "equivalence_scan_enable"
     added = [["sg13g2_tielo", "equivalence_scan_enable_tie", {"L_LO": enable}]]
@@ -119,7 +193,6 @@ def main():
             for member in (net or "").strip("{} \n").split(","):
                 if member.strip():
                     loads.setdefault(member.strip(), []).append((instance, pin))
-    ports = set(re.findall(r"[A-Za-z_][\w$]*", header.split("(", 1)[1]))
 
     def reaches_scan_data_only(net, driver, seen):
         if re.sub(r"\s*\[\d+\]$", "", net) in ports:
@@ -182,6 +255,9 @@ def main():
     print(f"equivalence_netlist: {len(instances)} instances read, physical cells dropped: {physical}")
     print(f"equivalence_netlist: {scan_flops} scan enables tied low, {pads} scan output pads driven low, "
           f"{lockups} lockup latches that reach only scan data pins replaced by ties")
+    print(f"equivalence_netlist: {merged} clock gate copies merged into their originals, {len(copies_kept)} kept")
+    for name, reason in copies_kept:
+        print(f"equivalence_netlist: clock gate copy {name} kept, {reason}")
 
 
 if __name__ == "__main__":
