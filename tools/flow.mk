@@ -23,6 +23,10 @@ SYNTH_THREADS       ?= 4
 LAYOUT_THREADS      ?= 8
 EQUIVALENCE_THREADS ?= 4
 
+# Routed netlist in the sign-off
+EQUIVALENCE_FINAL_THREADS  = 2
+EQUIVALENCE_FINAL_BUDGET_S = 2400
+
 FLOW_BUILD  ?= build/flow
 RACON_TAPS  ?= 4
 
@@ -133,13 +137,15 @@ CI_CHECKS = ci_checks() { \
 # ----------------------------------------------------------------------------
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level below.
+# it runs in the real build folder with its inputs one level below. The
+# arguments are the netlist, then optionally the job folder below the flow
+# build, the thread count and the wall budget in seconds.
 EQUIVALENCE_LIBS = $(foreach lib,$(SLOW_LIBS),$(realpath $(lib)))
 
 EQUIVALENCE_CHECK = equivalence_check() { \
-	  mkdir -p $(FLOW_BUILD)/equivalence && folder=$$(realpath $(FLOW_BUILD)/equivalence) && \
+	  mkdir -p $(FLOW_BUILD)/$${2:-equivalence} && folder=$$(realpath $(FLOW_BUILD)/$${2:-equivalence}) && \
 	  rm -rf $$folder/* && mkdir -p $$folder/in && \
-	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes \
+	  TMPDIR=/tmp $(GATESYN) ref --top racon_top -G TAPS=$(RACON_TAPS) --remove-port scan_out --all-boxes $${3:+--threads $$3} \
 	    $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) -o $$folder/in/reference.v \
 	    --findings $$folder/in/findings.txt $$(cat $(SYNTH_DIR)/files.f) > $$folder/reference.log 2>&1 && \
 	  cp $$1 $$folder/in/netlist.v && \
@@ -159,9 +165,41 @@ EQUIVALENCE_CHECK = equivalence_check() { \
 	    echo "hints: ['in/stages']"; \
 	    echo "report_json: report.json"; \
 	    echo "log_file: eqcheck.log"; \
-	    echo "threads: $(EQUIVALENCE_THREADS)"; \
-	    echo "budget_wall_s: 1800"; } > $$folder/job.yaml && \
+	    echo "threads: $${3:-$(EQUIVALENCE_THREADS)}"; \
+	    echo "budget_wall_s: $${4:-1800}"; } > $$folder/job.yaml && \
 	  cd $$folder && $(EQCHECK) --config job.yaml; }; equivalence_check
 
 comma := ,
 space := $(empty) $(empty)
+
+# Routed netlist in the sign-off, and the same with a planted fault. The
+# fault is seen only where the job ends not equivalent (exit 1) and its
+# report gives the register that the fault reaches as a failing point; no
+# answer (exit 2) is not a catch.
+export EQUIVALENCE_FAILING = import json, re, sys; \
+  failing = json.load(open(sys.argv[1]))["diagnosis"]["failing"]; \
+  sys.exit(not any(re.match(re.escape(sys.argv[2]) + r"([$$:]|$$)", point["candidate"]) for point in failing))
+
+equivalence_final = $(EQUIVALENCE_CHECK) $(1) $(2) $(EQUIVALENCE_FINAL_THREADS) $(EQUIVALENCE_FINAL_BUDGET_S)
+
+equivalence_final_fault = { ( $(call equivalence_final,$(1),$(2)) ) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|suspect' $(FLOW_BUILD)/$(2).log; \
+	  if [ $$status -ne 1 ]; then echo "equivalence: the planted fault ended with exit $$status, not 1"; false; \
+	  elif ! python3 -c "$$EQUIVALENCE_FAILING" $(FLOW_BUILD)/$(2)/report.json "$(3)"; then \
+	    echo "equivalence: the report does not give $(3) as a failing point"; false; \
+	  else echo "equivalence: the planted fault was reported at $(3)"; fi; }
+
+# A clock gate copy that the functional copy keeps is judged by exit 1 with
+# a failing point, or by exit 2 with the copy among the registers without a
+# partner. Exit 0 or any other end, the report missing included, fails.
+export EQUIVALENCE_UNPROVED = import json, sys; \
+  report = json.load(open(sys.argv[1])); diagnosis = report.get("diagnosis", {}); \
+  unmatched = {item["register"] for item in diagnosis.get("unmatched", []) if item["design"] == "candidate"}; \
+  sys.exit(not (report["exit_code"] == 1 and diagnosis.get("failing") or report["exit_code"] == 2 and sys.argv[2] in unmatched))
+
+equivalence_final_copy_fault = { ( $(call equivalence_final,$(1),$(2)) ) > $(FLOW_BUILD)/$(2).log 2>&1; status=$$?; \
+	  grep -E 'Verdict|Found difference|suspect|without partner' $(FLOW_BUILD)/$(2).log; \
+	  if [ $$status -ne 1 ] && [ $$status -ne 2 ]; then echo "equivalence: the kept copy ended with exit $$status"; false; \
+	  elif ! python3 -c "$$EQUIVALENCE_UNPROVED" $(FLOW_BUILD)/$(2)/report.json "$(3)"; then \
+	    echo "equivalence: the report does not hold the kept copy $(3) against the proof"; false; \
+	  else echo "equivalence: the kept copy $(3) stopped the proof (exit $$status)"; fi; }
