@@ -111,7 +111,7 @@ pad-table:
 
 # The hand-off views are built from the final layout and held against their
 # references (hand-off views document).
-SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final views equivalence-final equivalence-final-fault equivalence-final-copy-fault
+SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final equivalence-final equivalence-final-fault equivalence-final-copy-fault views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon
