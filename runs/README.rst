@@ -58,6 +58,10 @@ Record                      Decision
 ``timing_reports.rst``      Timing reports of run 10 by mode and corner, all met; pad nets explain the gap to sign-off
 ``bist_netlist.rst``        BIST passes zero-delay on the final netlist; code_ram and dl_ram_0 faults are reported on RTL and netlist
 ``release_1.rst``           Release 1.0 from a clean checkout: sign-off, own checks, views and release bars pass
+``views_1_0_1.rst``         Models and SPEF views from sign-off's extraction; the input optimism (port nets) is gone; 1 ps bound
+``equivalence_final.rst``   Final routed netlist proved equal to the RTL once the clock gate copies are traced and merged
+``gate_delay.rst``          Timed runs at slow and fast: latency, BIST and scan pass; a ``coef_ram`` access at a core reset's first edge is a listed miss
+``early_detect.rst``        Detection before the memory load: no retune while a reply on unloaded memories runs; host order specified, ECO item listed
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 
