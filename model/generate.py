@@ -5,6 +5,7 @@
 
 import os
 import sys
+import tempfile
 
 import numpy as np
 
@@ -259,12 +260,89 @@ def full_chip():
     return summary
 
 
+# ----------------------------------------------------------------------------
+# Full chip at release 1.1
+# ----------------------------------------------------------------------------
+
+RELEASE_GROUP = "chip_1_1"
+EVENT_FILES = ("retunes.txt", "descriptors.txt", "counts.txt")
+
+
+def write_register_writes(folder, scenario):
+    lines = ["{} {} 0x{:02x} 0x{:08x}".format(frame, name, address, value)
+             for frame, address, name, value in scenario.register_writes()]
+    hexfile.write_lines(os.path.join(folder, "writes.txt"), lines,
+                        ["register writes made while the stream holds before the frame",
+                         "frame register address value"])
+
+
+def event_differences(results, other):
+    # names of the expected-result files that two runs would write differently
+    with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+        outputs.write_events(first, results, LOCK_NOTE)
+        outputs.write_events(second, other, LOCK_NOTE)
+        return [name for name in EVENT_FILES
+                if open(os.path.join(first, name)).read() != open(os.path.join(second, name)).read()]
+
+
+def compare_text(differences):
+    if not differences:
+        return "same as 1.0"
+    return "differs from 1.0 in " + ", ".join(differences)
+
+
+def release_case(scenario):
+    results = chip_case(scenario, RELEASE_GROUP)
+    write_register_writes(os.path.join(CASES, RELEASE_GROUP, scenario.name), scenario)
+    earlier = scenarios.Scenario(**{**scenario.__dict__, "release": "1.0"})
+    return results, event_differences(results, earlier.run()[2])
+
+
+def release_chip():
+    summary = {}
+    for build in scenarios.ALL:
+        scenario = build()
+        scenario.release = "1.1"
+        results, differences = release_case(scenario)
+        scenarios.check_intent(scenario.name, results)
+        summary[scenario.name] = compare_text(differences)
+    for build in scenarios.LIMIT_CASES:
+        scenario = build()
+        results, differences = release_case(scenario)
+        text = scenarios.check_limit_intent(scenario, results)
+        same = scenario.name in scenarios.SAME_AT_1_0
+        if same != (not differences):
+            raise AssertionError("scenario {}: expected {} at 1.0, found {}".format(
+                scenario.name, "the same results" if same else "other results", compare_text(differences)))
+        summary[scenario.name] = "{}; {}".format(compare_text(differences), text)
+    return summary
+
+
+def release_detector():
+    summary = {}
+    cal = chip.cal_ram_image()
+    for name, build in (("pulses", detector_pulses), ("limits", detector_limits), ("virus", detector_virus)):
+        config, frames, code = build()
+        runs = {}
+        for release in det.RELEASES:
+            core = chip.Chip(config, [0] * 64, cal, code, release=release)
+            runs[release] = [core.process_frame(x) for x in frames]
+        summary["unit_detector/" + name] = compare_text(event_differences(runs["1.1"], runs["1.0"]))
+    return summary
+
+
 def main():
     unit_capture()
     unit_filter_fft()
     unit_detector()
     for name, text in full_chip().items():
         print("{:<16} {}".format(name, text))
+    print("release 1.1, written to {}:".format(RELEASE_GROUP))
+    for name, text in release_chip().items():
+        print("  {:<16} {}".format(name, text))
+    print("release 1.1, unit cases not written:")
+    for name, text in release_detector().items():
+        print("  {:<22} {}".format(name, text))
     return 0
 
 

@@ -3,6 +3,7 @@
 # Full-chip stimulus and settings for the top-level cases
 # ============================================================================
 
+import copy
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -28,6 +29,9 @@ class Scenario:
     note: str = ""
     sigma: float = NOISE_SIGMA
     release: str = "1.0"
+    # (frame, Config field, value): a register write that applies from that
+    # frame's detection on, made by the bench while the stream holds
+    writes: list = field(default_factory=list)
 
     def add(self, b, start, length, amplitude, offset=0.0, phase=0.0):
         # offset in bins, towards higher bin numbers
@@ -45,10 +49,34 @@ class Scenario:
         return stimulus.quantize(wave)
 
     def run(self, taps=ch.DEFAULT_TAPS):
-        core = chip.Chip(self.config, ch.coef_ram_image(taps), chip.cal_ram_image(),
+        config = copy.copy(self.config)
+        core = chip.Chip(config, ch.coef_ram_image(taps), chip.cal_ram_image(),
                          self.code, taps, release=self.release)
         samples = self.samples()
-        return core, samples, core.run(samples)
+        if not self.writes:
+            return core, samples, core.run(samples)
+        results = []
+        for sample in samples:
+            out = core.channelizer.push(sample, config.coef_bank)
+            if out is None:
+                continue
+            for frame, name, value in self.writes:
+                if frame == len(results):
+                    setattr(config, name, value)
+            results.append(core.process_frame(out[1]))
+        return core, samples, results
+
+    def register_writes(self):
+        # (frame, address, name, value) of each write, in frame order
+        config = copy.copy(self.config)
+        lines = []
+        for frame, name, value in sorted(self.writes):
+            before = config.registers()
+            setattr(config, name, value)
+            for old, new in zip(before, config.registers()):
+                if old[2] != new[2]:
+                    lines.append((frame, new[0], new[1], new[2]))
+        return lines
 
 
 def frame_start(frame, offset=0):
@@ -277,5 +305,171 @@ def check_intent(name, results):
         floors = [r.states[11] & 0x1FFFF for r in results[run.onset:run.onset + run.width - 1]]
         require(len(set(floors)) == 1, name, "floor moved while open")
         return "width {} for an eight-frame burst, floor held at {}".format(run.width, floors[0])
+
+    return ""
+
+
+# ----------------------------------------------------------------------------
+# Release 1.1: runs of bins that close at the width limit
+# ----------------------------------------------------------------------------
+
+def release_1_1(s):
+    s.release = "1.1"
+    return s
+
+
+def limit_busy():
+    # section 9.2 of the integration notes, then a third radar during the reply
+    s = Scenario("limit_busy", 80, base_config(), REPLY_CODE, 201,
+                 note="20-frame radars at bins 10 and 11 six frames apart, an 8-frame radar "
+                      "at bin 24 during the reply, maximum width 16")
+    s.add(10, frame_start(30, 2), 320, 800.0)
+    s.add(11, frame_start(36, 2), 320, 800.0, phase=1.0)
+    s.add(24, frame_start(52, 2), 128, 800.0, phase=2.0)
+    return release_1_1(s)
+
+
+def limit_pair():
+    s = Scenario("limit_pair", 75, base_config(), REPLY_CODE, 202,
+                 note="20-frame radar halfway between bins 13 and 14, maximum width 16")
+    s.add(13, frame_start(30, 0), 320, 800.0, offset=0.5)
+    return release_1_1(s)
+
+
+def limit_lowered():
+    s = Scenario("limit_lowered", 80, base_config(), REPLY_CODE, 203,
+                 note="radars at bins 20 and 21 six frames apart, maximum width lowered "
+                      "from 16 to 8 before frame 44")
+    s.add(20, frame_start(30, 2), 400, 800.0)
+    s.add(21, frame_start(36, 2), 320, 800.0, phase=1.0)
+    s.writes.append((44, "width_max", 8))
+    return release_1_1(s)
+
+
+def limit_tuned():
+    s = Scenario("limit_tuned", 80, base_config(), REPLY_CODE, 204,
+                 note="20-frame radar halfway between bins 13 and 14, a weaker radar at "
+                      "bin 15 from frame 38, maximum width 16")
+    s.add(13, frame_start(30, 0), 320, 800.0, offset=0.5)
+    s.add(15, frame_start(38, 0), 320, 600.0, phase=1.0)
+    return release_1_1(s)
+
+
+def limit_reopen():
+    s = Scenario("limit_reopen", 80, base_config(floor_k=16), REPLY_CODE, 205,
+                 note="26-frame radar at bin 10, 20-frame radar at bin 11 six frames later, "
+                      "K = 16, maximum width 16")
+    s.add(10, frame_start(30, 2), 416, 800.0)
+    s.add(11, frame_start(36, 2), 320, 800.0, phase=1.0)
+    return release_1_1(s)
+
+
+def limit_same_frame():
+    s = Scenario("limit_same_frame", 80, base_config(), REPLY_CODE, 206,
+                 note="radars at bins 10 and 11 six frames apart, a 6-frame radar at bin 4 "
+                      "and a radar at bin 24, three runs in frame 48")
+    s.add(10, frame_start(30, 2), 400, 800.0)
+    s.add(11, frame_start(36, 2), 400, 800.0, phase=1.0)
+    s.add(4, frame_start(38, 8), 96, 800.0, phase=2.5)
+    s.add(24, frame_start(30, 0), 400, 800.0, phase=2.0)
+    return release_1_1(s)
+
+
+# The cases that release 1.0 already answers as 1.1 does; every other case of
+# the list must come out differently at 1.0
+LIMIT_CASES = (limit_busy, limit_pair, limit_lowered, limit_tuned, limit_reopen, limit_same_frame)
+SAME_AT_1_0 = ("limit_pair",)
+
+
+def limit_runs(results, b):
+    # accepted or rejected runs at peak bin b as (frame, run)
+    return [(r.frame, run) for r in results for run in r.runs if run.peak == b]
+
+
+def closes_at_limit(result, b, config):
+    # b qualifies in this frame and its run has the maximum width or more
+    return result.q[b] and any(run.peak == b and run.width >= config.width_max for run in result.runs)
+
+
+def group_stays_open(result, run):
+    # a bin next to the run's bins is still open after the frame
+    is_open = [det.unpack_state(word)[1] for word in result.states]
+    sides = [run.bins[0] - 1, run.bins[-1] + 1]
+    return any(0 <= b < 32 and is_open[b] for b in sides)
+
+
+def check_limit_intent(scenario, results):
+    name = scenario.name
+    config = scenario.config
+    retunes = retune_list(results)
+    require(not any(r.uncertain for r in results), name, "keyer timing uncertain")
+
+    if name == "limit_busy":
+        first = limit_runs(results, 10)
+        require(len(first) == 1, name, "bin 10 runs {}".format(first))
+        frame, run = first[0]
+        require(closes_at_limit(results[frame], 10, config) and group_stays_open(results[frame], run),
+                name, "bin 10 not closed at the limit beside an open bin")
+        require(run.accepted and run.tuned and run.width == config.width_max, name, "first radar not answered")
+        require(answered(results) == [10], name, "answered {}".format(answered(results)))
+        logged = [run.peak for _, run in accepted_runs(results)]
+        require(11 in logged and 24 in logged, name, "radars at 11 and 24 not logged: {}".format(logged))
+        require(all(event[2] in (9, 10, 11) for event in retunes), name, "retune for bin 24")
+        return "bin 10 answered at frame {}, logged {}".format(frame, logged)
+
+    if name == "limit_pair":
+        runs = [(frame, run) for frame, run in accepted_runs(results) if run.peak in (13, 14)]
+        require(len(runs) == 1, name, "descriptors {}".format(runs))
+        frame, run = runs[0]
+        require(results[frame].q[13] and results[frame].q[14] and run.bins == [13, 14], name,
+                "bins 13 and 14 not closed together at the limit")
+        require(run.tuned and run.width == config.width_max, name, "not answered at the limit")
+        return "one descriptor at bin {}, frame {}".format(run.peak, frame)
+
+    if name == "limit_lowered":
+        frame = scenario.writes[0][0]
+        rejected = [run for run in results[frame].runs if run.peak == 20]
+        require(len(rejected) == 1 and not rejected[0].accepted and rejected[0].width > 8, name,
+                "bin 20 not rejected in frame {}".format(frame))
+        require(group_stays_open(results[frame], rejected[0]), name, "group of bin 20 closed")
+        kinds = [event[0] for event in results[frame].retunes]
+        require(kinds == ["open"], name, "retune after the rejection: {}".format(results[frame].retunes))
+        require(answered(results) == [21], name, "answered {}".format(answered(results)))
+        return "bin 20 rejected at width {} in frame {}, bin 21 retuned and answered".format(
+            rejected[0].width, frame)
+
+    if name == "limit_tuned":
+        tuned_bin = retunes[0][2]
+        runs = [(frame, run) for frame, run in accepted_runs(results) if tuned_bin in run.bins]
+        require(len(runs) == 1, name, "runs with the tuned bin {}".format(runs))
+        frame, run = runs[0]
+        require(len(run.bins) == 2 and group_stays_open(results[frame], run), name,
+                "not two bins at the limit in an open group")
+        require(run.tuned and ("reload", frame) in [(e[1], e[0]) for e in retunes], name,
+                "no reload at the acceptance: {}".format(retunes))
+        require(len(answered(results)) == 1, name, "answered {}".format(answered(results)))
+        return "tuned bin {} in run {} at frame {}, reloaded and answered".format(tuned_bin, run.bins, frame)
+
+    if name == "limit_reopen":
+        runs = limit_runs(results, 10)
+        require(len(runs) == 2, name, "bin 10 runs {}".format(runs))
+        (first_frame, first), (second_frame, second) = runs
+        require(closes_at_limit(results[first_frame], 10, config) and first.tuned, name, "first part")
+        require(second.onset == first_frame + 1 and second.accepted and not second.tuned, name,
+                "bin 10 not reopened in frame {}".format(first_frame + 1))
+        return "bin 10 logged at frames {} and {}, onsets {} and {}".format(
+            first_frame, second_frame, first.onset, second.onset)
+
+    if name == "limit_same_frame":
+        frames = {}
+        for frame, run in accepted_runs(results):
+            frames.setdefault(frame, []).append(run)
+        crowded = [frame for frame, runs in frames.items() if len(runs) == 3]
+        require(len(crowded) == 1, name, "no frame with three descriptors")
+        runs = frames[crowded[0]]
+        require([run.peak for run in runs] == [4, 10, 24], name, "order {}".format([run.peak for run in runs]))
+        require(not group_stays_open(results[crowded[0]], runs[0]) and group_stays_open(results[crowded[0]], runs[1])
+                and not group_stays_open(results[crowded[0]], runs[2]), name, "groups")
+        return "frame {}: a closing group, a run at the limit and a group closing at the limit".format(crowded[0])
 
     return ""
