@@ -112,3 +112,43 @@ at the macro pins leaves about 1 ns for routing and setup. A tap costs about
 1,400 cells. With branch ``m`` read at delay ``m``, bin ``b`` carries
 ``(16 - b) x 1.5625 MHz``, which the interface specification states in its
 section 6.4.
+
+5 Release 1.1 change
+====================
+
+Release 1.1 is an engineering change of the bin detector's group stage
+(interface specification, section 6.7). A group that stays open gives one
+run in the frame in which some of its bins close at the maximum width, at the
+strongest of them. The RTL and the bench of release 1.0 stay as released, and
+the change is applied to a copy of them. The table lists the cases that the
+change was reviewed against, each shown on the reference model at both
+releases. Runs are those of the patched bench on the patched design, whose
+sign-off bench carries them in the main list (``eco/design.json``).
+
+=====  ========  ==========================================  ==========================================  ==============================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================================
+E1     critical  A radar that reaches the maximum width      The open group gives one run for its bins   ``test=maxwidth`` (``limit_busy``, and
+                 beside an active bin closes while it        closed at the limit, at the strongest of    ``limit_reopen`` for a pulse logged in parts),
+                 qualifies, its group stays open, and        them, with that bin's width, ``pk`` and     which fails on the 1.0 RTL and passes on the
+                 release 1.0 absorbs it: the first of two    ``frac``. A bin that still qualifies        patched one (``make eco-bench-check``).
+                 adjacent radars is neither logged nor       reopens in the next frame.
+                 answered, and the reply goes to the
+                 second.
+E2     major     The tuned bin closes at the limit in an     A run at the limit that holds the tuned     ``test=maxwidth`` (``limit_tuned``,
+                 open group. Release 1.0 moves the tuned     bin is the tuned acceptance, also when      ``limit_busy``): reload before the amplifier,
+                 interrogation to another bin, so the        another bin of the run is its peak. The     one reply, later radars logged and not
+                 reply waits for another radar, and a        word is loaded again when it differs, and   answered.
+                 radar arriving meanwhile is answered in     the contention rule of the retune choice
+                 its place.                                  is unchanged.
+E3     major     ``WIDTH_LIMITS`` lowered while a bin is     The width test is unchanged, so the run     ``test=maxwidth`` (``limit_lowered``), with
+                 open gives a run wider than ``wmax`` at     is rejected. When it holds the tuned bin,   the register written between two frames
+                 the limit. A new run could be logged        the retune of section 6.8 follows.          while the stream holds, and every load held
+                 with it, or its rejection could leave                                                   to the latency bound of a tune.
+                 the keyer waiting on a closed bin.
+E4     major     A group that closes in the frame in which   A group that closes gives only its 1.0      ``test=floor`` (``limit_pair``, which 1.0
+                 one of its bins reaches the limit could     run, so each group gives at most one run    passes too), ``test=maxwidth``
+                 give two runs, logging one pulse twice;     a frame and a frame at most 16. The         (``limit_same_frame``), ``test=virus``: one
+                 under the virus workload every bin closes   descriptor queue keeps 16 entries.          descriptor in every frame, throughput and
+                 at the limit in every frame.                                                            power.
+=====  ========  ==========================================  ==========================================  ==============================================
