@@ -46,14 +46,16 @@ not_run() {
 
 # The sign-off's function groups read only the sources, so they run beside
 # the flow. They take 12 cores, with which the sign-off builds its three
-# benches at once; the flow lane keeps to the other 3. Equivalence and the
-# early sign-off read the placed design, which they do not rebuild.
+# benches at once; the flow lane keeps to the other 3. The same groups then
+# run on the patched design of release 1.1. Equivalence and the early
+# sign-off read the placed design, which they do not rebuild.
 flow_threads="SYNTH_THREADS=3 LAYOUT_THREADS=3 EQUIVALENCE_THREADS=3 SIGNOFF_JOBS=3"
 start=$(date +%s)
 
 (
   step model-check
   step bench-signoff SIGNOFF_JOBS=12
+  step eco-function SIGNOFF_JOBS=12
 ) &
 function_lane=$!
 
@@ -75,7 +77,7 @@ total=$(( $(date +%s) - start ))
 # Logs and summary
 # ----------------------------------------------------------------------------
 
-steps="model-check bench-signoff ci-flow equivalence early"
+steps="model-check bench-signoff eco-function ci-flow equivalence early"
 
 # Every log of a failed step in full, the end of the others
 for name in $steps; do
