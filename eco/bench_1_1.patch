@@ -1,3 +1,8 @@
+# ============================================================================
+# bench_1_1.patch
+# Release 1.1 bench runs at the width limit
+# ============================================================================
+
 --- a/tb/racon_case.sv
 +++ b/tb/racon_case.sv
 @@ -48,6 +48,14 @@

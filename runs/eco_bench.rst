@@ -109,6 +109,11 @@ proved to change no output and was redrawn, and ``test=maxwidth`` caught the
 other. The bench's runs took 18.8 s of simulation together, against 40 s
 allowed.
 
+The detector's unit bench, whose three cases are the same at both releases,
+was also built on the patched copy (``tb/unit/detector.f`` of
+``build/eco/src``) and ended ``DETECTOR PASS``. Its log is in
+``build/eco/unit_detector``.
+
 4 What failed on the way
 ========================
 
