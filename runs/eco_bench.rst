@@ -88,7 +88,8 @@ a scratch configuration in the build folder (``include``, ``design =
 "eco/design.json"``, ``patience`` and the ``[[macro]]`` and ``[[inserted]]``
 entries of the release configuration), output in
 ``build/signoff/eco_function``. It ended ``SIGNOFF PARTIAL``, with every
-check it ran passing. The table compares it with release 1.0.
+check it ran passing. It took the bench patch before its file banner was
+added, with the same hunks. The table compares it with release 1.0.
 
 ======================  ====================  ================================
 Figure                  Release 1.0 (run 10)  Patched design
@@ -128,11 +129,20 @@ make target remakes the copy first, and its runs are the ones above. Before
 that, the first build failed because the simulator's output folder had no
 parent folder.
 
-5 Not run
-=========
+5 Not run or not covered
+========================
 
 Gate-level simulation, timing and layout checks of the patched design were
 not run here. The landing check's new step, ``eco-function``, runs the same
 groups with 12 jobs on ``signoff/racon_eco.toml``, the configuration of the ECO
 layout. Its time was not measured. Release 1.0's function groups took 373 s
 on 12 jobs, so the step is expected to add about six to seven minutes.
+
+Two rows of the outcome table of the interface specification, section 6.7,
+have no chip case: the tuned bin closing without qualifying in the frame in
+which another bin of its group closes at the limit, and another bin closing
+at the limit while the tuned bin stays open. The tuned bin is always the
+peak of a new candidate run, so at chip level it can only join a group that
+holds an earlier pulse by moving, and no stimulus was found that does so in
+that frame. Neither row is exercised by the chip bench. No
+chip case has sixteen runs in one frame with runs at the limit among them.
