@@ -157,3 +157,29 @@ EQUIVALENCE_CHECK = equivalence_check() { \
 
 comma := ,
 space := $(empty) $(empty)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched sources for an ECO
+# ----------------------------------------------------------------------------
+
+# The patched copy of rtl/ is synthesized exactly as the release is: same
+# script, libraries, constraints, register policy and thread count.
+ECO_BUILD         ?= build/eco
+ECO_RTL_DIR        = $(ECO_BUILD)/src/rtl
+ECO_SYNTH_DIR      = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST  = $(ECO_SYNTH_DIR)/racon_top.v
+ECO_RTL_LISTED     = $(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(shell grep -v '^\s*\(#\|$$\)' $(ECO_RTL_DIR)/files.f 2>/dev/null))
+ECO_RTL_FILES      = $(filter-out $(ECO_RTL_LISTED),$(sort $(wildcard $(ECO_RTL_DIR)/*.sv))) $(ECO_RTL_LISTED)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: content-changed
+	@test -s $(ECO_RTL_DIR)/files.f || { echo "eco synthesis: no patched sources in $(ECO_RTL_DIR)"; exit 1; }
+	@$(call content_stamp,$(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/rtl $(ECO_SYNTH_DIR)/stages && mkdir -p $(ECO_SYNTH_DIR)/rtl
+	cp $(ECO_RTL_FILES) $(ECO_SYNTH_DIR)/rtl/
+	printf '$(abspath $(ECO_SYNTH_DIR))/rtl/%s\n' $(notdir $(ECO_RTL_FILES)) > $(ECO_SYNTH_DIR)/files.f
+	TMPDIR=/tmp $(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(SDC_FUNC) $(ECO_SYNTH_DIR)/files.f $(RACON_TAPS) $(SYNTH_THREADS) \
+	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep -E 'FLOW-040|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
