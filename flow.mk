@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final layout layout-checks skew-check bist-enable-report ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports views
+.PHONY: synth floorplan place cts route final final-files layout layout-checks skew-check bist-enable-report ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports views
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -101,6 +101,10 @@ KIT_LAYOUT  = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayo
 # up the metal fill in the narrow spaces that the kit's fill leaves.
 final: route
 	$(LAYOUT_MAKE) finish
+	$(MAKE) --no-print-directory -f flow.mk final-files
+
+# The files of a finished layout, also of one that an ECO finished
+final-files:
 	mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_DIR)/racon_top.v
