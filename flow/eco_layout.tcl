@@ -1,0 +1,523 @@
+# ============================================================================
+# eco_layout.tcl
+# Functional ECO on the routed release database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_start.odb eco_start.sdc
+source [file join [file dirname [info script]] modes.tcl]
+add_memory_hold_margin
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+set report_dir $::env(RACON_ECO_DIR)
+file mkdir $report_dir
+
+source $::env(RACON_ECO_PATCH)
+set patch $::eco_patch
+
+# ----------------------------------------------------------------------------
+# Snapshot of the routed layout
+# ----------------------------------------------------------------------------
+
+# Each net's pins and each cell's place and size before the change, so that
+# exactly the nets that change lose their wires.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+proc snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return [list $cells $nets]
+}
+
+proc touched_nets {before} {
+  lassign $before cells nets
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if { [dict exists $cells $name] && [dict get $cells $name] eq $now } continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } continue
+    set name [$net getName]
+    if { ![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net] } {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
+proc cells_changed {before} {
+  lassign $before cells nets
+  set added {}
+  set moved {}
+  set resized {}
+  set now {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isFiller] } continue
+    set name [$inst getName]
+    dict set now $name 1
+    if { ![dict exists $cells $name] } {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $cells $name] location master
+    if { $master ne [[$inst getMaster] getName] } { lappend resized $name }
+    if { $location ne [$inst getLocation] } { lappend moved $name }
+  }
+  set removed {}
+  dict for {name entry} $cells {
+    if { ![dict exists $now $name] && ![string match sg13g2_fill_* [lindex $entry 1]] } { lappend removed $name }
+  }
+  return [list $added $moved $resized $removed]
+}
+
+# Wires of the touched nets are removed and routed again in one incremental
+# session, then antennas are repaired as the flow does.
+proc route_touched {before label} {
+  set touched [touched_nets $before]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  }
+  puts "eco_layout: $label, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route {*}$::route_args
+  set rounds 0
+  while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    detailed_route {*}$::route_args
+    incr rounds
+  }
+  return [dict keys $touched]
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+if { [info exists ::env(OR_SEED)] } { lappend route_args -or_seed $::env(OR_SEED) }
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted layout
+# ----------------------------------------------------------------------------
+
+# The layout is extracted as sign-off extracts it, before and after the
+# change. Repair runs only where the change missed the flow's margins,
+# which the release layout met after its hold repair, so that it touches
+# the paths of the change alone.
+set spef $::env(RESULTS_DIR)/eco_route.spef
+define_process_corner -ext_model_index 0 X
+
+proc worst {side} {
+  set worst 1e9
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+proc extract_and_time {spef label} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  racon_read_spef $spef
+  set setup [worst max]
+  set hold [worst min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts [format "eco_layout: %s, worst setup %.3f ns, worst hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+    $label $setup $hold $slew $cap $fanout]
+  return [list $setup $hold [expr { $slew + $cap + $fanout }]]
+}
+
+lassign [extract_and_time $spef "release layout"] release_setup release_hold release_limits
+
+set start [snapshot]
+remove_fillers
+set after_fill [snapshot]
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Cones of the patched netlist
+# ----------------------------------------------------------------------------
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } { error "eco_layout: cell $name is not in the layout" }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if { $iterm eq "NULL" } { error "eco_layout: [$inst getName] has no pin $pin" }
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc reference_net {reference} {
+  if { [dict exists $reference port] } {
+    return [[[ord::get_db_block] findBTerm [dict get $reference port]] getNet]
+  }
+  return [pin_net [find_inst [dict get $reference instance]] [dict get $reference pin]]
+}
+
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if { [$iterm getNet] ne "NULL" } { $iterm disconnect }
+  $iterm connect $net
+}
+
+set new_cells {}
+foreach cell [dict get $patch cells] {
+  set master [$db findMaster [dict get $cell master]]
+  if { $master eq "NULL" } { error "eco_layout: no cell [dict get $cell master]" }
+  set inst [odb::dbInst_create $block $master [dict get $cell name]]
+  set net [odb::dbNet_create $block "[dict get $cell name]_[dict get $cell output]"]
+  [$inst findITerm [dict get $cell output]] connect $net
+  lappend new_cells $inst
+}
+
+set new_registers {}
+foreach register [dict get $patch registers] {
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $register master]] [dict get $register name]]
+  set net [odb::dbNet_create $block "[dict get $register name]_Q"]
+  [$inst findITerm Q] connect $net
+  lappend new_registers [list $inst $register]
+  lappend new_cells $inst
+}
+
+foreach cell [dict get $patch cells] {
+  set inst [find_inst [dict get $cell name]]
+  dict for {pin reference} [dict get $cell inputs] {
+    connect $inst $pin [reference_net $reference]
+  }
+}
+foreach register [dict get $patch registers] {
+  set inst [find_inst [dict get $register name]]
+  dict for {pin reference} [dict get $register inputs] {
+    connect $inst $pin [reference_net $reference]
+  }
+}
+
+set dropped_nets {}
+foreach rewire [dict get $patch rewires] {
+  set inst [find_inst [dict get $rewire instance]]
+  set old [[$inst findITerm [dict get $rewire pin]] getNet]
+  if { $old ne "NULL" } { lappend dropped_nets $old }
+  connect $inst [dict get $rewire pin] [reference_net [dict get $rewire net]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The link that leaves a flop: the scan input of the next flop, a lockup
+# latch, or the chain's output gate, also behind the buffers that repair
+# put on the flop's output
+proc chain_link {net depth} {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set name [$inst getName]
+    if { ($pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]) ||
+         ($pin eq "D" && [string match scan_lockup_* $name]) ||
+         ($pin eq "A" && [string match scan_out_gate_* $name]) } {
+      return $iterm
+    }
+  }
+  if { $depth < 8 } {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } continue
+      set link [chain_link [[$inst findITerm X] getNet] [expr { $depth + 1 }]]
+      if { $link ne "" } { return $link }
+    }
+  }
+  return ""
+}
+
+proc chain_successor {flop} {
+  set net [[$flop findITerm Q] getNet]
+  set link [expr { $net eq "NULL" ? "" : [chain_link $net 0] }]
+  if { $link eq "" } { error "eco_layout: [$flop getName] leads to no scan link" }
+  return $link
+}
+
+# A removed flop is bridged from its scan input to its successor
+foreach name [dict get $patch removed] {
+  set inst [find_inst $name]
+  set next [chain_successor $inst]
+  set previous [[$inst findITerm SCD] getNet]
+  $next disconnect
+  $next connect $previous
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { lappend dropped_nets $net }
+  }
+  odb::dbInst_destroy $inst
+}
+
+# ----------------------------------------------------------------------------
+# Dead gates
+# ----------------------------------------------------------------------------
+
+# Logic that fed only the replaced inputs is removed, back to the first cell
+# that still has a load. Registers, memories, pads, clock gates and cells
+# kept by name stay.
+proc has_load {net} {
+  if { [llength [$net getBTerms]] } { return 1 }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } continue
+    if { [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" } continue
+    return 1
+  }
+  return 0
+}
+
+proc sweepable {inst} {
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isCore] || [$inst isDoNotTouch] } { return 0 }
+  if { [string match sg13g2_*df* $master] || [string match sg13g2_dl* $master] ||
+       [string match sg13g2_*lgcp* $master] || [string match sg13g2_antenna* $master] ||
+       [string match sg13g2_fill* $master] || [string match sg13g2_decap* $master] } { return 0 }
+  if { [string match *u_cell [$inst getName]] || [string match scan_* [$inst getName]] } { return 0 }
+  return 1
+}
+
+set swept {}
+set queue $dropped_nets
+while { [llength $queue] } {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if { [catch { $net getName }] || [has_load $net] } continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { $driver eq "" || ![sweepable $driver] } continue
+  set outputs_dead 1
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_load [$iterm getNet]] } { set outputs_dead 0 }
+  }
+  if { !$outputs_dead } continue
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    set other [$iterm getNet]
+    if { $other eq "NULL" || [$other isSpecial] } continue
+    if { [$iterm isOutputSignal] } {
+      foreach load [$other getITerms] {
+        if { [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp" } {
+          lappend swept [[$load getInst] getName]
+          odb::dbInst_destroy [$load getInst]
+        }
+      }
+    } else {
+      lappend inputs $other
+    }
+  }
+  lappend swept [$driver getName]
+  set outputs {}
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { lappend outputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $driver
+  foreach output $outputs { odb::dbNet_destroy $output }
+  lappend queue {*}$inputs
+}
+puts "eco_layout: [llength [dict get $patch cells]] cells and [llength $new_registers] registers added,\
+  [llength [dict get $patch rewires]] inputs rewired, [llength [dict get $patch removed]] registers and\
+  [llength $swept] dead cells removed"
+global_connect
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+
+# A new cell starts at the mean place of the placed cells on its nets, and
+# cells placed so far count in the next round. Clock and scan enable nets
+# are left out, since their pins lie all over the core.
+proc neighbours_place {inst placed} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } continue
+    if { [llength [$net getITerms]] > 24 } continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if { $cell eq $inst } continue
+      if { ![dict exists $placed [$cell getName]] && [$cell getPlacementStatus] eq "NONE" } continue
+      lassign [$cell getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if { ![llength $xs] } { return "" }
+  return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
+               [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
+}
+
+set waiting $new_cells
+set placed {}
+for { set round 0 } { $round < 50 && [llength $waiting] } { incr round } {
+  set later {}
+  foreach inst $waiting {
+    set where [neighbours_place $inst $placed]
+    if { $where eq "" } { lappend later $inst; continue }
+    $inst setLocation {*}$where
+    $inst setPlacementStatus PLACED
+    dict set placed [$inst getName] 1
+  }
+  set waiting $later
+}
+if { [llength $waiting] } { error "eco_layout: [llength $waiting] new cells have no placed neighbour" }
+
+# Every other cell is locked while the new ones are legalized, so that only
+# they move.
+proc lock_others {new_names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $new_names [$inst getName]] } continue
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc legalize_new {new_names} {
+  set locked [lock_others $new_names]
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+legalize_new $placed
+check_placement
+
+# ----------------------------------------------------------------------------
+# Clock, reset and scan of the new registers
+# ----------------------------------------------------------------------------
+
+# A new register takes the clock leaf, scan enable and, where synthesis
+# gave them one reset, the reset of the nearest register of its clock
+# whose leaf drives fewer than eight pins, the fanout limit of the kit. It
+# then joins the scan chain right after that register, so that the chain
+# stays in one clock tree.
+proc leaf_load {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } { incr count }
+  }
+  return $count
+}
+
+foreach pair $new_registers {
+  lassign $pair inst register
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach name [dict get $register candidates] {
+    set other [find_inst $name]
+    if { [leaf_load [[$other findITerm CLK] getNet]] >= 8 } continue
+    lassign [$other getLocation] ox oy
+    set distance [expr { abs($ox - $x) + abs($oy - $y) }]
+    if { $distance < $best_distance } {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } { error "eco_layout: no clock leaf with room for [$inst getName]" }
+  connect $inst CLK [[$best findITerm CLK] getNet]
+  connect $inst SCE [[$best findITerm SCE] getNet]
+  if { [dict get $register same_reset] } {
+    connect $inst RESET_B [[$best findITerm RESET_B] getNet]
+  }
+  set next [chain_successor $best]
+  $next disconnect
+  $next connect [[$inst findITerm Q] getNet]
+  connect $inst SCD [[$best findITerm Q] getNet]
+  puts [format "eco_layout: %s follows %s, %.1f um away" [$inst getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the change
+# ----------------------------------------------------------------------------
+
+set routed [route_touched $after_fill "the change"]
+
+lassign [extract_and_time $spef "after routing the change"] setup hold limits
+set before_repair [snapshot]
+set repaired {}
+# Repair
+if { $setup < $::env(RACON_SETUP_MARGIN) || $hold < $::env(RACON_HOLD_MARGIN) || $limits > $release_limits } {
+  global_route -start_incremental
+  if { $limits > $release_limits } { repair_design }
+  if { $setup < $::env(RACON_SETUP_MARGIN) } {
+    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves -verbose
+  }
+  if { $hold < $::env(RACON_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(RACON_HOLD_MARGIN) -setup_margin $::env(RACON_SETUP_MARGIN) \
+      -hold_missed_only -skip_cell_moves -verbose
+  }
+  lassign [cells_changed $before_repair] added moved resized removed
+  set free {}
+  foreach name [concat $added $resized] { dict set free $name 1 }
+  legalize_new $free
+  set repaired [route_touched $before_repair "the repair"]
+  lassign [extract_and_time $spef "after the repair"] setup hold limits
+}
+
+# ----------------------------------------------------------------------------
+# Fillers and results
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+lassign [cells_changed $start] added moved resized removed
+set report [open $report_dir/eco_layout.txt w]
+puts $report "# written by flow/eco_layout.tcl"
+puts $report [format "%-16s %6d" cells_added [llength $added]]
+puts $report [format "%-16s %6d" cells_moved [llength $moved]]
+puts $report [format "%-16s %6d" cells_resized [llength $resized]]
+puts $report [format "%-16s %6d" cells_removed [llength $removed]]
+puts $report [format "%-16s %6d" nets_rerouted [llength [lsort -unique [concat $routed $repaired]]]]
+puts $report [format "%-16s %6.3f %6.3f" setup_worst_ns $release_setup $setup]
+puts $report [format "%-16s %6.3f %6.3f" hold_worst_ns $release_hold $hold]
+puts $report [format "%-16s %6d %6d" limit_violations $release_limits $limits]
+foreach {kind names} [list added $added moved $moved resized $resized removed $removed] {
+  foreach name [lsort $names] { puts $report "$kind $name" }
+}
+foreach name [lsort -unique [concat $routed $repaired]] { puts $report "rerouted $name" }
+close $report
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco_layout: [llength $added] added, [llength $moved] moved, [llength $resized] resized, [llength $removed] removed"
