@@ -30,3 +30,70 @@ $(ECO_SRC)/patched: $(ECO_BUILD)/src.sha256
 	echo $(ECO_PATCHES) > $@
 
 eco-sources: $(ECO_SRC)/patched
+
+# ----------------------------------------------------------------------------
+# ECO on the routed release layout
+# ----------------------------------------------------------------------------
+
+# The patched sources are synthesized as the release was, and the cones
+# that changed are found and written as a patch for the routed database.
+# The ECO layout lives under ECO_BUILD as the release lives under
+# build/flow, so that the flow's final and check targets serve both.
+ECO_RELEASE_BUILD   = build/flow
+ECO_RELEASE_RESULTS = $(ECO_RELEASE_BUILD)/orfs/results/ihp-sg13g2/racon/base
+ECO_LIBERTY         = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_THREADS        ?= 5
+ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
+
+.PHONY: eco-synth eco-cones-fault eco-layout eco-route eco-final
+
+eco-synth: eco-sources eco-cones-fault
+	$(MAKE) --no-print-directory -f flow.mk $(ECO_SYNTH_NETLIST)
+	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_SYNTH_NETLIST) \
+	  --layout $(ECO_RELEASE_BUILD)/final/racon_top.v --liberty $(ECO_LIBERTY) \
+	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl
+
+# The comparison must find changed registers in the release netlist
+# with a single gate changed (a NAND made a NOR), and none in
+# the release netlist against itself.
+ECO_FAULT_DIR = $(ECO_BUILD)/faults
+
+eco-cones-fault:
+	mkdir -p $(ECO_FAULT_DIR)
+	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_RELEASE_BUILD)/synth/racon_top.v \
+	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/same.txt
+	grep -q '^registers_changed  0$$' $(ECO_FAULT_DIR)/same.txt
+	awk '!done && $$1 == "sg13g2_nand2_1" { $$1 = "  sg13g2_nor2_1"; done = 1 } { print }' \
+	  $(ECO_RELEASE_BUILD)/synth/racon_top.v > $(ECO_FAULT_DIR)/planted.v
+	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_FAULT_DIR)/planted.v \
+	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/planted.txt
+	if grep -q '^registers_changed  0$$' $(ECO_FAULT_DIR)/planted.txt; then \
+	  echo "eco-cones-fault: a changed gate was not found"; exit 1; fi
+
+# The start is the release's 6_final.odb, the database whose DEF and GDS
+# were signed off.
+eco-layout: eco-synth
+	$(ECO_MAKE) eco-route
+	$(ECO_MAKE) eco-final
+
+eco-route eco-final: ECO_GUARD = test "$(abspath $(FLOW_BUILD))" = "$(abspath $(ECO_BUILD))" || \
+	  { echo "$@ runs only from eco-layout, in the ECO build folder"; exit 1; }
+
+eco-route:
+	@$(ECO_GUARD)
+	rm -rf $(LAYOUT_WORK) && mkdir -p $(LAYOUT_RESULTS)
+	cp $(ECO_RELEASE_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/eco_start.odb
+	cp $(ECO_RELEASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/eco_start.sdc
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
+	  RACON_ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl RACON_ECO_DIR=$(abspath $(ECO_BUILD)) \
+	  > $(ECO_BUILD)/eco_layout.log 2>&1 || { grep -E 'eco_layout|Error|ERROR' $(ECO_BUILD)/eco_layout.log | tail -20; exit 1; }
+	grep '^eco_layout' $(ECO_BUILD)/eco_layout.log
+	test -s $(LAYOUT_RESULTS)/6_1_fill.odb
+
+eco-final:
+	@$(ECO_GUARD)
+	cp $(LAYOUT_RESULTS)/eco_start.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/eco_start.sdc $(LAYOUT_RESULTS)/6_final.sdc
+	$(LAYOUT_MAKE) do-6_report > $(ECO_BUILD)/6_report.log 2>&1 || { tail -20 $(ECO_BUILD)/6_report.log; exit 1; }
+	$(LAYOUT_MAKE) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	$(MAKE) --no-print-directory -f flow.mk final-files
