@@ -236,8 +236,8 @@ foreach rewire [dict get $patch rewires] {
 # ----------------------------------------------------------------------------
 
 # The link that leaves a flop: the scan input of the next flop, a lockup
-# latch, or the chain's output gate, also behind the buffers that repair
-# put on the flop's output
+# latch, or the chain's output gate, also behind the buffers, inverter
+# pairs and hold delay cells that repair put on the way
 proc chain_link {net depth} {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } continue
@@ -250,11 +250,19 @@ proc chain_link {net depth} {
       return $iterm
     }
   }
-  if { $depth < 8 } {
+  if { $depth < 16 } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } continue
-      set link [chain_link [[$inst findITerm X] getNet] [expr { $depth + 1 }]]
+      set master [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] } continue
+      if { ![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] &&
+           ![string match sg13g2_dlygate* $master] } continue
+      set output ""
+      foreach other [$inst getITerms] {
+        if { [$other isOutputSignal] } { set output [$other getNet] }
+      }
+      if { $output eq "" || $output eq "NULL" } continue
+      set link [chain_link $output [expr { $depth + 1 }]]
       if { $link ne "" } { return $link }
     }
   }
@@ -425,10 +433,8 @@ check_placement
 # ----------------------------------------------------------------------------
 
 # A new register takes the clock leaf, scan enable and, where synthesis
-# gave them one reset, the reset of the nearest register of its clock
-# whose leaf drives fewer than eight pins, the fanout limit of the kit. It
-# then joins the scan chain right after that register, so that the chain
-# stays in one clock tree.
+# gave them one reset, the reset of a register of its clock whose leaf
+# drives fewer than eight pins, the fanout limit of the kit.
 proc leaf_load {net} {
   set count 0
   foreach iterm [$net getITerms] {
@@ -437,33 +443,75 @@ proc leaf_load {net} {
   return $count
 }
 
+# Chain of each flop, traced from the scan inputs
+proc chain_of_flops {} {
+  set block [ord::get_db_block]
+  set chains {}
+  for { set chain 0 } { $chain < 4 } { incr chain } {
+    set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+    while { 1 } {
+      set link [chain_link $net 0]
+      if { $link eq "" } { error "eco_layout: chain $chain ends at net [$net getName]" }
+      set inst [$link getInst]
+      if { [string match scan_out_gate_* [$inst getName]] } break
+      if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } { dict set chains [$inst getName] $chain }
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+  return $chains
+}
+
+set chain_of [chain_of_flops]
+set lengths {0 0 1 0 2 0 3 0}
+dict for {name chain} $chain_of { dict incr lengths $chain }
+puts "eco_layout: release chains of [join [dict values $lengths] /] flops"
+
+# The clock comes from the nearest candidate with room on its leaf. The
+# chains are kept as even as the candidates allow: the register follows
+# the nearest candidate in the shortest chain that holds one. Every
+# candidate hangs on the same tree, so the chain needs no lockup.
 foreach pair $new_registers {
   lassign $pair inst register
   lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 1e18
+  set clock ""
+  set clock_distance 1e18
+  set link ""
+  set link_distance 1e18
+  set link_length 1e18
   foreach name [dict get $register candidates] {
     set other [find_inst $name]
-    if { [leaf_load [[$other findITerm CLK] getNet]] >= 8 } continue
     lassign [$other getLocation] ox oy
     set distance [expr { abs($ox - $x) + abs($oy - $y) }]
-    if { $distance < $best_distance } {
-      set best $other
-      set best_distance $distance
+    if { $distance < $clock_distance && [leaf_load [[$other findITerm CLK] getNet]] < 8 } {
+      set clock $other
+      set clock_distance $distance
+    }
+    set length [dict get $lengths [dict get $chain_of [$other getName]]]
+    if { $length < $link_length || ($length == $link_length && $distance < $link_distance) } {
+      set link $other
+      set link_distance $distance
+      set link_length $length
     }
   }
-  if { $best eq "" } { error "eco_layout: no clock leaf with room for [$inst getName]" }
-  connect $inst CLK [[$best findITerm CLK] getNet]
-  connect $inst SCE [[$best findITerm SCE] getNet]
+  if { $clock eq "" } { error "eco_layout: no clock leaf with room for [$inst getName]" }
+  connect $inst CLK [[$clock findITerm CLK] getNet]
+  connect $inst SCE [[$clock findITerm SCE] getNet]
   if { [dict get $register same_reset] } {
-    connect $inst RESET_B [[$best findITerm RESET_B] getNet]
+    connect $inst RESET_B [[$clock findITerm RESET_B] getNet]
   }
-  set next [chain_successor $best]
+
+  set chain [dict get $chain_of [$link getName]]
+  dict set chain_of [$inst getName] $chain
+  dict incr lengths $chain
+  set next [chain_successor $link]
   $next disconnect
   $next connect [[$inst findITerm Q] getNet]
-  connect $inst SCD [[$best findITerm Q] getNet]
-  puts [format "eco_layout: %s follows %s, %.1f um away" [$inst getName] [$best getName] [expr { $best_distance / double($dbu) }]]
+  connect $inst SCD [[$link findITerm Q] getNet]
+  puts [format "eco_layout: %s clocked beside %s, %.1f um away, follows %s in chain %d, %.1f um away" \
+    [$inst getName] [$clock getName] [expr { $clock_distance / double($dbu) }] [$link getName] $chain \
+    [expr { $link_distance / double($dbu) }]]
 }
+puts "eco_layout: chains of [join [dict values $lengths] /] flops"
 global_connect
 
 # ----------------------------------------------------------------------------
