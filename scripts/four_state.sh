@@ -7,7 +7,8 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
+work=${RACON_CHECKS_DIR:-$root/build/checks}/four_state
+cd "${RACON_SOURCES:-$root}"
 
 if [ -z "${SIM_COMMAND:-}" ]; then
   echo "four-state: FAIL, SIM_COMMAND is not set; it must name the simulator command"
@@ -16,7 +17,6 @@ fi
 
 seed=${SEED:-1}
 run_limit_s=${RUN_LIMIT_S:-40}
-work=build/checks/four_state
 mkdir -p "$work"
 
 # ----------------------------------------------------------------------------
@@ -48,7 +48,7 @@ run() {
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   timeout "$run_limit_s" $SIM_COMMAND -f "$work/files.f" --top four_state_tb --timescale 1ns/1ps \
-    --seed "$seed" "$@" > "$log" 2>&1
+    --seed "$seed" +images="$root/tests/cases/chip/latency" "$@" > "$log" 2>&1
   code=$?
   seconds=$(printf '%.1f' "$(echo "$(date +%s.%N) - $start" | bc)")
   if [ "$code" -eq 124 ]; then

@@ -15,7 +15,7 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WORK = os.path.join(ROOT, "build", "checks", "scan_shift")
+WORK = os.path.join(os.environ.get("RACON_CHECKS_DIR") or os.path.join(ROOT, "build", "checks"), "scan_shift")
 DEFAULT_NETLIST = os.path.join(ROOT, "build", "flow", "ci", "placed.v")
 
 CHAINS = 4
