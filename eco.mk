@@ -45,7 +45,7 @@ ECO_LIBERTY         = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_THREADS        ?= 5
 ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-synth eco-cones-fault eco-layout eco-route eco-final
+.PHONY: eco-synth eco-cones-fault eco-layout eco-route eco-final eco-checks
 
 eco-synth: eco-sources eco-cones-fault
 	$(MAKE) --no-print-directory -f flow.mk $(ECO_SYNTH_NETLIST)
@@ -56,7 +56,7 @@ eco-synth: eco-sources eco-cones-fault
 # The comparison must find changed registers in the release netlist
 # with a single gate changed (a NAND made a NOR), and none in
 # the release netlist against itself.
-ECO_FAULT_DIR = $(ECO_BUILD)/faults
+ECO_FAULT_DIR = $(ECO_BUILD)/cones_fault
 
 eco-cones-fault:
 	mkdir -p $(ECO_FAULT_DIR)
@@ -97,3 +97,25 @@ eco-final:
 	$(LAYOUT_MAKE) do-6_report > $(ECO_BUILD)/6_report.log 2>&1 || { tail -20 $(ECO_BUILD)/6_report.log; exit 1; }
 	$(LAYOUT_MAKE) do-gds > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	$(MAKE) --no-print-directory -f flow.mk final-files
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ----------------------------------------------------------------------------
+
+# The release's own checks, each run on the patched sources or the ECO
+# layout: four-state bring-up, scan shift through every chain, clock skew,
+# TopMetal2 spacing, density, the checks' planted faults and the floorplan.
+ECO_CHECKS = four-state scan-shift-final layout-checks check-faults floorplan-final
+
+eco-checks:
+	@passed=0; failed=0; \
+	for step in $(ECO_CHECKS); do \
+	  echo "=== eco $$step"; \
+	  if $(ECO_MAKE) SOURCES_DIR=$(ECO_SRC) CHECKS_DIR=$(ECO_BUILD)/checks $$step; then \
+	    passed=$$((passed + 1)); echo "=== eco $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== eco $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "eco-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
