@@ -161,8 +161,15 @@ global_route -start_incremental
 # Cones of the patched netlist
 # ----------------------------------------------------------------------------
 
+# Register names keep the layout's escaped brackets, as the release's
+# registers have them, or the DEF names them apart from the netlist.
+proc layout_name {name} {
+  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } { set inst [[ord::get_db_block] findInst [layout_name $name]] }
   if { $inst eq "NULL" } { error "eco_layout: cell $name is not in the layout" }
   return $inst
 }
@@ -203,8 +210,9 @@ foreach cell [dict get $patch cells] {
 
 set new_registers {}
 foreach register [dict get $patch registers] {
-  set inst [odb::dbInst_create $block [$db findMaster [dict get $register master]] [dict get $register name]]
-  set net [odb::dbNet_create $block "[dict get $register name]_Q"]
+  set name [layout_name [dict get $register name]]
+  set inst [odb::dbInst_create $block [$db findMaster [dict get $register master]] $name]
+  set net [odb::dbNet_create $block "${name}_Q"]
   [$inst findITerm Q] connect $net
   lappend new_registers [list $inst $register]
   lappend new_cells $inst
@@ -217,7 +225,7 @@ foreach cell [dict get $patch cells] {
   }
 }
 foreach register [dict get $patch registers] {
-  set inst [find_inst [dict get $register name]]
+  set inst [find_inst [layout_name [dict get $register name]]]
   dict for {pin reference} [dict get $register inputs] {
     connect $inst $pin [reference_net $reference]
   }
