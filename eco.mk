@@ -84,7 +84,7 @@ eco-route:
 	rm -rf $(LAYOUT_WORK) && mkdir -p $(LAYOUT_RESULTS)
 	cp $(ECO_RELEASE_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/eco_start.odb
 	cp $(ECO_RELEASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/eco_start.sdc
-	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco_layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
 	  RACON_ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl RACON_ECO_DIR=$(abspath $(ECO_BUILD)) \
 	  > $(ECO_BUILD)/eco_layout.log 2>&1 || { grep -E 'eco_layout|Error|ERROR' $(ECO_BUILD)/eco_layout.log | tail -20; exit 1; }
 	grep '^eco_layout' $(ECO_BUILD)/eco_layout.log

@@ -5,7 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_start.odb eco_start.sdc
-source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] .. modes.tcl]
 add_memory_hold_margin
 
 set block [ord::get_db_block]
@@ -560,7 +560,7 @@ global_connect
 
 lassign [cells_changed $start] added moved resized removed
 set report [open $report_dir/eco_layout.txt w]
-puts $report "# written by flow/eco_layout.tcl"
+puts $report "# written by flow/eco/eco_layout.tcl"
 puts $report [format "%-16s %6d" cells_added [llength $added]]
 puts $report [format "%-16s %6d" cells_moved [llength $moved]]
 puts $report [format "%-16s %6d" cells_resized [llength $resized]]
