@@ -283,16 +283,13 @@ class Patch:
                 continue
             self.old_driver.setdefault(old_signatures.of(net), (instance, pin, old))
 
-    def register_pin(self, name, pin):
-        return {"register": name, "pin": pin}
-
     def net(self, net):
         if net in self.memo:
             return self.memo[net]
         signature = self.new_signatures.of(net)
         if signature.startswith("reg:"):
             name, pin = signature[4:].rsplit("/", 1)
-            result = self.register_pin(name, pin)
+            result = {"register": name, "pin": pin}
         elif signature.startswith("macro:"):
             name, pin = signature[6:].rsplit("/", 1)
             result = {"instance": name, "pin": pin}
@@ -307,9 +304,8 @@ class Patch:
             result = {"instance": instance.name.lstrip("\\"), "pin": pin}
         else:
             instance, pin = self.new.driver[net]
-            while instance is None or family(instance.cell) == "sg13g2_buf":
-                source = pin if instance is None else dict(self.new.bits(instance))["A"]
-                return self.net(source)
+            if instance is None or family(instance.cell) == "sg13g2_buf":
+                return self.net(pin if instance is None else dict(self.new.bits(instance))["A"])
             name = "%s_%d" % (self.prefix, len(self.cells))
             cell = {"name": name, "master": instance.cell, "inputs": {}, "output": pin}
             self.cells.append(cell)
