@@ -26,7 +26,7 @@ step, which the ECO repeats after its own routing.
 ========
 
 ``make eco-layout`` runs the steps below. The figures are those of the run
-on commit ``14e9202`` with the patch of commit ``ef34230``.
+on commit ``68003fc`` with the patch of commit ``ef34230``.
 
 1. The patched copy of ``rtl/`` is synthesized with the release's script,
    libraries, register policy and 4 threads (``make eco-synth``, 5 s).
@@ -151,9 +151,10 @@ Wire length (mm)               2,788.9     2,815.3
 ========
 
 Sign-off of ``signoff/racon_eco.toml`` ran group by group on this layout,
-each with its own output folder under ``build/signoff``. The bench,
-coverage, mutation and gate-level groups were not run here. The results
-are given in the table.
+each with its own output folder under ``build/signoff``. Until the patched
+design's own description arrived, these runs read a copy of
+``design.json`` with the patched sources. The bench, coverage, mutation and
+gate-level groups were not run here. The results are given in the table.
 
 =================================  ======================================================
 Group (``--only``), folder         Result
@@ -163,7 +164,12 @@ logic (``eco_logic``)              size, structure, crossings, frozen and rtl pa
                                    equiv fails, 13 registers undecided (section 6)
 timing (``eco_timing``)            all 8 checks pass, 57 of 57 slack items
 layout (``eco_layout``)            all 7 checks pass
-decks (``eco_decks``)              @DECKS@
+power and ir (``eco_power``)       pass again with the description of the
+                                   patched design from its own branch, with
+                                   the same figures
+decks (``eco_decks``)              drc passes with 0 markers (the kit's extra
+                                   rules left out as for 1.0), lvs passes,
+                                   29 of 29
 frozen and goals (``eco_frozen``)  frozen passes; the five goals of the ECO
                                    pass (255, 87, 1, 0 and 674 against 340,
                                    227, 23, 0 and 700); the three locked
