@@ -13,7 +13,7 @@ Run record: release 1.1 layout ECO
 Release 1.1 changes one detection rule of the bin detector's group stage: a
 group that stays open while some of its bins close at the maximum width now
 gives one run at the strongest of those bins (integration notes, section
-9.2; interface specification, section 6.7). The RTL change is the patch
+9.2, and interface specification, section 6.7). The RTL change is the patch
 ``eco/rtl_1_1.patch``. It is made as an ECO on the routed database of
 release 1.0, whose RTL and layout stay as released.
 
@@ -36,7 +36,7 @@ on commit ``68003fc`` with the patch of commit ``ef34230``.
    structure differs are then simulated on 4,096 random patterns with
    equal leaves, and only a difference on some pattern marks a cone as
    changed.
-3. ``flow/eco_layout.tcl`` reads the release database, removes the
+3. ``flow/eco/eco_layout.tcl`` reads the release database, removes the
    fillers, adds the changed cones from the new netlist, takes every
    sub-cone whose structure already exists from the release cell that
    drives it, rewires the changed inputs and sweeps the cells left without
@@ -94,15 +94,15 @@ rerouted nets covers the nets whose pins changed; sign-off's frozen check
 counts every net whose wires differ from the release, which includes
 neighbours that the router moved.
 
-=====================  =========  ===========  =========
-Figure                 ECO        Sign-off      Goal
-=====================  =========  ===========  =========
-Cells added            255        255          340
-Cells moved            0          0            0
-Cells resized          1          1            23
-Cells removed          87         87           227
-Nets rerouted          450        674         700
-=====================  =========  ===========  =========
+=====================  =====  ========  ====
+Figure                 ECO    Sign-off  Goal
+=====================  =====  ========  ====
+Cells added            255    255       340
+Cells moved            0      0         0
+Cells resized          1      1         23
+Cells removed          87     87        227
+Nets rerouted          450    674       700
+=====================  =====  ========  ====
 
 The 255 added cells are 204 cone cells, 23 scan flops and 28 buffers from
 the repair of 36 fanout violations, where the copied cones loaded release
@@ -179,7 +179,8 @@ frozen and goals (``eco_frozen``)  frozen passes; the five goals of the ECO
 =================================  ======================================================
 
 The rtl check passed with 374 of 28,038 compare points resting on 20,000
-random cycles, the same multiplier and twiddle points as in release 1.0.
+random cycles, against 377 of 27,969 in the release 1.0 sign-off, the first
+of them twiddle outputs of the FFT in both.
 
 The own checks of release 1.0 ran on the ECO (``make eco-checks``,
 ``build/eco/eco_checks.log``), with the results in the table.
@@ -216,9 +217,9 @@ check is what must prove them.
 **Equivalence with the patched synthesis.** Sign-off's equiv check left 13
 registers undecided (``u_core.u_filter.product_im[3][8]`` to ``[20]``):
 the release layout keeps the release synthesis of that multiplier, the
-patched synthesis built it differently, and the proof gave up at the
-checker's fixed effort of 50,000 conflicts a node, which ``patience`` does
-not raise. The rest of the design, the change included, was proved. The
+patched synthesis built it differently, and the proof gave up at 50,000
+conflicts a node (``abc.log.cmd`` of the check). ``patience`` scales the
+check's time, not that effort. The rest of the design, the change included, was proved. The
 check fails, and the ECO is not signed off while it does.
 
 The project's own equivalence job, run as for the placed release netlist
@@ -237,11 +238,20 @@ shortest chain for both the clock leaf and the link then clocked flops from
 leaves up to 650 um away. The clock now comes from the nearest leaf with
 room and only the scan link goes to the shortest chain.
 
-**Chain trace.** Hold repair of release 1.0 put inverter pairs and delay
-cells between the scan input pads and the first flops, so the chain trace
-follows buffers, inverters and delay cells.
+**Chain trace.** Timing repair of release 1.0 put inverter pairs and hold
+delay cells between the scan input pads and the first flops, so the chain
+trace follows buffers, inverters and delay cells.
 
 **Names in the DEF.** The first layout created the new registers without
 the escaped brackets that the release registers carry in the database. The
 DEF then named them apart from the netlist, and sign-off's parasitics check
 found 85 nets without parasitics. The script now escapes them.
+
+7 Not run
+=========
+
+The sign-off's bench, coverage, mutation and gate-level groups were not run
+on the ECO here, nor a whole sign-off, so the three locked goals on the
+bench figures and the die area were not judged. The stricter antenna deck,
+the kit's extra DRC rules and the hand-off views were not run on the ECO
+layout.
