@@ -226,10 +226,15 @@ The project's own equivalence job, run as for the placed release netlist
 but on the ECO's final netlist against the patched RTL, ended inconclusive
 (exit 2, ``build/eco/equivalence``): the final netlist's clock gate copies
 and lockup latches have no partner in the reference, so 1,160 registers
-went unmatched. Two ways remain open. The 13 cones can be brought in from
-the patched synthesis as well, so that sign-off compares like with like, or
-they can be proved by an own check on a netlist of the ECO without its
-clock tree.
+went unmatched.
+
+A trial in a separate build folder brought the 13 cones in from the patched
+synthesis as well: 761 cells in place of 204, 1,246 added in all with the
+repair, 70 release cells moved, and worst setup at -7.224 ns after routing
+and -1.458 ns after repair, since the multiplier slice was placed by the
+mean of its neighbours. That trial is not the ECO. What remains open is to
+prove the 13 registers by an own check on a netlist of the ECO without its
+clock tree, or to place such a slice properly before it is brought in.
 
 **Scan chain balance.** The first layout put each new flop after the
 nearest register of its clock, which gave chains of 2,109, 2,110, 2,129 and
