@@ -68,6 +68,7 @@ ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 eco-function: eco-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_ci
 
+# ----------------------------------------------------------------------------
 # ECO on the routed release layout
 # ----------------------------------------------------------------------------
 
