@@ -75,7 +75,7 @@
      int count;
 --- a/tb/racon_tb.sv
 +++ b/tb/racon_tb.sv
-@@ -443,6 +443,9 @@
+@@ -456,6 +456,9 @@
    // Case set-up and playback
    // ==========================================================================
  
@@ -85,7 +85,7 @@
    logic [31:0] case_config [CONFIG_COUNT];
    int          case_log_count;
    int          case_log_address;
-@@ -472,16 +475,54 @@
+@@ -485,16 +488,54 @@
      synth.lock_blank_cycles = get_config(REG_LOCK_BLANK) & 32'hFF;
    endtask
  
@@ -140,7 +140,7 @@
      adc.wait_sent(expected.sample_count);
      if (adc.noise_after_play)
        adc.stop();
-@@ -1099,7 +1140,7 @@
+@@ -1117,7 +1158,7 @@
    // Samples come with irregular gaps, so frames arrive at uneven intervals
    task automatic test_sweep();
      watchdog_ns = 2.0e6;
@@ -149,7 +149,7 @@
      adc.gaps = 1'b1;
      run_case("sweep", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
      check_frame_count("sweep.frame_count", expected.frame_count);
-@@ -1112,7 +1153,7 @@
+@@ -1130,7 +1171,7 @@
      int  key_index;
      int  tr_index;
      watchdog_ns = 1.0e6;
@@ -158,7 +158,7 @@
      pa_index  = synth.pa_rise_count;
      key_index = synth.key_edge_count;
      tr_index  = synth.tr_fall_count;
-@@ -1128,18 +1169,23 @@
+@@ -1146,18 +1187,23 @@
  
    task automatic test_strong();
      watchdog_ns = 1.5e6;
@@ -187,7 +187,7 @@
      run_case("spike.spike_offset", BOUND_CONTEND_CYCLES, BOUND_OTHER_CYCLES);
    endtask
  
-@@ -1152,7 +1198,7 @@
+@@ -1170,7 +1216,7 @@
  
    task automatic test_twoend();
      watchdog_ns = 1.0e6;
@@ -196,7 +196,7 @@
      set_ring_period(RING_FAST_NS);
      traffic_stop = 1'b0;
      traffic_done = 1'b0;
-@@ -1194,7 +1240,7 @@
+@@ -1212,7 +1258,7 @@
      int          tr_index;
  
      watchdog_ns = 1.0e6;
@@ -205,7 +205,7 @@
      synth.set_lock_mode(synth.LOCK_HIGH);
      power_up();
      load_case_memories();
-@@ -1225,6 +1271,66 @@
+@@ -1243,6 +1289,66 @@
                  $sformatf("T/R %.1f cycles after frame %0d ends, start delay %0d cycles", delay,
                            expected.descriptor_frame[0], FLOOR_START_DELAY * 16));
      check_reply("floor", pa_index, key_index, synth.tr_fall_count - 1);
@@ -272,7 +272,7 @@
    endtask
  
    // ==========================================================================
-@@ -1264,7 +1370,7 @@
+@@ -1282,7 +1388,7 @@
      logic [31:0] status;
  
      watchdog_ns = 2.0e6;
@@ -281,7 +281,7 @@
      set_ring_period(RING_FAST_NS);
      adc.gaps    = 1'b1;
      adc.hold_at = 16 * MARGIN_HOLDS[0];
-@@ -1323,7 +1429,7 @@
+@@ -1341,7 +1447,7 @@
      watchdog_ns = 2.0e6;
  
      // A short time-out ends the first reply long before the second interrogation
@@ -290,7 +290,7 @@
      timeout_units = 32'd16;
      synth.set_lock_mode(synth.LOCK_LOW);
      power_up();
-@@ -1358,7 +1464,7 @@
+@@ -1376,7 +1482,7 @@
  
      // Lock held high through a reload: the PA waits for the blank after the
      // second load even though lock never fell
@@ -299,7 +299,7 @@
      load_index    = synth.load_count;
      pa_index      = synth.pa_rise_count;
      tr_rise_index = synth.tr_rise_count;
-@@ -1432,7 +1538,7 @@
+@@ -1450,7 +1556,7 @@
      watchdog_ns = 3.0e6;
      set_ring_period(RING_PERIOD_NS);
      ring_period_pinned = 1'b1;
@@ -308,7 +308,7 @@
      for (int frame = 0; frame < expected.count_rows; frame++)
        if (!expected.holdoff[frame] && (expected.qualifying[frame] != 32 || expected.descriptors[frame] != 1))
          fail("virus.case", $sformatf("model frame %0d has %0d qualifying bins and %0d descriptors", frame,
-@@ -1660,7 +1766,7 @@
+@@ -1678,7 +1784,7 @@
      realtime     release_time;
  
      watchdog_ns = 4.0e6;
@@ -317,7 +317,7 @@
  
      // Core reset in mid-traffic, then the model's case from the cleared core.
      // Samples during the reset and the clear must not reach the delay line,
-@@ -1783,7 +1889,7 @@
+@@ -1801,7 +1907,7 @@
      real         duration;
  
      watchdog_ns = 2.0e6;
@@ -326,20 +326,20 @@
      set_ring_period(RING_FAST_NS);
  
      // Launch while a reply is keyed and frames keep arriving
-@@ -1830,7 +1936,7 @@
-     chip_images_valid = 1'b0;
- 
-     // Detection after the clear and hold-off, from the model's case
--    load_case("chip/pulse_stronger");
-+    load_case({CASES, "pulse_stronger"});
-     load_case_memories();
-     configure_case();
-     set_ring_period(RING_PERIOD_NS);
-@@ -1959,6 +2065,7 @@
+@@ -1851,7 +1957,7 @@
+     // case's frames are aligned with the clear as the fast ring places them,
+     // so the pinned ring leaves it out.
+     if (!ring_period_pinned) begin
+-      load_case("chip/pulse_stronger");
++      load_case({CASES, "pulse_stronger"});
+       load_case_memories();
+       configure_case();
+       set_ring_period(RING_PERIOD_NS);
+@@ -2099,6 +2205,7 @@
        "bist":    test_bist();
        "floor":   test_floor();
        "margins": test_margins();
 +      "maxwidth": test_maxwidth();
        "bistfault": test_bistfault();
+       "early_detect": test_early_detect();
        default:   fail("bench", {"unknown test ", test_name});
-     endcase
