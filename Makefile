@@ -15,7 +15,7 @@ include gate_delay.mk
 SIGNOFF_CONFIG = signoff/racon.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff early floorplan-check ci signoff signoff-run release scan-shift-final floorplan-final pad-table
+.PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff early floorplan-check ci signoff signoff-run eco-signoff-run release scan-shift-final floorplan-final pad-table
 
 help:
 	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
@@ -109,16 +109,27 @@ pad-table:
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 
-# The hand-off views are built from the final layout and held against their
-# references (hand-off views document).
-SIGNOFF_STEPS = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final equivalence-final equivalence-final-fault equivalence-final-copy-fault views
+# Release 1.0 and its own checks, then the release 1.1 ECO, which starts
+# from the routed release database, with its own configuration and the
+# same own checks. The hand-off views of both layouts come last, each held
+# against its references (hand-off views document).
+SIGNOFF_STEPS     = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final \
+                    equivalence-final equivalence-final-fault equivalence-final-copy-fault
+ECO_SIGNOFF_STEPS = eco-layout eco-signoff-run eco-checks
+VIEWS_STEPS       = views eco-views
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon
 
-# The release bars of the sign-off, on the layout that make signoff built
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon_eco
+
+# The release bars of the sign-off, on the layouts that make signoff built
 release:
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco || status=1; \
+	exit $$status
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/racon_top.v
@@ -126,16 +137,23 @@ scan-shift-final:
 floorplan-final:
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/final/racon_top.def --stage place
 
+# The release's steps and the ECO's run side by side once the release is
+# laid out, because the ECO needs only the routed release database. Each
+# lane keeps its own log, printed when both have ended.
 signoff:
 	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
+	@mkdir -p $(SIGNOFF_OUT); \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; fi; \
+	  done; }; \
+	run_steps $(SIGNOFF_STEPS) > $(SIGNOFF_OUT)/steps_release.log 2>&1 & release=$$!; \
+	run_steps $(ECO_SIGNOFF_STEPS) > $(SIGNOFF_OUT)/steps_eco.log 2>&1 & eco=$$!; \
+	wait $$release $$eco; \
+	cat $(SIGNOFF_OUT)/steps_release.log $(SIGNOFF_OUT)/steps_eco.log; \
+	run_steps $(VIEWS_STEPS) | tee $(SIGNOFF_OUT)/steps_views.log; \
+	passed=$$(cat $(SIGNOFF_OUT)/steps_*.log | grep -c '^=== [a-z0-9-]* passed$$'); \
+	failed=$$(cat $(SIGNOFF_OUT)/steps_*.log | grep -c '^=== [a-z0-9-]* FAILED$$'); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(VIEWS_STEPS))

@@ -156,3 +156,12 @@ eco-checks:
 	done; \
 	echo "eco-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO layout
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-views
+
+eco-views:
+	$(ECO_MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_OUT)/racon_eco
