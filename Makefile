@@ -18,7 +18,7 @@ SIGNOFF_OUT    = build/signoff
 .PHONY: help model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff early floorplan-check ci signoff signoff-run eco-signoff-run release scan-shift-final floorplan-final pad-table
 
 help:
-	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff pad-table synth floorplan place layout ci-flow equivalence early four-state scan-shift ci signoff"
+	@echo "targets: model model-check bench unit unit-bist unit-bist-planted bist-fault bist-fault-mutants early-detect bench-signoff pad-table synth floorplan place layout ci-flow equivalence equivalence-final early four-state scan-shift views sdf gate-delay eco-sources eco-bench-check eco-function eco-layout eco-checks eco-views ci signoff release"
 
 # ----------------------------------------------------------------------------
 # Reference model and its cases
