@@ -115,7 +115,7 @@ pad-table:
 # against its references (hand-off views document).
 SIGNOFF_STEPS     = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final \
                     equivalence-final equivalence-final-fault equivalence-final-copy-fault
-ECO_SIGNOFF_STEPS = eco-layout eco-signoff-run eco-checks
+ECO_SIGNOFF_STEPS = eco-layout eco-signoff-run eco-checks eco-equivalence
 VIEWS_STEPS       = views eco-views
 
 signoff-run:

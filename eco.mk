@@ -165,3 +165,16 @@ eco-checks:
 
 eco-views:
 	$(ECO_MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_OUT)/racon_eco
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+# The release's proof of the routed netlist, on the ECO layout and the
+# patched synthesis. The layout keeps the release's form of every unchanged
+# product, which the patched synthesis's hints do not describe, so the
+# proof takes about twenty minutes and gets a longer budget.
+.PHONY: eco-equivalence
+
+eco-equivalence:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) EQUIVALENCE_FINAL_BUDGET_S=3600 equivalence-final
