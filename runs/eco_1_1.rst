@@ -232,9 +232,29 @@ A trial in a separate build folder brought the 13 cones in from the patched
 synthesis as well: 761 cells in place of 204, 1,246 added in all with the
 repair, 70 release cells moved, and worst setup at -7.224 ns after routing
 and -1.458 ns after repair, since the multiplier slice was placed by the
-mean of its neighbours. That trial is not the ECO. What remains open is to
-prove the 13 registers by an own check on a netlist of the ECO without its
-clock tree, or to place such a slice properly before it is brought in.
+mean of its neighbours. That trial is not the ECO.
+
+A third attempt steered the patched synthesis by the release's own choices.
+The release synthesis, run again with ``report_choices`` after
+``synthesize``, gave the same netlist byte for byte and a file of 87
+operator choices, and the patched RTL was then synthesized with
+``synthesize -like`` on that file (the synthesis tool's option for a small
+change of the text whose netlist is to be proved against the old layout).
+It built 85 of 87 operators as the file told, but the cone comparison still
+found the same 2,999 restructured cones, ``product_im[3]`` among them, and
+sign-off's equiv check on the ECO layout against that netlist left the same
+13 registers undecided after 932 s. The option was therefore not taken into
+the flow.
+
+The project's equivalence proof of the routed netlist (``make
+equivalence-final``, with the clock gate copies merged after their inputs
+are traced, team tools page, section 9) was then run on the ECO layout
+against the patched synthesis. It ended ``EQUIVALENT (exit 0)`` after about
+20 minutes, so the whole ECO netlist, the 13 registers included, is proved
+equal to the patched RTL by the equivalence checker. It is a step of ``make
+signoff`` (``make eco-equivalence``), and the undecided registers of
+sign-off's check stand in ``signoff/pending`` as a ``tool:`` row with this
+proof standing in. Release 1.1 is not signed off while that row is open.
 
 **Scan chain balance.** The first layout put each new flop after the
 nearest register of its clock, which gave chains of 2,109, 2,110, 2,129 and
@@ -252,11 +272,27 @@ the escaped brackets that the release registers carry in the database. The
 DEF then named them apart from the netlist, and sign-off's parasitics check
 found 85 nets without parasitics. The script now escapes them.
 
-7 Not run
+7 Whole sign-off and record
+===========================
+
+A whole sign-off of ``signoff/racon_eco.toml`` then ran on this layout with
+``--record`` (46 minutes, beside another whole sign-off), and its 16 main
+figures were committed to ``runs/signoff.csv`` under ``racon_eco``. Every
+check passed but equiv, which the pending row holds open:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed
+           error registers: 13 of 8456 registers' next states are undecided: u_core.u_filter.product_im[3][10], ...
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN racon_eco (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
+
+The bench, coverage and mutants passed with the same figures as the
+function run of the bench record (retune latency 99.4 cycles, 50.00 MS/s,
+27 of 30 and 17 of 20 mutants), and the three locked goals passed.
+
+8 Not run
 =========
 
-The sign-off's bench, coverage, mutation and gate-level groups were not run
-on the ECO here, nor a whole sign-off, so the three locked goals on the
-bench figures and the die area were not judged. The stricter antenna deck,
-the kit's extra DRC rules and the hand-off views were not run on the ECO
-layout.
+The stricter antenna deck and the kit's extra DRC rules were not run on the
+ECO layout.
