@@ -445,6 +445,21 @@ The items below were open at hand-off.
   bound as clearing ``keyer_en`` does. Ending a reply on every ring write
   to ``code_ram`` would not do, because the ring may rewrite the memories
   during operation. The released RTL is unchanged.
+* In the timed reset run, ``coef_ram`` is accessed at the first core clock
+  edge after ``core_rst_n`` falls while its address pins still move, at the
+  slow and the fast corner (run record of the timed gate-level runs). The
+  memory keeps its contents through a core reset, so a coefficient word can
+  be lost when a core reset is asserted. The host should therefore reload
+  ``coef_ram`` after every core reset, as it reloads ``cal_ram`` and
+  ``code_ram`` after BIST. A later ECO should hold the memory enables low
+  from the reset itself rather than one clock later. The released RTL is
+  unchanged.
+* Release 1.1 is not signed off. Sign-off's equivalence check of the ECO
+  layout against the synthesis of the patched RTL leaves 13 registers of an
+  unchanged filter product undecided, while the project's own equivalence
+  proof of the ECO netlist against the patched RTL passes (run record of the
+  release 1.1 ECO, section 6). Its views are built and held as those of
+  release 1.0.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).

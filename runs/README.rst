@@ -31,7 +31,10 @@ run read.
 8  66edbb8  GDS, layout checks      +0.461    0.000     +0.124     0         0             964,669     55.9         Sign-off's parasitics, hold repair after routing (hold_margin, port_shapes)
 9  2576089  GDS, flow report        +0.454    0.000     +0.125     0         --            964,669     55.9         Fill spacing: no fill-to-fill marker on Metal2 to Metal5 (decks)
 10 86d2d04  GDS, whole sign-off     +0.494    0.000     +0.124     1 track   0             965,606     55.9         SIGNOFF PASS, recorded; IR 0.84% (signoff_3, decks)
-11 3721591  GDS, release           +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0: clean make signoff and release bars pass; same DEF as run 10 (release_1)
+11 3721591  GDS, release            +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0: clean make signoff and release bars pass; same DEF as run 10 (release_1)
+12 1349f92  GDS, release            +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0.1: clean make signoff with the final netlist's proof and sign-off's parasitics in the views; same DEF as run 10 (release_1_0_1)
+13 68003fc  ECO GDS, sign-off       +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1 ECO on run 11's database: 255 cells added, 87 removed, 674 nets rerouted; SIGNOFF OPEN on equiv, recorded (eco_1_1)
+14 f35e254  GDS and ECO GDS         @S14@
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -62,6 +65,10 @@ Record                      Decision
 ``equivalence_final.rst``   Final routed netlist proved equal to the RTL once the clock gate copies are traced and merged
 ``gate_delay.rst``          Timed runs at slow and fast: latency, BIST and scan pass; a ``coef_ram`` access at a core reset's first edge is a listed miss
 ``early_detect.rst``        Detection before the memory load: no retune while a reply on unloaded memories runs; host order specified, ECO item listed
+``release_1_0_1.rst``       Release 1.0.1 from a clean checkout: sign-off, own checks, the final netlist's proof and views pass
+``eco_bench.rst``           Release 1.1 bench: each case at the width limit fails on 1.0 and passes on the patched RTL; function groups pass on the patched design
+``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added; sign-off's equiv leaves 13 multiplier registers undecided, the equivalence checker proves the ECO netlist
+``release_1_1.rst``         Release 1.1 from a clean checkout: both layouts rebuilt; 1.0 signed off, the ECO open on equiv
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 

@@ -16,83 +16,153 @@ The picture is the sealed and filled GDS of run 10 (flow of commit
 row M below channel A, the south band with `coef_ram` and `log_ram` above the
 36-pad south edge, metal fill and the seal ring.
 
+## Release 1.1 (ECO)
+
+Release 1.1 changes one detection rule. A group of bins that stays open while
+some of its bins close at the maximum width of `WIDTH_LIMITS` now gives one
+run, at the strongest of those bins, so a long pulse beside an active bin is
+logged, and answered when tuned (interface specification, section 6.7;
+integration notes, section 9.2). It is made as an ECO on the routed database
+of release 1.0, which stays as released: `rtl/` and `tb/` are unchanged, and
+`make eco-sources` applies `eco/rtl_1_1.patch` and `eco/bench_1_1.patch` to a
+copy under `build/eco/src`. `make eco-layout` synthesizes the patched copy with
+the release's script, finds the 33 changed and 23 new registers of the
+detector, brings their cones into the release's `6_final.odb` with every other
+cell locked, reroutes only the touched nets, and seals and fills the result.
+`signoff/racon_eco.toml` signs it off with the same locked limits, a `[frozen]`
+table whose start is the release layout, and goals on the size of the change
+([runs/eco_1_1.rst](runs/eco_1_1.rst), [runs/eco_bench.rst](runs/eco_bench.rst)).
+
+Release 1.1 is commit `f35e254` and **is not signed off**. `make signoff` on
+a clean checkout of that commit rebuilt both layouts, ended `SIGNOFF PASS` for
+release 1.0 and `SIGNOFF OPEN` for the ECO, whose one open item is sign-off's
+`equiv` check: it leaves 13 of 8,456 registers undecided
+(`u_core.u_filter.product_im[3][8]` to `[20]`), because the patched
+synthesis builds that unchanged filter product another way than the release
+layout keeps it. Three attempts left it open (section 6 of the ECO record),
+and it stands in `signoff/pending` as a `tool:` row. The equivalence checker
+proves the whole ECO netlist equal to the patched RTL (`make
+eco-equivalence`, a step of `make signoff`), and every other check and own
+step passed. The release bars (`make release`) were not run on this commit,
+since nothing may be open at a release. The run is run 14 of the
+[table of runs](runs/README.rst) ([runs/release_1_1.rst](runs/release_1_1.rst)).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit `1349f92`. It keeps the layout of release 1.0 and
+corrects its hand-off. The timing models are held against flat timing with
+the parasitics that sign-off extracted and may be at most 1 ps optimistic,
+where release 1.0's were up to 31 ps optimistic on the ADC inputs, and the
+SPEF views are sign-off's own extraction
+([runs/views_1_0_1.rst](runs/views_1_0_1.rst)). The final routed netlist is
+proved equal to the RTL in `make signoff`, with two planted faults that must
+fail ([runs/equivalence_final.rst](runs/equivalence_final.rst)). Timed
+gate-level runs with the layout's SDF are added
+([runs/gate_delay.rst](runs/gate_delay.rst)), and the order in which the host
+must load the memories before it enables detection is specified
+([runs/early_detect.rst](runs/early_detect.rst)). `make signoff` on a clean
+checkout of that commit rebuilt the same netlist and DEF as release 1.0, byte
+for byte, ended `SIGNOFF PASS racon: 30 passed` and passed all ten own steps
+(`signoff: 10 passed, 0 failed`, 84 minutes). @RELEASE_101@ The run is run 12
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+
 ## Release 1.0
 
-Release 1.0 is commit `3721591`. `make signoff` on a clean checkout of that
-commit, with an empty build folder, rebuilt the layout to the sealed and
-filled GDS, ended `SIGNOFF PASS racon: 30 passed` (the record check
-included), and passed every own check, the hand-off views included
-(`signoff: 7 passed, 0 failed`). `make release` (`signoff run
-signoff/racon.toml --release`) on that build then ended `SIGNOFF PASS` with
-nothing open. `signoff/pending` is empty. The run, its figures and the views
-are in [runs/release_1.rst](runs/release_1.rst). The RTL and the outline are
-frozen (commit `f337352`, die 3,570.00 x 1,803.06 um, 6,436,924 um2). The
-release layout equals that of run 10 (flow of commit `86d2d04`), the whole
-sign-off with `--record` that wrote `runs/signoff.csv`, and the table gives
-each target of the requirement against its figures. Later commits change
-records, the README, an own GDS comparison script and the own chip bench's
-enable check (under a define that no step of `make signoff` sets); no file
-that `make signoff` reads otherwise changed.
+Release 1.0 is commit `3721591`: a clean `make signoff` ended `SIGNOFF PASS
+racon: 30 passed` with every own check, and `make release` ended `SIGNOFF
+PASS` with nothing open ([runs/release_1.rst](runs/release_1.rst)). Its RTL
+and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
+6,436,924 um2), and `make signoff` still rebuilds and signs off its layout.
 
 ## Targets and results
 
-| Target | Required | Measured | Source | State |
-|---|---|---|---|---|
-| Retune latency | at most 160 core cycles | 99.4 cycles | bench `test=latency`, run 10 | met |
-| Throughput | 50 MS/s | 50.00 MS/s | bench `test=virus`, run 10 | met |
-| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | run 10 | met |
-| Hold, every mode and corner | no negative slack | +0.124 ns (fast); memories +0.23 ns | run 10; runs/hold_margin.rst | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 1.05% (12.61 mV, VDD) at 1.25 x 124.36 mW; 0.84% (10.09 mV) at the workload | run 10 (runs/signoff_3.rst), [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns (slow / typical / fast) | `scripts/check_clock_skew.tcl`, run 10 | met |
-| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed with clock trees and repair | runs/outline.rst, run 10 | met at freeze |
-| DRC with seal ring and fill, LVS | clean | main rules and density 0, LVS clean | run 10 | met |
-| The kit's extra DRC rules | clean | 0 markers (the kit's 771 bond-pad markers noted, not counted) | `make drc-extra` on run 10's GDS, runs/decks.rst | met |
-| Stricter antenna deck | clean | 0 markers in 31 rules | `make antenna-strict` on run 10's GDS, runs/decks.rst | met |
-| Size | about 31,000 cells | 36,800 synthesized cells at four taps | run 10; runs/sizing.rst | 19% over the estimate |
+The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, which gave
+the same layout; those of release 1.1 come from run 14.
 
-Functional figures of run 10 and of the release run: coverage 98.0% of
-lines and 97.9% of branches, 27 of 30 mutants caught (17 of 20 in control
-logic with the BIST status check), gate-level simulation 24 of 24 runs.
-CI (`.ci/run` on a clean clone with an empty home folder) passed all five
-steps in 7.2 minutes on commit `d35cb5e`, the release record's commit
-([runs/ci_time.rst](runs/ci_time.rst) gives the steps).
+| Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Source | State |
+|---|---|---|---|---|---|
+| Retune latency | at most 160 core cycles | 99.4 cycles | @ECO_LAT@ cycles | bench `test=latency` | met |
+| Throughput | 50 MS/s | 50.00 MS/s | @ECO_THR@ MS/s | bench `test=virus` | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | @ECO_SETUP@ ns | sign-off slack | met |
+| Hold, every mode and corner | no negative slack | +0.124 ns (fast) | @ECO_HOLD@ ns | sign-off slack | met |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | @ECO_IR@ at @ECO_POWER@ mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | @ECO_SKEW@ ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed | 56.0% routed | runs/outline.rst, sign-off placement | met at freeze |
+| DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | @ECO_DRC@ | sign-off drc, lvs | met |
+| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | not run | `make drc-extra`, `make antenna-strict` on run 10 | met on 1.0 |
+| Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker; sign-off's `equiv` open on 13 registers | `make equivalence-final`, `make eco-equivalence` | open on 1.1 |
+| Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | sign-off size, runs/sizing.rst | 19% over the estimate |
 
-Hand-off, all built from the final layout:
+Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
+@ECO_COV@ at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
+gate-level simulation 24 of 24 runs at 1.0 and @ECO_GATES@ at 1.1. CI
+(`.ci/run` on a clean clone with an empty home folder) passed all six steps in
+19.4 minutes on commit `3c1b30a`, with two whole sign-offs running beside it.
+
+Hand-off, all built from the final layouts:
 
 | Item | Where | State |
 |---|---|---|
-| Sealed and filled GDS | `build/flow/final/racon_top.gds` (`make signoff`) | signed off |
-| LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner, SDC per mode | `build/flow/views/` (`make views`, part of `make signoff`); [doc/views.rst](doc/views.rst) | held against its reference, all pass (the SPEF files by their unit line only) |
-| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD, 0.62% VSS; 1.05% at 1.25 x |
+| Sealed and filled GDS | `build/flow/final/racon_top.gds`, ECO `build/eco/final/racon_top.gds` (`make signoff`) | 1.0 signed off; 1.1 open on `equiv` |
+| LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner (sign-off's extraction), SDC per mode | `build/flow/views/`, ECO `build/eco/views/` (`make views`, `make eco-views`, both in `make signoff`); [doc/views.rst](doc/views.rst) | held against their references; models at most 1 ps optimistic |
+| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at 1.0, @ECO_IR@ at 1.1 |
 | Timing reports of every mode and corner | `make timing-reports`, [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
 | BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass, zero-delay |
+| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst) | latency, BIST and scan pass; the reset run fails on a listed miss |
 | Integration notes and pad table | [doc/integration.rst](doc/integration.rst), `make pad-table` | complete |
 
-Open:
+## Open
 
+- Release 1.1 is not signed off: sign-off's `equiv` check leaves 13
+  registers of an unchanged filter product undecided on the ECO layout. The
+  patched synthesis builds that product another way than the release layout
+  keeps it, and the check gives up at 50,000 conflicts a node. Bringing the
+  product's cones in from the patched synthesis missed setup by 1.458 ns,
+  and synthesis steered by the release's operator choices (`-like`) left the
+  same 13 registers open. The equivalence checker proves the ECO netlist
+  equal to the patched RTL, which stands in ([runs/eco_1_1.rst](runs/eco_1_1.rst),
+  section 6).
+- The timed reset run shows `coef_ram` accessed while its address pins move
+  at the first core edge after `core_rst_n` falls, at both corners. The
+  memory must keep its contents through a core reset, so a word can be lost.
+  The fix needs an RTL change and is left to a later ECO
+  ([runs/gate_delay.rst](runs/gate_delay.rst)). The timed runs used one
+  start each and the slow and fast corners only, and only three of the
+  bench's twelve tests ran timed.
+- With detection and the keyer enabled before the memories are loaded and no
+  second core reset, the chip did not retune on a later interrogation from 6
+  of 8 random starts of the RTL and 4 of 4 of the final netlist: a reply
+  begun on unloaded memories runs until a last code element, with the
+  amplifier on. The interface specification (section 3.3) now requires the
+  memories to be loaded before `keyer_en`; bounding the reply is left to a
+  later ECO, and `make early-detect` fails until then
+  ([runs/early_detect.rst](runs/early_detect.rst)).
+- Two outcomes of the 1.1 rule have no chip case: the tuned bin closing
+  without qualifying while another bin closes at the limit, and another bin
+  closing at the limit while the tuned bin stays open. No chip case has 16
+  runs in one frame that include runs at the limit
+  ([runs/eco_bench.rst](runs/eco_bench.rst)).
+- The timing models are up to 0.39 ns pessimistic on the synthesizer outputs
+  (the shared clock path's derate) and 5 ps on `ring_dout` (not traced); an
+  integrator must apply the chip's derates and a multicycle relation for
+  `synth_clk` ([doc/views.rst](doc/views.rst), section 2). They were held
+  against flat timing with sign-off's parasitics in the layout tool's timer,
+  not against sign-off's own reports.
+- The own equivalence proofs merge each clock gate copy into its original
+  only after its three inputs were traced to the same drivers; scan shift,
+  the clock gates' test enable and the lockup latches are covered by the scan
+  shift simulation alone ([runs/equivalence_final.rst](runs/equivalence_final.rst)).
 - Four mutants survive the sign-off's bench and are shown out of reach at
-  the pins; mutants 10 and 105, which change only the report of a failing
-  memory, are caught by the own memory-fault runs (`make
-  bist-fault-mutants`), which the sign-off's mutation check does not run, so
-  they still count as survivors there ([runs/mutant_tests.rst](runs/mutant_tests.rst)).
-- The timing models are 25 to 31 ps optimistic on input setup (the writer
-  leaves the derate off the capture clock's pad and multiplexer) and up to
-  0.40 ns pessimistic on the synthesizer outputs; an integrator must apply
-  the chip's derates and a multicycle relation for `synth_clk`
-  ([doc/views.rst](doc/views.rst), section 2).
+  the pins; mutants 10 and 105 are caught by the own memory-fault runs
+  (`make bist-fault-mutants`), which the sign-off's mutation check does not
+  run ([runs/mutant_tests.rst](runs/mutant_tests.rst)). The same six survive
+  on the patched design.
 - The memory BIST enable check is bound in the own benches, the scan shift
   and the own netlist runs, not in the sign-off's bench and gate-level runs,
-  whose bench rules refuse a bind. From some random starts the check used
-  to stop before the first reset, on power-up values; it now arms at the
-  first reset ([runs/bist_enable.rst](runs/bist_enable.rst), section 7).
-- No simulation carries cell delays; the gate-level runs are zero-delay and
-  the corners are covered by static timing alone.
-- The chip bench now passes in the four-state simulator on the RTL and the
-  final netlist (three bench faults fixed, no RTL fault), and from random
-  starts 2 to 7 of the RTL once the BIST enable check waited for the first
-  reset ([runs/four_state_bench.rst](runs/four_state_bench.rst)); the
-  netlist runs used one start, and nothing checks the design before its
-  first reset.
+  whose bench rules refuse a bind
+  ([runs/bist_enable.rst](runs/bist_enable.rst), section 7).
+- The kit's extra DRC rules and the stricter antenna deck ran on release
+  1.0's GDS only; they were not run on the ECO layout.
 - The size is 19% over the requirement's estimate of 31,000 cells; three
   taps would come nearer but give nine SRAMs, so the design keeps four
   (runs/sizing.rst). The locked limit `cells = 62000` is twice that
@@ -112,33 +182,49 @@ Open:
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), by clock and interface |
 | `flow/` | Floorplan, pad ring, power grid, scan, placement and report scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | Sign-off configuration, locked limits, pending list |
+| `signoff/` | Sign-off configurations of release 1.0 (`racon.toml`) and of the 1.1 ECO (`racon_eco.toml`), locked limits, pending list |
+| `eco/` | Engineering changes on the released RTL and bench (`rtl_1_1.patch`, `bench_1_1.patch`) and the patched design's description for the sign-off (`design.json`); `eco.mk` applies, lays out, checks and signs them off |
 | `runs/` | Table of runs and run records |
-| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift), reports (timing by mode, IR map, pad table, detection cases of the reference model), pictures and the bench runner |
+| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift, the functional copy of a routed netlist for equivalence, the ECO's cone comparison), reports (timing by mode, IR map, pad table, detection cases of the reference model), SDF and timed-run scripts (`gate_delay.mk`), pictures and the bench runner |
 
 ## Use
 
 The test command is `make ci` (what `.ci/run` calls): the model's self-check,
-the sign-off groups lock, design, bench, coverage and mutants, the flow
-through global placement with its constraint, macro and supply checks, the
-floorplan target check, equivalence of the placed netlist with the RTL, and
-`signoff run --early` on the placed layout. The sign-off groups run beside
-the flow, on 12 and 3 cores. Each step writes its log to `build/ci/`, and the
-run ends with a table of step times. `make signoff` rebuilds the
-layout to GDS with seal ring and fill, runs the whole sign-off command and
-the own checks: the four-state bring-up, the scan shift through every chain
-of the final netlist, core clock skew at every corner, TopMetal2 spacing,
-density, each of those checks against a planted fault, and the floorplan
-targets, and the hand-off views with their checks (`make views`). `make
-release` runs the sign-off's release bars on that build. `make -f flow.mk drc-extra` and `make -f flow.mk antenna-strict`
-run the kit's extra DRC rules and the stricter antenna deck on the final
-GDS (about 70 and 36 minutes). Other targets: `make model`
-(rewrites `tests/cases/`), `make bench` (all bench runs), `make unit-bist`
-and `make unit-bist-planted` (the memory BIST enable check and its planted
-failure), `make bist-fault` and `make bist-fault-mutants` (memory faults on
-RTL and netlist, and against the sign-off's mutated design), `make synth`, `make place`, `make equivalence`. Build output goes
-to `build/`, which may be a link to a cache folder. A stage of the flow is
-redone when the content of its inputs changes.
+the sign-off groups lock, design, bench, coverage and mutants on release 1.0
+and on the patched design of release 1.1, the flow through global placement
+with its constraint, macro and supply checks, the floorplan target check,
+equivalence of the placed netlist with the RTL, and `signoff run --early` on
+the placed layout. The sign-off groups run beside the flow, on 12 and 3
+cores. Each step writes its log to `build/ci/`, and the run ends with a table
+of step times.
+
+`make signoff` rebuilds the release 1.0 layout to GDS with seal ring and
+fill. It then runs two lanes side by side. The first runs the whole sign-off
+command on release 1.0 and the own checks: the four-state bring-up, the scan
+shift through every chain of the final netlist, core clock skew at every
+corner, TopMetal2 spacing, density, each of those checks against a planted
+fault, the floorplan targets, and the proof of the final netlist against the
+RTL with its two planted faults. The second lays out the 1.1 ECO from the
+routed release database (`make eco-layout`), runs the whole sign-off command
+on it (`signoff/racon_eco.toml`), the same own checks (`make eco-checks`) and
+the proof of the ECO netlist (`make eco-equivalence`). The hand-off views of
+both layouts come last (`make views`, `make eco-views`). `make release` runs
+the sign-off's release bars on both configurations. `make -f flow.mk
+drc-extra` and `make -f flow.mk antenna-strict` run the kit's extra DRC rules
+and the stricter antenna deck on the final GDS (about 70 and 36 minutes).
+
+Other targets: `make model` (rewrites `tests/cases/`), `make bench` (all
+bench runs), `make unit-bist` and `make unit-bist-planted` (the memory BIST
+enable check and its planted failure), `make bist-fault` and `make
+bist-fault-mutants` (memory faults on RTL and netlist, and against the
+sign-off's mutated design), `make sdf` and `make gate-delay` (SDF of the
+final layout from sign-off's parasitics, and the timed runs of the final
+netlist at slow and fast, about two hours), `make early-detect` (detection
+enabled before the memory load, on the RTL and the final netlist), `make
+eco-sources`, `make eco-bench-check` (the 1.1 bench runs on the 1.0 and the
+patched RTL) and `make eco-function`, `make synth`, `make place`, `make
+equivalence`. Build output goes to `build/`, which may be a link to a cache
+folder. A stage of the flow is redone when the content of its inputs changes.
 
 The project needs the `signoff` command, the team tools named in
 [tools/README.rst](tools/README.rst), OpenROAD with the OpenROAD flow scripts
