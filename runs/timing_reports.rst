@@ -244,3 +244,35 @@ reports. Sign-off checked them on run 10, and they passed. The
 typical corner is timed with its extraction unscaled, as sign-off times
 it. The target was run on the copied layout of run 10 only, not on a fresh
 layout.
+
+7 Release 1.1
+=============
+
+``make -f flow.mk timing-reports FLOW_BUILD=build/eco`` ran the same reports
+on the ECO layout of run 13 (commit ``68003fc``), whose figures the
+whole sign-off of run 14 reproduced. Every check is met in every mode and
+corner, with no violating endpoint. ``func`` and ``bist`` agree again, so
+one table serves both.
+
+======  =========  ==========  ==========  =========
+Corner  Check      1.0 (ns)    1.1 (ns)    Endpoints
+======  =========  ==========  ==========  =========
+slow    setup      +0.4870     +0.4870     19,113
+slow    recovery   +1.2039     +0.9814     1,240
+slow    hold       +0.3587     +0.3626     18,757
+slow    removal    +0.9585     +0.9585     1,234
+typ     setup      +3.0311     +3.0311     19,113
+typ     recovery   +3.4239     +3.2935     1,240
+typ     hold       +0.2137     +0.2137     18,757
+typ     removal    +0.5585     +0.5545     1,234
+fast    hold       +0.1250     +0.1250     18,757
+fast    removal    +0.2796     +0.2768     1,234
+======  =========  ==========  ==========  =========
+
+In ``shift`` the worst setup slack is +9.3618 ns at slow and +12.7844 ns at
+typical, and the worst hold +0.3626, +0.2136 and +0.1250 ns at slow,
+typical and fast. The 23 new scan flops add 69 setup endpoints in ``shift``
+and 46 in the other modes. The worst recovery path at slow moved to
+``u_core.code_ram.u_collar.next_address[1]``, from the core reset's
+synchronizer, 0.222 ns below release 1.0 and still 0.98 ns above zero; the
+new detector flops lengthen the reset net that it shares.
