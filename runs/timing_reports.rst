@@ -274,5 +274,5 @@ typical, and the worst hold +0.3626, +0.2136 and +0.1250 ns at slow,
 typical and fast. The 23 new scan flops add 69 setup endpoints in ``shift``
 and 46 in the other modes. The worst recovery path at slow moved to
 ``u_core.code_ram.u_collar.next_address[1]``, from the core reset's
-synchronizer, 0.222 ns below release 1.0 and still 0.98 ns above zero; the
-new detector flops lengthen the reset net that it shares.
+synchronizer, 0.222 ns below release 1.0 and still 0.98 ns above zero. Its cause was not
+traced.
