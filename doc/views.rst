@@ -13,14 +13,18 @@ Faience-Racon hand-off views
 The hand-off views are built by ``make views`` from the final layout in
 ``build/flow/final``, the router's database and the parasitics of the
 sign-off run in ``build/signoff/racon``, into ``build/flow/views``.
-``make signoff`` runs the target as its last step, after the sign-off run.
+``make signoff`` runs the target after the sign-off run, with the ECO's views
+as its last step.
 Nothing in that folder is committed. The figures below come from the
 release 1.0 layout (run 11, the same DEF as run 10), with ``make views`` of
 commit 1621473 (run record of the timing models and parasitics of the
 views).
 
 The target takes its layout and its folders from make variables, so that
-another layout can build its views beside these. The table gives them with
+another layout can build its views beside these. ``make eco-views`` builds
+those of the release 1.1 ECO layout this way, from ``build/eco/final`` and
+the sign-off run in ``build/signoff/racon_eco``, into ``build/eco/views``,
+with the same checks and planted faults. The table gives the variables with
 their defaults.
 
 =================  ============================================  ============================================
