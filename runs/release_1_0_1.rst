@@ -34,7 +34,7 @@ and built the hand-off views. Synthesis gave the same netlist as release
    SIGNOFF PASS racon: 30 passed; not applicable: frozen, rebuilt, levels, faults
    === signoff-run passed
    ...
-   @STEPS@
+   signoff: 10 passed, 0 failed
 
 2 Results
 =========
@@ -53,11 +53,19 @@ check-faults                      pass, every layout check fails on its planted 
 floorplan-final                   pass, 45 floorplan targets met
 equivalence-final                 pass, EQUIVALENT, 2,893 compare points
 equivalence-final-fault           pass, the planted OR reported NOT-EQUIVALENT at its register
-equivalence-final-copy-fault      @COPYFAULT@
-views                             @VIEWS@
+equivalence-final-copy-fault      pass, the copy with another enable kept and the proof stopped on it
+views                             pass, every view written and held, models at most 1 ps optimistic
 ================================  ==================================================================
 
-@RELEASE@
+The run took 84 minutes. ``make release`` (``signoff run signoff/racon.toml
+--release``) then ran on the same build and ended as below in 27 minutes,
+with nothing open and the kit's extra rules left out as at every release of
+over 10,000 cells.
+
+.. code-block:: text
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS racon: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 3 Not run
 =========

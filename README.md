@@ -63,7 +63,9 @@ must load the memories before it enables detection is specified
 ([runs/early_detect.rst](runs/early_detect.rst)). `make signoff` on a clean
 checkout of that commit rebuilt the same netlist and DEF as release 1.0, byte
 for byte, ended `SIGNOFF PASS racon: 30 passed` and passed all ten own steps
-(`signoff: 10 passed, 0 failed`, 84 minutes). @RELEASE_101@ The run is run 12
+(`signoff: 10 passed, 0 failed`, 84 minutes), and `make release` on that
+build ended `SIGNOFF PASS racon: 30 passed` with nothing open (27 minutes).
+`signoff/pending` held no row of release 1.0. The run is run 12
 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
 
 ## Release 1.0
@@ -81,21 +83,21 @@ the same layout; those of release 1.1 come from run 14.
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
-| Retune latency | at most 160 core cycles | 99.4 cycles | @ECO_LAT@ cycles | bench `test=latency` | met |
-| Throughput | 50 MS/s | 50.00 MS/s | @ECO_THR@ MS/s | bench `test=virus` | met |
-| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | @ECO_SETUP@ ns | sign-off slack | met |
-| Hold, every mode and corner | no negative slack | +0.124 ns (fast) | @ECO_HOLD@ ns | sign-off slack | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | @ECO_IR@ at @ECO_POWER@ mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | @ECO_SKEW@ ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | bench `test=latency` | met |
+| Throughput | 50 MS/s | 50.00 MS/s | 50.00 MS/s | bench `test=virus` | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.494 ns | sign-off slack | met |
+| Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | sign-off slack | met |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.59 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.494 / 0.337 / 0.251 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
 | Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed | 56.0% routed | runs/outline.rst, sign-off placement | met at freeze |
-| DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | @ECO_DRC@ | sign-off drc, lvs | met |
+| DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs | met |
 | The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | not run | `make drc-extra`, `make antenna-strict` on run 10 | met on 1.0 |
 | Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker; sign-off's `equiv` open on 13 registers | `make equivalence-final`, `make eco-equivalence` | open on 1.1 |
 | Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | sign-off size, runs/sizing.rst | 19% over the estimate |
 
 Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
-@ECO_COV@ at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
-gate-level simulation 24 of 24 runs at 1.0 and @ECO_GATES@ at 1.1. CI
+98.0% and 98.0% at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
+gate-level simulation 24 of 24 runs at 1.0 and 24 of 24 at 1.1. CI
 (`.ci/run` on a clean clone with an empty home folder) passed all six steps in
 19.4 minutes on commit `3c1b30a`, with two whole sign-offs running beside it.
 
@@ -105,7 +107,7 @@ Hand-off, all built from the final layouts:
 |---|---|---|
 | Sealed and filled GDS | `build/flow/final/racon_top.gds`, ECO `build/eco/final/racon_top.gds` (`make signoff`) | 1.0 signed off; 1.1 open on `equiv` |
 | LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner (sign-off's extraction), SDC per mode | `build/flow/views/`, ECO `build/eco/views/` (`make views`, `make eco-views`, both in `make signoff`); [doc/views.rst](doc/views.rst) | held against their references; models at most 1 ps optimistic |
-| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at 1.0, @ECO_IR@ at 1.1 |
+| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at 1.0, 0.84% (10.11 mV) at 1.1 |
 | Timing reports of every mode and corner | `make timing-reports`, [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
 | BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass, zero-delay |
 | Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst) | latency, BIST and scan pass; the reset run fails on a listed miss |
