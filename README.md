@@ -42,10 +42,16 @@ synthesis builds that unchanged filter product another way than the release
 layout keeps it. Three attempts left it open (section 6 of the ECO record),
 and it stands in `signoff/pending` as a `tool:` row. The equivalence checker
 proves the whole ECO netlist equal to the patched RTL (`make
-eco-equivalence`, a step of `make signoff`), and every other check and own
-step passed. The release bars (`make release`) were not run on this commit,
+eco-equivalence`, a step of `make signoff`; run 13's build), and every other
+check and own step of the run passed. In run 14 that proof was still
+searching, within its budget, when this section was written, and the views
+of both layouts, which come after it, had not run yet; the run record says
+how it ended. The release bars (`make release`) were not run on this commit,
 since nothing may be open at a release. The run is run 14 of the
 [table of runs](runs/README.rst) ([runs/release_1_1.rst](runs/release_1_1.rst)).
+Later commits change documents and records only, and the width of one table
+in `tests/cases/README.rst`; no script, constraint, patch or configuration
+changed.
 
 ## Release 1.0.1
 
