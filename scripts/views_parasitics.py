@@ -45,11 +45,19 @@ try:
     top = report["top"]
 except (ValueError, KeyError) as error:
     fail(f"{report_path} unparsed ({error})")
+# A configuration with a frozen start also names the start's DEF, so the
+# layout is the input of the same path, or the only one of its kind.
 for suffix, path in ((".def", arguments.def_file), (".gds", arguments.gds)):
     recorded = {name: value for name, value in inputs.items() if name.endswith(suffix)}
-    if len(recorded) != 1:
-        fail(f"{report_path} names {len(recorded)} {suffix} inputs, not one")
-    (name, value), = recorded.items()
+    if not recorded:
+        fail(f"{report_path} names no {suffix} input")
+    same = [(name, value) for name, value in recorded.items() if os.path.normpath(name) == os.path.normpath(path)]
+    if same:
+        (name, value), = same
+    elif len(recorded) == 1:
+        (name, value), = recorded.items()
+    else:
+        fail(f"{path} is not the {suffix[1:].upper()} that sign-off read ({', '.join(sorted(recorded))})")
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     if digest(path) != value:
