@@ -34,7 +34,7 @@ run read.
 11 3721591  GDS, release            +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0: clean make signoff and release bars pass; same DEF as run 10 (release_1)
 12 1349f92  GDS, release            +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0.1: clean make signoff with the final netlist's proof and sign-off's parasitics in the views; same DEF as run 10 (release_1_0_1)
 13 68003fc  ECO GDS, sign-off       +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1 ECO on run 11's database: 255 cells added, 87 removed, 674 nets rerouted; SIGNOFF OPEN on equiv, recorded (eco_1_1)
-14 f35e254  GDS and ECO, sign-off   +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1: clean make signoff of both layouts; 1.0 SIGNOFF PASS, ECO SIGNOFF OPEN on equiv; same DEFs as runs 11 and 13 (release_1_1)
+14 f35e254  GDS and ECO, sign-off   +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1: clean make signoff of both layouts; 1.0 SIGNOFF PASS, ECO SIGNOFF OPEN on equiv; eco-views failed, fixed in d24e7a9 (release_1_1)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records

@@ -10,7 +10,9 @@ Run record: release 1.1
 1 Build
 =======
 
-Release 1.1 is commit ``f35e254``. It holds release 1.0.1 unchanged and adds
+Release 1.1 is commit ``d24e7a9``, and its clean run was of commit
+``f35e254``, which differs from it in the views script alone (section 4).
+It holds release 1.0.1 unchanged and adds
 the ECO of the width-limit rule: the patches in ``eco/``, the ECO stage on
 the routed release database (``eco.mk``, ``flow/eco/eco_layout.tcl``), its
 sign-off configuration ``signoff/racon_eco.toml`` with its record in
@@ -35,7 +37,10 @@ layout is that of release 1.0 (``c57c1474...``).
    === eco-signoff-run passed
    eco-checks: 5 passed, 0 failed
    === eco-checks passed
-   === eco-equivalence
+   === eco-equivalence passed
+   === views passed
+   === eco-views FAILED
+   signoff: 14 passed, 1 failed
 
 2 Release 1.0
 =============
@@ -77,16 +82,36 @@ of 0.494, 0.337 and 0.251 ns, TopMetal2 spacing and density with the
 planted faults, and the floorplan targets at 56.0% utilization.
 
 The proof of the ECO netlist against the patched RTL (``make
-eco-equivalence``) started at the end of the ECO lane. In run 13's build the
-same job ended ``EQUIVALENT (exit 0)`` after about 28 minutes of search,
-beside two whole sign-offs. In this run it was still searching after 36
-minutes of its 60-minute budget when this record was written, and the views
-of both layouts, which ``make signoff`` builds after both lanes, had not
-run yet. The record is completed below when the run ends.
+eco-equivalence``) ended ``EQUIVALENT (exit 0)`` after 42 minutes of its
+60-minute budget, against about 28 minutes in run 13's build.
+
+4 Views and the end of the run
+==============================
+
+The views of release 1.0 were built and held as in release 1.0.1. Those of
+the ECO failed before any view was written: the ECO's sign-off report names
+two DEF inputs, the ECO layout and the release layout that its ``[frozen]``
+table starts from, and the script that ties the handed-off SPEF to the
+layout that sign-off read accepted one DEF only.
+
+.. code-block:: text
+
+   views_parasitics: FAIL build/signoff/racon_eco/report.json names 2 .def inputs, not one
+   === eco-views FAILED
+   signoff: 14 passed, 1 failed
+
+``make signoff`` therefore ended with one failed step after 133 minutes. Commit
+``d24e7a9`` lets the script take the layout's DEF by its path where sign-off
+names more than one, and keeps its failure on any other DEF.``make
+eco-views`` of that commit then ran on the same build and passed in 35
+seconds: every view was written and held, the planted faults failed, and
+the ECO's models lay within -0.394 to +0.000004 ns of derated flat timing at
+slow (-0.250 and -0.168 ns at worst at typical and fast), as release 1.0's do.
+No clean ``make signoff`` of that commit was run.
 
 
 
-4 Not run
+5 Not run
 =========
 
 ``make release`` was not run on this commit. The ECO configuration cannot

@@ -33,25 +33,25 @@ cell locked, reroutes only the touched nets, and seals and fills the result.
 table whose start is the release layout, and goals on the size of the change
 ([runs/eco_1_1.rst](runs/eco_1_1.rst), [runs/eco_bench.rst](runs/eco_bench.rst)).
 
-Release 1.1 is commit `f35e254` and **is not signed off**. `make signoff` on
-a clean checkout of that commit rebuilt both layouts, ended `SIGNOFF PASS` for
-release 1.0 and `SIGNOFF OPEN` for the ECO, whose one open item is sign-off's
-`equiv` check: it leaves 13 of 8,456 registers undecided
+Release 1.1 is commit `d24e7a9` and **is not signed off**. `make signoff` on
+a clean checkout of commit `f35e254` rebuilt both layouts (run 14, 133
+minutes), ended `SIGNOFF PASS racon: 30 passed` for release 1.0 and
+`SIGNOFF OPEN racon_eco: 30 passed; open: equiv` for the ECO, and passed 14
+of its 15 steps. The one open item of the ECO's sign-off is its `equiv`
+check: it leaves 13 of 8,456 registers undecided
 (`u_core.u_filter.product_im[3][8]` to `[20]`), because the patched
 synthesis builds that unchanged filter product another way than the release
 layout keeps it. Three attempts left it open (section 6 of the ECO record),
 and it stands in `signoff/pending` as a `tool:` row. The equivalence checker
-proves the whole ECO netlist equal to the patched RTL (`make
-eco-equivalence`, a step of `make signoff`; run 13's build), and every other
-check and own step of the run passed. In run 14 that proof was still
-searching, within its budget, when this section was written, and the views
-of both layouts, which come after it, had not run yet; the run record says
-how it ended. The release bars (`make release`) were not run on this commit,
-since nothing may be open at a release. The run is run 14 of the
-[table of runs](runs/README.rst) ([runs/release_1_1.rst](runs/release_1_1.rst)).
-Later commits change documents and records only, and the width of one table
-in `tests/cases/README.rst`; no script, constraint, patch or configuration
-changed.
+proves the whole ECO netlist equal to the patched RTL in the same run (`make
+eco-equivalence`, `EQUIVALENT`). The failed step was `eco-views`: the script
+that ties the SPEF views to sign-off's layout accepted one DEF, and the ECO's
+report also names the release DEF that its `[frozen]` table starts from.
+Commit `d24e7a9` fixes that script, and `make eco-views` then passed on run
+14's build; no clean `make signoff` of `d24e7a9` was run. The release bars
+(`make release`) were not run, since nothing may be open at a release
+([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change
+documents and records only.
 
 ## Release 1.0.1
 
@@ -130,6 +130,10 @@ Hand-off, all built from the final layouts:
   same 13 registers open. The equivalence checker proves the ECO netlist
   equal to the patched RTL, which stands in ([runs/eco_1_1.rst](runs/eco_1_1.rst),
   section 6).
+- No clean `make signoff` was run on the release 1.1 commit `d24e7a9`; run 14
+  was of `f35e254`, whose ECO views failed on a views script that commit
+  `d24e7a9` fixes, and `make eco-views` passed on run 14's build after the
+  fix ([runs/release_1_1.rst](runs/release_1_1.rst), section 4).
 - The timed reset run shows `coef_ram` accessed while its address pins move
   at the first core edge after `core_rst_n` falls, at both corners. The
   memory must keep its contents through a core reset, so a word can be lost.
