@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import fnmatch
 import hashlib
 import itertools
 import os
@@ -267,11 +268,15 @@ class Patch:
     # already exists in the old netlist is taken from the layout at the old
     # driver's pin, where the layout still has that cell; other cells are
     # added under new names.
-    def __init__(self, new, new_signatures, old, old_signatures, layout_names, prefix):
+    def __init__(self, new, new_signatures, old, old_signatures, layout_names, prefix,
+                 new_simulation=None, layout_simulation=None):
         self.new = new
         self.new_signatures = new_signatures
         self.layout_names = layout_names
         self.prefix = prefix
+        self.new_simulation = new_simulation
+        self.layout_simulation = layout_simulation
+        self.rejected = []
         self.cells = []
         self.memo = {}
         self.old_driver = {}
@@ -299,7 +304,7 @@ class Patch:
             result = self.tie(signature[6:])
         elif signature == "open":
             raise TraceError("new netlist: net %s has no driver" % net)
-        elif signature in self.old_driver:
+        elif signature in self.old_driver and self.same_in_layout(net, *self.old_driver[signature][:2]):
             instance, pin, _ = self.old_driver[signature]
             result = {"instance": instance.name.lstrip("\\"), "pin": pin}
         else:
@@ -317,6 +322,26 @@ class Patch:
             return result
         self.memo[net] = result
         return result
+
+    # Timing repair of the release may have rebuilt logic under the old
+    # names: an inverter pair that changed places keeps both names, and the
+    # net at the old driver's pin then carries the complement. A cell of the
+    # layout is taken only where its pin gives the same random words as the
+    # new net; otherwise the cell is added anew.
+    def same_in_layout(self, net, instance, pin):
+        if self.layout_simulation is None:
+            return True
+        layout = self.layout_simulation.design
+        cell = layout.by_name.get(instance.name.lstrip("\\"))
+        if cell is None:
+            return False
+        layout_net = dict(layout.bits(cell)).get(pin)
+        if layout_net is None:
+            return False
+        if self.layout_simulation.of(layout_net) == self.new_simulation.of(net):
+            return True
+        self.rejected.append("%s/%s" % (instance.name.lstrip("\\"), pin))
+        return False
 
     def tie(self, level):
         name = "%s_%d" % (self.prefix, len(self.cells))
@@ -365,6 +390,8 @@ def main():
     parser.add_argument("--patch", help="patch for the layout, as a Tcl script")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--take", nargs="*", default=[],
+                        help="registers whose restructured cones are brought in from the new netlist too")
     options = parser.parse_args()
 
     cells = {}
@@ -396,12 +423,30 @@ def main():
             continue
         changed[key].append(pin)
     restructured -= set(changed)
+
+    # Registers named by --take whose cones differ in structure only are
+    # rebuilt from the new netlist as well, so that the layout holds the
+    # new netlist's own form of them.
+    taken = []
+    for key in sorted(restructured):
+        if key in new.registers and any(fnmatch.fnmatchcase(key, pattern) for pattern in options.take):
+            instance = new.registers[key]
+            for pin, net in new.bits(instance):
+                if pin != "CLK" and not new.is_output(instance.cell, pin):
+                    changed[key].append(pin)
+            taken.append(key)
+    restructured -= set(taken)
+    unmatched = [pattern for pattern in options.take
+                 if not any(fnmatch.fnmatchcase(key, pattern) for key in taken)]
+    if unmatched:
+        print("eco_cones: FAIL, --take %s matches no restructured register" % " ".join(unmatched))
+        return 2
     added = sorted(set(new.registers) - set(old.registers))
     removed = sorted(set(old.registers) - set(new.registers))
     for key in list(changed):
         if key in added:
             del changed[key]
-    changed_registers = sorted(key for key in changed if key in new.registers)
+    changed_registers = sorted(key for key in changed if key in new.registers and key not in taken)
     changed_other = sorted(key for key in changed if key not in new.registers)
 
     with open(options.report, "w") as handle:
@@ -412,6 +457,7 @@ def main():
                      % (len(changed_registers), len(added), len(removed)))
         handle.write("other_inputs       %d\n" % len(changed_other))
         handle.write("restructured       %d\n" % len(restructured))
+        handle.write("taken              %d\n" % len(taken))
         handle.write("patterns           %d\n" % options.patterns)
         for title, names in (("changed", changed_registers), ("added", added), ("removed", removed)):
             for name in names:
@@ -421,6 +467,8 @@ def main():
             handle.write("%-8s %s %s\n" % ("input", name, " ".join(changed[name])))
         for name in sorted(restructured):
             handle.write("%-8s %s\n" % ("same", name))
+        for name in taken:
+            handle.write("%-8s %s\n" % ("taken", name))
     print("eco_cones: %d registers changed, %d added, %d removed, %d other cells with changed inputs"
           % (len(changed_registers), len(added), len(removed), len(changed_other)))
     print("eco_cones: %d cones differ in structure only, equal on %d random patterns"
@@ -436,7 +484,14 @@ def main():
         print("eco_cones: FAIL, %d registers of the old netlist are not in the layout, such as %s"
               % (len(missing), missing[0]))
         return 2
-    patch = Patch(new, new_signatures, old, old_signatures, layout_names, options.prefix)
+    try:
+        layout = Design(options.layout, cells)
+    except TraceError as error:
+        print("eco_cones: FAIL, %s" % error)
+        return 2
+    layout_simulation = Simulation(Signatures(layout), options.patterns)
+    patch = Patch(new, new_signatures, old, old_signatures, layout_names, options.prefix,
+                  new_simulation, layout_simulation)
     rewires = []
     for key in sorted(changed):
         instance = new.registers[key] if key in new.registers else new.by_name[key]
@@ -487,6 +542,8 @@ def main():
         handle.write("set eco_patch %s\n" % tcl(content))
     print("eco_cones: patch of %d new cells, %d new registers, %d rewired inputs, %d registers removed"
           % (len(patch.cells), len(registers), len(rewires), len(removed)))
+    print("eco_cones: %d old drivers not taken, since the layout's cell gives other words: %s"
+          % (len(patch.rejected), " ".join(sorted(set(patch.rejected))) or "none"))
     return 0
 
 
