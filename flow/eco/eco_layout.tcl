@@ -92,6 +92,12 @@ proc cells_changed {before} {
   return [list $added $moved $resized $removed]
 }
 
+# Release cells that stand elsewhere than in the start, after a step
+proc report_moved {label} {
+  lassign [cells_changed $::start] added moved resized removed
+  puts "eco_layout: $label, [llength $moved] release cells moved, [llength $resized] resized"
+}
+
 # Wires of the touched nets are removed and routed again in one incremental
 # session, then antennas are repaired as the flow does.
 proc route_touched {before label} {
@@ -105,7 +111,11 @@ proc route_touched {before label} {
   detailed_route {*}$::route_args
   set rounds 0
   while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    # Diodes go into free sites; placed cells are locked, so that none of
+    # them is pushed aside to make room.
+    set locked [lock_others {}]
     repair_antennas
+    foreach inst $locked { $inst setPlacementStatus PLACED }
     detailed_route {*}$::route_args
     incr rounds
   }
@@ -147,6 +157,9 @@ proc extract_and_time {spef label} {
   set fanout [sta::max_fanout_violation_count]
   puts [format "eco_layout: %s, worst setup %.3f ns, worst hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
     $label $setup $hold $slew $cap $fanout]
+  if { $setup < 0 } {
+    report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3
+  }
   return [list $setup $hold [expr { $slew + $cap + $fanout }]]
 }
 
@@ -326,6 +339,7 @@ proc sweepable {inst} {
 }
 
 set swept {}
+set swept_places {}
 set queue $dropped_nets
 while { [llength $queue] } {
   set net [lindex $queue 0]
@@ -357,6 +371,7 @@ while { [llength $queue] } {
     }
   }
   lappend swept [$driver getName]
+  lappend swept_places [$driver getLocation]
   set outputs {}
   foreach iterm [$driver getITerms] {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { lappend outputs [$iterm getNet] }
@@ -364,6 +379,13 @@ while { [llength $queue] } {
   odb::dbInst_destroy $driver
   foreach output $outputs { odb::dbNet_destroy $output }
   lappend queue {*}$inputs
+}
+if { [llength $swept_places] } {
+  set sx 0
+  set sy 0
+  foreach place $swept_places { incr sx [lindex $place 0]; incr sy [lindex $place 1] }
+  puts [format "eco_layout: removed cells stood about (%.1f, %.1f) um" \
+    [expr { $sx / double([llength $swept_places]) / $dbu }] [expr { $sy / double([llength $swept_places]) / $dbu }]]
 }
 puts "eco_layout: [llength [dict get $patch cells]] cells and [llength $new_registers] registers added,\
   [llength [dict get $patch rewires]] inputs rewired, [llength [dict get $patch removed]] registers and\
@@ -377,13 +399,13 @@ global_connect
 # A new cell starts at the mean place of the placed cells on its nets, and
 # cells placed so far count in the next round. Clock and scan enable nets
 # are left out, since their pins lie all over the core.
-proc neighbours_place {inst placed} {
+proc neighbours_place {inst placed {limit 24}} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } continue
-    if { [llength [$net getITerms]] > 24 } continue
+    if { [llength [$net getITerms]] > $limit } continue
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if { $cell eq $inst } continue
@@ -411,7 +433,64 @@ for { set round 0 } { $round < 50 && [llength $waiting] } { incr round } {
   }
   set waiting $later
 }
-if { [llength $waiting] } { error "eco_layout: [llength $waiting] new cells have no placed neighbour" }
+# A cell whose every net is wide, such as a tie cell of many loads, takes
+# the mean of all its nets.
+foreach inst $waiting {
+  set where [neighbours_place $inst $placed 1000000]
+  if { $where eq "" } { error "eco_layout: new cell [$inst getName] has no placed neighbour" }
+  $inst setLocation {*}$where
+  $inst setPlacementStatus PLACED
+  dict set placed [$inst getName] 1
+}
+
+# The first places are then refined together: each new cell goes to the
+# mean place of the pins on its nets, new cells at their last place, until
+# the moves settle. This is the quadratic placement of the new cells with
+# the unchanged cells held, so that a new cone lies between its fixed
+# inputs and loads rather than where its first cells happened to fall.
+proc quadratic_place {cells rounds} {
+  set neighbours {}
+  foreach inst $cells {
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" } continue
+      if { [llength [$net getITerms]] > 24 } continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if { $cell ne $inst && [$cell getPlacementStatus] ne "NONE" } { lappend list $cell }
+      }
+    }
+    dict set neighbours $inst $list
+  }
+  for { set round 0 } { $round < $rounds } { incr round } {
+    set places {}
+    set moved 0
+    dict for {inst list} $neighbours {
+      if { ![llength $list] } continue
+      set sx 0
+      set sy 0
+      foreach cell $list {
+        lassign [$cell getLocation] x y
+        incr sx $x
+        incr sy $y
+      }
+      dict set places $inst [list [expr { round($sx / double([llength $list])) }] \
+                                  [expr { round($sy / double([llength $list])) }]]
+    }
+    dict for {inst where} $places {
+      lassign [$inst getLocation] x y
+      lassign $where nx ny
+      set moved [expr { max($moved, abs($nx - $x) + abs($ny - $y)) }]
+      $inst setLocation $nx $ny
+    }
+    if { $moved < 2 * [[ord::get_db_block] getDefUnits] } break
+  }
+  puts [format "eco_layout: quadratic placement of %d cells, %d rounds, last move %.1f um" \
+    [llength $cells] $round [expr { $moved / double([[ord::get_db_block] getDefUnits]) }]]
+}
+
+quadratic_place $new_cells 200
 
 # Every other cell is locked while the new ones are legalized, so that only
 # they move.
@@ -433,8 +512,17 @@ proc legalize_new {new_names} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
 
+# The global placer then spreads the new cells from those places over the
+# free sites about them, with every other cell locked.
+proc spread_new {new_names} {
+  set locked [lock_others $new_names]
+  global_placement -incremental -density $::env(PLACE_DENSITY)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+spread_new $placed
 legalize_new $placed
 check_placement
+report_moved "new cells legalized"
 
 # ----------------------------------------------------------------------------
 # Clock, reset and scan of the new registers
@@ -527,27 +615,60 @@ global_connect
 # ----------------------------------------------------------------------------
 
 set routed [route_touched $after_fill "the change"]
+report_moved "change routed"
 
 lassign [extract_and_time $spef "after routing the change"] setup hold limits
-set before_repair [snapshot]
 set repaired {}
-# Repair
-if { $setup < $::env(RACON_SETUP_MARGIN) || $hold < $::env(RACON_HOLD_MARGIN) || $limits > $release_limits } {
+# Repair, in rounds of repair, legalization, routing and extraction while
+# the change misses the flow's margins and the last round gained. Release
+# cells are held by dont_touch and locked in place, so that repair sizes,
+# buffers and moves only what the ECO added; the count of release cells
+# that moved is printed after each step. Repair may spend more area on the
+# change than the flow's default trade allows, since the change is small
+# against the die.
+proc release_dont_touch {cells value} {
+  set block [ord::get_db_block]
+  dict for {name entry} $cells {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [[$inst getMaster] isFiller] } continue
+    $inst setDoNotTouch $value
+    if { $value && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend ::release_locked $inst
+    }
+  }
+  if { !$value } {
+    foreach inst $::release_locked { $inst setPlacementStatus PLACED }
+    set ::release_locked {}
+  }
+}
+set release_locked {}
+
+set_opt_config -area_per_period 20
+for { set round 1 } { $round <= 3 } { incr round } {
+  if { $setup >= $::env(RACON_SETUP_MARGIN) && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
+  set before_repair [snapshot]
+  set last_setup $setup
+  release_dont_touch [lindex $start 0] 1
   global_route -start_incremental
-  if { $limits > $release_limits } { repair_design }
+  if { $limits > $release_limits } { repair_design; report_moved "repair_design" }
   if { $setup < $::env(RACON_SETUP_MARGIN) } {
-    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves -verbose
+    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -verbose
   }
   if { $hold < $::env(RACON_HOLD_MARGIN) } {
     repair_timing -hold -hold_margin $::env(RACON_HOLD_MARGIN) -setup_margin $::env(RACON_SETUP_MARGIN) \
       -hold_missed_only -skip_cell_moves -verbose
   }
+  release_dont_touch [lindex $start 0] 0
+  report_moved "repair_timing"
   lassign [cells_changed $before_repair] added moved resized removed
   set free {}
   foreach name [concat $added $resized] { dict set free $name 1 }
   legalize_new $free
-  set repaired [route_touched $before_repair "the repair"]
-  lassign [extract_and_time $spef "after the repair"] setup hold limits
+  report_moved "repair legalized"
+  lappend repaired {*}[route_touched $before_repair "repair round $round"]
+  lassign [extract_and_time $spef "after repair round $round"] setup hold limits
+  if { $setup <= $last_setup && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
 }
 
 # ----------------------------------------------------------------------------
