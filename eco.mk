@@ -84,11 +84,18 @@ ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOU
 
 .PHONY: eco-synth eco-cones-fault eco-layout eco-route eco-final eco-checks
 
+# Registers whose cones the patched synthesis only restructured, brought in
+# all the same because sign-off's equivalence proof needs that synthesis's
+# own form of them: against the release's form of the filter product
+# product_im[3] it left 13 of its bits undecided (runs/eco_1_1.rst,
+# section 6). The pattern is fnmatch's, where [[] is a bracket.
+ECO_TAKE ?= u_core.u_filter.product_im[[]3]*
+
 eco-synth: eco-sources eco-cones-fault
 	$(MAKE) --no-print-directory -f flow.mk $(ECO_SYNTH_NETLIST)
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_SYNTH_NETLIST) \
 	  --layout $(ECO_RELEASE_BUILD)/final/racon_top.v --liberty $(ECO_LIBERTY) \
-	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl
+	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
 
 # The comparison must find changed registers in the release netlist
 # with a single gate changed (a NAND made a NOR), and none in
@@ -107,11 +114,28 @@ eco-cones-fault:
 	if grep -q '^registers_changed  0$$' $(ECO_FAULT_DIR)/planted.txt; then \
 	  echo "eco-cones-fault: a changed gate was not found"; exit 1; fi
 
+# The exceptions of the frozen check follow from the layout's list of cells
+# added and removed. They are written again after the ECO route and must
+# equal the committed fragment that the ECO configuration includes; a copy
+# with one name left out must not.
+ECO_FROZEN = signoff/racon_eco_frozen.toml
+
 # The start is the release's 6_final.odb, the database whose DEF and GDS
 # were signed off.
 eco-layout: eco-synth
 	$(ECO_MAKE) eco-route
+	$(MAKE) --no-print-directory eco-frozen
 	$(ECO_MAKE) eco-final
+
+.PHONY: eco-frozen
+eco-frozen:
+	python3 scripts/eco_frozen.py --report $(ECO_BUILD)/eco_layout.txt --out $(ECO_BUILD)/frozen.toml
+	sed '/^  "/{x;s/^/x/;/^x$$/{x;d};x}' $(ECO_FROZEN) > $(ECO_BUILD)/frozen_planted.toml
+	if cmp -s $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/frozen_planted.toml; then \
+	  echo "eco-frozen: a fragment with one name left out compared equal"; exit 1; fi
+	cmp $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) || { diff $(ECO_BUILD)/frozen.toml $(ECO_FROZEN) | head -20; \
+	  echo "eco-frozen: $(ECO_FROZEN) differs from the layout's; write it again with scripts/eco_frozen.py"; exit 1; }
+	echo "eco-frozen: $(ECO_FROZEN) equals the layout's list"
 
 eco-route eco-final: ECO_GUARD = test "$(abspath $(FLOW_BUILD))" = "$(abspath $(ECO_BUILD))" || \
 	  { echo "$@ runs only from eco-layout, in the ECO build folder"; exit 1; }

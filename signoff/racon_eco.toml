@@ -3,7 +3,7 @@
 # Sign-off configuration of the release 1.1 ECO layout
 # ============================================================================
 
-include = "signoff/racon.limits.toml"
+include = ["signoff/racon.limits.toml", "signoff/racon_eco_frozen.toml"]
 design  = "eco/design.json"
 patience = 4
 
@@ -294,34 +294,23 @@ start = "build/flow/final/racon_top.def"
 keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The new registers join the clock tree at existing leaves, and the dead
-# cells of the replaced cones are removed. The list is the one that the
-# ECO script writes to build/eco/eco_layout.txt.
-except = ["u_core.u_detector.limit_*", "u_core.u_detector.run_limit*",
-          "_34977_", "_34979_", "_34981_", "_34982_", "_34986_", "_34987_", "_34988_", "_34989_",
-          "_34990_", "_34995_", "_34996_", "_34997_", "_34998_", "_34999_", "_35000_", "_35001_",
-          "_35002_", "_35003_", "_35006_", "_35007_", "_35008_", "_35009_", "_35010_", "_35011_",
-          "_35082_", "_35083_", "_35084_", "_35085_", "_35086_", "_35087_", "_35088_", "_35089_",
-          "_35090_", "_35091_", "_35117_", "_35118_", "_35119_", "_35120_", "_35122_", "_35123_",
-          "_35124_", "_35125_", "_35127_", "_35128_", "_35129_", "_35130_", "_35131_", "_35132_",
-          "_35133_", "_35134_", "_35137_", "_35138_", "_35139_", "_35140_", "_35141_", "_35142_",
-          "_35143_", "_35144_", "_35145_", "_35146_", "_35148_", "_35149_", "_35150_", "_35151_",
-          "_35152_", "_35153_", "_35154_", "_35155_", "_35156_", "_35157_", "_35158_", "_35159_",
-          "_56910_", "_56911_", "_56914_", "_56915_", "_56946_", "_57117_", "_57132_", "_57133_",
-          "_57153_", "fanout17292", "rebuffer13691", "rebuffer13698", "rebuffer13811", "rebuffer13812", "rebuffer17044",
-         ]
-reason = "release 1.1 ECO: 23 new registers of the group stage join the clock tree, and the 87 cells that fed only the replaced cones are removed"
+# cells of the replaced cones are removed. Their names are listed under
+# except in signoff/racon_eco_frozen.toml, which scripts/eco_frozen.py
+# writes from the ECO script's list (build/eco/eco_layout.txt) and make
+# eco-layout compares with the layout that it built.
+reason = "release 1.1 ECO: 23 new registers of the group stage join the clock tree, and the cells that fed only the replaced cones (the changed detector cones and the filter product product_im[3], taken in the patched synthesis's form) are removed"
 
-# Bounds from the patch, whose cones hold 227 cells with 23 new registers
+# Bounds from the patch, whose cones hold 788 cells with 23 new registers
 # (build/eco/patch.tcl): repair may add half as many again, no more cells
 # may go than come, a cell may be resized for each new register, and each
 # new cell reroutes about three nets. No release cell moves.
 [[goal]]
 figure = "cells_added"
-max = 340
+max = 1216
 
 [[goal]]
 figure = "cells_removed"
-max = 227
+max = 811
 
 [[goal]]
 figure = "cells_resized"
@@ -333,4 +322,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 700
+max = 2433
