@@ -181,6 +181,16 @@ eco-checks:
 	echo "eco-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The kit's extra DRC rules and the stricter antenna deck on the ECO's GDS,
+# outside make signoff as for the release (about 70 and 36 minutes)
+.PHONY: eco-drc-extra eco-antenna-strict
+
+eco-drc-extra:
+	$(ECO_MAKE) -f flow.mk drc-extra DRC_EXTRA_SOURCE=$(ECO_SIGNOFF_CONFIG) DRC_EXTRA_OUT=$(SIGNOFF_OUT)/drc_extra_eco
+
+eco-antenna-strict:
+	$(ECO_MAKE) -f flow.mk antenna-strict
+
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO layout
 # ----------------------------------------------------------------------------

@@ -294,12 +294,15 @@ antenna-strict:
 # The kit's extra DRC rules, which the sign-off leaves out above 10,000
 # cells even at a release, run by the sign-off's own drc check from a copy
 # of the configuration that turns them on.
-DRC_EXTRA_CONFIG = $(FLOW_BUILD)/racon_drc_extra.toml
+# DRC_EXTRA_SOURCE names the configuration to copy, the ECO's for its layout.
+DRC_EXTRA_CONFIG  = $(FLOW_BUILD)/racon_drc_extra.toml
+DRC_EXTRA_SOURCE ?= signoff/racon.toml
+DRC_EXTRA_OUT    ?= build/signoff/drc_extra
 
 drc-extra:
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/racon.toml > $(DRC_EXTRA_CONFIG)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_SOURCE) > $(DRC_EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
-	signoff run $(DRC_EXTRA_CONFIG) --only drc --out build/signoff/drc_extra
+	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(DRC_EXTRA_OUT)
 
 # Slack of the memory BIST enable checks at the slow corner, one report a mode
 bist-enable-report:
