@@ -26,7 +26,8 @@ step, which the ECO repeats after its own routing.
 ========
 
 ``make eco-layout`` runs the steps below. The figures are those of the run
-on commit ``68003fc`` with the patch of commit ``ef34230``.
+on commit ``0803833`` (run 15, section 7), whose ECO stage gave the same
+DEF as the trial build that preceded it.
 
 1. The patched copy of ``rtl/`` is synthesized with the release's script,
    libraries, register policy and 4 threads (``make eco-synth``, 5 s).
@@ -35,23 +36,45 @@ on commit ``68003fc`` with the patch of commit ``ef34230``.
    ports, memory and pad outputs and constants (9 s). Cones whose
    structure differs are then simulated on 4,096 random patterns with
    equal leaves, and only a difference on some pattern marks a cone as
-   changed.
-3. ``flow/eco/eco_layout.tcl`` reads the release database, removes the
-   fillers, adds the changed cones from the new netlist, takes every
-   sub-cone whose structure already exists from the release cell that
-   drives it, rewires the changed inputs and sweeps the cells left without
-   a load. New flops are scan flops. Each takes the nearest clock leaf with
-   fewer than eight pins among the registers of its clock and reset in the
-   new netlist, and joins the shortest scan chain after the nearest of
-   those registers there. New cells are placed at the mean place of their
-   neighbours and legalized with every other cell locked. Only the nets
-   whose pins changed lose their wires and are routed again in one
-   incremental session. The layout is extracted before and after, and
-   repair runs only where the change missed the flow's margins or added
-   limit violations (30 s in all).
-4. The stock final report, the GDS merge, the seal ring and the fill run as
-   for release 1.0 (``make -f flow.mk final-files``, 13 minutes, of which
-   the fill took 12.5).
+   changed. The registers named by ``ECO_TAKE`` in ``eco.mk``, the 24 bits
+   of the filter product ``u_core.u_filter.product_im[3]``, are taken as
+   well although their function is unchanged, because sign-off's
+   equivalence check cannot decide them against the release's form of
+   that product (section 6).
+3. The patch rebuilds each changed input from the new netlist. A sub-cone
+   whose structure already exists in the release synthesis is taken from
+   the release cell that drives it, but only where the routed release
+   netlist gives the same random words at that cell's pin as the new net:
+   the release's timing repair swapped inverter pairs under their old
+   names, and five such cells would have given the complement (section 6).
+4. ``flow/eco/eco_layout.tcl`` reads the release database, removes the
+   fillers, adds the patch's cells, rewires the changed inputs and sweeps
+   the cells left without a load. New flops are scan flops. Each takes the
+   nearest clock leaf with fewer than eight pins among the registers of
+   its clock and reset in the new netlist, and joins the shortest scan
+   chain after the nearest of those registers there.
+5. New cells start at the mean place of their placed neighbours, are
+   refined by rounds of the same mean with every new cell at its last
+   place until no cell moves by 2 um (51 rounds), are spread by an
+   incremental global placement with every release cell locked, and are
+   legalized with every release cell locked. Only the nets whose pins
+   changed lose their wires and are routed again in one incremental
+   session.
+6. The layout is extracted before and after. Where the change misses the
+   flow's margins or adds limit violations, repair runs in rounds of
+   repair, legalization, routing and extraction, with every release cell
+   held by dont_touch and locked in place, so that only the ECO's cells are
+   sized, buffered or moved. Antenna diodes go into free sites with every
+   placed cell locked. The script prints the count of moved release cells
+   after each step; it was zero after each.
+7. ``scripts/eco_frozen.py`` writes the exceptions of sign-off's frozen
+   check (the new registers and the removed cells) from the script's list,
+   and make compares them with the committed fragment
+   ``signoff/racon_eco_frozen.toml``; a copy with one name left out must
+   differ (``make eco-frozen``).
+8. The stock final report, the GDS merge, the seal ring and the fill run as
+   for release 1.0 (``make -f flow.mk final-files``, about 13 minutes, most
+   of it the fill).
 
 3 Changed registers
 ===================
@@ -59,8 +82,10 @@ on commit ``68003fc`` with the patch of commit ``ef34230``.
 The comparison found the 33 registers below changed and 23 new ones, all in
 ``u_core.u_detector``. No register was removed, and no memory or pad input
 changed. In 2,999 further cones the structure differed but every pattern
-agreed. Those cones stay as laid out, and the equivalence check of the
-final netlist against the patched synthesis is what proves them.
+agreed. The 24 bits of ``u_core.u_filter.product_im[3]`` among them are
+taken from the new netlist (section 2, step 2); the other 2,975 stay as
+laid out, and the equivalence check of the final netlist against the
+patched synthesis is what proves them.
 
 The changed registers, with their next-state input, are listed in the table.
 
@@ -89,118 +114,136 @@ New register                                                           Bits
 4 Results
 =========
 
-The size of the change is given in the table. The ECO's own count of
-rerouted nets covers the nets whose pins changed; sign-off's frozen check
-counts every net whose wires differ from the release, which includes
-neighbours that the router moved.
+The size of the change is given in the table, from run 15. The ECO's own
+count of rerouted nets covers the nets whose pins changed; sign-off's frozen
+check counts every net whose wires differ from the release, which includes
+neighbours that the router moved. The goals are bounded from the patch of
+788 cells and 23 registers (``signoff/racon_eco.toml``).
 
-=====================  =====  ========  ====
+=====================  =====  ========  =====
 Figure                 ECO    Sign-off  Goal
-=====================  =====  ========  ====
-Cells added            255    255       340
+=====================  =====  ========  =====
+Cells added            989    989       1,216
 Cells moved            0      0         0
-Cells resized          1      1         23
-Cells removed          87     87        227
-Nets rerouted          450    674       700
-=====================  =====  ========  ====
+Cells resized          0      0         23
+Cells removed          670    670       811
+Nets rerouted          1,269  2,114     2,433
+=====================  =====  ========  =====
 
-The 255 added cells are 204 cone cells, 23 scan flops and 28 buffers from
-the repair of 36 fanout violations, where the copied cones loaded release
-nets past the kit's fanout of 8. The resized cell is a fanout buffer of the
-release that the same repair made larger. The 87 removed cells fed only the
-replaced inputs. The four chains went from 2,109, 2,108, 2,108 and 2,108
-flops to 2,114 each. The new flops hang on clock leaves up to 167 um away,
-and some scan links run several hundred micrometres to reach the shortest
-chain. Wire length grew by 26.5 mm (0.95%).
+The 989 added cells are 788 cone cells, 23 scan flops, 48 buffers from the
+repair of 37 fanout violations (where the cones loaded release nets past
+the kit's fanout of 8; that repair also resized 2 new cells) and 130
+buffers from setup repair, which resized 47 of the new cells. No release cell was resized or moved. The
+670 removed cells fed only the replaced inputs: 87 of the detector's
+cones, as in the first ECO layout, and the release's form of the filter
+product ``product_im[3]``. The four chains went from 2,109, 2,108, 2,108
+and 2,108 flops to 2,114 each. The new flops hang on clock leaves up to 190
+um away, and some scan links run up to 645 um to reach the shortest
+chain. Wire length grew by 24.5 mm (0.88%).
 
 Setup and hold slack from sign-off's timing group are given in the table,
-in ns (5% OCV, sign-off's extraction). Every worst slack is within 10 ps of
-release 1.0, so no path of the change is worse than the release's worst in
-any mode or corner. The flow's own timing of the ECO database gave the same
-worst setup (+0.485 ns) and hold (+0.125 ns) before and after the change,
-so its repair touched only the fanout violations.
+in ns (5% OCV, sign-off's extraction). The worst setup at slow and typical
+is now on the new filter product (from ``u_core.coef_ram.rdata[38]`` to
+``u_core.u_filter.product_im[3][22]`` in the project's own reports, run
+record of the timing reports, section 7), 0.081 ns below release 1.0's
+worst at slow; hold is within 2 ps of the release in every mode. The flow's
+own timing of the ECO database gave +0.485 ns before the change, -0.703 ns
+after routing it and +0.339 ns after one round of repair, against a
+setup margin of the flow.
 
 =====  ======  ============  ============  ============  ============
 Mode   Side    Slow 1.0      Slow ECO      Fast 1.0      Fast ECO
 =====  ======  ============  ============  ============  ============
-func   setup   +0.494        +0.494        +3.707        +3.707
-func   hold    +0.364        +0.369        +0.124        +0.124
-shift  setup   +9.923        +9.914        +14.799       +14.794
-shift  hold    +0.364        +0.369        +0.124        +0.124
-bist   setup   +0.494        +0.494        +3.707        +3.707
-bist   hold    +0.364        +0.369        +0.124        +0.124
+func   setup   +0.494        +0.413        +3.707        +3.707
+func   hold    +0.364        +0.366        +0.124        +0.124
+shift  setup   +9.923        +9.901        +14.799       +14.788
+shift  hold    +0.364        +0.366        +0.124        +0.124
+bist   setup   +0.494        +0.413        +3.707        +3.707
+bist   hold    +0.364        +0.366        +0.124        +0.124
 =====  ======  ============  ============  ============  ============
 
-Power under the virus workload and static IR drop, from sign-off's layout
-group, are given in the table.
+At the typical corner the worst setup is +2.859 ns in ``func`` and
+``bist`` (+3.070 at 1.0) and +13.174 ns in ``shift`` (+13.189).
+
+Power under the virus workload and static IR drop, from sign-off's power
+and ir groups, are given in the table.
 
 =============================  ==========  ==========
 Figure                         1.0         ECO
 =============================  ==========  ==========
-Power (mW)                     124.36      124.59
-Clock power (mW)               22.46       22.54
-IR drop, VDD                   0.841%      0.842%
+Power (mW)                     124.36      124.63
+Clock power (mW)               22.46       22.52
+Sequential power (mW)          47.47       47.61
+Combinational power (mW)       10.76       10.84
+IR drop, VDD                   0.841%      0.843%
                                (10.09 mV)  (10.11 mV)
-Placed cells                   50,789      50,957
-Cell area (um2)                965,606     968,334
+IR drop, VSS                   0.620%      0.621%
+                               (7.44 mV)   (7.45 mV)
+Placed cells                   50,789      51,108
+Cell area (um2)                965,606     969,472
 Utilization                    55.9%       56.0%
-Wire length (mm)               2,788.9     2,815.3
+Wire length (mm)               2,788.9     2,813.4
 =============================  ==========  ==========
 
 5 Checks
 ========
 
-Sign-off of ``signoff/racon_eco.toml`` ran group by group on this layout,
-each with its own output folder under ``build/signoff``. Until the patched
-design's own description arrived, these runs read a copy of
-``design.json`` with the patched sources. The bench, coverage, mutation and
-gate-level groups were not run here. The results are given in the table.
+The whole sign-off of ``signoff/racon_eco.toml`` ran on this layout in run
+15 (release 1.1 record) and ended ``SIGNOFF PASS racon_eco: 31 passed``.
+The table gives the checks that the ECO bears on most.
 
-=================================  ======================================================
-Group (``--only``), folder         Result
-=================================  ======================================================
-lock (``eco_lock``)                pass, 0 of 33 locked files missing or changed
-logic (``eco_logic``)              size, structure, crossings, frozen and rtl pass;
-                                   equiv fails, 13 registers undecided (section 6)
-timing (``eco_timing``)            all 8 checks pass, 57 of 57 slack items
-layout (``eco_layout``)            all 7 checks pass
-power and ir (``eco_power``)       pass again with the description of the
-                                   patched design from its own branch, with
-                                   the same figures
-decks (``eco_decks``)              drc passes with 0 markers (the kit's extra
-                                   rules left out as for 1.0), lvs passes,
-                                   29 of 29
-frozen and goals (``eco_frozen``)  frozen passes; the five goals of the ECO
-                                   pass (255, 87, 1, 0 and 674 against 340,
-                                   227, 23, 0 and 700); the three locked
-                                   goals need figures of the bench and
-                                   placement, which a run of frozen and goals
-                                   alone does not measure
-=================================  ======================================================
+=================  ======================================================
+Check              Result (run 15)
+=================  ======================================================
+lock               pass, the locked files unchanged
+equiv              pass, 8,456 of 8,456 registers and 2,652 of 2,652
+                   memory inputs proved equal to the patched synthesis
+rtl                pass, 8,081 of 8,456 registers proved equal to the
+                   patched RTL, the rest (FFT twiddle products and others)
+                   on 20,000 random cycles
+frozen             pass, no change of pins, pin order, outline, placement
+                   or clock tree beyond the 693 exceptions, none unused
+goals              pass, 8 of 8 (section 4)
+slack              pass, 57 of 57 items; +0.413 ns setup, +0.124 ns hold
+drc, lvs           pass, 0 markers (the kit's extra rules left out as for
+                   1.0), LVS 29 of 29
+power, ir          pass, 124.63 mW, VDD drop 0.843%
+bench, coverage,   pass; 99.4 cycles, 50.00 MS/s, 98.0% of lines and
+mutants, gatesim   98.0% of branches, 27 of 30 mutants, 24 of 24 runs
+record             pass, 18 of 18 figures within 2% of ``runs/signoff.csv``
+=================  ======================================================
 
-The rtl check passed with 374 of 28,038 compare points resting on 20,000
-random cycles, against 377 of 27,969 in the release 1.0 sign-off, the first
-of them twiddle outputs of the FFT in both.
-
-The own checks of release 1.0 ran on the ECO (``make eco-checks``,
-``build/eco/eco_checks.log``), with the results in the table.
+The own checks of release 1.0 ran on the ECO (``make eco-checks``) with the
+results in the table.
 
 ==================================  =============================================
-Check                               Result
+Check                               Result (run 15)
 ==================================  =============================================
 Four-state bring-up, patched RTL    pass, 201,098 core edges, unknown ``ring_din``
                                     caught
-Scan shift, ECO netlist             pass, chains of 2,114 flops each, the crossed
-                                    copy fails on chains 1 and 2 as it must
-Core clock skew                     0.494 / 0.337 / 0.251 ns (slow / typical /
+Scan shift, ECO netlist             pass, chains of 2,114 flops each, 0
+                                    mismatches; the crossed copy fails on chains
+                                    1 and 2 as it must
+Core clock skew                     0.489 / 0.334 / 0.245 ns (slow / typical /
                                     fast), against 0.483 / 0.330 / 0.243 ns
 TopMetal2 spacing                   pass, 0 violations in 153 shapes
-Density                             pass, Activ 36.5%, GatPoly 15.1%
+Density                             pass, Activ 36.51%, GatPoly 15.08%
 Planted faults of the checks        pass, each check failed on its fault
-Floorplan targets                   pass, 45 of 45
+Floorplan targets                   **fail**, 44 of 45: utilization 56.035%
+                                    against the check's ceiling of 56%
+                                    (release 1.1 record, section 3)
 Cone comparison, planted fault      pass: none changed against itself, 19
                                     changed with one NAND made a NOR
+Frozen exceptions (``eco-frozen``)  pass: the committed list equals the
+                                    layout's; the copy with one name left out
+                                    differs
 ==================================  =============================================
+
+The kit's extra DRC rules and the stricter antenna deck ran on the ECO's
+GDS outside ``make signoff`` (``make eco-drc-extra``, ``make
+eco-antenna-strict``): the extra rules passed with 0 markers in 94 minutes,
+and the strict deck found 0 markers in 31 rules in 41 minutes (run record
+of the extra DRC rules and strict antenna deck, section 5).
 
 6 What failed on the way
 ========================
@@ -214,25 +257,33 @@ left the 33 registers of section 3. The cones judged equal by simulation
 alone are not proved by it. They are left as laid out, and sign-off's equiv
 check is what must prove them.
 
-**Equivalence with the patched synthesis.** Sign-off's equiv check left 13
-registers undecided (``u_core.u_filter.product_im[3][8]`` to ``[20]``):
-the release layout keeps the release synthesis of that multiplier, the
+**Equivalence with the patched synthesis.** The first ECO layout (runs 13
+and 14) brought in the changed cones alone. Sign-off's equiv check then left
+13 registers undecided (``u_core.u_filter.product_im[3][8]`` to ``[20]``):
+the release layout kept the release synthesis of that multiplier, the
 patched synthesis built it differently, and the proof gave up at 50,000
 conflicts a node (``abc.log.cmd`` of the check). ``patience`` scales the
-check's time, not that effort. The rest of the design, the change included, was proved. The
-check fails, and the ECO is not signed off while it does.
+check's time, not that effort. The rest of the design, the change included,
+was proved. The check failed, and the row stood in ``signoff/pending`` as a
+``tool:`` row, with the equivalence checker's proof of the whole ECO netlist
+against the patched RTL standing in (``make eco-equivalence``). On this
+session's start, the check was run once more on run 14's layout with the
+same sign-off version: the same 13 registers stayed undecided after 873 s.
 
 The project's own equivalence job, run as for the placed release netlist
 but on the ECO's final netlist against the patched RTL, ended inconclusive
 (exit 2, ``build/eco/equivalence``): the final netlist's clock gate copies
 and lockup latches have no partner in the reference, so 1,160 registers
-went unmatched.
+went unmatched. The proof of the routed netlist (``make
+equivalence-final``, with the clock gate copies merged after their inputs
+are traced) is what ``make eco-equivalence`` runs.
 
-A trial in a separate build folder brought the 13 cones in from the patched
-synthesis as well: 761 cells in place of 204, 1,246 added in all with the
-repair, 70 release cells moved, and worst setup at -7.224 ns after routing
-and -1.458 ns after repair, since the multiplier slice was placed by the
-mean of its neighbours. That trial is not the ECO.
+A second attempt, in a separate build folder, brought the 13 cones in from
+the patched synthesis as well: 761 cells in place of 204, 1,246 added in
+all with the repair, 70 release cells moved, and worst setup at -7.224 ns
+after routing and -1.458 ns after repair. The multiplier slice was placed by
+the mean of its first-placed neighbours, and the old multiplier stayed for
+the other 11 bits, so the operand nets drove two multipliers.
 
 A third attempt steered the patched synthesis by the release's own choices.
 The release synthesis, run again with ``report_choices`` after
@@ -243,18 +294,58 @@ change of the text whose netlist is to be proved against the old layout).
 It built 85 of 87 operators as the file told, but the cone comparison still
 found the same 2,999 restructured cones, ``product_im[3]`` among them, and
 sign-off's equiv check on the ECO layout against that netlist left the same
-13 registers undecided after 932 s. The option was therefore not taken into
-the flow.
+13 registers undecided after 932 s. The option was not taken into the flow.
 
-The project's equivalence proof of the routed netlist (``make
-equivalence-final``, with the clock gate copies merged after their inputs
-are traced, team tools page, section 9) was then run on the ECO layout
-against the patched synthesis. It ended ``EQUIVALENT (exit 0)`` after about
-20 minutes, so the whole ECO netlist, the 13 registers included, is proved
-equal to the patched RTL by the equivalence checker. It is a step of ``make
-signoff`` (``make eco-equivalence``), and the undecided registers of
-sign-off's check stand in ``signoff/pending`` as a ``tool:`` row with this
-proof standing in. Release 1.1 is not signed off while that row is open.
+The fourth attempt, which is the ECO now, took all 24 bits of
+``product_im[3]`` from the patched synthesis, so that the old multiplier
+had no load left and was swept (670 cells removed in all), and placed the
+new one in its place. It went through four trials in separate build
+folders, each judged after the ECO route (about 90 s):
+
+=========================================  =========  =========  =======
+Trial                                      Setup      Setup      Release
+                                           routed     repaired   cells
+                                           (ns)       (ns)       moved
+=========================================  =========  =========  =======
+Mean rounds, one repair round              -4.204     -0.667     63
+Mean rounds, three repair rounds,          -4.204     -0.576     47
+release cells dont_touch
+Mean rounds and incremental global         -0.483     +0.146     0
+placement, one repair round
+The same, with the layout guard of         -0.703     +0.339     0
+section 2, step 3, release cells locked
+=========================================  =========  =========  =======
+
+The first two clumped the cone: the legalizer moved 48 cells up to 90 um
+from their places, and long single-fanout wires on unsized cells remained
+on the worst path (from ``u_core.coef_ram.rdata[37]`` through 30 cells to
+``product_im[3][23]``). The global placer spread the cone over the free
+sites that the old multiplier left, and one round of repair met the
+margin. In the first trial repair resized 30 release cells, and their
+legalization moved 63; in the second, repair with cell moves moved 47
+release cells despite dont_touch, and in the fourth one, before the release
+cells were also locked during repair.
+
+Sign-off's equiv check of the third trial's layout found 24 registers
+whose next states **differ** from the patched synthesis, the bits of
+``product_im[3]``, in 50 s. The project's cone comparison, run between the
+final netlist and the patched synthesis, found the same 24. The cause was
+the patch: the release's timing repair had swapped the two cells of
+inverter pairs under their old names (``_32202_`` and ``_32203_`` on
+``rdata[37]``), so that the release cell which the patch took for a net of
+the old synthesis drove its complement in the layout. The patch now takes a
+release cell only where the routed netlist gives the same random words at
+its pin (5 cells were refused and built anew), and the patch without
+``--take`` is unchanged byte for byte. Sign-off's equiv check of the fourth
+trial's layout passed, 6 of 6 items in 22 s, and the cone comparison of its
+final netlist against the patched synthesis found only clock pins changed
+(by the clock tree). The pending row was removed.
+
+**Frozen exceptions.** The fragment of exceptions was first written from
+the third trial, which removed 668 cells. The fourth removed 670, and
+``make eco-frozen`` stopped the layout with ``signoff/racon_eco_frozen.toml
+differs from the layout's`` until the fragment was written again from that
+layout.
 
 **Scan chain balance.** The first layout put each new flop after the
 nearest register of its clock, which gave chains of 2,109, 2,110, 2,129 and
@@ -275,24 +366,15 @@ found 85 nets without parasitics. The script now escapes them.
 7 Whole sign-off and record
 ===========================
 
-A whole sign-off of ``signoff/racon_eco.toml`` then ran on this layout with
-``--record`` (46 minutes, beside another whole sign-off), and its 16 main
-figures were committed to ``runs/signoff.csv`` under ``racon_eco``. Every
-check passed but equiv, which the pending row holds open:
-
-.. code-block:: text
-
-   OPEN  equiv        5 of 6 items passed
-           error registers: 13 of 8456 registers' next states are undecided: u_core.u_filter.product_im[3][10], ...
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN racon_eco (not signed off): 29 passed; open: equiv; not applicable: rebuilt, levels, faults, record
-
-The bench, coverage and mutants passed with the same figures as the
-function run of the bench record (retune latency 99.4 cycles, 50.00 MS/s,
-27 of 30 and 17 of 20 mutants), and the three locked goals passed.
+The first ECO layout was recorded in run 13: a whole sign-off with
+``--record`` wrote its 16 main figures to ``runs/signoff.csv`` under
+``racon_eco``, and every check passed but equiv. Run 15 held the present
+layout to those figures and passed the record check; its setup slack
+(+0.413 ns) lies 0.081 ns below the recorded +0.494 ns, inside the check's
+2% of the period (0.143 ns), and the other figures within 0.5%.
 
 8 Not run
 =========
 
-The stricter antenna deck and the kit's extra DRC rules were not run on the
-ECO layout.
+The timed gate-level runs (``make gate-delay``) were not run on the ECO
+netlist.

@@ -249,30 +249,35 @@ layout.
 =============
 
 ``make -f flow.mk timing-reports FLOW_BUILD=build/eco`` ran the same reports
-on the ECO layout of run 13 (commit ``68003fc``), whose figures the
-whole sign-off of run 14 reproduced. Every check is met in every mode and
-corner, with no violating endpoint. ``func`` and ``bist`` agree again, so
-one table serves both.
+on the ECO layout of commit ``0803833``, built in a trial folder before run
+15; run 15 rebuilt that layout to the same DEF, byte for byte (release 1.1
+record, section 3). Every check is met in every mode and corner, with no
+violating endpoint. ``func`` and ``bist`` agree again, so one table serves
+both.
 
 ======  =========  ==========  ==========  =========
 Corner  Check      1.0 (ns)    1.1 (ns)    Endpoints
 ======  =========  ==========  ==========  =========
-slow    setup      +0.4870     +0.4870     19,113
-slow    recovery   +1.2039     +0.9814     1,240
-slow    hold       +0.3587     +0.3626     18,757
+slow    setup      +0.4870     +0.3403     19,113
+slow    recovery   +1.2039     +0.8985     1,240
+slow    hold       +0.3587     +0.3599     18,757
 slow    removal    +0.9585     +0.9585     1,234
-typ     setup      +3.0311     +3.0311     19,113
-typ     recovery   +3.4239     +3.2935     1,240
+typ     setup      +3.0311     +2.8179     19,113
+typ     recovery   +3.4239     +3.2659     1,240
 typ     hold       +0.2137     +0.2137     18,757
-typ     removal    +0.5585     +0.5545     1,234
+typ     removal    +0.5585     +0.5519     1,234
 fast    hold       +0.1250     +0.1250     18,757
-fast    removal    +0.2796     +0.2768     1,234
+fast    removal    +0.2796     +0.2754     1,234
 ======  =========  ==========  ==========  =========
 
-In ``shift`` the worst setup slack is +9.3618 ns at slow and +12.7844 ns at
-typical, and the worst hold +0.3626, +0.2136 and +0.1250 ns at slow,
+In ``shift`` the worst setup slack is +9.3502 ns at slow and +12.7772 ns at
+typical, and the worst hold +0.3599, +0.2136 and +0.1250 ns at slow,
 typical and fast. The 23 new scan flops add 69 setup endpoints in ``shift``
-and 46 in the other modes. The worst recovery path at slow moved to
-``u_core.code_ram.u_collar.next_address[1]``, from the core reset's
-synchronizer, 0.222 ns below release 1.0 and still 0.98 ns above zero. Its cause was not
-traced.
+and 46 in the other modes. The worst setup path at slow is now one of the
+ECO's: from ``u_core.coef_ram.rdata[38]`` through the filter product that
+the ECO took from the patched synthesis to
+``u_core.u_filter.product_im[3][22]``, 0.147 ns below release 1.0's worst.
+The worst recovery path at slow moved to
+``u_core.code_ram.u_collar.next_address[3]``, from the core reset's
+synchronizer, 0.305 ns below release 1.0 and still 0.90 ns above zero. Its
+cause was not traced.
