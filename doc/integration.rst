@@ -454,12 +454,11 @@ The items below were open at hand-off.
   ``code_ram`` after BIST. A later ECO should hold the memory enables low
   from the reset itself rather than one clock later. The released RTL is
   unchanged.
-* Release 1.1 is not signed off. Sign-off's equivalence check of the ECO
-  layout against the synthesis of the patched RTL leaves 13 registers of an
-  unchanged filter product undecided, while the project's own equivalence
-  proof of the ECO netlist against the patched RTL passes (run record of the
-  release 1.1 ECO, section 6). Its views are built and held as those of
-  release 1.0.
+* Release 1.1 is signed off by the sign-off command (run record of release
+  1.1). The project's own floorplan check reads 56.0% utilization on the
+  ECO layout, above the 56% ceiling that it applies to the plan's 52% at
+  RTL freeze; the outline, pins and placement of the release are unchanged.
+  Its views are built and held as those of release 1.0.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).

@@ -35,6 +35,7 @@ run read.
 12 1349f92  GDS, release            +0.494    0.000     +0.124     1 track   0             965,606     55.9         Release 1.0.1: clean make signoff with the final netlist's proof and sign-off's parasitics in the views; same DEF as run 10 (release_1_0_1)
 13 68003fc  ECO GDS, sign-off       +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1 ECO on run 11's database: 255 cells added, 87 removed, 674 nets rerouted; SIGNOFF OPEN on equiv, recorded (eco_1_1)
 14 f35e254  GDS and ECO, sign-off   +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1: clean make signoff of both layouts; 1.0 SIGNOFF PASS, ECO SIGNOFF OPEN on equiv; eco-views failed, fixed in d24e7a9 (release_1_1)
+15 0803833  GDS and ECO, sign-off   +0.413    0.000     +0.124     --        0             969,472     56.0         Release 1.1: ECO with product_im[3] taken, 989 cells added, 670 removed; both SIGNOFF PASS; ECO floorplan check fails at 56.035% (release_1_1, eco_1_1)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -55,7 +56,7 @@ Record                      Decision
 ``bist_enable.rst``         The BIST enable relation holds in operation, not in shift; the enable check needs no exception
 ``port_shapes.rst``         Net names and port shapes made at source; no edit after routing
 ``hold_margin.rst``         Sign-off's parasitics in the flow and hold repair after routing
-``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed
+``decks.rst``               Extra DRC rules and the stricter antenna deck; fill spacing fixed; both clean on the 1.1 ECO
 ``signoff_3.rst``           Sign-off of the closing layout, recorded
 ``mutant_tests.rst``        BIST busy and done check catches mutant 97; own memory-fault runs catch 10 and 105; four survivors out of reach at the pins
 ``timing_reports.rst``      Timing reports of run 10 by mode and corner, all met; pad nets explain the gap to sign-off
@@ -67,8 +68,8 @@ Record                      Decision
 ``early_detect.rst``        Detection before the memory load: no retune while a reply on unloaded memories runs; host order specified, ECO item listed
 ``release_1_0_1.rst``       Release 1.0.1 from a clean checkout: sign-off, own checks, the final netlist's proof and views pass
 ``eco_bench.rst``           Release 1.1 bench: each case at the width limit fails on 1.0 and passes on the patched RTL; function groups pass on the patched design
-``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added; sign-off's equiv leaves 13 multiplier registers undecided, the equivalence checker proves the ECO netlist
-``release_1_1.rst``         Release 1.1 from a clean checkout: both layouts rebuilt; 1.0 signed off, the ECO open on equiv
+``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added, filter product ``product_im[3]`` taken from the patched synthesis so that sign-off's equiv is decided; four placement and repair trials
+``release_1_1.rst``         Release 1.1 from a clean checkout: both layouts SIGNOFF PASS; the ECO's floorplan check fails utilization (56.035% over 56%)
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 

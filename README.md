@@ -27,31 +27,35 @@ of release 1.0, which stays as released: `rtl/` and `tb/` are unchanged, and
 `make eco-sources` applies `eco/rtl_1_1.patch` and `eco/bench_1_1.patch` to a
 copy under `build/eco/src`. `make eco-layout` synthesizes the patched copy with
 the release's script, finds the 33 changed and 23 new registers of the
-detector, brings their cones into the release's `6_final.odb` with every other
-cell locked, reroutes only the touched nets, and seals and fills the result.
-`signoff/racon_eco.toml` signs it off with the same locked limits, a `[frozen]`
-table whose start is the release layout, and goals on the size of the change
+detector, and brings their cones into the release's `6_final.odb` with every
+other cell locked. It also takes the unchanged filter product
+`u_core.u_filter.product_im[3]` in the patched synthesis's form, since
+sign-off's equivalence check cannot decide it against the release's form.
+New cells are placed between their fixed neighbours and spread by an
+incremental global placement, only the touched nets are rerouted, repair
+touches only the ECO's cells, and the result is sealed and filled.
+`signoff/racon_eco.toml` signs it off with the same locked limits, a
+`[frozen]` table whose start is the release layout (exceptions listed in
+`signoff/racon_eco_frozen.toml`, written from the layout and compared with
+it by make), and goals on the size of the change
 ([runs/eco_1_1.rst](runs/eco_1_1.rst), [runs/eco_bench.rst](runs/eco_bench.rst)).
 
-Release 1.1 is commit `d24e7a9` and **is not signed off**. `make signoff` on
-a clean checkout of commit `f35e254` rebuilt both layouts (run 14, 133
-minutes), ended `SIGNOFF PASS racon: 30 passed` for release 1.0 and
-`SIGNOFF OPEN racon_eco: 30 passed; open: equiv` for the ECO, and passed 14
-of its 15 steps. The one open item of the ECO's sign-off is its `equiv`
-check: it leaves 13 of 8,456 registers undecided
-(`u_core.u_filter.product_im[3][8]` to `[20]`), because the patched
-synthesis builds that unchanged filter product another way than the release
-layout keeps it. Three attempts left it open (section 6 of the ECO record),
-and it stands in `signoff/pending` as a `tool:` row. The equivalence checker
-proves the whole ECO netlist equal to the patched RTL in the same run (`make
-eco-equivalence`, `EQUIVALENT`). The failed step was `eco-views`: the script
-that ties the SPEF views to sign-off's layout accepted one DEF, and the ECO's
-report also names the release DEF that its `[frozen]` table starts from.
-Commit `d24e7a9` fixes that script, and `make eco-views` then passed on run
-14's build; no clean `make signoff` of `d24e7a9` was run. The release bars
-(`make release`) were not run, since nothing may be open at a release
-([runs/release_1_1.rst](runs/release_1_1.rst)). Later commits change
-documents and records only.
+Release 1.1 is commit `0803833`. `make signoff` on a clean checkout of that
+commit rebuilt both layouts (run 15, 105 minutes) and ended `SIGNOFF PASS
+racon: 30 passed` for release 1.0 and `SIGNOFF PASS racon_eco: 31 passed`
+for the ECO, with the pending list empty. It passed 14 of its 15 steps
+(`signoff: 14 passed, 1 failed`): the own floorplan check of the ECO layout
+failed one of its 45 items, the utilization of 56.035% against the 56%
+ceiling that the check applies to the plan's 52% at RTL freeze (run 14's
+ECO read 55.999%). The filter product in the patched synthesis's form, the
+23 new scan flops and the repair buffers add 3,867 um2 net; two other
+repair settings read 56.027% and 56.020%. `make release` on that build
+passed the release bars of both configurations with nothing open (62
+minutes). The ECO added 989 cells and removed 670, and moved or resized
+none of the release's. The kit's extra DRC rules and the stricter antenna
+deck found no marker on its GDS
+([runs/release_1_1.rst](runs/release_1_1.rst), [runs/decks.rst](runs/decks.rst)).
+Later commits change documents and records only.
 
 ## Release 1.0.1
 
@@ -84,36 +88,36 @@ and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
 
 ## Targets and results
 
-The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, which gave
-the same layout; those of release 1.1 come from run 14.
+The figures of release 1.0 and 1.0.1 are those of runs 10 to 12 and 15, which
+gave the same layout; those of release 1.1 come from run 15.
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
 | Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | bench `test=latency` | met |
 | Throughput | 50 MS/s | 50.00 MS/s | 50.00 MS/s | bench `test=virus` | met |
-| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.494 ns | sign-off slack | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.413 ns | sign-off slack | met |
 | Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | sign-off slack | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.59 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.494 / 0.337 / 0.251 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
-| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed | 56.0% routed | runs/outline.rst, sign-off placement | met at freeze |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.63 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.489 / 0.334 / 0.245 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed | 56.035% routed, over the floorplan check's 56% ceiling | runs/outline.rst, sign-off placement, `make eco-checks` | met at freeze; own ceiling missed on 1.1 |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs | met |
-| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | not run | `make drc-extra`, `make antenna-strict` on run 10 | met on 1.0 |
-| Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker; sign-off's `equiv` open on 13 registers | `make equivalence-final`, `make eco-equivalence` | open on 1.1 |
+| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on run 15's ECO GDS | met |
+| Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker, and sign-off's `equiv` proves all 8,456 registers against the patched synthesis | `make equivalence-final`, `make eco-equivalence`, sign-off equiv | met |
 | Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | sign-off size, runs/sizing.rst | 19% over the estimate |
 
 Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
 98.0% and 98.0% at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
 gate-level simulation 24 of 24 runs at 1.0 and 24 of 24 at 1.1. CI
 (`.ci/run` on a clean clone with an empty home folder) passed all six steps in
-19.4 minutes on commit `3c1b30a`, with two whole sign-offs running beside it.
+18.0 minutes on commit `f326b73`, with the clean run 15 beside it.
 
 Hand-off, all built from the final layouts:
 
 | Item | Where | State |
 |---|---|---|
-| Sealed and filled GDS | `build/flow/final/racon_top.gds`, ECO `build/eco/final/racon_top.gds` (`make signoff`) | 1.0 signed off; 1.1 open on `equiv` |
+| Sealed and filled GDS | `build/flow/final/racon_top.gds`, ECO `build/eco/final/racon_top.gds` (`make signoff`) | both signed off (SIGNOFF PASS) |
 | LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner (sign-off's extraction), SDC per mode | `build/flow/views/`, ECO `build/eco/views/` (`make views`, `make eco-views`, both in `make signoff`); [doc/views.rst](doc/views.rst) | held against their references; models at most 1 ps optimistic |
-| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at 1.0, 0.84% (10.11 mV) at 1.1 |
+| IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at 1.0, 0.84% (10.11 mV) at 1.1; maps of 1.0 only |
 | Timing reports of every mode and corner | `make timing-reports`, [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
 | BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass, zero-delay |
 | Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst) | latency, BIST and scan pass; the reset run fails on a listed miss |
@@ -121,19 +125,24 @@ Hand-off, all built from the final layouts:
 
 ## Open
 
-- Release 1.1 is not signed off: sign-off's `equiv` check leaves 13
-  registers of an unchanged filter product undecided on the ECO layout. The
-  patched synthesis builds that product another way than the release layout
-  keeps it, and the check gives up at 50,000 conflicts a node. Bringing the
-  product's cones in from the patched synthesis missed setup by 1.458 ns,
-  and synthesis steered by the release's operator choices (`-like`) left the
-  same 13 registers open. The equivalence checker proves the ECO netlist
-  equal to the patched RTL, which stands in ([runs/eco_1_1.rst](runs/eco_1_1.rst),
-  section 6).
-- No clean `make signoff` was run on the release 1.1 commit `d24e7a9`; run 14
-  was of `f35e254`, whose ECO views failed on a views script that commit
-  `d24e7a9` fixes, and `make eco-views` passed on run 14's build after the
-  fix ([runs/release_1_1.rst](runs/release_1_1.rst), section 4).
+- The own floorplan check fails one item on the release 1.1 ECO layout:
+  utilization 56.035% against the 56% ceiling that it applies to the
+  plan's 52% at RTL freeze, so `make signoff` ends 14 of 15 steps. The
+  requirement's 52% holds at freeze (52.5% placed), and sign-off's frozen
+  check shows the ECO outline, pins and placement unchanged. The ECO adds
+  3,867 um2 net (the filter product in the patched synthesis's form that
+  sign-off's equivalence needs, 23 scan flops, repair buffers) to a layout
+  that left 0.09 points below the ceiling; two other repair settings read
+  56.027% and 56.020%. The check is left as it is
+  ([runs/release_1_1.rst](runs/release_1_1.rst), section 3).
+- The ECO's patch takes a release cell for a net of the patched synthesis
+  when the two give equal words on 4,096 random patterns; that is no proof.
+  Sign-off's equiv check and the equivalence checker prove the result, and
+  the first attempt without the comparison put inverted nets into the
+  filter product, which sign-off's check found
+  ([runs/eco_1_1.rst](runs/eco_1_1.rst), section 6).
+- The timed gate-level runs (`make gate-delay`) ran on the release 1.0
+  netlist only, not on the ECO netlist.
 - The timed reset run shows `coef_ram` accessed while its address pins move
   at the first core edge after `core_rst_n` falls, at both corners. The
   memory must keep its contents through a core reset, so a word can be lost.
@@ -173,8 +182,6 @@ Hand-off, all built from the final layouts:
   and the own netlist runs, not in the sign-off's bench and gate-level runs,
   whose bench rules refuse a bind
   ([runs/bist_enable.rst](runs/bist_enable.rst), section 7).
-- The kit's extra DRC rules and the stricter antenna deck ran on release
-  1.0's GDS only; they were not run on the ECO layout.
 - The size is 19% over the requirement's estimate of 31,000 cells; three
   taps would come nearer but give nine SRAMs, so the design keeps four
   (runs/sizing.rst). The locked limit `cells = 62000` is twice that
@@ -194,7 +201,7 @@ Hand-off, all built from the final layouts:
 | `constraints/` | SDC by mode (`func`, `shift`, `bist`), by clock and interface |
 | `flow/` | Floorplan, pad ring, power grid, scan, placement and report scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | Sign-off configurations of release 1.0 (`racon.toml`) and of the 1.1 ECO (`racon_eco.toml`), locked limits, pending list |
+| `signoff/` | Sign-off configurations of release 1.0 (`racon.toml`) and of the 1.1 ECO (`racon_eco.toml`, with its frozen exceptions in `racon_eco_frozen.toml`, written by `scripts/eco_frozen.py`), locked limits, pending list |
 | `eco/` | Engineering changes on the released RTL and bench (`rtl_1_1.patch`, `bench_1_1.patch`) and the patched design's description for the sign-off (`design.json`); `eco.mk` applies, lays out, checks and signs them off |
 | `runs/` | Table of runs and run records |
 | `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift, the functional copy of a routed netlist for equivalence, the ECO's cone comparison), reports (timing by mode, IR map, pad table, detection cases of the reference model), SDF and timed-run scripts (`gate_delay.mk`), pictures and the bench runner |
@@ -223,7 +230,8 @@ the proof of the ECO netlist (`make eco-equivalence`). The hand-off views of
 both layouts come last (`make views`, `make eco-views`). `make release` runs
 the sign-off's release bars on both configurations. `make -f flow.mk
 drc-extra` and `make -f flow.mk antenna-strict` run the kit's extra DRC rules
-and the stricter antenna deck on the final GDS (about 70 and 36 minutes).
+and the stricter antenna deck on the final GDS (about 70 and 36 minutes), and
+`make eco-drc-extra` and `make eco-antenna-strict` on the ECO's.
 
 Other targets: `make model` (rewrites `tests/cases/`), `make bench` (all
 bench runs), `make unit-bist` and `make unit-bist-planted` (the memory BIST
