@@ -55,7 +55,9 @@ minutes). The ECO added 989 cells and removed 670, and moved or resized
 none of the release's. The kit's extra DRC rules and the stricter antenna
 deck found no marker on its GDS
 ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/decks.rst](runs/decks.rst)).
-Later commits change documents and records only.
+Later commits add the make targets that run those two decks on the ECO's
+GDS (`make eco-drc-extra`, `make eco-antenna-strict`, outside `make
+signoff`) and change documents and records.
 
 ## Release 1.0.1
 
