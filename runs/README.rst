@@ -73,5 +73,7 @@ Record                      Decision
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 
-``signoff.csv`` holds the main figures of run 10, written by the sign-off
-command's ``--record`` option; later whole runs are held within 2% of it.
+``signoff.csv`` holds the main figures of run 10 under ``racon`` and of the
+release 1.1 ECO under ``racon_eco`` (run 13, with the four figures that moved
+renewed from run 15's layout), written by the sign-off command's
+``--record`` option; later whole runs are held within 2% of it.

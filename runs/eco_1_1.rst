@@ -371,7 +371,12 @@ The first ECO layout was recorded in run 13: a whole sign-off with
 ``racon_eco``, and every check passed but equiv. Run 15 held the present
 layout to those figures and passed the record check; its setup slack
 (+0.413 ns) lies 0.081 ns below the recorded +0.494 ns, inside the check's
-2% of the period (0.143 ns), and the other figures within 0.5%.
+2% of the period (0.143 ns), and the other figures within 0.5%. After the
+release bars, ``signoff run signoff/racon_eco.toml --only
+slack,power,placement,routing --record`` on run 15's build renewed the four
+figures that had moved (setup slack 0.413003 ns, power 124.633 mW, cell
+area 969,472 um2, wire length 2,813,420 um), and ``runs/signoff.csv`` holds
+them.
 
 8 Not run
 =========
