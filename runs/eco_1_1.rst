@@ -286,12 +286,12 @@ the mean of its first-placed neighbours, and the old multiplier stayed for
 the other 11 bits, so the operand nets drove two multipliers.
 
 A third attempt steered the patched synthesis by the release's own choices.
-The release synthesis, run again with ``report_choices`` after
-``synthesize``, gave the same netlist byte for byte and a file of 87
-operator choices, and the patched RTL was then synthesized with
-``synthesize -like`` on that file (the synthesis tool's option for a small
-change of the text whose netlist is to be proved against the old layout).
-It built 85 of 87 operators as the file told, but the cone comparison still
+The release synthesis, run again with the synthesis tool's report of its
+operator choices, gave the same netlist byte for byte and a file of 87
+operator choices, and the patched RTL was then synthesized steered by that
+file (the synthesis tool's option for a small change of the text whose
+netlist is to be proved against the old layout; tools/README.rst, section
+4). It built 85 of 87 operators as the file told, but the cone comparison still
 found the same 2,999 restructured cones, ``product_im[3]`` among them, and
 sign-off's equiv check on the ECO layout against that netlist left the same
 13 registers undecided after 932 s. The option was not taken into the flow.
