@@ -111,7 +111,9 @@ Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
 98.0% and 98.0% at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
 gate-level simulation 24 of 24 runs at 1.0 and 24 of 24 at 1.1. CI
 (`.ci/run` on a clean clone with an empty home folder) passed all six steps in
-18.0 minutes on commit `f326b73`, with the clean run 15 beside it.
+18.0 minutes on commit `f326b73`, with the clean run 15 beside it, and in
+16.3 minutes on commit `8470ae8`; the commits after it change documents
+only.
 
 Hand-off, all built from the final layouts:
 
