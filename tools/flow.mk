@@ -83,7 +83,8 @@ LAYOUT_LOGS    = $(LAYOUT_WORK)/logs/ihp-sg13g2/racon/base
 LAYOUT_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
                  RACON_BUILD=$(abspath $(FLOW_BUILD)) RACON_TAPS=$(RACON_TAPS) \
-                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS)
+                 OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
+                 RACON_ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl)
 LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 
 # The layout flow takes the netlist as its synthesis result: its own
