@@ -91,11 +91,18 @@ ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOU
 # section 6). The pattern is fnmatch's, where [[] is a bracket.
 ECO_TAKE ?= u_core.u_filter.product_im[[]3]*
 
+# Outside the taken cones, a net of the patched synthesis is taken from a
+# layout net that gives the same random words, where each value shows on at
+# least this many of the 4,096 patterns; 0 turns the match off. It saves
+# 44 cells of the detector's change (runs/eco_1_1.rst, section 7).
+ECO_REUSE ?= 64
+
 eco-synth: eco-sources eco-cones-fault
 	$(MAKE) --no-print-directory -f flow.mk $(ECO_SYNTH_NETLIST)
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_SYNTH_NETLIST) \
 	  --layout $(ECO_RELEASE_BUILD)/final/racon_top.v --liberty $(ECO_LIBERTY) \
-	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
+	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl --reuse-function $(ECO_REUSE) \
+	  $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
 
 # The comparison must find changed registers in the release netlist
 # with a single gate changed (a NAND made a NOR), and none in

@@ -277,6 +277,9 @@ class Patch:
         self.new_simulation = new_simulation
         self.layout_simulation = layout_simulation
         self.rejected = []
+        self.reused = []
+        self.functions = None
+        self.structural = False
         self.cells = []
         self.memo = {}
         self.old_driver = {}
@@ -307,6 +310,10 @@ class Patch:
         elif signature in self.old_driver and self.same_in_layout(net, *self.old_driver[signature][:2]):
             instance, pin, _ = self.old_driver[signature]
             result = {"instance": instance.name.lstrip("\\"), "pin": pin}
+        elif not self.structural and self.function_match(net) is not None:
+            instance, pin = self.function_match(net)
+            result = {"instance": instance, "pin": pin}
+            self.reused.append("%s/%s" % (instance, pin))
         else:
             instance, pin = self.new.driver[net]
             if instance is None or family(instance.cell) == "sg13g2_buf":
@@ -342,6 +349,42 @@ class Patch:
             return True
         self.rejected.append("%s/%s" % (instance.name.lstrip("\\"), pin))
         return False
+
+    # A net of the patched synthesis whose random words equal those of a
+    # net of the layout is taken from that net's driver, where the words
+    # are far from constant. This is a match on 4096 patterns, not a proof;
+    # the equivalence checks of the finished layout prove the result.
+    def function_match(self, net):
+        if self.functions is None:
+            return None
+        word = self.new_simulation.of(net)
+        ones = bin(word).count("1")
+        if min(ones, self.new_simulation.width - ones) < self.least_ones:
+            return None
+        return self.functions.get(word)
+
+    def index_functions(self, least_ones):
+        # Drivers of the layout by the random words at their pins: logic
+        # gates only, not registers, latches, memories, pads, clock gates,
+        # buffers, delay cells or diodes. The first driver in name order
+        # stands for each word.
+        self.least_ones = least_ones
+        self.functions = {}
+        self.unindexed = 0
+        layout = self.layout_simulation.design
+        skipped = ("sg13g2_buf", "sg13g2_antennanp")
+        for layout_net, (instance, pin) in sorted(layout.driver.items(), key=lambda item: str(item[0])):
+            if instance is None or layout.is_register(instance.cell) or layout.is_boundary(instance.cell):
+                continue
+            if "lgcp" in instance.cell or instance.cell.startswith("sg13g2_dl") or family(instance.cell) in skipped:
+                continue
+            try:
+                word = self.layout_simulation.of(layout_net)
+            except KeyError:
+                # The cone passes a latch, whose state pin has no word
+                self.unindexed += 1
+                continue
+            self.functions.setdefault(word, (instance.name.lstrip("\\"), pin))
 
     def tie(self, level):
         name = "%s_%d" % (self.prefix, len(self.cells))
@@ -390,6 +433,8 @@ def main():
     parser.add_argument("--patch", help="patch for the layout, as a Tcl script")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--reuse-function", type=int, default=0,
+                        help="take a layout net whose random words equal a new net's, if each value shows this often")
     parser.add_argument("--take", nargs="*", default=[],
                         help="registers whose restructured cones are brought in from the new netlist too")
     options = parser.parse_args()
@@ -492,8 +537,13 @@ def main():
     layout_simulation = Simulation(Signatures(layout), options.patterns)
     patch = Patch(new, new_signatures, old, old_signatures, layout_names, options.prefix,
                   new_simulation, layout_simulation)
+    if options.reuse_function:
+        patch.index_functions(options.reuse_function)
+        print("eco_cones: %d layout nets indexed by their random words, %d behind latches left out"
+              % (len(patch.functions), patch.unindexed))
     rewires = []
     for key in sorted(changed):
+        patch.structural = key in taken
         instance = new.registers[key] if key in new.registers else new.by_name[key]
         target = layout_registers.get(key, key) if key in new.registers else key
         for pin in changed[key]:
@@ -512,6 +562,7 @@ def main():
             pins = dict(new.bits(other))
             by_clock[pins["CLK"]].append((pins.get("RESET_B"), layout_registers[key]))
     registers = []
+    patch.structural = False
     for key in added:
         instance = new.registers[key]
         if instance.cell not in SCAN_TWINS:
@@ -539,9 +590,12 @@ def main():
                "removed": [layout_registers[name] for name in removed]}
     with open(options.patch, "w") as handle:
         handle.write("# written by scripts/eco_cones.py from %s\n" % options.new)
+        for reference in patch.reused:
+            handle.write("# taken by equal random words: %s\n" % reference)
         handle.write("set eco_patch %s\n" % tcl(content))
     print("eco_cones: patch of %d new cells, %d new registers, %d rewired inputs, %d registers removed"
           % (len(patch.cells), len(registers), len(rewires), len(removed)))
+    print("eco_cones: %d nets taken from layout cells of equal random words" % len(patch.reused))
     print("eco_cones: %d old drivers not taken, since the layout's cell gives other words: %s"
           % (len(patch.rejected), " ".join(sorted(set(patch.rejected))) or "none"))
     return 0

@@ -300,17 +300,17 @@ keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # eco-layout compares with the layout that it built.
 reason = "release 1.1 ECO: 23 new registers of the group stage join the clock tree, and the cells that fed only the replaced cones (the changed detector cones and the filter product product_im[3], taken in the patched synthesis's form) are removed"
 
-# Bounds from the patch, whose cones hold 788 cells with 23 new registers
+# Bounds from the patch, whose cones hold 744 cells with 23 new registers
 # (build/eco/patch.tcl): repair may add half as many again, no more cells
 # may go than come, a cell may be resized for each new register, and each
 # new cell reroutes about three nets. No release cell moves.
 [[goal]]
 figure = "cells_added"
-max = 1216
+max = 1150
 
 [[goal]]
 figure = "cells_removed"
-max = 811
+max = 767
 
 [[goal]]
 figure = "cells_resized"
@@ -322,4 +322,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2433
+max = 2301

@@ -1,5 +1,5 @@
 # written by scripts/eco_frozen.py from build/eco/eco_layout.txt (make eco-layout);
-# the 23 new registers of the ECO join the clock tree, and the 670 cells of the
+# the 23 new registers of the ECO join the clock tree, and the 653 cells of the
 # replaced cones that nothing else read are removed
 [frozen]
 except = [
@@ -105,21 +105,7 @@ except = [
   "_32321_",
   "_32322_",
   "_32324_",
-  "_34977_",
-  "_34979_",
-  "_34981_",
-  "_34982_",
-  "_34986_",
-  "_34987_",
-  "_34988_",
-  "_34989_",
   "_34990_",
-  "_34995_",
-  "_34996_",
-  "_34997_",
-  "_34998_",
-  "_34999_",
-  "_35000_",
   "_35001_",
   "_35002_",
   "_35003_",
@@ -638,7 +624,6 @@ except = [
   "_50848_",
   "_56910_",
   "_56911_",
-  "_56914_",
   "_56915_",
   "_56946_",
   "_57117_",
@@ -649,7 +634,6 @@ except = [
   "_57264_",
   "fanout14918",
   "fanout15054",
-  "fanout17292",
   "fanout21911",
   "fanout22004",
   "fanout22037",
@@ -660,7 +644,6 @@ except = [
   "rebuffer10751",
   "rebuffer11139",
   "rebuffer11140",
-  "rebuffer13691",
   "rebuffer13698",
   "rebuffer13811",
   "rebuffer13812",

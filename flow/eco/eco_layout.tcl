@@ -623,9 +623,12 @@ set repaired {}
 # the change misses the flow's margins and the last round gained. Release
 # cells are held by dont_touch and locked in place, so that repair sizes,
 # buffers and moves only what the ECO added; the count of release cells
-# that moved is printed after each step. Repair may spend more area on the
-# change than the flow's default trade allows, since the change is small
-# against the die.
+# that moved is printed after each step. Setup repair changes a few cells
+# at a time, each timed: repair that buffers whole paths put 130 buffers on
+# the product's paths to mend 0.28 ns on seven ends, 1,022 um2 that the
+# floorplan's utilization ceiling does not leave (runs/eco_1_1.rst,
+# section 7). What sizing leaves is mended by single buffers on long wires
+# below.
 proc release_dont_touch {cells value} {
   set block [ord::get_db_block]
   dict for {name entry} $cells {
@@ -644,7 +647,24 @@ proc release_dont_touch {cells value} {
 }
 set release_locked {}
 
-set_opt_config -area_per_period 20
+proc route_repair {before label} {
+  release_dont_touch [lindex $::start 0] 0
+  report_moved $label
+  lassign [cells_changed $before] added moved resized removed
+  set free {}
+  foreach name [concat $added $resized] { dict set free $name 1 }
+  legalize_new $free
+  report_moved "$label, legalized"
+  lappend ::repaired {*}[route_touched $before $label]
+  return [extract_and_time $::spef "after $label"]
+}
+
+# The layout tool's own settings for this repair, where the make include
+# names them (RACON_ECO_REPAIR_HOOK)
+set eco_setup_repair_options {}
+if { [info exists ::env(RACON_ECO_REPAIR_HOOK)] && $::env(RACON_ECO_REPAIR_HOOK) ne "" } {
+  source $::env(RACON_ECO_REPAIR_HOOK)
+}
 for { set round 1 } { $round <= 3 } { incr round } {
   if { $setup >= $::env(RACON_SETUP_MARGIN) && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
   set before_repair [snapshot]
@@ -653,23 +673,118 @@ for { set round 1 } { $round <= 3 } { incr round } {
   global_route -start_incremental
   if { $limits > $release_limits } { repair_design; report_moved "repair_design" }
   if { $setup < $::env(RACON_SETUP_MARGIN) } {
-    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -verbose
+    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -verbose {*}$eco_setup_repair_options
   }
   if { $hold < $::env(RACON_HOLD_MARGIN) } {
     repair_timing -hold -hold_margin $::env(RACON_HOLD_MARGIN) -setup_margin $::env(RACON_SETUP_MARGIN) \
       -hold_missed_only -skip_cell_moves -verbose
   }
-  release_dont_touch [lindex $start 0] 0
-  report_moved "repair_timing"
-  lassign [cells_changed $before_repair] added moved resized removed
-  set free {}
-  foreach name [concat $added $resized] { dict set free $name 1 }
-  legalize_new $free
-  report_moved "repair legalized"
-  lappend repaired {*}[route_touched $before_repair "repair round $round"]
-  lassign [extract_and_time $spef "after repair round $round"] setup hold limits
+  lassign [route_repair $before_repair "repair round $round"] setup hold limits
   if { $setup <= $last_setup && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
 }
+
+# Long wires of the change: while the worst path misses the setup margin,
+# its slowest stage of over 0.4 ns on a net that the change touched gets
+# one buffer at the driver's output, and the layout is routed and timed
+# again. The product's first stages stand by the coefficient registers,
+# some 300 um from the partial products that they feed.
+set wire_buffer_cell sg13g2_buf_4
+set wire_stage_least 0.4
+set wire_buffers_most 8
+
+proc worst_path {} {
+  set worst ""
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1] {
+      if { $worst eq "" || [get_property $path slack] < [get_property $worst slack] } { set worst $path }
+    }
+  }
+  return $worst
+}
+
+proc cell_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [expr { [string last / $name] - 1 }]]
+}
+
+proc touches_new {net} {
+  foreach other [get_pins -of_objects $net] {
+    if { [dict exists $::new_names [cell_of $other]] } { return 1 }
+  }
+  return 0
+}
+
+proc slowest_new_stage {path least} {
+  set best ""
+  set best_delay $least
+  set last ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { $last ne "" && [get_property $pin direction] eq "output" && [touches_new [get_nets -of_objects $pin]] } {
+      set delay [expr { $arrival - $last }]
+      if { $delay > $best_delay } {
+        set best_delay $delay
+        set best $pin
+      }
+    }
+    set last $arrival
+  }
+  return $best
+}
+
+set new_names {}
+foreach cell [dict get $patch cells] { dict set new_names [dict get $cell name] 1 }
+for { set count 1 } { $count <= $wire_buffers_most && $setup < $::env(RACON_SETUP_MARGIN) } { incr count } {
+  set pin [slowest_new_stage [worst_path] $wire_stage_least]
+  if { $pin eq "" } break
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set before_repair [snapshot]
+  global_route -start_incremental
+  insert_buffer -net $net -buffer_cell $wire_buffer_cell -buffer_name eco_wire
+  puts "eco_layout: wire buffer $count on net $net, driven by [get_full_name $pin]"
+  lassign [cells_changed $before_repair] added moved resized removed
+  foreach name $added { dict set new_names $name 1 }
+  lassign [route_repair $before_repair "wire buffer $count"] setup hold limits
+}
+
+# Area recovery: the slack beyond the setup margin goes back into smaller
+# cells of the change, release cells held as in repair.
+set before_repair [snapshot]
+release_dont_touch [lindex $start 0] 1
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $::env(RACON_SETUP_MARGIN) -verbose
+lassign [route_repair $before_repair "area recovery"] setup hold limits
+
+# Cell area that the change adds, counted as the floorplan check counts it:
+# every core cell but fillers
+proc area_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [expr { [$master getWidth] * [$master getHeight] / 1e6 }]
+}
+proc area_change {} {
+  lassign $::start cells nets
+  set area 0.0
+  set now {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isFiller] || ![$master isCore] } continue
+    dict set now [$inst getName] 1
+    set name [$inst getName]
+    if { [dict exists $cells $name] } {
+      set area [expr { $area - [area_of [lindex [dict get $cells $name] 1]] }]
+    }
+    set area [expr { $area + [area_of [$master getName]] }]
+  }
+  dict for {name entry} $cells {
+    set m [lindex $entry 1]
+    if { ![dict exists $now $name] && ![string match sg13g2_fill_* $m] && ![string match sg13g2_decap_* $m] && [[[ord::get_db] findMaster $m] isCore] } {
+      set area [expr { $area - [area_of $m] }]
+    }
+  }
+  return $area
+}
+puts [format "eco_layout: cell area change %+.1f um2" [area_change]]
 
 # ----------------------------------------------------------------------------
 # Fillers and results
