@@ -18,7 +18,7 @@ racon,wire_length_um,2.78889e+06
 racon_eco,bench_retune_latency_cycles,99.4
 racon_eco,bench_throughput_msps,50
 racon_eco,bench_virus_start_ns,594840
-racon_eco,cell_area_um2,969472
+racon_eco,cell_area_um2,968236
 racon_eco,core_area_um2,3.1558e+06
 racon_eco,die_area_um2,6.43692e+06
 racon_eco,excepted_endpoints,1456
@@ -26,8 +26,8 @@ racon_eco,exceptions,25
 racon_eco,hold_slack_ns,0.124106
 racon_eco,max_delays_ns,57.1428
 racon_eco,period_ns,7.1428
-racon_eco,power_mw,124.633
-racon_eco,setup_slack_ns,0.413003
+racon_eco,power_mw,124.568
+racon_eco,setup_slack_ns,0.147549
 racon_eco,synth_cells,36882
 racon_eco,timed_endpoints,68514
-racon_eco,wire_length_um,2.81342e+06
+racon_eco,wire_length_um,2.81073e+06
