@@ -24,10 +24,10 @@ The target takes its layout and its folders from make variables, so that
 another layout can build its views beside these. ``make eco-views`` builds
 those of the release 1.1 ECO layout this way, from ``build/eco/final`` and
 the sign-off run in ``build/signoff/racon_eco``, into ``build/eco/views``,
-with the same checks and planted faults. In run 15 (commit ``0803833``) the
-ECO's views passed them all: 51,493 nets a corner in the SPEF, and models
-within -0.396 to +0.000004 ns of derated flat timing at slow, -0.251 and
--0.168 ns at worst at typical and fast (run record of release 1.1, section
+with the same checks and planted faults. In run 16 (commit ``4717480``) the
+ECO's views passed them all: 51,343 nets a corner in the SPEF, and models
+within -0.394 to +0.000004 ns of derated flat timing at slow, -0.249 and
+-0.167 ns at worst at typical and fast (run record of release 1.1, section
 4). The table gives the variables with their defaults.
 
 =================  ============================================  ============================================

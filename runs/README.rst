@@ -36,6 +36,7 @@ run read.
 13 68003fc  ECO GDS, sign-off       +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1 ECO on run 11's database: 255 cells added, 87 removed, 674 nets rerouted; SIGNOFF OPEN on equiv, recorded (eco_1_1)
 14 f35e254  GDS and ECO, sign-off   +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1: clean make signoff of both layouts; 1.0 SIGNOFF PASS, ECO SIGNOFF OPEN on equiv; eco-views failed, fixed in d24e7a9 (release_1_1)
 15 0803833  GDS and ECO, sign-off   +0.413    0.000     +0.124     --        0             969,472     56.0         Release 1.1: ECO with product_im[3] taken, 989 cells added, 670 removed; both SIGNOFF PASS; ECO floorplan check fails at 56.035% (release_1_1, eco_1_1)
+16 4717480  GDS and ECO, sign-off   +0.148    0.000     +0.124     --        0             968,236     56.0         Release 1.1: smaller ECO (function match, sizing and three wire buffers, area recovery), 822 cells added, 653 removed; both SIGNOFF PASS, all 15 steps pass, ECO 55.996% (release_1_1, eco_1_1)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -68,12 +69,12 @@ Record                      Decision
 ``early_detect.rst``        Detection before the memory load: no retune while a reply on unloaded memories runs; host order specified, ECO item listed
 ``release_1_0_1.rst``       Release 1.0.1 from a clean checkout: sign-off, own checks, the final netlist's proof and views pass
 ``eco_bench.rst``           Release 1.1 bench: each case at the width limit fails on 1.0 and passes on the patched RTL; function groups pass on the patched design
-``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added, filter product ``product_im[3]`` taken from the patched synthesis so that sign-off's equiv is decided; four placement and repair trials
-``release_1_1.rst``         Release 1.1 from a clean checkout: both layouts SIGNOFF PASS; the ECO's floorplan check fails utilization (56.035% over 56%)
+``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added, filter product ``product_im[3]`` taken from the patched synthesis so that sign-off's equiv is decided; four placement and repair trials; twelve area trials for the floorplan check's utilization ceiling
+``release_1_1.rst``         Release 1.1 from a clean checkout (run 16): both layouts SIGNOFF PASS and every own step passes; run 15's ECO had failed the floorplan check's utilization (56.035% over 56%)
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 10 under ``racon`` and of the
 release 1.1 ECO under ``racon_eco`` (run 13, with the four figures that moved
-renewed from run 15's layout), written by the sign-off command's
+renewed from the trial build of run 16's layout), written by the sign-off command's
 ``--record`` option; later whole runs are held within 2% of it.

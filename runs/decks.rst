@@ -79,12 +79,12 @@ inputs in ``make -f flow.mk check-faults``.
 5 Release 1.1 ECO layout
 ========================
 
-Both decks ran once on the sealed and filled GDS of the release 1.1 ECO
-layout of commit ``0803833``, built in a trial folder before run 15, with
-``make eco-drc-extra`` and ``make eco-antenna-strict``. Run 15 rebuilt the
-same DEF byte for byte and a GDS of the same content (``scripts/gds_compare.py``:
-same content, 580 cells in each), so the two runs stand for the ECO's final
-GDS.
+Both decks ran on the sealed and filled GDS of the release 1.1 ECO layout of
+commit ``4717480`` (the smaller change of the ECO's fifth attempt), built in
+a trial folder before run 16, with ``make eco-drc-extra`` and ``make
+eco-antenna-strict``. Run 16 rebuilt the same DEF byte for byte and a GDS of
+the same content (``scripts/gds_compare.py``: same content, 580 cells in
+each), so the two runs stand for the ECO's final GDS.
 
 ========================================  ==============
 Deck                                      ECO
@@ -92,11 +92,12 @@ Deck                                      ECO
 Main rules and density (sign-off)         0
 Extra rules, all rule sets                0
 Strict antenna deck, 31 rules             0
-Run time, extra rules / strict antenna    94 / 41 min
+Run time, extra rules / strict antenna    83 / 40 min
 ========================================  ==============
 
-The extra-rules run ended ``PASS drc 3 of 3 items passed, 5649 s`` with the
+The extra-rules run ended ``PASS drc 3 of 3 items passed, 4988 s`` with the
 771 ``Pad.fR`` markers of the kit's bond pads noted and not counted, as for
 release 1.0. The strict deck ended ``antenna-strict: 0 markers in 0
-categories of 31 rules``. Both ran beside the clean run of release 1.1 and
-were slower for it.
+categories of 31 rules``. Both ran beside the clean run 16 and were slower
+for it. The same two decks had passed with 0 markers on run 15's ECO GDS
+(commit ``0803833``) in 94 and 41 minutes.

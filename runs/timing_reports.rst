@@ -249,35 +249,39 @@ layout.
 =============
 
 ``make -f flow.mk timing-reports FLOW_BUILD=build/eco`` ran the same reports
-on the ECO layout of commit ``0803833``, built in a trial folder before run
-15; run 15 rebuilt that layout to the same DEF, byte for byte (release 1.1
-record, section 3). Every check is met in every mode and corner, with no
-violating endpoint. ``func`` and ``bist`` agree again, so one table serves
-both.
+on the ECO layout of the smaller change (commit ``4717480``), built in a
+trial folder before run 16; run 16 rebuilt that layout to the same DEF
+(release 1.1 record). Every check is met in every mode and corner, with no
+violating endpoint. ``func`` and ``bist`` agree, so one table serves both.
 
 ======  =========  ==========  ==========  =========
 Corner  Check      1.0 (ns)    1.1 (ns)    Endpoints
 ======  =========  ==========  ==========  =========
-slow    setup      +0.4870     +0.3403     19,113
-slow    recovery   +1.2039     +0.8985     1,240
-slow    hold       +0.3587     +0.3599     18,757
+slow    setup      +0.4870     +0.0944     19,113
+slow    recovery   +1.2039     +1.0433     1,240
+slow    hold       +0.3587     +0.3622     18,757
 slow    removal    +0.9585     +0.9585     1,234
-typ     setup      +3.0311     +2.8179     19,113
-typ     recovery   +3.4239     +3.2659     1,240
+typ     setup      +3.0311     +2.7438     19,113
+typ     recovery   +3.4239     +3.3296     1,240
 typ     hold       +0.2137     +0.2137     18,757
-typ     removal    +0.5585     +0.5519     1,234
+typ     removal    +0.5585     +0.5559     1,234
 fast    hold       +0.1250     +0.1250     18,757
-fast    removal    +0.2796     +0.2754     1,234
+fast    removal    +0.2796     +0.2779     1,234
 ======  =========  ==========  ==========  =========
 
-In ``shift`` the worst setup slack is +9.3502 ns at slow and +12.7772 ns at
-typical, and the worst hold +0.3599, +0.2136 and +0.1250 ns at slow,
+In ``shift`` the worst setup slack is +9.3677 ns at slow and +12.7886 ns at
+typical, and the worst hold +0.3622, +0.2136 and +0.1250 ns at slow,
 typical and fast. The 23 new scan flops add 69 setup endpoints in ``shift``
-and 46 in the other modes. The worst setup path at slow is now one of the
-ECO's: from ``u_core.coef_ram.rdata[38]`` through the filter product that
+and 46 in the other modes. The worst setup path at slow is one of the
+ECO's: from ``u_core.coef_ram.rdata[41]`` through the filter product that
 the ECO took from the patched synthesis to
-``u_core.u_filter.product_im[3][22]``, 0.147 ns below release 1.0's worst.
-The worst recovery path at slow moved to
-``u_core.code_ram.u_collar.next_address[3]``, from the core reset's
-synchronizer, 0.305 ns below release 1.0 and still 0.90 ns above zero. Its
-cause was not traced.
+``u_core.u_filter.product_im[3][23]``, 0.393 ns below release 1.0's worst.
+The ECO's area recovery gave the slack beyond the flow's setup margin of
+0.05 ns back into smaller cells (run record of the release 1.1 ECO,
+section 7); sign-off's own timing of the same layout reads +0.148 ns. The
+worst recovery path at slow runs from the core reset's synchronizer to
+``u_core.code_ram.u_collar.next_address[1]``, 0.161 ns below release 1.0.
+
+The figures of run 15's ECO layout (commit ``0803833``), which failed the
+floorplan check's utilization ceiling, were +0.3403 ns setup and +0.8985 ns
+recovery at slow, and +2.8179 ns setup at typical.

@@ -11,10 +11,12 @@ and a 65-pad ring, with seal ring and fill.
 
 ![Final layout](doc/images/layout.png)
 
-The picture is the sealed and filled GDS of run 10 (flow of commit
-`86d2d04`), drawn by `scripts/gds_image.py`: memory row N on the north edge,
-row M below channel A, the south band with `coef_ram` and `log_ram` above the
-36-pad south edge, metal fill and the seal ring.
+The picture is the floorplan of the final layout of run 10 (flow of commit
+`86d2d04`), drawn by `scripts/layout_picture.py` from its GDS and DEF: pads,
+seal ring, core, supply grid, memory row N on the north edge, row M below
+channel A, and the south band with `coef_ram` and `log_ram` above the 36-pad
+south edge. The release 1.1 ECO changes none of these, and the script draws
+the same picture, byte for byte, from run 16's ECO layout.
 
 ## Release 1.1 (ECO)
 
@@ -30,34 +32,35 @@ the release's script, finds the 33 changed and 23 new registers of the
 detector, and brings their cones into the release's `6_final.odb` with every
 other cell locked. It also takes the unchanged filter product
 `u_core.u_filter.product_im[3]` in the patched synthesis's form, since
-sign-off's equivalence check cannot decide it against the release's form.
-New cells are placed between their fixed neighbours and spread by an
-incremental global placement, only the touched nets are rerouted, repair
-touches only the ECO's cells, and the result is sealed and filled.
+sign-off's equivalence check cannot decide it against the release's form,
+and takes 19 nets of the detector's change from release gates that give the
+same random words. New cells are placed between their fixed neighbours and
+spread by an incremental global placement, only the touched nets are
+rerouted, and repair touches only the ECO's cells: sizing, three buffers on
+long wires, then area recovery. The result is sealed and filled.
 `signoff/racon_eco.toml` signs it off with the same locked limits, a
 `[frozen]` table whose start is the release layout (exceptions listed in
 `signoff/racon_eco_frozen.toml`, written from the layout and compared with
 it by make), and goals on the size of the change
 ([runs/eco_1_1.rst](runs/eco_1_1.rst), [runs/eco_bench.rst](runs/eco_bench.rst)).
 
-Release 1.1 is commit `0803833`. `make signoff` on a clean checkout of that
-commit rebuilt both layouts (run 15, 105 minutes) and ended `SIGNOFF PASS
-racon: 30 passed` for release 1.0 and `SIGNOFF PASS racon_eco: 31 passed`
-for the ECO, with the pending list empty. It passed 14 of its 15 steps
-(`signoff: 14 passed, 1 failed`): the own floorplan check of the ECO layout
-failed one of its 45 items, the utilization of 56.035% against the 56%
-ceiling that the check applies to the plan's 52% at RTL freeze (run 14's
-ECO read 55.999%). The filter product in the patched synthesis's form, the
-23 new scan flops and the repair buffers add 3,867 um2 net; two other
-repair settings read 56.027% and 56.020%. `make release` on that build
-passed the release bars of both configurations with nothing open (62
-minutes). The ECO added 989 cells and removed 670, and moved or resized
-none of the release's. The kit's extra DRC rules and the stricter antenna
-deck found no marker on its GDS
+Release 1.1 is commit `4717480`. `make signoff` on a clean checkout of that
+commit rebuilt both layouts (run 16, 93 minutes), ended `SIGNOFF PASS racon:
+30 passed` for release 1.0 and `SIGNOFF PASS racon_eco: 31 passed` for the
+ECO, with the pending list empty, and passed all its steps (`signoff: 15
+passed, 0 failed`). `make release` on that build passed the release bars of
+both configurations with nothing open (68 minutes). The ECO added 822 cells and removed
+653, and moved or resized none of the release's; its utilization is 55.996%,
+126 um2 of cells under the floorplan check's 56% ceiling. The kit's extra DRC
+rules and the stricter antenna deck found no marker on its GDS
 ([runs/release_1_1.rst](runs/release_1_1.rst), [runs/decks.rst](runs/decks.rst)).
-Later commits add the make targets that run those two decks on the ECO's
-GDS (`make eco-drc-extra`, `make eco-antenna-strict`, outside `make
-signoff`) and change documents and records.
+
+Release 1.1 was first cut at commit `0803833` (run 15). Its ECO layout
+passed sign-off but read 56.035% and failed the own floorplan check; its
+setup repair had put 130 buffers on the filter product. The fifth attempt
+(runs/eco_1_1.rst, section 7) takes detector nets from release gates,
+repairs setup by sizing and three wire buffers, and gives spare slack back
+as area, for 1,235 um2 less.
 
 ## Release 1.0.1
 
@@ -90,20 +93,20 @@ and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
 
 ## Targets and results
 
-The figures of release 1.0 and 1.0.1 are those of runs 10 to 12 and 15, which
-gave the same layout; those of release 1.1 come from run 15.
+The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, 15 and 16,
+which gave the same layout; those of release 1.1 come from run 16.
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Source | State |
 |---|---|---|---|---|---|
 | Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | bench `test=latency` | met |
 | Throughput | 50 MS/s | 50.00 MS/s | 50.00 MS/s | bench `test=virus` | met |
-| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.413 ns | sign-off slack | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.148 ns | sign-off slack | met |
 | Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | sign-off slack | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.63 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.489 / 0.334 / 0.245 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
-| Utilization at RTL freeze | 52% | 52.5% placed; 55.9% routed | 56.035% routed, over the floorplan check's 56% ceiling | runs/outline.rst, sign-off placement, `make eco-checks` | met at freeze; own ceiling missed on 1.1 |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.57 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.495 / 0.338 / 0.248 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.913% routed | 55.996% routed, under the floorplan check's 56% ceiling | runs/outline.rst, sign-off placement, `make eco-checks` | met |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs | met |
-| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on run 15's ECO GDS | met |
+| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on the trial build of run 16's ECO GDS | met |
 | Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker, and sign-off's `equiv` proves all 8,456 registers against the patched synthesis | `make equivalence-final`, `make eco-equivalence`, sign-off equiv | met |
 | Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | sign-off size, runs/sizing.rst | 19% over the estimate |
 
@@ -111,9 +114,9 @@ Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
 98.0% and 98.0% at 1.1; 27 of 30 mutants caught (17 of 20 in control logic) at both;
 gate-level simulation 24 of 24 runs at 1.0 and 24 of 24 at 1.1. CI
 (`.ci/run` on a clean clone with an empty home folder) passed all six steps in
-18.0 minutes on commit `f326b73`, with the clean run 15 beside it, and in
-16.3 minutes on commit `8470ae8`; the commits after it change documents
-only.
+22.6 minutes on commit `4717480`, with `make release` of run 16 beside it
+(the patched design's bench and function groups took 13 of them). The
+commits after it change documents only.
 
 Hand-off, all built from the final layouts:
 
@@ -129,22 +132,20 @@ Hand-off, all built from the final layouts:
 
 ## Open
 
-- The own floorplan check fails one item on the release 1.1 ECO layout:
-  utilization 56.035% against the 56% ceiling that it applies to the
-  plan's 52% at RTL freeze, so `make signoff` ends 14 of 15 steps. The
-  requirement's 52% holds at freeze (52.5% placed), and sign-off's frozen
-  check shows the ECO outline, pins and placement unchanged. The ECO adds
-  3,867 um2 net (the filter product in the patched synthesis's form that
-  sign-off's equivalence needs, 23 scan flops, repair buffers) to a layout
-  that left 0.09 points below the ceiling; two other repair settings read
-  56.027% and 56.020%. The check is left as it is
-  ([runs/release_1_1.rst](runs/release_1_1.rst), section 3).
+- The release 1.1 ECO layout stands 126 um2 of cells (0.004 points) under
+  the floorplan check's 56% utilization ceiling, which the check applies to
+  the plan's 52% at RTL freeze. A later ECO that adds two scan flops would
+  cross it; release 1.0 left 2,756 um2 for all ECOs
+  ([runs/eco_1_1.rst](runs/eco_1_1.rst), section 7).
+- The ECO's area recovery gave the setup slack beyond the flow's margin back
+  as area: worst setup at sign-off is +0.148 ns, against +0.494 ns at 1.0.
 - The ECO's patch takes a release cell for a net of the patched synthesis
-  when the two give equal words on 4,096 random patterns; that is no proof.
-  Sign-off's equiv check and the equivalence checker prove the result, and
-  the first attempt without the comparison put inverted nets into the
-  filter product, which sign-off's check found
-  ([runs/eco_1_1.rst](runs/eco_1_1.rst), section 6).
+  when the two give equal words on 4,096 random patterns, and takes 19 nets
+  of the detector's change from release gates by the same test; that is no
+  proof. Sign-off's equiv check and the equivalence checker prove the
+  result, and the first attempt without the comparison put inverted nets
+  into the filter product, which sign-off's check found
+  ([runs/eco_1_1.rst](runs/eco_1_1.rst), sections 6 and 7).
 - The timed gate-level runs (`make gate-delay`) ran on the release 1.0
   netlist only, not on the ECO netlist.
 - The timed reset run shows `coef_ram` accessed while its address pins move
