@@ -409,9 +409,10 @@ had reached -0.275 ns.
 
 Trials ran in a build folder of their own from run 15's release database,
 each judged after the ECO's route, repair and extraction (about 3 minutes
-each, 4 threads), by the flow's worst setup slack and the cell area added.
-Two earlier trials of run 15 (default area trade: 56.027%; power recovery:
-56.020%) are in the release 1.1 record.
+each, 3 or 4 threads), by the flow's worst setup slack and the cell area added.
+Two earlier trials on run 15's code read 56.027% (the default area trade
+of setup repair) and 56.020% (power recovery on the ECO's cells, with
++0.112 ns of setup left in the flow's timing).
 
 ===  ==============================================  ========  ========
 Try  Patch and repair                                Setup     Area
