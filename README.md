@@ -115,8 +115,9 @@ Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0, and
 gate-level simulation 24 of 24 runs at 1.0 and 24 of 24 at 1.1. CI
 (`.ci/run` on a clean clone with an empty home folder) passed all six steps in
 22.6 minutes on commit `4717480`, with `make release` of run 16 beside it
-(the patched design's bench and function groups took 13 of them). The
-commits after it change documents only.
+(the patched design's bench and function groups took 13 of them), and in
+19.3 minutes on commit `48839f0` alone (11 of them). The commits after it
+change documents only.
 
 Hand-off, all built from the final layouts:
 
