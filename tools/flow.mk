@@ -77,6 +77,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Layout
 # ----------------------------------------------------------------------------
 
+# The layout tool's own settings for an ECO's repair, by release
+ECO_REPAIR_HOOK ?= tools/eco_repair.tcl
+
 LAYOUT_WORK    = $(abspath $(FLOW_BUILD)/orfs)
 LAYOUT_RESULTS = $(LAYOUT_WORK)/results/ihp-sg13g2/racon/base
 LAYOUT_LOGS    = $(LAYOUT_WORK)/logs/ihp-sg13g2/racon/base
@@ -84,7 +87,7 @@ LAYOUT_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(LAYOUT_WORK) \
                  RACON_BUILD=$(abspath $(FLOW_BUILD)) RACON_TAPS=$(RACON_TAPS) \
                  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) \
-                 RACON_ECO_REPAIR_HOOK=$(abspath tools/eco_repair.tcl)
+                 RACON_ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK))
 LAYOUT_RUN     = $(LAYPNR) -exit -no_init -threads $(LAYOUT_THREADS)
 
 # The layout flow takes the netlist as its synthesis result: its own
