@@ -109,27 +109,24 @@ pad-table:
 # Whole sign-off: layout to GDS, the sign-off command and the own checks
 # ----------------------------------------------------------------------------
 
-# Release 1.0 and its own checks, then the release 1.1 ECO, which starts
-# from the routed release database, with its own configuration and the
-# same own checks. The hand-off views of both layouts come last, each held
-# against its references (hand-off views document).
-SIGNOFF_STEPS     = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final \
-                    equivalence-final equivalence-final-fault equivalence-final-copy-fault
-ECO_SIGNOFF_STEPS = eco-layout eco-signoff-run eco-checks eco-equivalence
-VIEWS_STEPS       = views eco-views
+# make signoff signs off release 1.2. It lays out release 1.0 and the 1.1
+# ECO on the way, since the 1.2 ECO starts from the routed 1.1 database,
+# and holds both to the digests of their signed-off layouts. make
+# signoff-1.0 and make signoff-1.1 sign those releases off in full.
+SIGNOFF_STEPS       = signoff-run four-state scan-shift-final layout-checks check-faults floorplan-final \
+                      equivalence-final equivalence-final-fault equivalence-final-copy-fault
+ECO_SIGNOFF_STEPS   = eco-signoff-run eco-checks eco-equivalence
+LAYOUT_STEPS        = released-1.0 eco-layout released-1.1 eco12-layout
+ECO12_SIGNOFF_STEPS = eco12-signoff-run
+ECO12_CHECK_STEPS   = eco12-checks eco12-equivalence
+
+.PHONY: signoff-1.0 signoff-1.1 release-1.0 release-1.1 released-1.0 released-1.1
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon
 
 eco-signoff-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/racon_eco
-
-# The release bars of the sign-off, on the layouts that make signoff built
-release:
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco || status=1; \
-	exit $$status
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 
 scan-shift-final:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_BUILD)/final/racon_top.v
@@ -137,23 +134,66 @@ scan-shift-final:
 floorplan-final:
 	$(FLOORPLAN_CHECK) --def $(FLOW_BUILD)/final/racon_top.def --stage place
 
-# The release's steps and the ECO's run side by side once the release is
-# laid out, because the ECO needs only the routed release database. Each
-# lane keeps its own log, printed when both have ended.
-signoff:
-	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
-	@mkdir -p $(SIGNOFF_OUT); \
-	run_steps() { \
+# Each step's outcome goes to the log as a line that the count below reads
+RUN_STEPS = run_steps() { \
 	  for step in "$$@"; do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then echo "=== $$step passed"; else echo "=== $$step FAILED"; fi; \
-	  done; }; \
-	run_steps $(SIGNOFF_STEPS) > $(SIGNOFF_OUT)/steps_release.log 2>&1 & release=$$!; \
-	run_steps $(ECO_SIGNOFF_STEPS) > $(SIGNOFF_OUT)/steps_eco.log 2>&1 & eco=$$!; \
-	wait $$release $$eco; \
-	cat $(SIGNOFF_OUT)/steps_release.log $(SIGNOFF_OUT)/steps_eco.log; \
-	run_steps $(VIEWS_STEPS) | tee $(SIGNOFF_OUT)/steps_views.log; \
-	passed=$$(cat $(SIGNOFF_OUT)/steps_*.log | grep -c '^=== [a-z0-9-]* passed$$'); \
-	failed=$$(cat $(SIGNOFF_OUT)/steps_*.log | grep -c '^=== [a-z0-9-]* FAILED$$'); \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq $(words $(SIGNOFF_STEPS) $(ECO_SIGNOFF_STEPS) $(VIEWS_STEPS))
+	  done; }
+COUNT_STEPS = count_steps() { \
+	  passed=$$(cat "$$@" | grep -c '^=== [a-z0-9.-]* passed$$'); \
+	  failed=$$(cat "$$@" | grep -c '^=== [a-z0-9.-]* FAILED$$'); \
+	  echo "signoff: $$passed passed, $$failed failed"; test $$failed -eq 0; }
+
+# Release 1.0 and 1.1 layouts against the digests of their signed-off DEF
+# and GDS; a DEF with one line added must not pass.
+RELEASED_DIGESTS = signoff/released_layouts.txt
+
+released-1.0 released-1.1: RELEASED_BUILD = $(if $(filter released-1.0,$@),$(FLOW_BUILD),build/eco)
+released-1.0 released-1.1:
+	python3 scripts/layout_digest.py --name $(subst released-,,$@) --def $(RELEASED_BUILD)/final/racon_top.def \
+	  --gds $(RELEASED_BUILD)/final/racon_top.gds --list $(RELEASED_DIGESTS)
+	mkdir -p $(RELEASED_BUILD)/faults
+	{ cat $(RELEASED_BUILD)/final/racon_top.def; echo '# planted'; } > $(RELEASED_BUILD)/faults/released.def
+	if python3 scripts/layout_digest.py --name $(subst released-,,$@) --def $(RELEASED_BUILD)/faults/released.def \
+	    --gds $(RELEASED_BUILD)/final/racon_top.gds --list $(RELEASED_DIGESTS) > $(RELEASED_BUILD)/faults/released.log; then \
+	  echo "$@: a DEF with a planted line passed"; exit 1; fi
+	rm -f $(RELEASED_BUILD)/faults/released.def
+
+# Release 1.2: the layouts up to its ECO, then the sign-off command beside
+# the own checks and the equivalence proof, then its hand-off views
+signoff:
+	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
+	@mkdir -p $(SIGNOFF_OUT); $(RUN_STEPS); $(COUNT_STEPS); \
+	run_steps $(LAYOUT_STEPS) | tee $(SIGNOFF_OUT)/steps_layouts.log; \
+	run_steps $(ECO12_SIGNOFF_STEPS) > $(SIGNOFF_OUT)/steps_signoff.log 2>&1 & signoff=$$!; \
+	run_steps $(ECO12_CHECK_STEPS) > $(SIGNOFF_OUT)/steps_checks.log 2>&1 & checks=$$!; \
+	wait $$signoff $$checks; \
+	cat $(SIGNOFF_OUT)/steps_signoff.log $(SIGNOFF_OUT)/steps_checks.log; \
+	run_steps eco12-views | tee $(SIGNOFF_OUT)/steps_views.log; \
+	count_steps $(foreach name,layouts signoff checks views,$(SIGNOFF_OUT)/steps_$(name).log) && \
+	  test $$passed -eq $(words $(LAYOUT_STEPS) $(ECO12_SIGNOFF_STEPS) $(ECO12_CHECK_STEPS) eco12-views)
+
+# Release 1.0 and its own checks in full, and its views
+signoff-1.0:
+	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
+	@mkdir -p $(SIGNOFF_OUT); $(RUN_STEPS); $(COUNT_STEPS); \
+	run_steps $(SIGNOFF_STEPS) views | tee $(SIGNOFF_OUT)/steps_1_0.log; \
+	count_steps $(SIGNOFF_OUT)/steps_1_0.log && test $$passed -eq $(words $(SIGNOFF_STEPS) views)
+
+# Release 1.1, from the routed release 1.0 database, in full
+signoff-1.1:
+	@$(MAKE) --no-print-directory layout || echo "=== layout reported a failed layout check"
+	@mkdir -p $(SIGNOFF_OUT); $(RUN_STEPS); $(COUNT_STEPS); \
+	run_steps eco-layout $(ECO_SIGNOFF_STEPS) eco-views | tee $(SIGNOFF_OUT)/steps_1_1.log; \
+	count_steps $(SIGNOFF_OUT)/steps_1_1.log && test $$passed -eq $(words eco-layout $(ECO_SIGNOFF_STEPS) eco-views)
+
+# The release bars of the sign-off, on the layouts that make signoff built
+release:
+	$(ECO12_MAKE) eco-release
+
+release-1.0:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release
+
+release-1.1:
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_eco

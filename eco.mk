@@ -6,14 +6,51 @@
 .PHONY: eco-sources
 
 # ----------------------------------------------------------------------------
+# Releases made as ECOs
+# ----------------------------------------------------------------------------
+
+# Release 1.1 starts from the routed release 1.0 layout and release 1.2
+# from the 1.1 ECO layout. ECO_RELEASE picks one; the eco12-* targets below
+# call the eco-* targets with ECO_RELEASE=1.2 and its own build folder.
+ECO_RELEASE ?= 1.1
+
+ifeq ($(ECO_RELEASE),1.2)
+ECO_BUILD           ?= build/eco_1_2
+ECO_PATCHES          = eco/rtl_1_1.patch eco/bench_1_1.patch eco/rtl_1_2.patch eco/bench_1_2.patch
+ECO_RELEASE_BUILD    = build/eco
+ECO_SIGNOFF_CONFIG  ?= signoff/racon_eco2.toml
+ECO_FROZEN           = signoff/racon_eco2_frozen.toml
+ECO_PREFIX           = eco12
+ECO_TAKE            ?=
+ECO_RECOVER_AREA     = 0
+ECO_SETUP_TARGET     = 0.45
+ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
+ECO_REPAIR_HOOK      = tools/eco_repair_1_2.tcl
+ECO_ROUTE_ITERATIONS = 100
+ECO_LABEL            = make eco12-layout
+else
+ECO_BUILD           ?= build/eco
+ECO_PATCHES          = eco/rtl_1_1.patch eco/bench_1_1.patch
+ECO_RELEASE_BUILD    = build/flow
+ECO_SIGNOFF_CONFIG  ?= signoff/racon_eco.toml
+ECO_FROZEN           = signoff/racon_eco_frozen.toml
+ECO_PREFIX           = eco
+ECO_RECOVER_AREA     = 1
+ECO_SETUP_TARGET     =
+ECO_FREE_FROM        =
+ECO_REPAIR_HOOK      = tools/eco_repair.tcl
+ECO_ROUTE_ITERATIONS =
+ECO_LABEL            = make eco-layout
+endif
+
+# ----------------------------------------------------------------------------
 # Patched copy of the released sources
 # ----------------------------------------------------------------------------
 
-# rtl/ and tb/ stay as released. Their copy under ECO_SRC gets every
-# eco/*.patch in name order, and any hunk that does not apply exactly fails.
-ECO_BUILD   ?= build/eco
+# rtl/ and tb/ stay as released. Their copy under ECO_SRC gets the patches
+# of its release and of those before it, in order, and any hunk that does
+# not apply exactly fails.
 ECO_SRC      = $(ECO_BUILD)/src
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
 ECO_INPUTS   = $(sort $(shell find rtl tb -type f)) $(ECO_PATCHES)
 
 $(ECO_BUILD)/src.sha256: content-changed
@@ -60,13 +97,12 @@ eco-bench-check: eco-sources
 
 # The configuration of the patched design names eco/design.json, whose
 # sources are the patched copy under build/eco/src
-ECO_SIGNOFF_CONFIG  ?= signoff/racon_eco.toml
 ECO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: eco-function
 
 eco-function: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco_ci
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(ECO_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/$(notdir $(ECO_BUILD))_ci
 
 # ----------------------------------------------------------------------------
 # ECO on the routed release layout
@@ -76,11 +112,11 @@ eco-function: eco-sources
 # that changed are found and written as a patch for the routed database.
 # The ECO layout lives under ECO_BUILD as the release lives under
 # build/flow, so that the flow's final and check targets serve both.
-ECO_RELEASE_BUILD   = build/flow
 ECO_RELEASE_RESULTS = $(ECO_RELEASE_BUILD)/orfs/results/ihp-sg13g2/racon/base
 ECO_LIBERTY         = $(PLATFORM_DIR_IHP)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_THREADS        ?= 5
-ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS)
+ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOUT_THREADS=$(ECO_THREADS) \
+                      ECO_REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 
 .PHONY: eco-synth eco-cones-fault eco-layout eco-route eco-final eco-checks
 
@@ -90,6 +126,11 @@ ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOU
 # product_im[3] it left 13 of its bits undecided (runs/eco_1_1.rst,
 # section 6). The pattern is fnmatch's, where [[] is a bracket.
 ECO_TAKE ?= u_core.u_filter.product_im[[]3]*
+
+# Release 1.2 keeps the filter product as 1.1 laid it out. Its repair may
+# resize and buffer the cells that the 1.1 change added, to give back the
+# setup margin that the 1.1 area recovery spent (ECO_SETUP_TARGET in ns,
+# the flow's margin for 1.1), and it recovers no area.
 
 # Outside the taken cones, a net of the patched synthesis is taken from a
 # layout net that gives the same random words, where each value shows on at
@@ -101,7 +142,7 @@ eco-synth: eco-sources eco-cones-fault
 	$(MAKE) --no-print-directory -f flow.mk $(ECO_SYNTH_NETLIST)
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_SYNTH_NETLIST) \
 	  --layout $(ECO_RELEASE_BUILD)/final/racon_top.v --liberty $(ECO_LIBERTY) \
-	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl --reuse-function $(ECO_REUSE) \
+	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl --reuse-function $(ECO_REUSE) --prefix $(ECO_PREFIX) \
 	  $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
 
 # The comparison must find changed registers in the release netlist
@@ -129,14 +170,22 @@ ECO_FROZEN = signoff/racon_eco_frozen.toml
 
 # The start is the release's 6_final.odb, the database whose DEF and GDS
 # were signed off.
-eco-layout: eco-synth
+eco-layout: eco-synth $(ECO_BUILD)/free.txt
 	$(ECO_MAKE) eco-route
 	$(MAKE) --no-print-directory eco-frozen
 	$(ECO_MAKE) eco-final
 
+# Cells of the earlier change that repair may resize and buffer
+$(ECO_BUILD)/free.txt: content-changed
+	mkdir -p $(@D)
+	$(if $(ECO_FREE_FROM),awk '$$1 == "added" { print $$2 }' $(ECO_FREE_FROM),true) > $@.new
+	$(if $(ECO_FREE_FROM),test -s $@.new)
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: eco-frozen
 eco-frozen:
-	python3 scripts/eco_frozen.py --report $(ECO_BUILD)/eco_layout.txt --out $(ECO_BUILD)/frozen.toml
+	python3 scripts/eco_frozen.py --report $(ECO_BUILD)/eco_layout.txt --out $(ECO_BUILD)/frozen.toml \
+	  --free $(ECO_BUILD)/free.txt --target "$(ECO_LABEL)"
 	sed '/^  "/{x;s/^/x/;/^x$$/{x;d};x}' $(ECO_FROZEN) > $(ECO_BUILD)/frozen_planted.toml
 	if cmp -s $(ECO_BUILD)/frozen.toml $(ECO_BUILD)/frozen_planted.toml; then \
 	  echo "eco-frozen: a fragment with one name left out compared equal"; exit 1; fi
@@ -154,6 +203,9 @@ eco-route:
 	cp $(ECO_RELEASE_RESULTS)/6_final.sdc $(LAYOUT_RESULTS)/eco_start.sdc
 	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath flow/eco/eco_layout.tcl) RUN_LOG_NAME_STEM=eco_layout \
 	  RACON_ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl RACON_ECO_DIR=$(abspath $(ECO_BUILD)) \
+	  RACON_ECO_PREFIX=$(ECO_PREFIX) RACON_ECO_FREE=$(abspath $(ECO_BUILD))/free.txt \
+	  RACON_ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) RACON_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+	  RACON_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  > $(ECO_BUILD)/eco_layout.log 2>&1 || { grep -E 'eco_layout|Error|ERROR' $(ECO_BUILD)/eco_layout.log | tail -20; exit 1; }
 	grep '^eco_layout' $(ECO_BUILD)/eco_layout.log
 	test -s $(LAYOUT_RESULTS)/6_1_fill.odb
@@ -173,7 +225,7 @@ eco-final:
 # The release's own checks, each run on the patched sources or the ECO
 # layout: four-state bring-up, scan shift through every chain, clock skew,
 # TopMetal2 spacing, density, the checks' planted faults and the floorplan.
-ECO_CHECKS = four-state scan-shift-final layout-checks check-faults floorplan-final
+ECO_CHECKS = four-state scan-shift-final layout-checks check-faults eco-floorplan
 
 eco-checks:
 	@passed=0; failed=0; \
@@ -187,6 +239,31 @@ eco-checks:
 	done; \
 	echo "eco-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The floorplan check of an ECO layout reports its utilization and holds
+# the bins that the change touches to the density ceiling, and the change's
+# nets and bins to no overflow in the congestion markers of the layout's
+# last global route. It must fail on the change packed into one bin with a
+# marker planted on one of its nets.
+ECO_CONGESTION = $(ECO_BUILD)/congestion.rpt
+ECO_FLOORPLAN  = --eco-report $(ECO_BUILD)/eco_layout.txt --congestion $(ECO_CONGESTION)
+
+.PHONY: eco-floorplan
+eco-floorplan:
+	RACON_ODB=$(abspath $(ECO_BUILD))/orfs/results/ihp-sg13g2/racon/base/6_final.odb \
+	  RACON_REPORT=$(abspath $(ECO_CONGESTION)) $(LAYOUT_RUN) scripts/route_overflow.tcl \
+	  > $(ECO_BUILD)/congestion.log 2>&1 || { tail -5 $(ECO_BUILD)/congestion.log; exit 1; }
+	grep '^route_overflow' $(ECO_BUILD)/congestion.log
+	$(FLOORPLAN_CHECK) --def $(ECO_BUILD)/final/racon_top.def --stage place $(ECO_FLOORPLAN)
+	mkdir -p $(ECO_BUILD)/faults
+	python3 tests/cases/layout/dense_change_fault.py $(ECO_BUILD)/final/racon_top.def $(ECO_BUILD)/eco_layout.txt \
+	  $(if $(wildcard $(ECO_CONGESTION)),$(ECO_CONGESTION),-) $(ECO_BUILD)/faults/dense.def $(ECO_BUILD)/faults/dense.rpt
+	if $(FLOORPLAN_CHECK) --def $(ECO_BUILD)/faults/dense.def --stage place --eco-report $(ECO_BUILD)/eco_layout.txt \
+	    --congestion $(ECO_BUILD)/faults/dense.rpt > $(ECO_BUILD)/faults/dense.log; then \
+	  echo "eco-floorplan: the check passed a planted dense change"; exit 1; fi
+	test "$$(grep -c '^FAIL ' $(ECO_BUILD)/faults/dense.log)" = 2 || { cat $(ECO_BUILD)/faults/dense.log; exit 1; }
+	grep '^FAIL ' $(ECO_BUILD)/faults/dense.log
+	rm -f $(ECO_BUILD)/faults/dense.def
 
 # The kit's extra DRC rules and the stricter antenna deck on the ECO's GDS,
 # outside make signoff as for the release (about 70 and 36 minutes)
@@ -205,7 +282,7 @@ eco-antenna-strict:
 .PHONY: eco-views
 
 eco-views:
-	$(ECO_MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_OUT)/racon_eco
+	$(ECO_MAKE) views VIEWS_SIGNOFF=$(SIGNOFF_OUT)/$(basename $(notdir $(ECO_SIGNOFF_CONFIG)))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO netlist with the patched RTL
@@ -219,3 +296,22 @@ eco-views:
 
 eco-equivalence:
 	$(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) EQUIVALENCE_FINAL_BUDGET_S=3600 equivalence-final
+
+# The release bars of the sign-off on an ECO layout
+.PHONY: eco-release
+
+eco-release:
+	signoff run $(ECO_SIGNOFF_CONFIG) --release --out $(SIGNOFF_OUT)/release_$(notdir $(ECO_BUILD))
+
+# ----------------------------------------------------------------------------
+# Release 1.2, on the 1.1 ECO layout
+# ----------------------------------------------------------------------------
+
+ECO12_TARGETS = eco-sources eco-function eco-synth eco-layout eco-checks eco-views eco-equivalence \
+                eco-drc-extra eco-antenna-strict eco-signoff-run eco-release
+ECO12_MAKE    = $(MAKE) --no-print-directory ECO_RELEASE=1.2 ECO_BUILD=build/eco_1_2
+
+.PHONY: $(patsubst eco-%,eco12-%,$(ECO12_TARGETS))
+
+$(patsubst eco-%,eco12-%,$(ECO12_TARGETS)):
+	$(ECO12_MAKE) $(patsubst eco12-%,eco-%,$@)

@@ -11,6 +11,14 @@ import sys
 
 UTILIZATION_TARGET = 52.0
 UTILIZATION_RANGE = (50.0, 56.0)
+
+# An ECO layout keeps the outline of the layout at RTL freeze, so its
+# utilization is reported, not held to the range. Each placement bin that
+# the change touches is held to the density of the densest bin of the
+# release 1.0 layout, which routed without a violation, and no gcell edge
+# there may overflow in the change's global route.
+BIN_UM = 50.0
+BIN_CEILING_PCT = 93.0
 MACRO_GAP = 40.0
 EAST_OPENING = 150.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -190,8 +198,7 @@ def check_memories(design, sizes, classes, taps, check):
     return (core_x0, core_y0, core_x1, core_y1)
 
 
-def check_utilization(design, sizes, classes, core, check):
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def cell_area(design, sizes, classes):
     used = 0.0
     for component in design["components"].values():
         kind = classes.get(component["master"])
@@ -200,7 +207,108 @@ def check_utilization(design, sizes, classes, core, check):
                 continue
             width, height = sizes[component["master"]]
             used += width * height
-    utilization = 100.0 * used / core_area
+    return used
+
+
+def read_eco_report(path):
+    changed = set()
+    rerouted = set()
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] in ("added", "resized"):
+            changed.add(unescape(fields[1]))
+        elif len(fields) == 2 and fields[0] == "rerouted":
+            rerouted.add(unescape(fields[1]))
+    return changed, rerouted
+
+
+def read_congestion(path):
+    markers = []
+    if not os.path.exists(path):
+        return markers
+    nets = set()
+    for line in open(path):
+        match = re.search(r"bbox = \(\s*(\S+),\s*(\S+)\)\s*-\s*\(\s*(\S+),\s*(\S+)\)", line)
+        if match:
+            markers.append((tuple(float(value) for value in match.groups()), nets))
+            nets = set()
+        elif line.startswith("\tsrcs:"):
+            nets = {unescape(word[4:]) for word in line.split()[1:] if word.startswith("net:")}
+        elif line.strip() and not line.startswith(("violation type", "\tcomment")):
+            raise ValueError(f"{path}: line not understood: {line.rstrip()}")
+    return markers
+
+
+def overlap(a, b):
+    return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def bin_densities(design, sizes, classes, core, names=None):
+    columns = int((core[2] - core[0]) // BIN_UM) + 1
+    rows = int((core[3] - core[1]) // BIN_UM) + 1
+    used = {}
+    blocked = {}
+    touched = set()
+    for name, component in design["components"].items():
+        master = component["master"]
+        kind = classes.get(master)
+        if component["status"] == "UNPLACED" or master not in sizes or kind not in ("CORE", "BLOCK"):
+            continue
+        rectangle = box(component, sizes)
+        first = (int((rectangle[0] - core[0]) // BIN_UM), int((rectangle[1] - core[1]) // BIN_UM))
+        last = (int((rectangle[2] - core[0]) // BIN_UM), int((rectangle[3] - core[1]) // BIN_UM))
+        filler = master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap")
+        for column in range(max(first[0], 0), min(last[0], columns - 1) + 1):
+            for row in range(max(first[1], 0), min(last[1], rows - 1) + 1):
+                area = overlap(rectangle, bin_box(core, column, row))
+                if kind == "BLOCK":
+                    blocked[(column, row)] = blocked.get((column, row), 0.0) + area
+                elif not filler:
+                    used[(column, row)] = used.get((column, row), 0.0) + area
+        if names is not None and name in names:
+            center = ((rectangle[0] + rectangle[2]) / 2, (rectangle[1] + rectangle[3]) / 2)
+            touched.add((int((center[0] - core[0]) // BIN_UM), int((center[1] - core[1]) // BIN_UM)))
+    densities = {}
+    for key in set(used) | touched:
+        whole = bin_box(core, *key)
+        free = overlap(whole, core) - blocked.get(key, 0.0)
+        densities[key] = 100.0 * used.get(key, 0.0) / free if free > 1.0 else 0.0
+    return densities, touched
+
+
+def bin_box(core, column, row):
+    x = core[0] + column * BIN_UM
+    y = core[1] + row * BIN_UM
+    return (x, y, x + BIN_UM, y + BIN_UM)
+
+
+def check_eco(design, sizes, classes, core, eco_report, congestion, check):
+    names, rerouted = read_eco_report(eco_report)
+    found = names & set(design["components"])
+    check.expect(bool(found) and found == names,
+                 f"{len(found)} of {len(names)} added and resized cells of the change found in the layout")
+    densities, touched = bin_densities(design, sizes, classes, core, names)
+    worst = max((densities[key] for key in touched), default=0.0)
+    over = sorted(key for key in touched if densities[key] > BIN_CEILING_PCT)
+    check.expect(not over and bool(touched),
+                 f"{len(touched)} bins of {BIN_UM:.0f} um touched by the change, densest {worst:.1f}% "
+                 f"(ceiling {BIN_CEILING_PCT:.0f}%), {len(over)} over")
+    try:
+        markers = read_congestion(congestion)
+    except ValueError as error:
+        check.expect(False, str(error))
+        return worst
+    inside = [area for area, nets in markers
+              if nets & rerouted or any(overlap(area, bin_box(core, *key)) > 0.0 for key in touched)]
+    check.expect(not inside,
+                 f"global route: {len(inside)} overflowing gcell edges in the change's bins or on its "
+                 f"{len(rerouted)} rerouted nets, {len(markers)} in the core")
+    return worst
+
+
+def check_utilization(design, sizes, classes, core, check):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * cell_area(design, sizes, classes) / core_area
     low, high = UTILIZATION_RANGE
     check.expect(low <= utilization <= high,
                  f"utilization {utilization:.1f}% (target {UTILIZATION_TARGET:.0f}%, held to {low:.0f} to {high:.0f}%)")
@@ -305,6 +413,9 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--taps", type=int, default=4)
     parser.add_argument("--stage", choices=("floorplan", "place"), default="place")
+    parser.add_argument("--eco-report", help="cell list of an ECO layout, which is held to the ECO's items instead")
+    parser.add_argument("--congestion", help="congestion markers of the ECO layout's last global route")
+    parser.add_argument("--bins", action="store_true", help="print the densest bins of the layout and stop")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -317,7 +428,22 @@ def main():
 
     check = Check()
     core = check_memories(design, sizes, classes, arguments.taps, check)
-    utilization = check_utilization(design, sizes, classes, core, check)
+    if arguments.bins:
+        densities, _ = bin_densities(design, sizes, classes, core)
+        for key in sorted(densities, key=densities.get, reverse=True)[:10]:
+            print(f"bin {key[0]:3d} {key[1]:3d} at {bin_box(core, *key)[0]:7.1f} {bin_box(core, *key)[1]:7.1f} um: "
+                  f"{densities[key]:.1f}%")
+        return 0
+    if arguments.eco_report:
+        if not arguments.congestion:
+            print("check_floorplan: FAIL, an ECO layout needs --congestion")
+            return 2
+        utilization = 100.0 * cell_area(design, sizes, classes) / ((core[2] - core[0]) * (core[3] - core[1]))
+        check.passes.append(f"utilization {utilization:.3f}% reported, against {UTILIZATION_TARGET:.0f}% "
+                            f"at RTL freeze; an ECO is held to its bins instead")
+        check_eco(design, sizes, classes, core, arguments.eco_report, arguments.congestion, check)
+    else:
+        utilization = check_utilization(design, sizes, classes, core, check)
     check_pads(design, check)
     check_layers(settings, design, check)
     if arguments.stage == "place":

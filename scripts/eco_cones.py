@@ -90,6 +90,33 @@ class Design:
         return (self.is_register(cell) or cell.startswith("RM_IHPSG13_")
                 or cell.startswith("sg13g2_IOPad"))
 
+    # Nets that the outputs of the named registers reach through logic
+    def fanout_cone(self, register_names):
+        loads = collections.defaultdict(list)
+        for instance in self.netlist.instances:
+            if self.is_boundary(instance.cell):
+                continue
+            for pin, net in self.bits(instance):
+                if not self.is_output(instance.cell, pin):
+                    loads[net].append(instance)
+        for target, source in self.netlist.assigns:
+            for left, right in zip(target, source):
+                loads[right].append(left)
+        reached = set()
+        stack = [net for name in register_names for pin, net in self.bits(self.registers[name])
+                 if self.is_output(self.registers[name].cell, pin)]
+        while stack:
+            net = stack.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for load in loads.get(net, []):
+                if isinstance(load, str):
+                    stack.append(load)
+                    continue
+                stack.extend(out for pin, out in self.bits(load) if self.is_output(load.cell, pin))
+        return reached
+
     # Endpoints are every input of a register, memory or pad
     def endpoints(self):
         for instance in self.netlist.instances:
@@ -276,6 +303,7 @@ class Patch:
         self.prefix = prefix
         self.new_simulation = new_simulation
         self.layout_simulation = layout_simulation
+        self.reading_new = set()
         self.rejected = []
         self.reused = []
         self.functions = None
@@ -310,7 +338,7 @@ class Patch:
         elif signature in self.old_driver and self.same_in_layout(net, *self.old_driver[signature][:2]):
             instance, pin, _ = self.old_driver[signature]
             result = {"instance": instance.name.lstrip("\\"), "pin": pin}
-        elif not self.structural and self.function_match(net) is not None:
+        elif not self.structural and net not in self.reading_new and self.function_match(net) is not None:
             instance, pin = self.function_match(net)
             result = {"instance": instance, "pin": pin}
             self.reused.append("%s/%s" % (instance, pin))
@@ -454,7 +482,10 @@ def main():
     old_simulation = Simulation(old_signatures, options.patterns)
     new_simulation = Simulation(new_signatures, options.patterns)
 
-    # Structure first, and simulation where the structure differs
+    # Structure first, and simulation where the structure differs. A cone
+    # that reads a new register has changed, even where random words miss
+    # it: a counter's terminal value shows on almost no pattern.
+    reading_new = new.fanout_cone(set(new.registers) - set(old.registers))
     old_endpoints = {(key, pin): net for key, pin, _, net in old.endpoints()}
     new_endpoints = {(key, pin): (instance, net) for key, pin, instance, net in new.endpoints()}
     changed = collections.defaultdict(list)
@@ -463,7 +494,8 @@ def main():
         before = old_endpoints.get((key, pin))
         if before is not None and old_signatures.of(before) == new_signatures.of(net):
             continue
-        if before is not None and old_simulation.of(before) == new_simulation.of(net):
+        if (before is not None and net not in reading_new
+                and old_simulation.of(before) == new_simulation.of(net)):
             restructured.add(key)
             continue
         changed[key].append(pin)
@@ -537,6 +569,7 @@ def main():
     layout_simulation = Simulation(Signatures(layout), options.patterns)
     patch = Patch(new, new_signatures, old, old_signatures, layout_names, options.prefix,
                   new_simulation, layout_simulation)
+    patch.reading_new = reading_new
     if options.reuse_function:
         patch.index_functions(options.reuse_function)
         print("eco_cones: %d layout nets indexed by their random words, %d behind latches left out"

@@ -5,9 +5,11 @@
 # ============================================================================
 #
 # The ECO script lists every cell that it added, moved, resized and removed
-# (build/eco/eco_layout.txt). Sign-off's frozen check fails on a start cell
-# that is gone from its place and on a register that joins the clock tree,
-# so the fragment excepts the removed cells and the new registers by name.
+# (eco_layout.txt in the ECO's build folder). Sign-off's frozen check fails
+# on a start cell that is gone from its place and on a register that joins
+# the clock tree, so the fragment excepts the removed cells and the new
+# registers by name, and the cells of an earlier change that repair was
+# allowed to resize or move.
 # It is written to a file that the ECO configuration includes, and make
 # compares it with the committed copy after each ECO layout.
 
@@ -19,10 +21,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="eco_layout.txt of the ECO layout")
     parser.add_argument("--out", required=True, help="fragment to write")
+    parser.add_argument("--free", help="cells of an earlier change that repair may resize or move")
+    parser.add_argument("--target", default="make eco-layout", help="make target named in the header")
     options = parser.parse_args()
+
+    free = set()
+    if options.free:
+        with open(options.free) as handle:
+            free = {line.strip().replace("\\", "") for line in handle if line.strip()}
 
     registers = []
     removed = []
+    changed = []
     counts = {}
     with open(options.report) as handle:
         for number, line in enumerate(handle, 1):
@@ -36,6 +46,8 @@ def main():
                     registers.append(name)
                 elif kind == "removed":
                     removed.append(name)
+                elif kind in ("moved", "resized") and name in free:
+                    changed.append(name)
                 elif kind in ("moved", "resized"):
                     # A release cell that moved or changed size is not excepted:
                     # the layout must leave them as they are.
@@ -59,12 +71,15 @@ def main():
         print("eco_frozen: FAIL, %s lists no new register" % options.report)
         return 2
 
-    names = sorted(registers) + sorted(removed)
+    names = sorted(registers) + sorted(removed) + sorted(set(changed))
     with open(options.out, "w") as handle:
-        handle.write("# written by scripts/eco_frozen.py from build/eco/eco_layout.txt (make eco-layout);\n")
+        handle.write("# written by scripts/eco_frozen.py from %s (%s);\n" % (options.report, options.target))
         handle.write("# the %d new registers of the ECO join the clock tree, and the %d cells of the\n"
                      % (len(registers), len(removed)))
         handle.write("# replaced cones that nothing else read are removed\n")
+        if changed:
+            handle.write("# %d cells of the earlier change were resized or moved by setup repair\n"
+                         % len(set(changed)))
         handle.write("[frozen]\nexcept = [\n")
         for name in names:
             handle.write('  "%s",\n' % name)

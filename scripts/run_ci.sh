@@ -55,7 +55,7 @@ start=$(date +%s)
 (
   step model-check
   step bench-signoff SIGNOFF_JOBS=12
-  step eco-function SIGNOFF_JOBS=12
+  step eco12-function SIGNOFF_JOBS=12
 ) &
 function_lane=$!
 
@@ -77,7 +77,7 @@ total=$(( $(date +%s) - start ))
 # Logs and summary
 # ----------------------------------------------------------------------------
 
-steps="model-check bench-signoff eco-function ci-flow equivalence early"
+steps="model-check bench-signoff eco12-function ci-flow equivalence early"
 
 # Every log of a failed step in full, the end of the others
 for name in $steps; do

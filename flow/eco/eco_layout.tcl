@@ -17,6 +17,23 @@ file mkdir $report_dir
 source $::env(RACON_ECO_PATCH)
 set patch $::eco_patch
 
+# Settings of the release made by this ECO
+set eco_prefix   $::env(RACON_ECO_PREFIX)
+set setup_target $::env(RACON_SETUP_MARGIN)
+if { $::env(RACON_ECO_SETUP_TARGET) ne "" } {
+  set setup_target $::env(RACON_ECO_SETUP_TARGET)
+}
+
+# Cells of an earlier change in the start, which repair may resize and
+# buffer like the new ones
+set free_cells {}
+set free_file [open $::env(RACON_ECO_FREE)]
+foreach name [split [read $free_file] "\n"] {
+  if { $name ne "" } { dict set free_cells $name 1 }
+}
+close $free_file
+puts "eco_layout: [dict size $free_cells] cells of the earlier change free for repair"
+
 # ----------------------------------------------------------------------------
 # Snapshot of the routed layout
 # ----------------------------------------------------------------------------
@@ -107,7 +124,7 @@ proc route_touched {before label} {
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   }
   puts "eco_layout: $label, [dict size $touched] nets routed again"
-  global_route -end_incremental
+  global_route -end_incremental {*}$::eco_route_args
   detailed_route {*}$::route_args
   set rounds 0
   while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
@@ -123,6 +140,13 @@ proc route_touched {before label} {
 }
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+
+# Rounds that the incremental global route may spend removing overflow,
+# where the release made by this ECO names them
+set eco_route_args {}
+if { $::env(RACON_ECO_ROUTE_ITERATIONS) ne "" } {
+  set eco_route_args [list -congestion_iterations $::env(RACON_ECO_ROUTE_ITERATIONS)]
+}
 if { [info exists ::env(OR_SEED)] } { lappend route_args -or_seed $::env(OR_SEED) }
 
 # ----------------------------------------------------------------------------
@@ -632,6 +656,7 @@ set repaired {}
 proc release_dont_touch {cells value} {
   set block [ord::get_db_block]
   dict for {name entry} $cells {
+    if { [dict exists $::free_cells $name] } continue
     set inst [$block findInst $name]
     if { $inst eq "NULL" || [[$inst getMaster] isFiller] } continue
     $inst setDoNotTouch $value
@@ -666,17 +691,17 @@ if { [info exists ::env(RACON_ECO_REPAIR_HOOK)] && $::env(RACON_ECO_REPAIR_HOOK)
   source $::env(RACON_ECO_REPAIR_HOOK)
 }
 for { set round 1 } { $round <= 3 } { incr round } {
-  if { $setup >= $::env(RACON_SETUP_MARGIN) && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
+  if { $setup >= $setup_target && $hold >= $::env(RACON_HOLD_MARGIN) && $limits <= $release_limits } break
   set before_repair [snapshot]
   set last_setup $setup
   release_dont_touch [lindex $start 0] 1
   global_route -start_incremental
   if { $limits > $release_limits } { repair_design; report_moved "repair_design" }
-  if { $setup < $::env(RACON_SETUP_MARGIN) } {
-    repair_timing -setup -setup_margin $::env(RACON_SETUP_MARGIN) -skip_pin_swap -verbose {*}$eco_setup_repair_options
+  if { $setup < $setup_target } {
+    repair_timing -setup -setup_margin $setup_target -skip_pin_swap -verbose {*}$eco_setup_repair_options
   }
   if { $hold < $::env(RACON_HOLD_MARGIN) } {
-    repair_timing -hold -hold_margin $::env(RACON_HOLD_MARGIN) -setup_margin $::env(RACON_SETUP_MARGIN) \
+    repair_timing -hold -hold_margin $::env(RACON_HOLD_MARGIN) -setup_margin $setup_target \
       -hold_missed_only -skip_cell_moves -verbose
   }
   lassign [route_repair $before_repair "repair round $round"] setup hold limits
@@ -735,13 +760,14 @@ proc slowest_new_stage {path least} {
 
 set new_names {}
 foreach cell [dict get $patch cells] { dict set new_names [dict get $cell name] 1 }
-for { set count 1 } { $count <= $wire_buffers_most && $setup < $::env(RACON_SETUP_MARGIN) } { incr count } {
+foreach name [dict keys $free_cells] { dict set new_names $name 1 }
+for { set count 1 } { $count <= $wire_buffers_most && $setup < $setup_target } { incr count } {
   set pin [slowest_new_stage [worst_path] $wire_stage_least]
   if { $pin eq "" } break
   set net [get_full_name [get_nets -of_objects $pin]]
   set before_repair [snapshot]
   global_route -start_incremental
-  insert_buffer -net $net -buffer_cell $wire_buffer_cell -buffer_name eco_wire
+  insert_buffer -net $net -buffer_cell $wire_buffer_cell -buffer_name ${eco_prefix}_wire
   puts "eco_layout: wire buffer $count on net $net, driven by [get_full_name $pin]"
   lassign [cells_changed $before_repair] added moved resized removed
   foreach name $added { dict set new_names $name 1 }
@@ -749,12 +775,15 @@ for { set count 1 } { $count <= $wire_buffers_most && $setup < $::env(RACON_SETU
 }
 
 # Area recovery: the slack beyond the setup margin goes back into smaller
-# cells of the change, release cells held as in repair.
-set before_repair [snapshot]
-release_dont_touch [lindex $start 0] 1
-global_route -start_incremental
-repair_timing -recover_power 100 -setup_margin $::env(RACON_SETUP_MARGIN) -verbose
-lassign [route_repair $before_repair "area recovery"] setup hold limits
+# cells of the change, release cells held as in repair. Release 1.2 keeps
+# its margin instead.
+if { $::env(RACON_ECO_RECOVER_AREA) } {
+  set before_repair [snapshot]
+  release_dont_touch [lindex $start 0] 1
+  global_route -start_incremental
+  repair_timing -recover_power 100 -setup_margin $::env(RACON_SETUP_MARGIN) -verbose
+  lassign [route_repair $before_repair "area recovery"] setup hold limits
+}
 
 # Cell area that the change adds, counted as the floorplan check counts it:
 # every core cell but fillers
