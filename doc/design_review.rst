@@ -152,3 +152,67 @@ E4     major     A group that closes in the frame in which   A group that closes
                  under the virus workload every bin closes   descriptor queue keeps 16 entries.          descriptor in every frame, throughput and
                  at the limit in every frame.                                                            power.
 =====  ========  ==========================================  ==========================================  ==============================================
+
+6 Review of the release 1.2 change
+==================================
+
+Release 1.2 is an engineering change on release 1.1. The core domain asserts
+its reset at a clock edge (interface specification, section 3.2), and a reply
+ends at its last element or at a fixed transmit time-out (interface
+specification, section 6.10). The detector is that of release 1.1. The RTL and
+the bench of release 1.1 stay as released, and the change is applied to a copy
+of them after the patches of release 1.1. The table lists the cases that the
+change was reviewed against and the runs that cover them. No result of those
+runs is recorded here.
+
+=====  ========  ==========================================  ==========================================  ==============================================
+ID     Severity  Failing case                                Fix                                         Covered by
+=====  ========  ==========================================  ==========================================  ==============================================
+F1     serious   A loaded chip that answers in service gets  No code-loaded flag. The memories keep      Chip case: a core reset alone in service, the
+                 a ``core_rst_n`` pulse alone, and only the  their contents through a core reset, and    configuration sent again, then an
+                 configuration is sent again, as the         the reply is bounded in time instead        interrogation answered with the kept code.
+                 interface specification gives in section    (interface specification, sections 3.2 and
+                 3.2. A flag that marks the code as loaded   6.10).
+                 and is cleared by the reset would keep the
+                 beacon silent, although ``code_ram`` kept
+                 its words.
+F2     serious   The host refreshes ``code_ram`` in service  A memory write never ends a reply, which    Chip case with a ``code_ram`` rewrite during a
+                 while replies run. Ending a reply on every  reads each element as the memory holds it   reply, which completes.
+                 ``code_ram`` write would cut real replies   when the element is fetched (interface
+                 in the middle of a character.               specification, section 8).
+F3     serious   A limit of 256 elements per reply still     A transmit time-out of 140,000 core         Chip cases from random ``code_ram`` and from
+                 lets it run 256 x 16,383 units of 16 core   cycles, independent of ``code_ram`` and     zero ``code_ram`` after BIST, in which every
+                 cycles, about 0.48 s with the amplifier     derived in the interface specification,     reply ends within the bound; the runs of the
+                 on. Zero ``code_ram`` after BIST with       section 6.10. At the time-out the reply     run record of detection enabled before the
+                 ``keyer_en`` left set plays for ever        ends as a cleared ``keyer_en`` ends it,     memory load, from every start.
+                 without such a limit.                       and ``tx_timeout`` is set. The bring-up
+                                                             order of section 3.3 stays a rule.
+F4     serious   In release 1.1 a ``cal_ram``, ``code_ram``  Every input of every memory changes only    An assertion on the inputs of every memory
+                 or ``log_ram`` access waits behind a        at a clock edge of the memory, also when a  macro, bound in the unit and chip benches,
+                 lookup or a reply read when ``core_rst_n``  reset is asserted. Release 1.2 samples      which must fire on the 1.1 RTL; the timed
+                 falls. Its enable and address are           ``core_rst_n`` when it falls as well as     reset run at slow and fast with no memory
+                 combinational from registers that the       when it rises (interface specification,     timing-check message.
+                 reset clears asynchronously, so the ring    section 3.2).
+                 window's issue rises between clock edges
+                 and a kept word can be written with
+                 undefined data. The timed reset run of
+                 release 1.0 targeted ``coef_ram`` alone.
+F5     serious   Release 1.1 left 126 um2 of cells under     The ceiling stays on the layout at RTL      The project's floorplan check on the ECO
+                 the 56% ceiling of the floorplan check.     freeze. On an ECO layout the check states   layout; the area table of the ECO record.
+                 The fixes and a restore of the setup        what it holds instead: the utilization of
+                 margin need more, and the first plan of     the whole core reported against the figure
+                 the change dropped the check without        at freeze, every placement bin that the
+                 saying so.                                  change touches at or below a stated
+                                                             density ceiling, no global-route overflow,
+                                                             and an area budget for each item of the
+                                                             change in the ECO record. The check is
+                                                             seen to fail on a planted dense change.
+=====  ========  ==========================================  ==========================================  ==============================================
+
+Two minor points were settled as well. A BIST collar whose outputs were
+qualified by the sampled reset and the BIST enable would never run, so the
+collars' outputs are left as they are, and they change at clock edges once the
+reset does. A frame of 16 runs can hold runs at the limit only under the
+release 1.0 rule (groups that close), because its 16 groups are single bins.
+The largest frame that holds runs of the release 1.1 rule has 15 runs by the
+review's count, which the reference model is to confirm.

@@ -153,8 +153,10 @@ The specification gives no order for the core and pad ring supplies. Each
 reset pin is asserted asynchronously and released through a two-stage
 synchronizer in every domain that it resets, so a domain acts first on the
 third rising edge of its clock after the pin rises (interface specification,
-section 3.2). The table gives the minimum low time and the state after
-release.
+section 3.2). In release 1.2 the core and half-rate domains sample
+``core_rst_n`` when it falls too, and enter reset at the second rising edge of
+``core_clk`` after the pin falls. The table gives the minimum low time and the
+state after release.
 
 ==============  ===========  =======================  ===============================================
 Reset           Min. low     Domains                  After release
@@ -173,11 +175,13 @@ Reset           Min. low     Domains                  After release
                                                       ``CONTROL`` is written.
 ==============  ===========  =======================  ===============================================
 
-During reset every memory enable is held low synchronously with the
-memory's clock, so the clocks should run while the resets are low. The
-memories keep their contents through either reset, and ``coef_ram``,
-``cal_ram`` and ``code_ram`` are never cleared by the chip except by BIST.
-A start-up sequence that follows the specification is:
+The memories keep their contents through either reset, and ``coef_ram``,
+``cal_ram`` and ``code_ram`` are never cleared by the chip except by BIST. In
+release 1.2 every memory input changes only at a ``core_clk`` edge, also when
+a reset is asserted, and the core enters reset only at those edges, so the
+clocks must run while the resets are low. Releases 1.0 and 1.1 do not hold the
+memory inputs at a core reset (section 10). A start-up sequence that follows
+the specification is:
 
 #. Apply the supplies with ``test_mode``, ``scan_en`` and ``scan_in[3:0]``
    low and both resets low, and start the three clocks.
@@ -192,15 +196,21 @@ A start-up sequence that follows the specification is:
 
 The order of the last two steps is a rule of the interface specification
 (section 3.3): ``keyer_en`` must stay 0 until the three memories hold their
-images, after power-up and again after BIST. A reply ends only at a code element with the last-element bit,
-so a reply that detection starts on unloaded coefficients plays unloaded
-``code_ram`` words with the amplifier enabled and blocks every retune until
-it ends. With ``CONTROL`` written before the memories and no further reset,
-the chip did not retune on a later interrogation from six of eight random
-power-up states on the RTL (run record of detection enabled before the
-memory load). A host that has enabled the keyer too early writes ``CONTROL``
-with ``keyer_en`` at 0 after the memory load, which ends the reply at once,
-and then writes ``CONTROL`` again. No core reset is needed.
+images, after power-up and again after BIST. A reply that detection starts on
+unloaded coefficients plays unloaded ``code_ram`` words with the amplifier
+enabled and blocks every retune until it ends. In releases 1.0 and 1.1 it ends
+only at a code element with the last-element bit. With ``CONTROL`` written
+before the memories and no further reset, the chip did not retune on a later
+interrogation from six of eight random power-up states on the RTL (run record
+of detection enabled before the memory load). In release 1.2 a reply ends at
+its last element or at the transmit time-out, whichever comes first, whatever
+``code_ram`` holds, so its elements play for at most 140,000 core cycles
+(1 ms), and ``STATUS.tx_timeout`` is set when the time-out ends it (interface
+specification, section 6.10). The order stays a rule, because a wrong order
+still keys unloaded code and blocks retunes for up to that time. A host that
+has enabled the keyer too early writes ``CONTROL`` with ``keyer_en`` at 0
+after the memory load, which ends the reply at once, and then writes
+``CONTROL`` again. No core reset is needed.
 
 5 Operating modes and static pins
 =================================
@@ -436,29 +446,42 @@ The items below were open at hand-off.
   timing with sign-off's parasitics in the layout tool's timer, not
   against sign-off's own timing reports. The SPEF files are sign-off's,
   and nothing outside sign-off holds their content.
-* A reply runs until a ``code_ram`` element with the last-element bit and
-  has no other bound, and a ring write to ``code_ram`` does not end it
-  (run record of detection enabled before the memory load). The host
-  therefore keeps ``keyer_en`` at 0 until the memories are loaded (section
-  4). A later ECO should bound the length of a reply in core cycles,
-  independently of the ``code_ram`` contents, and end the reply at that
-  bound as clearing ``keyer_en`` does. Ending a reply on every ring write
-  to ``code_ram`` would not do, because the ring may rewrite the memories
-  during operation. The released RTL is unchanged.
-* In the timed reset run, ``coef_ram`` is accessed at the first core clock
-  edge after ``core_rst_n`` falls while its address pins still move, at the
-  slow and the fast corner (run record of the timed gate-level runs). The
-  memory keeps its contents through a core reset, so a coefficient word can
-  be lost when a core reset is asserted. The host should therefore reload
-  ``coef_ram`` after every core reset, as it reloads ``cal_ram`` and
-  ``code_ram`` after BIST. A later ECO should hold the memory enables low
-  from the reset itself rather than one clock later. The released RTL is
-  unchanged.
+* In releases 1.0 and 1.1 a reply runs until a ``code_ram`` element with the
+  last-element bit and has no other bound, and a ring write to ``code_ram``
+  does not end it (run record of detection enabled before the memory load).
+  The host therefore keeps ``keyer_en`` at 0 until the memories are loaded
+  (section 4). Release 1.2 fixes the bound in its RTL with a transmit time-out
+  of 140,000 core cycles, independent of the ``code_ram`` contents. The
+  time-out ends the reply as clearing ``keyer_en`` does and sets
+  ``STATUS.tx_timeout``, and a ring write to ``code_ram`` still does not end a
+  reply (interface specification, section 6.10). The bring-up order stays a
+  rule in every release.
+* In the timed reset run of release 1.0, ``coef_ram`` is accessed at the first
+  core clock edge after ``core_rst_n`` falls while its address pins still
+  move, at the slow and the fast corner (run record of the timed gate-level
+  runs of release 1.0). The memory keeps its contents through a core reset, so
+  a coefficient word can be lost when a core reset is asserted in release 1.0
+  or 1.1. The design review (section 6) finds the same hazard for a
+  ``cal_ram``, ``code_ram`` or ``log_ram`` access that is pending at the
+  reset, which that run did not target. For releases 1.0 and 1.1 the host
+  should therefore reload ``coef_ram`` after every core reset, as it reloads
+  ``cal_ram`` and ``code_ram`` after BIST, and reload ``cal_ram`` and
+  ``code_ram`` too after a core reset that may have met a ring access to them.
+  Release 1.2 fixes the cause in its RTL. The core samples ``core_rst_n`` when
+  it falls, so every memory input changes only at a ``core_clk`` edge, also
+  when the reset is asserted (interface specification, section 3.2). For
+  release 1.2 the workaround is withdrawn when the run record of the release
+  1.2 timed gate-level runs shows no memory timing-check message. Until then
+  it stands.
 * Release 1.1 is signed off by the sign-off command (run record of release
-  1.1). The project's own floorplan check reads 56.0% utilization on the
-  ECO layout, above the 56% ceiling that it applies to the plan's 52% at
-  RTL freeze; the outline, pins and placement of the release are unchanged.
-  Its views are built and held as those of release 1.0.
+  1.1). The project's floorplan check passes, 45 of 45 items, on the ECO
+  layout, whose utilization of 55.996% stands 126 um2 of cells under the 56%
+  ceiling that the check applies to the plan's 52% at RTL freeze. The ECO
+  moved or resized none of the release's cells, and the outline and pins are
+  unchanged. Its views are built and held as those of release 1.0. Release 1.2
+  needs more area than that margin, so on its ECO layout the check holds the
+  figures that the design review gives in section 6 (F5) in place of the
+  ceiling.
 * The design is larger than the requirement's estimate of about 31,000
   cells: 36,800 synthesized cells, 19% over (35,698 logic cells without
   buffers and ties, 15% over), at four taps (run record of sizing by taps).

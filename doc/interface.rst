@@ -23,6 +23,11 @@ The design has one parameter, ``TAPS`` (3 to 5, default 4), the number of
 taps per polyphase branch. It sets the number of delay-line memories and
 filter multipliers and nothing else.
 
+This specification describes release 1.0 and, where they differ, releases 1.1
+and 1.2. Release 1.1 changes the group rule of the detector (section 6.7).
+Release 1.2 keeps that detector, asserts the core reset at a clock edge
+(section 3.2) and ends a reply at a fixed transmit time-out (section 6.10).
+
 2 Ports
 =======
 
@@ -84,20 +89,38 @@ edge of ``ring_clk`` after ``ring_rst_n`` rises, and bits presented on the
 first two are lost. With ``test_mode`` high every
 domain takes its reset from ``core_rst_n`` directly. The minimum low time of
 each pin is 250 ns, which covers five ring cycles, 25 adc cycles and 35 core
-cycles. The table below gives what each reset does on its own.
+cycles.
+
+Release 1.2 changes the assertion of ``core_rst_n`` in the core domain and in
+the half-rate domain, which takes the core's reset. Their two-stage
+synchronizer has no asynchronous clear and samples the pin when it falls as
+well as when it rises. The core therefore enters reset at the second rising
+edge of ``core_clk`` after the pin falls, and every core and half-rate
+register is cleared just after that edge. It leaves reset as above. The
+capture and ring domains keep the asynchronous assertion, and with
+``test_mode`` high the core still takes its reset from the pin directly. The
+minimum low time stays 250 ns, and ``core_clk`` must run during it, because
+the core enters reset only at its edges.
+
+The table below gives what each reset does on its own.
 
 ==============  ===================  ==========================================================
 Reset           Domains              Effect
 ==============  ===================  ==========================================================
-``core_rst_n``  core, capture,       All core and capture registers return to their reset
-                half-rate            values. Synthesizer outputs are 0 and ``synth_clk`` is
-                                     held low. The ring side sees the core in reset within
-                                     three ring cycles, sets ``STATUS.core_reset`` and refuses
-                                     memory requests. After release the core clears the
-                                     delay-line, history and state memories and holds
-                                     detection off for ``2*TAPS + 7`` frames (section
-                                     6.4). The ring
-                                     then sends its configuration again.
+``core_rst_n``  core, capture,       Capture registers return to their reset values when the
+                half-rate            pin falls. Core and half-rate registers do so when the
+                                     core enters reset, as the pin falls in releases 1.0 and
+                                     1.1 and at the second rising edge of ``core_clk`` after it
+                                     in release 1.2. Synthesizer outputs are then 0 and
+                                     ``synth_clk`` is held low, so in release 1.2 they fall
+                                     within two core cycles of the pin, plus the output
+                                     register's delay. The ring side sees the core in reset
+                                     within three ring cycles of the core entering reset,
+                                     sets ``STATUS.core_reset`` and refuses memory requests.
+                                     After release the core clears the delay-line, history and
+                                     state memories and holds detection off for ``2*TAPS + 7``
+                                     frames (section 6.4). The ring then sends its
+                                     configuration again.
 ``ring_rst_n``  ring                 The ring shift register, the ring's configuration copy
                                      and the request bits of both handshakes return to reset.
                                      The held address, data and readback registers keep their
@@ -108,8 +131,22 @@ Reset           Domains              Effect
                                      until the ring is written again.
 ==============  ===================  ==========================================================
 
-The memories keep their contents through either reset. During reset every
-memory enable is held low, synchronously with the memory's clock.
+All ten memories keep every word through either reset. Of the words held when
+a reset is asserted, only those of the delay-line, history and state memories
+are rewritten afterwards, by the clear that follows a core reset (section
+6.4). To keep the words, every input of every memory, the enable included,
+must change only at a clock edge of the memory, also when a reset is asserted.
+All ten memories are clocked by ``core_clk``. In release 1.2, with
+``test_mode`` low, their inputs (the functional ports, the issue of the ring
+window and the outputs of the BIST collars) change only just after a rising
+edge of ``core_clk``, when a reset is asserted as at any other time.
+
+In releases 1.0 and 1.1 ``core_rst_n`` is asserted asynchronously in the core,
+and the core registers are cleared as soon as the pin falls. A memory's
+address, data or enable, and the issue of the ring window, can then change
+between clock edges while an access is pending, and the access at the next
+edge can write a kept word with undefined data. Release 1.2 samples the core
+reset for that reason.
 
 3.3 Power-up and bring-up
 -------------------------
@@ -126,16 +163,25 @@ state memories. The host must bring the chip up in the order below.
    ``detect_en`` and ``keyer_en`` only in that write.
 
 ``keyer_en`` must be 0 until the host has written the three memories, after
-power-up and again after BIST, which leaves every memory at zero. A reply ends only at a code element with the last-element bit (section 6.10),
-and a write to ``code_ram`` does not end it. Detection on unloaded
-coefficients can accept an interrogation, and the reply then plays unloaded
-``code_ram`` words with ``synth_pa_en`` high, for milliseconds or until a
-last element is written. No interrogation is answered until that reply ends.
+power-up and again after BIST, which leaves every memory at zero. Detection on
+unloaded coefficients can accept an interrogation, and the reply then plays
+unloaded ``code_ram`` words with ``synth_pa_en`` high. In release 1.2 a reply
+ends at its last element or at the transmit time-out, whichever comes first,
+whatever ``code_ram`` holds (section 6.10), so such a reply keys for at most
+1 ms. No interrogation is answered until it ends. In releases 1.0 and 1.1 a
+reply ends only at a code element with the last-element bit and a write to
+``code_ram`` does not end it, so an unloaded reply plays for milliseconds or
+until a last element is written. The order above stays a rule in release 1.2,
+because the time-out only bounds what a wrong order costs.
 
 A host that has set ``keyer_en`` before the memories were loaded must write
 ``CONTROL`` with ``keyer_en`` at 0 after the last memory word, which ends any
 reply at once, and then write ``CONTROL`` again. No core reset is needed,
 because the floor sums follow the history after eight frames.
+
+The chip keeps no record of whether the memories were loaded. A core reset
+alone keeps them (section 3.2), and once the ring has sent the configuration
+again the chip answers with the code that ``code_ram`` holds.
 
 4 Register ring
 ===============
@@ -223,7 +269,13 @@ Bit  Name                   Kind    Meaning
                                     because the core was in reset
 8    ``mem_overrun``        sticky  A memory request was launched while one was busy,
                                     and was dropped
+9    ``tx_timeout``         sticky  A reply was ended by the transmit time-out
+                                    (release 1.2)
 ===  =====================  ======  ====================================================
+
+Bit 9 exists in release 1.2 and reads 0 in releases 1.0 and 1.1. Writing 1 to
+``STICKY_CLEAR`` bit 9 clears it. The transmit time-out that sets it is fixed
+(section 6.10) and has no register.
 
 Status values are copied from the core to the ring by a handshake and are at
 most 16 ring cycles old when read.
@@ -428,8 +480,9 @@ largest ``pk`` (the lowest bin on a tie), its peak bin, whose width, ``pk``
 and ``frac`` (before they are cleared) the run takes. A bin closes at the
 limit when it qualifies and its new width is at least ``wmax``.
 
-Release 1.1 changes one rule, for a group that does not close. Every other
-rule of this specification is the same in both releases.
+Release 1.1 changes one rule, for a group that does not close, and release 1.2
+follows release 1.1 in it. No other rule of this specification differs between
+releases 1.0 and 1.1.
 
 * Release 1.0. Its bins that close are absorbed without a descriptor,
   because they are the spectral spread of a pulse that goes on in a
@@ -616,6 +669,40 @@ rose, the reply is dropped with ``synth_tr`` and ``synth_pa_en`` low,
 interrogation may retune. Clearing ``keyer_en`` ends a reply the same way,
 without the sticky bit.
 
+A ring write to ``code_ram`` during a reply does not end it. The keyer reads
+each element as the memory holds it when the element is fetched.
+
+In release 1.2 a reply ends at its last element or at the transmit time-out,
+whichever comes first, whatever ``code_ram`` holds. The time-out is fixed at
+140,000 core cycles (1.000 ms at 140 MHz, 8,750 units of 16 core cycles) and
+has no register. It is the longest reply that the code format is meant to
+carry. The interrogating radar draws a racon reply along the range line of the
+sweep that triggered it, so the reply must fit in one pulse repetition
+interval of that radar. The slowest radar that the beacon serves repeats at
+1 kHz, every 1 ms. A longer reply cannot be shown by the radar that triggered
+it and only blocks other interrogations.
+
+The time-out bounds the play phase of the keyer, which starts in the core
+cycle in which ``synth_pa_en`` rises and the first element is taken. Without
+the time-out the play phase lasts D core cycles, where D is the sum over the
+reply's elements of ``max(duration, 1) * 16``, without bound when no element
+from ``CODE_START`` on has the last-element bit. In release 1.2 it lasts
+``min(D, 140000)`` cycles:
+
+* With D at most 140,000 the reply completes at its last element, and no
+  time-out occurs. A reply of exactly 140,000 cycles of elements completes
+  normally.
+* With D above 140,000 the keyer ends the reply after exactly 140,000 cycles
+  of the play phase. ``synth_key`` falls, then ``synth_pa_en`` one core cycle
+  later and ``synth_tr`` one core cycle after that, as when ``keyer_en`` is
+  cleared. ``tx_timeout`` is set, and the keyer returns to idle, so the next
+  interrogation may retune as after any reply.
+
+``synth_pa_en`` therefore stays high for at most 140,001 core cycles, and a
+reply ends at most ``START_DELAY * 16 + LOCK_TIMEOUT * 16 + 140,000 + 3`` core
+cycles after its acceptance, plus the cycles of the lookup and of the element
+fetch.
+
 6.11 Synthesizer port
 ---------------------
 
@@ -653,34 +740,62 @@ memories must then be written again through the ring. The test takes about
 The table gives the outcome wherever two requests can meet on one address or
 resource.
 
-============================================  ==================================================
-Case                                          Outcome
-============================================  ==================================================
-Ring and core on ``coef_ram``, ``cal_ram``,   The core goes first. The ring access takes the
-``code_ram`` or ``log_ram`` in one cycle      next free cycle, at most 48 core cycles later.
-Ring write to a ``cal_ram`` word during a     A lookup issued before the write completes reads
-lookup of that word                           the old word, one issued after reads the new one.
-Ring write to the active coefficient bank     Frames may mix old and new coefficients until
-                                              the write is done. Write the other bank and
-                                              switch ``coef_bank``, which takes effect at a
-                                              frame boundary.
-Two ports of a two-port memory                Never on one address in one cycle. Delay-line
-                                              reads lie 0 to 159 samples behind the write
-                                              pointer; history and state are written at most
-                                              45 cycles after they are read, always ahead of
-                                              the next frame's read of the same bin.
-Several interrogations in one frame           All accepted runs are logged in ascending bin
-                                              order. The new run with the largest peak
-                                              retunes.
-An interrogation during a reply               Logged when accepted, never answered.
-A rejected tuned interrogation                Retune as section 6.8, within 80 core cycles
-                                              of the frame's last bin.
-A ring access during a lookup                 The lookup goes first (first row).
-A configuration write mid-frame               Applied at the next frame boundary.
-Two memory requests from the ring             The second is dropped while the first is busy
-                                              and sets ``mem_overrun``.
-BIST launch during BIST                       Ignored.
-============================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Ring and core on ``coef_ram``, ``cal_ram``, ``code_ram`` or
+       ``log_ram`` in one cycle
+     - The core goes first. The ring access takes the next free cycle, at
+       most 48 core cycles later.
+   * - Ring write to a ``cal_ram`` word during a lookup of that word
+     - A lookup issued before the write completes reads the old word, one
+       issued after reads the new one.
+   * - Ring write to the active coefficient bank
+     - Frames may mix old and new coefficients until the write is done.
+       Write the other bank and switch ``coef_bank``, which takes effect
+       at a frame boundary.
+   * - Two ports of a two-port memory
+     - Never on one address in one cycle. Delay-line reads lie 0 to 159
+       samples behind the write pointer; history and state are written at
+       most 45 cycles after they are read, always ahead of the next
+       frame's read of the same bin.
+   * - Several interrogations in one frame
+     - All accepted runs are logged in ascending bin order. The new run
+       with the largest peak retunes.
+   * - An interrogation during a reply
+     - Logged when accepted, never answered.
+   * - A rejected tuned interrogation
+     - Retune as section 6.8, within 80 core cycles of the frame's last
+       bin.
+   * - A ring access during a lookup
+     - The lookup goes first (first row).
+   * - A configuration write mid-frame
+     - Applied at the next frame boundary.
+   * - Two memory requests from the ring
+     - The second is dropped while the first is busy and sets
+       ``mem_overrun``.
+   * - BIST launch during BIST
+     - Ignored.
+   * - Ring write to ``code_ram`` during a reply
+     - The reply continues, and each element is read as the memory holds
+       it when fetched. The reply still ends at its last element or, in
+       release 1.2, at the transmit time-out.
+   * - Transmit time-out during a reply
+     - In release 1.2, after 140,000 core cycles of elements the reply
+       ends as when ``keyer_en`` is cleared, ``tx_timeout`` is set and
+       the keyer returns to idle (section 6.10). A reply of exactly
+       140,000 cycles of elements completes without a time-out.
+   * - Core reset during a memory access
+     - In release 1.2 no access is corrupted, and every memory keeps its
+       words (section 3.2). A ring request launched while the ring sees
+       the core in reset is refused and sets ``mem_refused``. A request
+       launched earlier completes, and if the core had not served it
+       when it entered reset, it is served after the core leaves reset.
+       In releases 1.0 and 1.1 the access at the first core edge after
+       the pin falls can write a kept word with undefined data.
 
 9 Throughput and latency
 ========================
