@@ -26,7 +26,7 @@ ECO_RECOVER_AREA     = 0
 ECO_SETUP_TARGET     = 0.45
 ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
 ECO_REPAIR_HOOK      = tools/eco_repair_1_2.tcl
-ECO_ROUTE_ITERATIONS = 100
+ECO_FLOW_ROUTE       = 1
 ECO_LABEL            = make eco12-layout
 else
 ECO_BUILD           ?= build/eco
@@ -39,7 +39,7 @@ ECO_RECOVER_AREA     = 1
 ECO_SETUP_TARGET     =
 ECO_FREE_FROM        =
 ECO_REPAIR_HOOK      = tools/eco_repair.tcl
-ECO_ROUTE_ITERATIONS =
+ECO_FLOW_ROUTE       = 0
 ECO_LABEL            = make eco-layout
 endif
 
@@ -205,7 +205,7 @@ eco-route:
 	  RACON_ECO_PATCH=$(abspath $(ECO_BUILD))/patch.tcl RACON_ECO_DIR=$(abspath $(ECO_BUILD)) \
 	  RACON_ECO_PREFIX=$(ECO_PREFIX) RACON_ECO_FREE=$(abspath $(ECO_BUILD))/free.txt \
 	  RACON_ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) RACON_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
-	  RACON_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	  RACON_ECO_FLOW_ROUTE=$(ECO_FLOW_ROUTE) \
 	  > $(ECO_BUILD)/eco_layout.log 2>&1 || { grep -E 'eco_layout|Error|ERROR' $(ECO_BUILD)/eco_layout.log | tail -20; exit 1; }
 	grep '^eco_layout' $(ECO_BUILD)/eco_layout.log
 	test -s $(LAYOUT_RESULTS)/6_1_fill.odb

@@ -124,7 +124,7 @@ proc route_touched {before label} {
     if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
   }
   puts "eco_layout: $label, [dict size $touched] nets routed again"
-  global_route -end_incremental {*}$::eco_route_args
+  global_route -end_incremental
   detailed_route {*}$::route_args
   set rounds 0
   while { [check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
@@ -141,12 +141,6 @@ proc route_touched {before label} {
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 
-# Rounds that the incremental global route may spend removing overflow,
-# where the release made by this ECO names them
-set eco_route_args {}
-if { $::env(RACON_ECO_ROUTE_ITERATIONS) ne "" } {
-  set eco_route_args [list -congestion_iterations $::env(RACON_ECO_ROUTE_ITERATIONS)]
-}
 if { [info exists ::env(OR_SEED)] } { lappend route_args -or_seed $::env(OR_SEED) }
 
 # ----------------------------------------------------------------------------
@@ -192,6 +186,13 @@ lassign [extract_and_time $spef "release layout"] release_setup release_hold rel
 set start [snapshot]
 remove_fillers
 set after_fill [snapshot]
+
+# Release 1.2 routes the change with the flow's layers and capacity
+# adjustments. Without them its incremental route left five gcell edges
+# over capacity beside the keyer.
+if { $::env(RACON_ECO_FLOW_ROUTE) } {
+  source [file join [file dirname [info script]] .. global_route_pre.tcl]
+}
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -772,6 +773,41 @@ for { set count 1 } { $count <= $wire_buffers_most && $setup < $setup_target } {
   lassign [cells_changed $before_repair] added moved resized removed
   foreach name $added { dict set new_names $name 1 }
   lassign [route_repair $before_repair "wire buffer $count"] setup hold limits
+}
+
+# Gcell edges that the change's global route left over capacity: the nets
+# on them lose their wires and are routed again, while any remain and at
+# most three times. The markers are those that the last global route with
+# an overflow stored in the database, so they are cleared before each
+# route, which stores new ones only where an edge still overflows.
+proc congested_nets {} {
+  set nets {}
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if { $category eq "NULL" } { return $nets }
+  foreach kind [$category getMarkerCategories] {
+    foreach marker [$kind getMarkers] {
+      foreach source [$marker getSources] { dict set nets [$source getName] $source }
+    }
+  }
+  return $nets
+}
+
+if { $::env(RACON_ECO_FLOW_ROUTE) } {
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set nets [congested_nets]
+    if { [dict size $nets] == 0 } break
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+    }
+    puts "eco_layout: congestion round $round, [dict size $nets] nets on overflowing gcell edges routed again"
+    odb::dbMarkerCategory_destroy [[ord::get_db_block] findMarkerCategory "Global route"]
+    global_route -end_incremental
+    detailed_route {*}$::route_args
+    lappend repaired {*}[dict keys $nets]
+  }
+  puts "eco_layout: [dict size [congested_nets]] nets left on overflowing gcell edges"
 }
 
 # Area recovery: the slack beyond the setup margin goes back into smaller
