@@ -22,6 +22,7 @@ ECO_SIGNOFF_CONFIG  ?= signoff/racon_eco2.toml
 ECO_FROZEN           = signoff/racon_eco2_frozen.toml
 ECO_PREFIX           = eco12
 ECO_TAKE            ?=
+ECO_REUSE            = 0
 ECO_RECOVER_AREA     = 0
 ECO_SETUP_TARGET     = 0.45
 ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
@@ -127,7 +128,11 @@ ECO_MAKE            = $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD) LAYOU
 # section 6). The pattern is fnmatch's, where [[] is a bracket.
 ECO_TAKE ?= u_core.u_filter.product_im[[]3]*
 
-# Release 1.2 keeps the filter product as 1.1 laid it out. Its repair may
+# Release 1.2 takes no net by random words: the keyer's new terms are true
+# on almost no pattern, and nets taken that way left 56 registers and 27
+# inputs of code_ram unequal to the patched synthesis in sign-off's
+# equivalence check. Release 1.2 keeps the filter product as 1.1 laid it
+# out. Its repair may
 # resize and buffer the cells that the 1.1 change added, to give back the
 # setup margin that the 1.1 area recovery spent (ECO_SETUP_TARGET in ns,
 # the flow's margin for 1.1), and it recovers no area.

@@ -9,7 +9,7 @@
 # on a start cell that is gone from its place and on a register that joins
 # the clock tree, so the fragment excepts the removed cells and the new
 # registers by name, and the cells of an earlier change that repair was
-# allowed to resize or move.
+# allowed to move. A cell resized in place is no change to the placement.
 # It is written to a file that the ECO configuration includes, and make
 # compares it with the committed copy after each ECO layout.
 
@@ -46,7 +46,7 @@ def main():
                     registers.append(name)
                 elif kind == "removed":
                     removed.append(name)
-                elif kind in ("moved", "resized") and name in free:
+                elif kind == "moved" and name in free:
                     changed.append(name)
                 elif kind in ("moved", "resized"):
                     # A release cell that moved or changed size is not excepted:
@@ -78,7 +78,7 @@ def main():
                      % (len(registers), len(removed)))
         handle.write("# replaced cones that nothing else read are removed\n")
         if changed:
-            handle.write("# %d cells of the earlier change were resized or moved by setup repair\n"
+            handle.write("# %d cells of the earlier change were moved by setup repair\n"
                          % len(set(changed)))
         handle.write("[frozen]\nexcept = [\n")
         for name in names:

@@ -300,3 +300,34 @@ keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # build/eco_1_2/eco_layout.txt and make eco12-layout compares with the
 # layout that it built.
 reason = "release 1.2 ECO: the new registers of the sampled core reset and the transmit time-out join the clock tree, the cells that fed only the replaced cones are removed, and cells of the 1.1 change are resized or moved by setup repair to restore the setup margin that the 1.1 area recovery spent"
+
+# Bounds from the patch, whose cones hold 485 cells and 23 new registers
+# (build/eco_1_2/patch.tcl): setup repair of both changes may add as many
+# cells again, no more cells may go than the patch brings, repair may
+# resize or move one cell of the 1.1 change for every two of the patch,
+# and each cell that may be added reroutes about three nets. Setup slack
+# is held to the margin that release 1.0 had and the 1.1 area recovery
+# spent.
+[[goal]]
+figure = "cells_added"
+max = 1016
+
+[[goal]]
+figure = "cells_removed"
+max = 508
+
+[[goal]]
+figure = "cells_resized"
+max = 254
+
+[[goal]]
+figure = "cells_moved"
+max = 254
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3048
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
