@@ -320,3 +320,11 @@ ECO12_MAKE    = $(MAKE) --no-print-directory ECO_RELEASE=1.2 ECO_BUILD=build/eco
 
 $(patsubst eco-%,eco12-%,$(ECO12_TARGETS)):
 	$(ECO12_MAKE) $(patsubst eco12-%,eco-%,$@)
+
+# Where the cells of the 1.1 and 1.2 changes stand in the core, for the
+# documents, from the 1.2 layout and both ECOs' cell lists
+.PHONY: eco-picture
+
+eco-picture:
+	$(PYTHON_EXE) scripts/eco_picture.py --def build/eco_1_2/final/racon_top.def --first build/eco/eco_layout.txt \
+	  --second build/eco_1_2/eco_layout.txt --output doc/images/eco_changes.png
