@@ -3,6 +3,35 @@
 # Release 1.2 sampled core reset and transmit time-out
 # ============================================================================
 
+--- a/rtl/bin_detector.sv
++++ b/rtl/bin_detector.sv
+@@ -1014,22 +1014,22 @@
+   end
+ 
+   state_written_before_read : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !state_rd_en || !write_due[state_rd_addr[4:0]]
+   );
+ 
+   state_ports_apart : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !(state_wr_en && state_rd_en && (state_wr_addr == state_rd_addr))
+   );
+ 
+   hist_ports_apart : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !(hist_wr_en && hist_rd_en && (hist_wr_addr == hist_rd_addr))
+   );
+ 
+   pass2_apart : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !pass2_start || (!sequence_active && token_valid == '0)
+   );
+ 
 --- a/rtl/cfg_bridge.sv
 +++ b/rtl/cfg_bridge.sv
 @@ -28,6 +28,7 @@
@@ -96,6 +125,23 @@
 +  assign ring_transmit_timeout_event = status_update & status_events[2];
  
  endmodule
+--- a/rtl/descriptor_log.sv
++++ b/rtl/descriptor_log.sv
+@@ -192,12 +192,12 @@
+   // ==========================================================================
+ 
+   queue_never_full : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !desc_push || !full
+   );
+ 
+   word_returns_on_time : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !returning_valid || desc_word_valid
+   );
+ 
 --- a/rtl/racon_clocks.sv
 +++ b/rtl/racon_clocks.sv
 @@ -50,7 +50,11 @@
@@ -527,6 +573,21 @@
                key   <= 1'b0;
                state <= LOWER_PA;
              end else begin
+@@ -302,12 +328,12 @@
+   // ==========================================================================
+ 
+   retune_only_when_idle : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !retune_req || state == IDLE
+   );
+ 
+   element_ready_in_time : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !(state == PLAY && counter == 20'd1 && !element_last && !abort) || element_valid
+   );
+ 
 --- a/rtl/reset_sync.sv
 +++ b/rtl/reset_sync.sv
 @@ -3,7 +3,9 @@
@@ -570,3 +631,25 @@
    end
  
    // Test mode takes the pin directly so that scan controls every reset. The
+--- a/rtl/sram_2p.sv
++++ b/rtl/sram_2p.sv
+@@ -117,7 +117,7 @@
+   // ==========================================================================
+ 
+   same_address_read_write : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !(write_enable && read_enable && (wr_addr == rd_addr))
+   );
+ 
+--- a/rtl/synth_port.sv
++++ b/rtl/synth_port.sv
+@@ -132,7 +132,7 @@
+ 
+   // Loads at least two half-rate cycles apart
+   loads_apart : assert property (
+-    @(posedge clk) disable iff (!rst_n)
++    @(posedge clk) disable iff (rst_n !== 1'b1)
+     !load_strobe || (!load_pending && !stage_load)
+   );
+ 
