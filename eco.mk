@@ -28,6 +28,9 @@ ECO_SETUP_TARGET     = 0.45
 ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
 ECO_REPAIR_HOOK      = tools/eco_repair_1_2.tcl
 ECO_FLOW_ROUTE       = 1
+ECO_ITEMS            = --item "sampled core reset=u_core.u_clocks.*" \
+                       --item "transmit time-out and reply=u_core.u_keyer.*,u_core.code_ram.*" \
+                       --item "STATUS bit 9 and its transfer=u_core.u_bridge.*,u_core.u_ring.*"
 ECO_LABEL            = make eco12-layout
 else
 ECO_BUILD           ?= build/eco
@@ -41,6 +44,8 @@ ECO_SETUP_TARGET     =
 ECO_FREE_FROM        =
 ECO_REPAIR_HOOK      = tools/eco_repair.tcl
 ECO_FLOW_ROUTE       = 0
+ECO_ITEMS            = --item "width limit rule=u_core.u_detector.*" \
+                       --item "filter product taken=u_core.u_filter.*"
 ECO_LABEL            = make eco-layout
 endif
 
@@ -313,13 +318,21 @@ eco-release:
 # ----------------------------------------------------------------------------
 
 ECO12_TARGETS = eco-sources eco-function eco-synth eco-layout eco-checks eco-views eco-equivalence \
-                eco-drc-extra eco-antenna-strict eco-signoff-run eco-release
+                eco-drc-extra eco-antenna-strict eco-signoff-run eco-release eco-areas
 ECO12_MAKE    = $(MAKE) --no-print-directory ECO_RELEASE=1.2 ECO_BUILD=build/eco_1_2
 
 .PHONY: $(patsubst eco-%,eco12-%,$(ECO12_TARGETS))
 
 $(patsubst eco-%,eco12-%,$(ECO12_TARGETS)):
 	$(ECO12_MAKE) $(patsubst eco12-%,eco-%,$@)
+
+# Cell area of each item of the change, for the ECO's record
+.PHONY: eco-areas
+
+eco-areas:
+	python3 scripts/eco_areas.py --patch $(ECO_BUILD)/patch.tcl --report $(ECO_BUILD)/eco_layout.txt \
+	  --start-def $(ECO_RELEASE_BUILD)/final/racon_top.def --def $(ECO_BUILD)/final/racon_top.def $(ECO_ITEMS) \
+	  | tee $(ECO_BUILD)/areas.txt
 
 # Where the cells of the 1.1 and 1.2 changes stand in the core, for the
 # documents, from the 1.2 layout and both ECOs' cell lists
