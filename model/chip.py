@@ -37,19 +37,38 @@ def code_image(elements, start=0):
 
 class Chip:
     def __init__(self, config, coef_ram, cal_ram, code_ram, taps=ch.DEFAULT_TAPS,
-                 lock_cycles=8, guard=90.0, release="1.0"):
+                 lock_cycles=8, guard=90.0, release="1.0", code_writes=()):
         self.config = config
         self.taps = taps
+        self.release = release
+        self.lock_cycles = lock_cycles
+        self.code_ram = list(code_ram)
+        self.code_writes = list(code_writes)
         self.channelizer = ch.Channelizer(coef_ram, taps)
         self.detector = det.Detector(config, cal_ram, taps, release)
-        self.keyer = det.Keyer(config, self.reply_cycles(code_ram, lock_cycles), guard)
+        self.keyer = det.Keyer(config, self.reply_cycles(code_ram, lock_cycles), guard, self.play)
         self.log = det.DescriptorLog()
 
     def reply_cycles(self, code_ram, lock_cycles):
         # start delay, lock after its blanking, elements, three cycles to lower
         cfg = self.config
         lock = max(cfg.lock_blank, 0) + lock_cycles
-        return cfg.start_delay * 16 + lock + det.code_cycles(code_ram, cfg.code_start) + 3
+        if det.has_transmit_limit(self.release):
+            elements = det.play_reply(code_ram, cfg.code_start, self.release)[1]
+        else:
+            elements = det.code_cycles(code_ram, cfg.code_start)
+        return cfg.start_delay * 16 + lock + elements + 3
+
+    def play(self, index, frame, peak):
+        # The reply's writes are in the memory once it has ended, for the next one
+        cfg = self.config
+        writes = [write for write in self.code_writes if write.reply == index]
+        elements, cycles, timed_out = det.play_reply(self.code_ram, cfg.code_start, self.release, writes)
+        for write in writes:
+            self.code_ram[write.address] = write.word
+        lock = max(cfg.lock_blank, 0) + self.lock_cycles
+        reply = det.Reply(frame, peak, elements, cycles, timed_out)
+        return cfg.start_delay * 16 + lock + cycles + 3, reply
 
     def run(self, samples):
         results = []

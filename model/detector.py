@@ -50,7 +50,14 @@ def cal_address(b, frac):
     return (b << 3) | frac
 
 
-RELEASES = ("1.0", "1.1")
+RELEASES = ("1.0", "1.1", "1.2")
+
+# Longest play phase of a reply from release 1.2, in core cycles (1 ms)
+TRANSMIT_LIMIT = 140000
+
+
+def has_transmit_limit(release):
+    return RELEASES.index(release) >= RELEASES.index("1.2")
 
 
 def holdoff_frames(taps):
@@ -280,15 +287,97 @@ def code_cycles(code_ram, start):
     raise ValueError("code_ram holds no last element from CODE_START")
 
 
+# ----------------------------------------------------------------------------
+# Reply elements
+# ----------------------------------------------------------------------------
+
+def element_cycles(word):
+    return max(word & 0x3FFF, 1) * 16
+
+
+@dataclass
+class CodeWrite:
+    # A ring write to code_ram during a reply, which completes between the
+    # play cycles first and deadline, counted from the rise of synth_pa_en
+    reply: int
+    first: int
+    deadline: int
+    address: int
+    word: int
+
+
+@dataclass
+class Reply:
+    frame: int
+    bin: int
+    elements: list
+    cycles: int
+    timed_out: bool
+
+    def keying(self):
+        # (key level, core cycles) with equal neighbours merged
+        segments = []
+        for _, word, cycles in self.elements:
+            level = (word >> 15) & 1
+            if segments and segments[-1][0] == level:
+                segments[-1][1] += cycles
+            else:
+                segments.append([level, cycles])
+        return [tuple(segment) for segment in segments]
+
+
+def fetched_word(memory, address, index, starts, writes):
+    # An element is fetched at some cycle between the start of the element
+    # before it and its own start, so a write that may complete in that span
+    # leaves the word undecided.
+    word = memory[address]
+    for write in writes:
+        if write.address != address or write.word == word:
+            continue
+        earliest = starts[index - 1] if index > 0 else None
+        if earliest is not None and write.deadline <= earliest:
+            word = write.word
+        elif write.first <= starts[index]:
+            raise ValueError("code_ram write to {:02x} may land while element {} is fetched".format(
+                address, index))
+    return word
+
+
+def play_reply(code_ram, start, release, writes=()):
+    # elements as (address, word, cycles), the last one cut at the time-out
+    limit = TRANSMIT_LIMIT if has_transmit_limit(release) else None
+    elements = []
+    starts = []
+    cycle = 0
+    address = start
+    while True:
+        if limit is None and len(elements) == 256:
+            raise ValueError("code_ram holds no last element from CODE_START")
+        starts.append(cycle)
+        word = fetched_word(code_ram, address, len(elements), starts, writes)
+        cycles = element_cycles(word)
+        if limit is not None and cycle + cycles > limit:
+            if cycle < limit:
+                elements.append((address, word, limit - cycle))
+            return elements, limit, True
+        elements.append((address, word, cycles))
+        cycle += cycles
+        if (word >> 14) & 1:
+            return elements, cycle, False
+        address = (address + 1) & 0xFF
+
+
 class Keyer:
     # Frame f's retune choice and acceptances happen at time (f + 1) * 44.8
     # core cycles. A reply occupies reply_cycles from its acceptance; a
     # choice that falls within guard cycles of the reply's end cannot be
     # told by this model and marks the frame, and every later one, uncertain.
-    def __init__(self, config, reply_cycles, guard=90.0):
+    def __init__(self, config, reply_cycles, guard=90.0, plan=None):
         self.config = config
         self.reply_cycles = reply_cycles
         self.guard = guard
+        self.plan = plan
+        self.replies = []
         self.state = IDLE
         self.awaited = None
         self.reply_end = 0.0
@@ -303,10 +392,14 @@ class Keyer:
                 self.state = IDLE
         return self.state == IDLE
 
-    def start_reply(self, now):
+    def start_reply(self, now, frame=None, run=None):
         self.state = REPLY
         self.awaited = None
-        self.reply_end = now + self.reply_cycles
+        cycles = self.reply_cycles
+        if self.plan is not None:
+            cycles, reply = self.plan(len(self.replies), frame, run.peak)
+            self.replies.append(reply)
+        self.reply_end = now + cycles
 
     def step(self, detector, result):
         cfg = self.config
@@ -335,13 +428,13 @@ class Keyer:
                     if tuned.word != self.port_word:
                         result.retunes.append(("reload", tuned.peak, tuned.frac, tuned.word))
                         self.port_word = tuned.word
-                    self.start_reply(now)
+                    self.start_reply(now, result.frame, tuned)
                 elif accepted:
                     best = max(accepted, key=lambda run: (run.pk, -run.peak))
                     best.tuned = True
                     result.retunes.append(("accepted", best.peak, best.frac, best.word))
                     self.port_word = best.word
-                    self.start_reply(now)
+                    self.start_reply(now, result.frame, best)
                 else:
                     candidates = detector.open_bins()
                     if candidates:

@@ -248,14 +248,14 @@ def chip_case(scenario, group="chip"):
     outputs.write_image(os.path.join(folder, "cal_ram.hex"), core.detector.cal_ram, 32)
     outputs.write_image(os.path.join(folder, "code_ram.hex"), scenario.code, 16)
     outputs.write_events(folder, results, LOCK_NOTE)
-    return results
+    return core, results
 
 
 def full_chip():
     summary = {}
     for build in scenarios.ALL:
         scenario = build()
-        results = chip_case(scenario)
+        results = chip_case(scenario)[1]
         summary[scenario.name] = scenarios.check_intent(scenario.name, results)
     return summary
 
@@ -285,14 +285,14 @@ def event_differences(results, other):
                 if open(os.path.join(first, name)).read() != open(os.path.join(second, name)).read()]
 
 
-def compare_text(differences):
+def compare_text(differences, release="1.0"):
     if not differences:
-        return "same as 1.0"
-    return "differs from 1.0 in " + ", ".join(differences)
+        return "same as " + release
+    return "differs from {} in {}".format(release, ", ".join(differences))
 
 
 def release_case(scenario):
-    results = chip_case(scenario, RELEASE_GROUP)
+    results = chip_case(scenario, RELEASE_GROUP)[1]
     write_register_writes(os.path.join(CASES, RELEASE_GROUP, scenario.name), scenario)
     earlier = scenarios.Scenario(**{**scenario.__dict__, "release": "1.0"})
     return results, event_differences(results, earlier.run()[2])
@@ -331,6 +331,99 @@ def release_detector():
     return summary
 
 
+# ----------------------------------------------------------------------------
+# Full chip at release 1.2
+# ----------------------------------------------------------------------------
+
+NEW_GROUP = "chip_1_2"
+
+
+def at_release(scenario, release):
+    return scenarios.Scenario(**{**scenario.__dict__, "release": release})
+
+
+def reply_text(replies):
+    return [(reply.elements, reply.cycles, reply.timed_out) for reply in replies]
+
+
+def compare_release(scenario, results, replies, release):
+    # what the same case gives at an earlier release, in words
+    try:
+        core, _, other = at_release(scenario, release).run()
+    except ValueError as error:
+        return "at {} {}".format(release, error)
+    differences = event_differences(results, other)
+    if reply_text(replies) != reply_text(core.keyer.replies):
+        differences.append("replies")
+    if not differences:
+        return "same as {}".format(release)
+    return "differs from {} in {}".format(release, ", ".join(differences))
+
+
+def new_case(scenario):
+    core, results = chip_case(scenario, NEW_GROUP)
+    folder = os.path.join(CASES, NEW_GROUP, scenario.name)
+    write_register_writes(folder, scenario)
+    outputs.write_replies(folder, core.keyer.replies)
+    outputs.write_code_writes(folder, scenario.code_writes)
+    return core, results
+
+
+def new_chip():
+    summary = {}
+    for build in scenarios.TIMEOUT_CASES:
+        scenario = build()
+        core, results = new_case(scenario)
+        text = scenarios.check_timeout_intent(scenario, core, results)
+        summary[scenario.name] = "{}; {}".format(
+            text, compare_release(scenario, results, core.keyer.replies, "1.1"))
+    for build in scenarios.GROUP_CASES:
+        scenario = build()
+        core, results = new_case(scenario)
+        text = scenarios.check_group_intent(scenario, core, results)
+        earlier = [compare_release(scenario, results, core.keyer.replies, release) for release in ("1.1", "1.0")]
+        if earlier[0] != "same as 1.1" or not earlier[1].startswith("differs"):
+            raise AssertionError("scenario {}: {}".format(scenario.name, "; ".join(earlier)))
+        summary[scenario.name] = "{}; {}".format(text, "; ".join(earlier))
+    return summary
+
+
+def release_1_1_cases_at_1_2():
+    # every release 1.1 case again at 1.2, compared and not written
+    summary = {}
+    for build in scenarios.ALL + scenarios.LIMIT_CASES:
+        scenario = at_release(build(), "1.2")
+        core, _, results = scenario.run()
+        text = compare_release(scenario, results, core.keyer.replies, "1.1")
+        cycles = at_release(scenario, "1.1").run()[0].keyer.reply_cycles
+        if core.keyer.reply_cycles != cycles:
+            text += ", reply_cycles {} where 1.1 has {}".format(core.keyer.reply_cycles, cycles)
+        summary[scenario.name] = text
+    for name, build in (("pulses", detector_pulses), ("limits", detector_limits), ("virus", detector_virus)):
+        config, frames, code = build()
+        runs = {}
+        for release in ("1.1", "1.2"):
+            core = chip.Chip(config, [0] * 64, chip.cal_ram_image(), code, release=release)
+            runs[release] = [core.process_frame(x) for x in frames]
+        summary["unit_detector/" + name] = compare_text(event_differences(runs["1.2"], runs["1.1"]), "1.1")
+    return summary
+
+
+def run_bound():
+    # most runs in one frame that holds runs of the 1.1 rule, confirmed by
+    # running the detector on the pattern found
+    lines = []
+    for least in (1, 2, 3):
+        count, pattern = scenarios.most_runs(least)
+        result = scenarios.pattern_runs(pattern, "1.2")
+        rule = len(scenarios.limit_rule_runs(result))
+        if len(result.runs) != count or rule < least:
+            raise AssertionError("pattern {}: {} runs, {} of the 1.1 rule".format(pattern, len(result.runs), rule))
+        lines.append("at least {} of the 1.1 rule: {} runs ({} of the rule) from {}".format(
+            least, count, rule, pattern))
+    return lines
+
+
 def main():
     unit_capture()
     unit_filter_fft()
@@ -343,6 +436,15 @@ def main():
     print("release 1.1, unit cases not written:")
     for name, text in release_detector().items():
         print("  {:<22} {}".format(name, text))
+    print("release 1.2, written to {}:".format(NEW_GROUP))
+    for name, text in new_chip().items():
+        print("  {:<18} {}".format(name, text))
+    print("release 1.2, cases of release 1.1 not written:")
+    for name, text in release_1_1_cases_at_1_2().items():
+        print("  {:<22} {}".format(name, text))
+    print("release 1.2, most runs in one frame:")
+    for line in run_bound():
+        print("  " + line)
     return 0
 
 

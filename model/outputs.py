@@ -83,3 +83,23 @@ def write_x(path, frames):
         lines.append("// frame {}".format(index))
         lines += [hexfile.complex_line(v, ch.X_BITS) for v in x]
     hexfile.write_lines(path, lines)
+
+
+def write_replies(folder, replies):
+    lines = ["{} {} {} {} {}".format(reply.frame, reply.bin, len(reply.elements), reply.cycles,
+                                     int(reply.timed_out)) for reply in replies]
+    hexfile.write_lines(os.path.join(folder, "replies.txt"), lines,
+                        ["play cycles from the rise of synth_pa_en, timeout 1 where the transmit "
+                         "time-out ended the reply", "frame bin elements cycles timeout"])
+    lines = ["{} {} {}".format(index, level, cycles)
+             for index, reply in enumerate(replies) for level, cycles in reply.keying()]
+    hexfile.write_lines(os.path.join(folder, "keying.txt"), lines,
+                        ["key level of each reply in turn, equal elements merged", "reply level cycles"])
+
+
+def write_code_writes(folder, writes):
+    lines = ["{} {} {} {:02x} {:04x}".format(write.reply, write.first, write.deadline, write.address, write.word)
+             for write in writes]
+    hexfile.write_lines(os.path.join(folder, "code_writes.txt"), lines,
+                        ["code_ram writes started at play cycle first of the reply and complete by "
+                         "deadline", "reply first deadline address word"])

@@ -271,6 +271,7 @@ def check_limit_pair(failures):
             return
     expected = {"1.0": ([], [], [(10, 12)]),
                 "1.1": ([([10, 11], 11, 16, True)], [("reload", 11)], [])}
+    expected["1.2"] = expected["1.1"]
     if seen != expected:
         failures.append("limit pair, frame 35: {}".format(seen))
         return
@@ -291,6 +292,7 @@ def check_limit_lowered(failures):
                          len(frame.descriptors), [event[:2] for event in frame.retunes], frame.moves)
     expected = {"1.0": ([], 0, [], [(10, 12)]),
                 "1.1": ([(11, 11, False)], 0, [("open", 12)], [])}
+    expected["1.2"] = expected["1.1"]
     if seen != expected:
         failures.append("limit lowered, frame 30: {}".format(seen))
         return
@@ -311,6 +313,117 @@ def check_virus_release(failures):
     print("virus, release 1.1: {} frames of 32 qualifying bins, one descriptor each".format(len(counts)))
 
 
+def check_transmit_limit(failures):
+    # 4000 + 750 + 4000 units fill the limit exactly, one unit more times out
+    exact = chip.code_image([(1, 4000), (0, 750), (1, 4000)])
+    over = chip.code_image([(1, 4000), (0, 750), (1, 4001)])
+    try:
+        seen = {
+            "exact": det.play_reply(exact, 0, "1.2"),
+            "over": det.play_reply(over, 0, "1.2"),
+            "zero": det.play_reply([0] * 256, 7, "1.2"),
+            "wrap": det.play_reply(chip.code_image([(1, 2)] * 3, start=254), 254, "1.2"),
+        }
+    except ValueError as error:
+        failures.append("transmit limit: {}".format(error))
+        return
+    expected = {
+        "exact": ([(0, 0x8000 | 4000, 64000), (1, 750, 12000), (2, 0xC000 | 4000, 64000)], 140000, False),
+        "over": ([(0, 0x8000 | 4000, 64000), (1, 750, 12000), (2, 0xC000 | 4001, 64000)], 140000, True),
+    }
+    for name, want in expected.items():
+        if seen[name] != want:
+            failures.append("transmit limit, {} code: {}".format(name, seen[name][1:]))
+    zero, cycles, timed_out = seen["zero"]
+    if len(zero) != 8750 or cycles != 140000 or not timed_out or zero[-1][0] != (7 + 8749) % 256:
+        failures.append("transmit limit, zero code: {} elements, {} cycles".format(len(zero), cycles))
+    if [element[0] for element in seen["wrap"][0]] != [254, 255, 0] or seen["wrap"][1] != 96:
+        failures.append("transmit limit, code across address 0: {}".format(seen["wrap"]))
+    if det.play_reply(over, 0, "1.1")[1:] != (140016, False):
+        failures.append("release 1.1 cuts the reply")
+    try:
+        det.play_reply([0] * 256, 0, "1.1")
+        failures.append("release 1.1 ends a reply without a last element")
+    except ValueError:
+        pass
+    print("transmit limit: 140,000 cycles complete, one unit more and zero code_ram cut at 140,000 at 1.2 only")
+
+
+def check_timeout_retune(failures):
+    # Every frame has a new one-frame interrogation, so the keyer retunes in
+    # the first frame after each reply. The code is one element of 9000 units.
+    config = det.Config(detect_en=1, keyer_en=1, floor_k=0, peak_fraction=0, width_min=1, width_max=1)
+    code = chip.code_image([(1, 9000)])
+    tunes = {}
+    for release in ("1.1", "1.2"):
+        core = chip.Chip(config, [0] * 64, chip.cal_ram_image(), code, release=release)
+        frames = [core.process_frame([(1000 << 6, 0)] * 32) for _ in range(7000)]
+        tunes[release] = [r.frame for r in frames if any(event[0] == "tune" for event in r.retunes)]
+        play = min(9000 * 16, det.TRANSMIT_LIMIT) if release == "1.2" else 9000 * 16
+        busy = config.lock_blank + 8 + play + 3
+        first = tunes[release][0]
+        want = next(f for f in range(first, 7000) if (f + 1) * det.FRAME_CYCLES >= (first + 1) * det.FRAME_CYCLES + busy)
+        if tunes[release][1] != want:
+            failures.append("release {}: second retune in frame {}, not {}".format(release, tunes[release][1], want))
+            return
+        timed_out = [reply.timed_out for reply in core.keyer.replies]
+        if timed_out != [release == "1.2"] * len(timed_out):
+            failures.append("release {}: time-outs {}".format(release, timed_out))
+            return
+    print("retune after a reply: frames {} at 1.1, {} at 1.2 (the time-out ends the first)".format(
+        tunes["1.1"][:2], tunes["1.2"][:2]))
+
+
+def check_code_writes(failures):
+    # elements of 100 units, each 1600 cycles; the word at address 5 starts
+    # at cycle 8000 and is fetched after element 4 starts at 6400
+    image = chip.code_image([(index % 2, 100) for index in range(10)])
+    changed = image[5] ^ 0x8000
+
+    def played(first, deadline):
+        write = det.CodeWrite(0, first, deadline, 5, changed)
+        return det.play_reply(image, 0, "1.2", [write])[0][5][1]
+
+    if played(100, 6400) != changed or played(8001, 9000) != image[5]:
+        failures.append("code_ram write before or after the fetch window")
+    try:
+        played(100, 6401)
+        failures.append("a write that may land in the fetch window gave a word")
+    except ValueError:
+        pass
+    same = det.CodeWrite(0, 100, 20000, 5, image[5])
+    if det.play_reply(image, 0, "1.2", [same])[0] != det.play_reply(image, 0, "1.2")[0]:
+        failures.append("a write of the same word changed the reply")
+    print("code_ram writes in a reply: seen before the fetch window, not after, undecided within it")
+
+
+def check_most_runs(failures):
+    # the frame's runs against the group rule, for random patterns, and the
+    # largest frames that hold runs of the 1.1 rule
+    rng = np.random.default_rng(14)
+    for trial in range(400):
+        pattern = "".join(rng.choice(list(".LOC"), 32, p=[0.4, 0.3, 0.15, 0.15]))
+        for release in ("1.0", "1.2"):
+            result = scenarios.pattern_runs(pattern, release)
+            groups = [group for group in pattern.split(".") if group]
+            closing = sum(1 for group in groups if "O" not in group)
+            rule = sum(1 for group in groups if "O" in group and "L" in group) if release != "1.0" else 0
+            held = len(scenarios.limit_rule_runs(result))
+            if len(result.runs) != closing + rule or held != rule:
+                failures.append("pattern {} at {}: {} runs, {} of the 1.1 rule".format(
+                    pattern, release, len(result.runs), held))
+                return
+            if rule and len(result.runs) > scenarios.most_runs(rule)[0]:
+                failures.append("pattern {} beats the bound".format(pattern))
+                return
+    counts = [scenarios.most_runs(least)[0] for least in (1, 2, 3, 4)]
+    if counts != [16, 15, 15, 14]:
+        failures.append("most runs with 1 to 4 runs of the 1.1 rule: {}".format(counts))
+        return
+    print("runs in one frame: 400 random patterns follow the group rule; most runs with one run of the "
+          "1.1 rule 16, with two or three 15")
+
+
 def main():
     failures = []
     check_prototype(failures)
@@ -328,6 +441,10 @@ def main():
     check_limit_pair(failures)
     check_limit_lowered(failures)
     check_virus_release(failures)
+    check_transmit_limit(failures)
+    check_timeout_retune(failures)
+    check_code_writes(failures)
+    check_most_runs(failures)
     for failure in failures:
         print("FAIL", failure)
     print("selfcheck", "failed" if failures else "passed")
