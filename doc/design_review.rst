@@ -212,7 +212,10 @@ F5     serious   Release 1.1 left 126 um2 of cells under     The ceiling stays o
 Two minor points were settled as well. A BIST collar whose outputs were
 qualified by the sampled reset and the BIST enable would never run, so the
 collars' outputs are left as they are, and they change at clock edges once the
-reset does. A frame of 16 runs can hold runs at the limit only under the
-release 1.0 rule (groups that close), because its 16 groups are single bins.
-The largest frame that holds runs of the release 1.1 rule has 15 runs by the
-review's count, which the reference model is to confirm.
+reset does. The review counted at most 15 runs in a frame that holds runs
+of the release 1.1 rule, on the reading that 16 runs need 16 single bins.
+The reference model's search over the bins found one more: 16 groups need
+only 15 gaps, which leaves one bin for a two-bin group that stays open, so a
+frame of 16 runs can hold one run of the 1.1 rule, and 15 runs is the most
+with two or more. The chip cases test both frames (bench tests
+``limit_groups``, cases ``limit_sixteen`` and ``limit_fifteen``).
