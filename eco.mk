@@ -32,6 +32,8 @@ ECO_ITEMS            = --item "sampled core reset=u_core.u_clocks.*" \
                        --item "transmit time-out and reply=u_core.u_keyer.*,u_core.code_ram.*" \
                        --item "STATUS bit 9 and its transfer=u_core.u_bridge.*,u_core.u_ring.*"
 ECO_LABEL            = make eco12-layout
+ECO_BENCH_ENV        = ECO_BENCH_OLDER=1.1 ECO_BENCH_NEWER=1.2 ECO_BENCH_OLDER_RTL=build/eco/src/rtl \
+                       ECO_BENCH_EXPECTED=tests/cases/chip_1_2/bench_check.txt ECO_BENCH_OUT=$(ECO_BUILD)/bench
 else
 ECO_BUILD           ?= build/eco
 ECO_PATCHES          = eco/rtl_1_1.patch eco/bench_1_1.patch
@@ -47,6 +49,7 @@ ECO_FLOW_ROUTE       = 0
 ECO_ITEMS            = --item "width limit rule=u_core.u_detector.*" \
                        --item "filter product taken=u_core.u_filter.*"
 ECO_LABEL            = make eco-layout
+ECO_BENCH_ENV        =
 endif
 
 # ----------------------------------------------------------------------------
@@ -87,15 +90,20 @@ ECO_BENCH_JOBS ?= 3
 
 .PHONY: eco-bench-check
 
-eco-bench-check: eco-sources
-	ECO_SRC=$(ECO_SRC) ECO_BENCH_JOBS=$(ECO_BENCH_JOBS) scripts/eco_bench_check.sh
-	@if ECO_SRC=$(ECO_SRC) ECO_BENCH_JOBS=$(ECO_BENCH_JOBS) scripts/eco_bench_check.sh --planted \
+eco-bench-check: eco-sources $(if $(ECO_BENCH_ENV),older-sources)
+	$(ECO_BENCH_ENV) ECO_SRC=$(ECO_SRC) ECO_BENCH_JOBS=$(ECO_BENCH_JOBS) scripts/eco_bench_check.sh
+	@if $(ECO_BENCH_ENV) ECO_SRC=$(ECO_SRC) ECO_BENCH_JOBS=$(ECO_BENCH_JOBS) scripts/eco_bench_check.sh --planted \
 	    > $(ECO_BUILD)/bench_planted.log 2>&1; then \
 	  cat $(ECO_BUILD)/bench_planted.log; \
-	  echo "eco-bench-check: the planted 1.0 RTL passed unreported"; exit 1; \
+	  echo "eco-bench-check: the planted older RTL passed unreported"; exit 1; \
 	fi; \
 	tail -n 1 $(ECO_BUILD)/bench_planted.log; \
-	echo "eco-bench-check: planted 1.0 RTL reported, as it must be"
+	echo "eco-bench-check: planted older RTL reported, as it must be"
+
+# The patched sources of the release before, for the runs on its RTL
+.PHONY: older-sources
+older-sources:
+	$(MAKE) --no-print-directory ECO_RELEASE=1.1 ECO_BUILD=build/eco ECO_PATCHES="eco/rtl_1_1.patch eco/bench_1_1.patch" eco-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off function groups on the patched design
@@ -318,7 +326,7 @@ eco-release:
 # ----------------------------------------------------------------------------
 
 ECO12_TARGETS = eco-sources eco-function eco-synth eco-layout eco-checks eco-views eco-equivalence \
-                eco-drc-extra eco-antenna-strict eco-signoff-run eco-release eco-areas
+                eco-drc-extra eco-antenna-strict eco-signoff-run eco-release eco-areas eco-bench-check
 ECO12_MAKE    = $(MAKE) --no-print-directory ECO_RELEASE=1.2 ECO_BUILD=build/eco_1_2
 
 .PHONY: $(patsubst eco-%,eco12-%,$(ECO12_TARGETS))

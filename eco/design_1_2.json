@@ -90,7 +90,12 @@
       "+test=bist",
       "+test=floor",
       "+test=margins",
-      "+test=maxwidth"
+      "+test=maxwidth",
+      "+test=kept_code",
+      "+test=code_write",
+      "+test=tx_limit",
+      "+test=limit_groups",
+      "+test=zero_code"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # eco_bench_check.sh
-# Release 1.1 bench runs on the 1.0 and patched RTL
+# An ECO's bench runs on the older and the patched RTL
 # ============================================================================
 
 set -uo pipefail
@@ -11,13 +11,17 @@ cd "$root"
 
 eco_src=${ECO_SRC:-build/eco/src}
 out=${ECO_BENCH_OUT:-build/eco/bench}
+older=${ECO_BENCH_OLDER:-1.0}
+newer=${ECO_BENCH_NEWER:-1.1}
+older_rtl=${ECO_BENCH_OLDER_RTL:-rtl}
+expected=${ECO_BENCH_EXPECTED:-}
 builds=$out/builds
 jobs=${ECO_BENCH_JOBS:-3}
 period_ns=7.1428
 
-# The planted form takes the patched RTL for release 1.0 as well, so the
-# section 9.2 run passes where it must fail, and the check must say so
-released_rtl=rtl
+# The planted form takes the patched RTL for the older release as well, so
+# its runs pass where they must fail, and the check must say so
+released_rtl=$older_rtl
 if [ "${1:-}" = --planted ]; then
   released_rtl=$eco_src/rtl
   out=$out/planted
@@ -33,12 +37,12 @@ fi
 # ----------------------------------------------------------------------------
 
 mkdir -p "$out" "$builds"
-rm -rf "$out/tree_1_0/rtl" "$out/tree_1_0/tb"
-mkdir -p "$out/tree_1_0"
-cp -r "$released_rtl" "$out/tree_1_0/rtl"
-cp -r "$eco_src/tb" "$out/tree_1_0/tb"
+rm -rf "$out/tree_older/rtl" "$out/tree_older/tb"
+mkdir -p "$out/tree_older"
+cp -r "$released_rtl" "$out/tree_older/rtl"
+cp -r "$eco_src/tb" "$out/tree_older/tb"
 
-declare -A tree=([1.0]="$out/tree_1_0" [1.1]="$eco_src")
+declare -A tree=([$older]="$out/tree_older" [$newer]="$eco_src")
 
 # The simulator builds from each tree's own folder, because bench.f names
 # its files from the project root. Builds are kept by the content of their
@@ -68,7 +72,9 @@ build() {
 # Runs and the outcome each must have
 # ----------------------------------------------------------------------------
 
-# release, plusargs, PASS or the name of the first failing check's case
+# release, plusargs, PASS or the name of the first failing check's case,
+# or ~ and a text that the first failing line holds. ECO_BENCH_EXPECTED
+# names a file of such lines for a later release.
 expected_runs=(
   "1.0|+test=maxwidth|maxwidth.limit_busy"
   "1.0|+test=maxwidth +case=limit_tuned|maxwidth.limit_tuned"
@@ -82,8 +88,12 @@ expected_runs=(
   "1.1|+test=virus|PASS"
 )
 
+if [ -n "$expected" ]; then
+  mapfile -t expected_runs < <(grep -vE '^\s*(#|$)' "$expected")
+fi
+
 built=()
-for release in 1.0 1.1; do
+for release in "$older" "$newer"; do
   if build "$release"; then
     built+=("$release")
   fi
@@ -112,7 +122,8 @@ for entry in "${expected_runs[@]}"; do
       [ -n "$seen" ] || seen="FAIL (${first:-no line})"
     fi
   fi
-  if [ "$seen" = "$want" ]; then
+  if [ "$seen" = "$want" ] || { [ "${want:0:1}" = "~" ] && [ "$seen" != PASS ] \
+      && grep -m1 -E '^BENCH FAIL|%Error|Assertion failed' "$log" | grep -qF "${want:1}"; }; then
     verdict=ok
     passed=$((passed + 1))
   else
