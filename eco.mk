@@ -349,3 +349,14 @@ eco-areas:
 eco-picture:
 	$(PYTHON_EXE) scripts/eco_picture.py --def build/eco_1_2/final/racon_top.def --first build/eco/eco_layout.txt \
 	  --second build/eco_1_2/eco_layout.txt --output doc/images/eco_changes.png
+
+# The memory BIST unit bench of release 1.2 with the memory-input check:
+# clean, with an access beside a BIST enable change, and with an address
+# changed between clock edges, each of which the checks must report
+.PHONY: eco12-unit-bist
+
+eco12-unit-bist:
+	$(ECO12_MAKE) eco-sources
+	for variant in clean planted planted_input; do \
+	  BUILD_DIR=$(abspath build/eco_1_2/unit_bist) build/eco_1_2/src/tb/unit/run_bist.sh $$variant || exit 1; \
+	done
