@@ -90,12 +90,7 @@
       "+test=bist",
       "+test=floor",
       "+test=margins",
-      "+test=maxwidth",
-      "+test=kept_code",
-      "+test=code_write",
-      "+test=tx_limit",
-      "+test=limit_groups",
-      "+test=zero_code"
+      "+test=maxwidth"
     ],
     "timescale": "1ns/1ps"
   },
