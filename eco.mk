@@ -28,6 +28,7 @@ ECO_SETUP_TARGET     = 0.45
 ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
 ECO_REPAIR_HOOK      = tools/eco_repair_1_2.tcl
 ECO_FLOW_ROUTE       = 1
+ECO_THREADS          = 8
 ECO_ITEMS            = --item "sampled core reset=u_core.u_clocks.*" \
                        --item "transmit time-out and reply=u_core.u_keyer.*,u_core.code_ram.*" \
                        --item "STATUS bit 9 and its transfer=u_core.u_bridge.*,u_core.u_ring.*"
