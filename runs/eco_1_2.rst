@@ -210,3 +210,12 @@ four-state bring-up after the RTL assertions were disabled until the
 sampled reset is known, scan shift, skew, TopMetal2 spacing, density, the
 checks' planted faults and the ECO floorplan check) and ``make
 eco12-equivalence`` (equivalent, exit 0).
+
+The whole sign-off of the trial build, with ``--record``, ended ``SIGNOFF
+PASS racon_eco2: 30 passed`` (run 17, 48 minutes beside other work) and
+wrote the figures of ``racon_eco2`` into ``runs/signoff.csv``. Its mutation
+check caught 27 of 30 mutants and 18 of 20 in control logic, and coverage
+reached 98.1% of lines and 98.0% of branches. ``make eco12-views`` then
+built the hand-off views from sign-off's extraction and held them against
+their references: the timing models are at most 0.40 ns pessimistic and
+6 fs optimistic against flat timing, at every corner.
