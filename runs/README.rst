@@ -37,6 +37,7 @@ run read.
 14 f35e254  GDS and ECO, sign-off   +0.494    0.000     +0.124     --        0             968,334     56.0         Release 1.1: clean make signoff of both layouts; 1.0 SIGNOFF PASS, ECO SIGNOFF OPEN on equiv; eco-views failed, fixed in d24e7a9 (release_1_1)
 15 0803833  GDS and ECO, sign-off   +0.413    0.000     +0.124     --        0             969,472     56.0         Release 1.1: ECO with product_im[3] taken, 989 cells added, 670 removed; both SIGNOFF PASS; ECO floorplan check fails at 56.035% (release_1_1, eco_1_1)
 16 4717480  GDS and ECO, sign-off   +0.148    0.000     +0.124     --        0             968,236     56.0         Release 1.1: smaller ECO (function match, sizing and three wire buffers, area recovery), 822 cells added, 653 removed; both SIGNOFF PASS, all 15 steps pass, ECO 55.996% (release_1_1, eco_1_1)
+17 9d6d565  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 ECO on the 1.1 database (trial build): 715 cells added, 263 removed, 93 resized, 67 moved; SIGNOFF PASS, recorded (eco_1_2, eco_bench_1_2)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -72,9 +73,12 @@ Record                      Decision
 ``eco_1_1.rst``             Release 1.1 as an ECO on the release layout: 33 registers changed, 23 added, filter product ``product_im[3]`` taken from the patched synthesis so that sign-off's equiv is decided; four placement and repair trials; twelve area trials for the floorplan check's utilization ceiling
 ``release_1_1.rst``         Release 1.1 from a clean checkout (run 16): both layouts SIGNOFF PASS and every own step passes; run 15's ECO had failed the floorplan check's utilization (56.035% over 56%)
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
+``eco_1_2.rst``             Release 1.2 as an ECO on the 1.1 layout: sampled core reset and transmit time-out, 43 registers changed and 23 added, setup repair of the 1.1 change to +0.494 ns, five trials (routing overflow, random-word reuse)
+``eco_bench_1_2.rst``       Release 1.2 bench: memory-input check fails on the 1.1 RTL and passes on 1.2; reply cases from the model; the 1.1 rule's missing cases pass on 1.1 and 1.2
 ==========================  ================================================================
 
-``signoff.csv`` holds the main figures of run 10 under ``racon`` and of the
+``signoff.csv`` holds the main figures of run 10 under ``racon``, of the
+release 1.2 ECO under ``racon_eco2`` (run 17) and of the
 release 1.1 ECO under ``racon_eco`` (run 13, with the four figures that moved
 renewed from the trial build of run 16's layout), written by the sign-off command's
 ``--record`` option; later whole runs are held within 2% of it.
