@@ -168,7 +168,66 @@ Hand-off, all built from the final layouts:
 
 ## Open
 
-OPEN_ITEMS
+- The timed gate-level runs of the 1.2 netlist: TIMED_OPEN
+- The kit's extra DRC rules and the stricter antenna deck: EXTRA_OPEN
+- In zero-delay simulation the memory-input check fails on the 1.1 RTL only
+  at the delay-line memories during BIST: on the kept memories the 1.1 RTL
+  clears the enable in the same time step as the address, so the pending
+  access is dropped there, and the hazard of review item F4 shows only with
+  delays ([runs/eco_bench_1_2.rst](runs/eco_bench_1_2.rst), section 3). The
+  check is bound in the own benches, not in the sign-off's bench, whose rules
+  refuse a bind, nor in the timed netlist bench.
+- Sign-off times the recovery of every register's reset pin from the sampled
+  core reset, but not the path on from a register's clear to a memory pin,
+  which the timer does not propagate; only the timed reset runs show it
+  ([runs/eco_1_2.rst](runs/eco_1_2.rst), section 5).
+- The sign-off's bench keeps the twelve runs of release 1.1, its limit of
+  runs and of 40 seconds together, so the 1.2 tests (the memory-input check
+  with `reset_access`, the reply cases and the 1.1 rule's cases) run in the
+  own chip bench and `make eco12-bench-check` only. At 1.2 the sign-off's
+  mutation check caught 27 of 30 and 18 of 20; the survivors were not
+  traced.
+- The ECO's cone comparison takes a cone whose structure differs and whose
+  random words agree as unchanged, where the cone reads no new register.
+  Release 1.2 takes no net by random words, after 82 nets taken that way in
+  a trial left 56 registers unequal; sign-off's `equiv` and the equivalence
+  checker prove the final netlist ([runs/eco_1_2.rst](runs/eco_1_2.rst),
+  section 6).
+- The core enters reset two core cycles after `core_rst_n` falls in release
+  1.2, so the synthesizer outputs fall within two cycles of the pin, and the
+  core clock must run during a reset (interface specification, section 3.2).
+- Core clock skew rose to 0.561 ns at slow in release 1.2 (0.495 ns at 1.1),
+  inside the 0.7 ns target; the new flops join existing leaves and repair
+  resized cells near them, and the cause was not traced further.
+- The ECO floorplan check's density ceiling, 93%, is the densest 50 um bin of
+  release 1.0; the densest bin that the 1.2 change touches reads 90.9%.
+- The timing models are up to 0.40 ns pessimistic on the synthesizer outputs
+  (the shared clock path's derate) at 1.2, and an integrator must apply the
+  chip's derates and a multicycle relation for `synth_clk`
+  ([doc/views.rst](doc/views.rst), section 2). They were held against flat
+  timing with sign-off's parasitics in the layout tool's timer, not against
+  sign-off's own reports.
+- The own equivalence proofs merge each clock gate copy into its original
+  only after its three inputs were traced to the same drivers; scan shift,
+  the clock gates' test enable and the lockup latches are covered by the scan
+  shift simulation alone ([runs/equivalence_final.rst](runs/equivalence_final.rst)).
+- At 1.0 and 1.1 four mutants survive the sign-off's bench and are shown out
+  of reach at the pins; mutants 10 and 105 are caught by the own
+  memory-fault runs (`make bist-fault-mutants`), which the sign-off's
+  mutation check does not run ([runs/mutant_tests.rst](runs/mutant_tests.rst)).
+- The memory BIST enable check is bound in the own benches, the scan shift
+  and the own netlist runs, not in the sign-off's bench and gate-level runs
+  ([runs/bist_enable.rst](runs/bist_enable.rst), section 7).
+- The size is 19% over the requirement's estimate of 31,000 cells; three
+  taps would come nearer but give nine SRAMs, so the design keeps four
+  (runs/sizing.rst). The locked limit `cells = 62000` is twice that
+  estimate; nothing fails on it, so it has no pending row.
+- The stricter antenna deck was not seen to fail on a planted long net in a
+  GDS; its marker count and its deck writer were seen to fail on planted
+  inputs (`make -f flow.mk check-faults`).
+- The ring unit bench leaves the bridge's new `transmit_timeout_pulse` input
+  unconnected, so `STATUS` bit 9 is unknown there in four-state simulation;
+  a ring reset clearing `tx_timeout` is not tested.
 
 ## Layout of the repository
 
