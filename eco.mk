@@ -185,7 +185,6 @@ eco-cones-fault:
 # added and removed. They are written again after the ECO route and must
 # equal the committed fragment that the ECO configuration includes; a copy
 # with one name left out must not.
-ECO_FROZEN = signoff/racon_eco_frozen.toml
 
 # The start is the release's 6_final.odb, the database whose DEF and GDS
 # were signed off.
