@@ -467,12 +467,17 @@ The items below were open at hand-off.
   should therefore reload ``coef_ram`` after every core reset, as it reloads
   ``cal_ram`` and ``code_ram`` after BIST, and reload ``cal_ram`` and
   ``code_ram`` too after a core reset that may have met a ring access to them.
-  Release 1.2 fixes the cause in its RTL. The core samples ``core_rst_n`` when
-  it falls, so every memory input changes only at a ``core_clk`` edge, also
-  when the reset is asserted (interface specification, section 3.2). For
-  release 1.2 the workaround is withdrawn when the run record of the release
-  1.2 timed gate-level runs shows no memory timing-check message. Until then
-  it stands.
+  Release 1.2 samples ``core_rst_n`` when it falls, so the core registers
+  clear after a ``core_clk`` edge, also when the reset is asserted (interface
+  specification, section 3.2). Its timed reset run at the slow corner shows
+  that this is not enough: the registers clear through the reset tree up to
+  9.8 ns after the second edge, past the third edge, at which ``coef_ram``
+  was still enabled while its write enable and data moved, and a kept word
+  was written with the ring window's held values (run record of the timed
+  gate-level runs of release 1.2, section 6.3). The workaround therefore
+  stands for release 1.2 as well. The fix left to a later change takes the
+  memory enables low through a timed data path at the edge at which the core
+  enters reset.
 * Release 1.1 is signed off by the sign-off command (run record of release
   1.1). The project's floorplan check passes, 45 of 45 items, on the ECO
   layout, whose utilization of 55.996% stands 126 um2 of cells under the 56%

@@ -146,7 +146,12 @@ and the core registers are cleared as soon as the pin falls. A memory's
 address, data or enable, and the issue of the ring window, can then change
 between clock edges while an access is pending, and the access at the next
 edge can write a kept word with undefined data. Release 1.2 samples the core
-reset for that reason.
+reset for that reason. Its registers then clear after the edge at which the
+core enters reset, through the reset tree, and at the slow corner the last
+of them clear after the next edge. A memory that is enabled at that next
+edge can still see its address, data or write enable move there, so release
+1.2 meets the rule above at the fast corner and not at the slow one
+(integration notes, section 10).
 
 3.3 Power-up and bring-up
 -------------------------

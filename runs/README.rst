@@ -38,6 +38,7 @@ run read.
 15 0803833  GDS and ECO, sign-off   +0.413    0.000     +0.124     --        0             969,472     56.0         Release 1.1: ECO with product_im[3] taken, 989 cells added, 670 removed; both SIGNOFF PASS; ECO floorplan check fails at 56.035% (release_1_1, eco_1_1)
 16 4717480  GDS and ECO, sign-off   +0.148    0.000     +0.124     --        0             968,236     56.0         Release 1.1: smaller ECO (function match, sizing and three wire buffers, area recovery), 822 cells added, 653 removed; both SIGNOFF PASS, all 15 steps pass, ECO 55.996% (release_1_1, eco_1_1)
 17 9d6d565  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 ECO on the 1.1 database (trial build): 715 cells added, 263 removed, 93 resized, 67 moved; SIGNOFF PASS, recorded (eco_1_2, eco_bench_1_2)
+18 b37d2bb  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 from a clean clone in two parts (frozen fragment default fixed between them): 1.0 and 1.1 layouts equal to the released, 1.2 SIGNOFF PASS, checks, proof and views pass; not released, slow-corner reset defect (release_1_2, gate_delay_1_2)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -74,6 +75,9 @@ Record                      Decision
 ``release_1_1.rst``         Release 1.1 from a clean checkout (run 16): both layouts SIGNOFF PASS and every own step passes; run 15's ECO had failed the floorplan check's utilization (56.035% over 56%)
 ``four_state_bench.rst``    Four-state chip bench: three bench faults fixed, no RTL fault; all runs pass on RTL and netlist
 ``eco_1_2.rst``             Release 1.2 as an ECO on the 1.1 layout: sampled core reset and transmit time-out, 43 registers changed and 23 added, setup repair of the 1.1 change to +0.494 ns, five trials (routing overflow, random-word reuse)
+``release_1_2.rst``         Release 1.2 run 18: every sign-off step passes in two parts; not released, since the timed reset run overwrote a coef_ram word at the slow corner
+``gate_delay_1_2.rst``      Timed gate-level runs of the 1.2 netlist: fast runs pass; slow runs fail at power-up on the bench's reset watch and show the sampled reset's slow tree moving coef_ram's inputs at an enabled edge
+``early_detect_1_2.rst``    Detection before the memory load on release 1.2: every reply within the bound on a copy of the bench; the 1.1 and 1.2 bench cannot run the early test
 ``eco_bench_1_2.rst``       Release 1.2 bench: memory-input check fails on the 1.1 RTL and passes on 1.2; reply cases from the model; the 1.1 rule's missing cases pass on 1.1 and 1.2
 ==========================  ================================================================
 

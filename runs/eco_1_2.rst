@@ -153,8 +153,12 @@ Sign-off times the recovery of every register's reset pin from the
 synchronizer, but not the path on from a register's clear through its
 output to a memory pin, since the timer does not propagate through clear
 arcs. That path starts at the same clock edge as the recovery path and is
-shown only by the timed gate-level reset runs (run record of the 1.2 timed
-gate-level runs).
+shown only by the timed gate-level reset runs. At the slow corner they show
+it too long: the reset reaches the memory enables 7.4 to 9.8 ns after the
+edge at which the core enters reset, past the next edge, where ``coef_ram``
+was written with moving inputs (run record of the timed gate-level runs of
+release 1.2, section 6.3). The sampled reset therefore does not meet the
+memory-input rule at the slow corner, and release 1.2 is not released.
 
 6 Trials
 ========
@@ -196,7 +200,9 @@ excepts only moved cells.
   Sign-off's ``equiv`` and the own proof of the final netlist decide every
   register, so a wrong call would fail there.
 * The path from a register's clear to a memory pin is not timed by sign-off
-  (section 5).
+  (section 5), and at the slow corner it is longer than a core period.
+* Run 18 rebuilt this layout from a clean clone with the same DEF and GDS
+  content (run record of release 1.2).
 * The kit's extra DRC rules and the stricter antenna deck were not run on
   the 1.2 GDS.
 

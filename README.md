@@ -44,7 +44,29 @@ same locked limits, a `[frozen]` table whose start is the 1.1 ECO's DEF
 and goals on the size of the change and a setup slack of at least 0.4 ns
 ([runs/eco_1_2.rst](runs/eco_1_2.rst)).
 
-RELEASE_1_2_RUN
+Release 1.2 is not released. Its layout is signed off: the trial build
+ended `SIGNOFF PASS racon_eco2: 30 passed` (run 17, recorded), with setup
+slack back at +0.494 ns, and run 18 rebuilt the layouts of release 1.0 and
+1.1 from a clean checkout, equal to the signed-off ones by their DEF and GDS
+digests, and the 1.2 layout with the same DEF and GDS content as the trial
+build. Run 18's sign-off of that layout ended `SIGNOFF PASS racon_eco2: 31
+passed`, with the record check, and its own checks (5 of 5, the ECO
+floorplan check included), the proof of its netlist against the patched RTL
+and its views passed. But the timed reset run of the 1.2 netlist at the slow
+corner shows that the F4 defect is only moved: the sampled reset clears the
+core registers through the reset tree up to 9.8 ns after the edge at which
+the core enters reset, past the next edge, at which `coef_ram` was still
+enabled while its write enable and data moved, and a kept word was
+overwritten with no timing-check message
+([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst), section 6.3). Sign-off
+times the reset tree to the clear pins but not on from a clear pin to a
+memory input. The fix, left to the next change, takes the memory enables
+low through a timed data path at the edge at which the core enters reset;
+until then the host keeps reloading `coef_ram` after a core reset
+(integration notes, section 10). Run 18 was no clean run from one commit:
+its 1.2 step stopped on a make default that compared the 1.2 frozen
+fragment with 1.1's, and the later steps ran from the fixed commit in the
+same build folder ([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 ![Cells of the 1.1 and 1.2 changes](doc/images/eco_changes.png)
 
@@ -130,7 +152,7 @@ and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
 
 The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, 15 and 16,
 which gave the same layout; those of release 1.1 come from run 16 and those
-of release 1.2 from run 17, the sign-off of its trial build (RELEASE_1_2_SOURCE).
+of release 1.2 from run 17, the sign-off of its trial build (commit `9d6d565`; run 18 made the same 1.2 DEF).
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 | Source | State |
 |---|---|---|---|---|---|---|
@@ -152,7 +174,12 @@ Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0,
 gate-level simulation 24 of 24 runs at each release. The sign-off's bench
 keeps twelve runs of at most 40 seconds together, its own limit, so the 1.2
 cases run in the own bench (`make eco12-bench-check`, and the chip bench with
-`tb/bench.f`). CI_FIGURES
+`tb/bench.f`). CI (`.ci/run` on a clean clone with an empty home
+folder) passed all six steps on commit `b37d2bb` in 32.6 minutes, beside
+run 18's sign-off lanes and the timed runs on the same machine; the patched
+design's function groups took 22.3 minutes of it and the release's 10.2.
+Its time alone was not measured, so the 20-minute aim is not shown to hold
+with release 1.2's bench.
 
 Hand-off, all built from the final layouts:
 
@@ -162,14 +189,29 @@ Hand-off, all built from the final layouts:
 | LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner (sign-off's extraction), SDC per mode | `build/flow/views/`, `build/eco/views/`, `build/eco_1_2/views/` (`make views`, `make eco-views`, `make eco12-views`); [doc/views.rst](doc/views.rst) | held against their references |
 | IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at each release; maps of 1.0 only |
 | Timing reports of every mode and corner | `make timing-reports` (`FLOW_BUILD=build/eco_1_2` for 1.2), [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
-| BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | TIMED_BIST |
-| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | TIMED_STATE |
+| BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass at 1.0 and at 1.2, zero-delay |
+| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | 1.0: latency, BIST and scan pass, the reset run fails on a listed miss; 1.2: latency, resets and BIST pass at fast, every chip run fails at slow, and the slow reset run shows a kept `coef_ram` word overwritten at a core reset |
 | Integration notes and pad table | [doc/integration.rst](doc/integration.rst), `make pad-table` | complete |
 
 ## Open
 
-- The timed gate-level runs of the 1.2 netlist: TIMED_OPEN
-- The kit's extra DRC rules and the stricter antenna deck: EXTRA_OPEN
+- The F4 defect remains at the slow corner in release 1.2: the sampled
+  reset clears the core registers through the reset tree after the next
+  edge, where an enabled memory's inputs can still move; the timed reset
+  run overwrote a kept `coef_ram` word with no timing-check message, since
+  the simulator's solver shares one delayed clock among a memory's checks
+  ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst), section 6.3). Every
+  timed chip run at the slow corner also fails at power-up on the bench's
+  reset watch, which judges the outputs from the third edge after the pin
+  while the slow reset tree settles later (section 6.1), and the timed
+  `reset_access` run cannot use the zero-delay memory-input check (section
+  6.2). `make early-detect` fails on the 1.1 and 1.2 bench, whose early test
+  reads a case file that the 1.1 bench patch moved; on a copy of the bench
+  every reply ended within the bound, but most starts still did not retune
+  within the bench's window ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)).
+- The kit's extra DRC rules and the stricter antenna deck were not run on
+  the 1.2 GDS; a run of the extra rules was started and stopped, because it
+  slowed run 18.
 - In zero-delay simulation the memory-input check fails on the 1.1 RTL only
   at the delay-line memories during BIST: on the kept memories the 1.1 RTL
   clears the enable in the same time step as the address, so the pending
