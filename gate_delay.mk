@@ -3,7 +3,8 @@
 # SDF of the final layout and timed gate-level runs
 # ============================================================================
 
-.PHONY: sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan gate-delay-fault
+.PHONY: sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan gate-delay-fault \
+        gate-delay-reset_access
 
 # The layout and the parasitics are this build's by default. The release's
 # are named with GATE_DELAY_FINAL=/var/cache/racon-release2/flow/final and
@@ -13,6 +14,8 @@ GATE_DELAY_PARASITICS ?= build/signoff/racon/parasitics
 GATE_DELAY_DIR        ?= build/gate_delay
 GATE_DELAY_CORNERS    ?= slow fast
 GATE_DELAY_RUNS       ?= latency resets bist scan
+GATE_DELAY_SOURCES    ?= .
+GATE_DELAY_RECORD     ?= runs/gate_delay.rst
 
 SDF_DIR   = $(GATE_DELAY_DIR)/sdf
 sdf_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS)) signoff/views/bondpad_70x70_$(1).lib
@@ -45,7 +48,8 @@ sdf:
 # not explain.
 GATE_DELAY = gate_delay() { \
 	  TIMED_SIM="$(TIMED_SIM)" python3 scripts/gate_delay.py $$1 --corner $$2 --sdf $(SDF_DIR)/racon_top_$$2.sdf \
-	    --netlist $(GATE_DELAY_FINAL)/racon_top.v --out $(GATE_DELAY_DIR); }; gate_delay
+	    --netlist $(GATE_DELAY_FINAL)/racon_top.v --out $(GATE_DELAY_DIR) --sources $(GATE_DELAY_SOURCES) \
+	    --record $(GATE_DELAY_RECORD); }; gate_delay
 
 gate_delay_runs = @passed=0; failed=0; \
 	for run in $(1); do for corner in $(GATE_DELAY_CORNERS); do \
@@ -56,17 +60,41 @@ gate_delay_runs = @passed=0; failed=0; \
 gate-delay:
 	$(call gate_delay_runs,$(GATE_DELAY_RUNS))
 
-gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan:
+gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan gate-delay-reset_access:
 	$(call gate_delay_runs,$(@:gate-delay-%=%))
 
 # An SDF with one setup limit raised far must fail the latency run
 # on a timing check that the record does not explain.
+GATE_DELAY_FAULT_CORNER ?= slow
+
 gate-delay-fault:
 	mkdir -p $(GATE_DELAY_DIR)/fault/sdf
-	python3 tests/cases/gate_delay/sdf_fault.py $(SDF_DIR)/racon_top_slow.sdf $(GATE_DELAY_DIR)/fault/sdf/racon_top_slow.sdf
-	@if $(MAKE) --no-print-directory -f Makefile gate-delay-latency GATE_DELAY_CORNERS=slow \
+	python3 tests/cases/gate_delay/sdf_fault.py $(SDF_DIR)/racon_top_$(GATE_DELAY_FAULT_CORNER).sdf \
+	  $(GATE_DELAY_DIR)/fault/sdf/racon_top_$(GATE_DELAY_FAULT_CORNER).sdf
+	@if $(MAKE) --no-print-directory -f Makefile gate-delay-latency GATE_DELAY_CORNERS=$(GATE_DELAY_FAULT_CORNER) \
 	    SDF_DIR=$(GATE_DELAY_DIR)/fault/sdf GATE_DELAY_DIR=$(GATE_DELAY_DIR)/fault > $(GATE_DELAY_DIR)/fault/run.log 2>&1; then \
 	  cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the latency run passed a planted setup limit"; exit 1; fi; \
 	grep -E 'UNEXPLAINED .*synth_word\[0\]' $(GATE_DELAY_DIR)/fault/run.log \
 	  || { cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the run failed, but not on the planted setup limit"; exit 1; }; \
 	echo "gate-delay-fault: the latency run failed on the planted setup limit"
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+# The 1.2 layout with sign-off's extraction of its DEF, and the patched
+# bench, since only that bench holds the reset_access run. Messages are
+# judged against the 1.2 record, which carries none of 1.0's memory classes
+# as explained.
+ECO12_GATE_DELAY_TARGETS = sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan \
+                           gate-delay-reset_access gate-delay-fault
+ECO12_GATE_DELAY_MAKE    = $(MAKE) --no-print-directory GATE_DELAY_FINAL=build/eco_1_2/final \
+                           GATE_DELAY_PARASITICS=build/signoff/eco2_trial/parasitics GATE_DELAY_DIR=build/gate_delay_1_2 \
+                           GATE_DELAY_SOURCES=build/eco_1_2/src GATE_DELAY_RECORD=runs/gate_delay_1_2.rst \
+                           GATE_DELAY_RUNS="latency resets reset_access bist scan"
+
+.PHONY: $(addprefix eco12-,$(ECO12_GATE_DELAY_TARGETS))
+
+$(addprefix eco12-,$(ECO12_GATE_DELAY_TARGETS)):
+	@test -f build/eco_1_2/src/patched || { echo "$@: no patched sources in build/eco_1_2/src, run make eco12-sources"; exit 1; }
+	$(ECO12_GATE_DELAY_MAKE) $(@:eco12-%=%)

@@ -225,3 +225,66 @@ gives their cause and the fix in the bench. With the fault it still
 read ``BIST_RESULT`` 0x015AA400, but as those runs fail whatever happens,
 every judged run here is Verilator's. The existing ``test=bist`` run was repeated
 on the own netlist build from seed 1 only.
+
+5 Release 1.2
+=============
+
+The memory fault runs were made again on release 1.2: the patched RTL and
+bench of ``make eco12-sources`` (the released sources with the 1.1 and 1.2
+patches) and the netlist of the trial build of the 1.2 layout (DEF SHA-256
+``023d1e44...``, ``racon_top.v`` ``a747b424...``). The bench now binds the
+memory input check of release 1.2 as well. The command was:
+
+.. code-block:: text
+
+   make bist-fault BIST_FAULT_NETLIST=build/eco_1_2/final/racon_top.v \
+     BIST_FAULT_SOURCES=build/eco_1_2/src BIST_FAULT_OUT=build/checks/bist_fault_1_2 JOBS=2
+
+``BIST_FAULT_SOURCES`` names the folder that holds the patched ``rtl/`` and
+``tb/``, and ``scripts/bist_fault.sh`` writes its bench lists from it with
+whole paths, so that the case files are still read from the project root.
+Without it the script runs the released sources as before. The target ended
+``bist-fault: PASS``, with the results below. Every run is zero-delay, as in
+section 1.
+
+================================  =========  ==========================  ============  ======
+Run                               Design     Start                       BIST_RESULT   Result
+================================  =========  ==========================  ============  ======
+fault at 0x5A                     RTL        bench runner                0x015AA400    PASS
+no fault                          RTL        bench runner                0x00000000    FAIL
+``dl_ram_0`` fault at 0x5A        RTL        bench runner                0x015A0001    PASS
+``dl_ram_0``, no fault            RTL        bench runner                0x00000000    FAIL
+fault at 0x5A                     netlist    seed 1, 2, 3 and all ones   0x015AA400    PASS
+``dl_ram_0`` fault at 0x5A        netlist    seed 1, 2, 3 and all ones   0x015A0001    PASS
+fault at 0xC3                     netlist    seed 2                      0x01C3A400    PASS
+``test=bist``, no fault           netlist    seed 1                      0x00000000    PASS
+no fault                          netlist    seed 1                      0x00000000    FAIL
+``dl_ram_0``, no fault            netlist    seed 1                      0x00000000    FAIL
+================================  =========  ==========================  ============  ======
+
+The values are those of release 1.0, and each run without its fault failed
+as it must. The fault runs pass 10 checks, two more than in release 1.0, as
+the bench now also asks that the input check is bound to all 16 ports and
+saw no input move between clock edges before an access. The counts of the
+netlist runs were:
+
+===========================  ==============  ===============  ==============
+Run                          Enable changes  Memory accesses  Inputs between
+                             (beside one)                     edges
+===========================  ==============  ===============  ==============
+``test=bist``, seed 1        544 (0)         463,971          0
+Fault at 0x5A, seed 1        32 (0)          26,917           0
+Fault at 0x5A, seed 2        32 (0)          26,945           0
+Fault at 0x5A, seed 3        32 (0)          26,941           0
+Fault at 0x5A, all ones      32 (0)          26,892           0
+===========================  ==============  ===============  ==============
+
+The ``test=bist`` run passed 37 checks at 1,041.3 us with ``bist_done``
+2,646 core cycles after the launch and ``BIST_RESULT`` 0. The RTL build took
+17 minutes and the netlist build 23 minutes with two jobs, beside other
+builds on the machine.
+
+Two points were not covered. The runs carry no delays (the timed BIST runs
+are in the run record of the timed gate-level runs of release 1.2), and the
+core reset during BIST is covered by the ``reset_access`` run there, not
+here.

@@ -17,7 +17,10 @@ fi
 netlist=${1:-build/flow/final/racon_top.v}
 fault_address=${FAULT_ADDRESS:-5a}
 jobs=${JOBS:-4}
-work=build/checks/bist_fault
+
+# An ECO names its patched copy of rtl/ and tb/ and its own work folder
+sources=${BIST_FAULT_SOURCES:-.}
+work=${BIST_FAULT_OUT:-build/checks/bist_fault}
 mkdir -p "$work"
 
 failures=()
@@ -131,24 +134,72 @@ if [ ! -f "$netlist" ]; then
   exit 2
 fi
 
+if [ ! -f "$sources/tb/bench.f" ] || [ ! -f "$sources/rtl/files.f" ]; then
+  echo "bist-fault: FAIL, no bench and RTL in $sources"
+  exit 2
+fi
+sources=$(cd "$sources" && pwd)
+
+# ----------------------------------------------------------------------------
+# Bench lists
+# ----------------------------------------------------------------------------
+
+# The lists name their files from the folder that holds rtl/ and tb/, and
+# the bench runs from the project root, so the lists are written out with
+# whole paths. A netlist can stand in for the RTL list.
+bench_list() {
+  local list=$1 design=${2:-}
+  local line
+  while IFS= read -r line || [ -n "$line" ]; do
+    line=${line%%//*}
+    line=${line#"${line%%[![:space:]]*}"}
+    line=${line%"${line##*[![:space:]]}"}
+    case $line in
+      "") ;;
+      "-f rtl/files.f") if [ -n "$design" ]; then echo "$design"; else bench_list rtl/files.f; fi ;;
+      "-f "*) bench_list "${line#-f }" "$design" ;;
+      [-+/\$]*) echo "$line" ;;
+      *) echo "$sources/$line" ;;
+    esac
+  done < "$sources/$list"
+}
+
+# Rewritten only when the content changes, so that a build stays current
+write_list() {
+  local target=$1
+  shift
+  { echo "// Written by scripts/bist_fault.sh"; "$@"; } > "$target.new"
+  if cmp -s "$target.new" "$target"; then rm "$target.new"; else mv "$target.new" "$target"; fi
+}
+
 # ----------------------------------------------------------------------------
 # RTL
 # ----------------------------------------------------------------------------
 
-rtl_dir=$root/build/tb/verilator
-BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh "+test=bistfault +memory_fault=$fault_address" \
-  > "$work/rtl_fault.out" 2>&1
+# The release keeps its bench build; an ECO's goes to its own work folder
+if [ "$sources" = "$root" ]; then
+  rtl_dir=$root/build/tb/verilator
+  rtl_list=tb/bench.f
+else
+  rtl_dir=$(cd "$work" && pwd)/rtl
+  rtl_list=$work/bench.f
+  mkdir -p "$rtl_dir"
+  write_list "$rtl_list" bench_list tb/bench.f
+fi
+rtl_bench() {
+  BUILD_DIR=$rtl_dir BENCH_LIST=$rtl_list JOBS=$jobs scripts/run_bench.sh "$1"
+}
+
+rtl_bench "+test=bistfault +memory_fault=$fault_address" > "$work/rtl_fault.out" 2>&1
 judge rtl/fault "pass" $? "$rtl_dir/test_bistfault_memory_fault_$fault_address.log"
 
-BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh bistfault > "$work/rtl_no_fault.out" 2>&1
+rtl_bench "+test=bistfault" > "$work/rtl_no_fault.out" 2>&1
 judge rtl/no_fault "fail" $? "$rtl_dir/test_bistfault.log"
 
-BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh \
-  "+test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address" > "$work/rtl_dl_ram_0_fault.out" 2>&1
+rtl_bench "+test=bistfault +fault_memory=dl_ram_0 +memory_fault=$fault_address" > "$work/rtl_dl_ram_0_fault.out" 2>&1
 judge rtl/dl_ram_0/fault "pass" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0_memory_fault_$fault_address.log"
 
-BUILD_DIR=$rtl_dir JOBS=$jobs scripts/run_bench.sh "+test=bistfault +fault_memory=dl_ram_0" \
-  > "$work/rtl_dl_ram_0_no_fault.out" 2>&1
+rtl_bench "+test=bistfault +fault_memory=dl_ram_0" > "$work/rtl_dl_ram_0_no_fault.out" 2>&1
 judge rtl/dl_ram_0/no_fault "fail" $? "$rtl_dir/test_bistfault_fault_memory_dl_ram_0.log"
 
 # ----------------------------------------------------------------------------
@@ -175,15 +226,7 @@ if ! yosys -q -l "$net_dir/flatten.log" "$net_dir/flatten.ys" > /dev/null 2>&1; 
   exit 1
 fi
 
-{
-  echo "// Written by scripts/bist_fault.sh"
-  echo "-f tb/unit/sram_models.f"
-  echo "tb/unit/sg13g2_slgcp_1.sv"
-  echo "tb/unit/sg13g2_mux2_1.sv"
-  echo "tb/unit/sg13g2_io_pads.sv"
-  echo "$net_dir/netlist_flat.v"
-  sed -e '1,/^-f rtl\/files.f/d' tb/bench.f
-} > "$net_dir/bench.f"
+write_list "$net_dir/bench.f" bench_list tb/bench.f "$(cd "$net_dir" && pwd)/netlist_flat.v"
 
 if ! verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --x-assign unique --output-split 20000 \

@@ -13,8 +13,18 @@ netlist=${1:-build/flow/final/racon_top.v}
 seeds=${SEEDS:-1 2 3 4 5 6 7 8}
 verilator_seeds=${VERILATOR_SEEDS:-1 2 3 4}
 jobs=${JOBS:-1}
-work=build/checks/early_detect
+
+# An ECO names its patched copy of rtl/ and tb/, its own work folder and the
+# longest reply in core cycles that its keyer allows
+sources=${EARLY_DETECT_SOURCES:-.}
+work=${EARLY_DETECT_OUT:-build/checks/early_detect}
+bound=${EARLY_DETECT_BOUND:-}
 mkdir -p "$work"
+if [ ! -f "$sources/tb/bench.f" ] || [ ! -f "$sources/rtl/files.f" ]; then
+  echo "early-detect: FAIL, no bench and RTL in $sources"
+  exit 2
+fi
+sources=$(cd "$sources" && pwd)
 
 for name in SIM_COMMAND SIM_TWO_STATE_ZERO SIM_TWO_STATE_RANDOM; do
   if [ -z "${!name:-}" ]; then
@@ -34,6 +44,137 @@ fi
 
 misses=()
 failures=()
+
+# ----------------------------------------------------------------------------
+# Bench lists
+# ----------------------------------------------------------------------------
+
+# The lists name their files from the folder that holds rtl/ and tb/, and
+# the case files are read from the project root, so the lists are written
+# out with whole paths. A netlist can stand in for the RTL list.
+bench_list() {
+  local folder=$1 list=$2 design=${3:-}
+  local line
+  while IFS= read -r line || [ -n "$line" ]; do
+    line=${line%%//*}
+    line=${line#"${line%%[![:space:]]*}"}
+    line=${line%"${line##*[![:space:]]}"}
+    case $line in
+      "") ;;
+      "-f rtl/files.f") if [ -n "$design" ]; then echo "$design"; else bench_list "$folder" rtl/files.f; fi ;;
+      "-f "*) bench_list "$folder" "${line#-f }" "$design" ;;
+      [-+/\$]*) echo "$line" ;;
+      *) echo "$folder/$line" ;;
+    esac
+  done < "$folder/$list"
+}
+
+# Rewritten only when the content changes, so that a build stays current
+write_list() {
+  local target=$1
+  shift
+  { echo "// Written by scripts/early_detect.sh"; "$@"; } > "$target.new"
+  if cmp -s "$target.new" "$target"; then rm "$target.new"; else mv "$target.new" "$target"; fi
+}
+
+# With a bound, a monitor on the synthesizer port measures every reply from
+# the rise of synth_pa_en to its fall, from the first release of the core
+# reset on. A reply still open when the run ends counts with its length so
+# far. Lengths are in periods of core_clk as simulated, which the time
+# precision makes 7.142 ns rather than the 7.1428 ns asked for.
+monitor=
+if [ -n "$bound" ]; then
+  monitor=$(cd "$work" && pwd)/reply_bound.sv
+  cat > "$monitor.new" <<'EOF_MONITOR'
+// Written by scripts/early_detect.sh
+`timescale 1ns/1ps
+
+module reply_bound_monitor (
+  input logic core_clk,
+  input logic core_rst_n,
+  input logic synth_pa_en
+);
+
+  real     period_ns = 0.0;
+  realtime clock_edge = 0.0;
+  int      limit = 0;
+  int      replies = 0;
+  int      ended = 0;
+  int      over = 0;
+  real     longest = 0.0;
+  realtime risen;
+  bit      released = 1'b0;
+
+  initial
+    void'($value$plusargs("reply_limit=%d", limit));
+
+  // The shortest period seen, since a held clock only lengthens one
+  always @(posedge core_clk) begin
+    if (clock_edge > 0.0 && (period_ns == 0.0 || $realtime - clock_edge < period_ns))
+      period_ns = $realtime - clock_edge;
+    clock_edge = $realtime;
+  end
+
+  function automatic real cycles_since(input realtime start);
+    return ($realtime - start) / period_ns;
+  endfunction
+
+  function automatic void measure(input string state);
+    real length;
+    length = cycles_since(risen);
+    if (length > longest)
+      longest = length;
+    if (length > limit + 0.5) begin
+      over++;
+      $display("REPLY-BOUND %s reply risen at %.1f ns: %.1f core cycles", state, risen, length);
+    end
+  endfunction
+
+  always @(posedge core_rst_n)
+    released = 1'b1;
+
+  always @(posedge synth_pa_en) begin
+    if (released) begin
+      risen = $realtime;
+      replies++;
+    end
+  end
+
+  always @(negedge synth_pa_en) begin
+    if (replies > ended) begin
+      ended++;
+      measure("ended");
+    end
+  end
+
+  final begin
+    if (replies > ended)
+      measure("open");
+    $display("REPLY-BOUND %0d replies, %0d ended, longest %.1f core cycles, %0d over %0d%s", replies, ended,
+             longest, over, limit, replies > ended ? $sformatf(", one open for %.1f", cycles_since(risen)) : "");
+  end
+
+endmodule
+
+bind racon_tb reply_bound_monitor u_reply_bound_monitor (
+  .core_clk    (core_clk),
+  .core_rst_n  (core_rst_n),
+  .synth_pa_en (synth_pa_en)
+);
+EOF_MONITOR
+  if cmp -s "$monitor.new" "$monitor"; then rm "$monitor.new"; else mv "$monitor.new" "$monitor"; fi
+fi
+
+# The bench with the RTL or with the flattened netlist
+bench_files() {
+  bench_list "$sources" tb/bench.f "${1:-}"
+  if [ -n "$monitor" ]; then
+    echo "$monitor"
+  fi
+}
+
+rtl_list=$work/bench.f
+write_list "$rtl_list" bench_files
 
 # Judges one run: expect is pass or fail, and a failed early order is a miss
 judge() {
@@ -56,6 +197,32 @@ judge() {
     else
       failures+=("$name")
     fi
+  fi
+  if [ -n "$bound" ]; then
+    judge_bound "$name" within "$log"
+  fi
+}
+
+# Every reply must end within the bound, and one that is still open when
+# the run ends must not have passed it
+judge_bound() {
+  local name=$1 expect=$2 log=$3
+  local summary result=over
+  summary=$(grep -m1 -E '^REPLY-BOUND [0-9]+ replies' "$log" | sed 's/^REPLY-BOUND //')
+  if [ -z "$summary" ]; then
+    printf '%-40s %-6s (expected %s)  %s\n' "$name/bound" "none" "$expect" "no reply measured"
+    failures+=("$name/bound")
+    return
+  fi
+  if ! grep -qE '^CHECK early_detect.loaded +ok' "$log"; then
+    result=unshown
+    summary="$summary, the run ended before the load"
+  elif [[ "$summary" == *", 0 over "* ]]; then
+    result=within
+  fi
+  printf '%-40s %-6s (expected %s)  %s\n' "$name/bound" "$result" "$expect" "$summary"
+  if [ "$result" != "$expect" ]; then
+    failures+=("$name/bound")
   fi
 }
 
@@ -85,8 +252,8 @@ sim_run() {
   fi
   mkdir -p "$work/rtl"
   # shellcheck disable=SC2086
-  timeout 300 $SIM_COMMAND -f tb/bench.f --top racon_tb --timescale 1ns/1ps --seed 1 $options \
-    +test=early_detect +period_ns=7.1428 "$@" > "$log" 2>&1
+  timeout 300 $SIM_COMMAND -f "$rtl_list" --top racon_tb --timescale 1ns/1ps --seed 1 $options \
+    +test=early_detect +period_ns=7.1428 ${bound:+"+reply_limit=$bound"} "$@" > "$log" 2>&1
   code=$?
   log_file=$log
 }
@@ -99,6 +266,22 @@ for start in zero $seeds; do
 done
 sim_run sim/planted/zero zero +rewrite_control +plant_cal_word
 judge_planted rtl/sim/planted/zero "$code" "$log_file"
+
+# The released keyer has no time-out, and from start 2 its first reply
+# runs past the end of the run, so the bound must be seen to fail there
+if [ -n "$bound" ]; then
+  released_files() {
+    bench_list "$root" tb/bench.f
+    echo "$monitor"
+  }
+  released_list=$work/bench_released.f
+  write_list "$released_list" released_files
+  log_file=$work/rtl/released.early.2.log
+  # shellcheck disable=SC2086
+  timeout 300 $SIM_COMMAND -f "$released_list" --top racon_tb --timescale 1ns/1ps --seed 1 \
+    ${SIM_TWO_STATE_RANDOM//SEED/2} +test=early_detect +period_ns=7.1428 "+reply_limit=$bound" > "$log_file" 2>&1
+  judge_bound released/sim/early/2 over "$log_file"
+fi
 
 # ----------------------------------------------------------------------------
 # RTL and netlist in Verilator, as the sign-off runs the bench
@@ -113,7 +296,7 @@ verilator_build() {
   if [ ! -x "$binary" ]; then
     stale=1
   else
-    for source in $list $(sed -e 's#//.*##' -e '/^[-+]/d' -e '/^[[:space:]]*$/d' "$list" tb/unit/sram_models.f); do
+    for source in $list $(sed -e 's#//.*##' -e '/^[-+$]/d' -e '/^[[:space:]]*$/d' "$list"); do
       if [ -f "$source" ] && [ "$source" -nt "$binary" ]; then
         stale=1
       fi
@@ -139,13 +322,14 @@ verilator_run() {
   fi
   log_file=$dir/${name//\//.}.log
   # shellcheck disable=SC2086
-  timeout 1800 "$dir/obj/racon_tb" $init +test=early_detect +period_ns=7.1428 "$@" > "$log_file" 2>&1
+  timeout 1800 "$dir/obj/racon_tb" $init +test=early_detect +period_ns=7.1428 ${bound:+"+reply_limit=$bound"} "$@" \
+    > "$log_file" 2>&1
   code=$?
 }
 
 rtl_dir=$work/verilator
 mkdir -p "$rtl_dir"
-verilator_build "$rtl_dir" tb/bench.f
+verilator_build "$rtl_dir" "$rtl_list"
 for start in zero $verilator_seeds; do
   verilator_run "$rtl_dir" "early/$start" "$start"
   judge "rtl/verilator/early/$start" pass "$code" "$log_file"
@@ -175,20 +359,7 @@ if [ ! -f "$net_dir/netlist_flat.v" ] || [ "$net_dir/netlist.v" -nt "$net_dir/ne
     exit 1
   fi
 fi
-{
-  echo "// Written by scripts/early_detect.sh"
-  echo "-f tb/unit/sram_models.f"
-  echo "tb/unit/sg13g2_slgcp_1.sv"
-  echo "tb/unit/sg13g2_mux2_1.sv"
-  echo "tb/unit/sg13g2_io_pads.sv"
-  echo "$net_dir/netlist_flat.v"
-  sed -e '1,/^-f rtl\/files.f/d' tb/bench.f
-} > "$net_dir/bench.f.new"
-if cmp -s "$net_dir/bench.f.new" "$net_dir/bench.f"; then
-  rm "$net_dir/bench.f.new"
-else
-  mv "$net_dir/bench.f.new" "$net_dir/bench.f"
-fi
+write_list "$net_dir/bench.f" bench_files "$(cd "$net_dir" && pwd)/netlist_flat.v"
 verilator_build "$net_dir" "$net_dir/bench.f" -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --output-split 20000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
@@ -210,8 +381,8 @@ if [ ${#failures[@]} -gt 0 ]; then
   exit 1
 fi
 if [ ${#misses[@]} -gt 0 ]; then
-  echo "early-detect: FAIL, no retune in the early order: ${misses[*]}; every recovery run passed and the planted word was caught"
+  echo "early-detect: FAIL, no retune in the early order: ${misses[*]}; every recovery run passed and the planted word was caught${bound:+; every reply ended within $bound core cycles}"
   exit 1
 fi
-echo "early-detect: PASS, the early order and the recovery retune in every run on the RTL and $netlist; the planted word was caught"
+echo "early-detect: PASS, the early order and the recovery retune in every run on the RTL and $netlist; the planted word was caught${bound:+; every reply ended within $bound core cycles}"
 exit 0

@@ -30,8 +30,15 @@ CHIP_RUNS = {
     "latency": ["+test=latency"],
     "resets": ["+test=resets"],
     "bist": ["+test=bist"],
+    "reset_access": ["+test=reset_access"],
 }
 CHIP_COMMON = ["+timed", "+ring_specified", "+reset_min", "+period_ns=%s" % PERIOD_NS]
+
+# The reset_access run finds its pending accesses through the memory input
+# check of bench.f, which tb/gate_delay.f does not list
+CHIP_EXTRA = {
+    "reset_access": ["+define+MEMORY_INPUT_CHECK", "tb/memory_input_check.sv"],
+}
 CHECK_KINDS = ("SETUP", "HOLD", "RECOVERY", "REMOVAL", "WIDTH", "PERIOD", "SETUPHOLD", "RECREM")
 
 
@@ -317,19 +324,39 @@ def write_list(path, lines):
         handle.write("// Written by scripts/gate_delay.py\n" + "\n".join(lines) + "\n")
 
 
-def timed_models(pdk_root):
-    models = []
-    with open(os.path.join(ROOT, "tb", "gate_delay.f")) as handle:
+def bench_list(sources, path):
+    """A file list of the bench folder with its paths made absolute, since
+    the lists name their files from the folder that holds rtl/ and tb/."""
+    lines = []
+    with open(os.path.join(sources, path)) as handle:
         for line in handle:
             line = line.split("//")[0].strip()
-            if line.startswith("$PDK_ROOT"):
-                models.append(line.replace("$PDK_ROOT", pdk_root))
-    return models
+            if not line:
+                continue
+            if line.startswith("-f "):
+                lines += bench_list(sources, line[3:].strip())
+            elif line.startswith(("$", "+", "/")):
+                lines.append(line)
+            else:
+                lines.append(os.path.join(sources, line))
+    return lines
+
+
+def timed_models(pdk_root, sources):
+    return [line.replace("$PDK_ROOT", pdk_root) for line in bench_list(sources, os.path.join("tb", "gate_delay.f"))
+            if line.startswith("$PDK_ROOT")]
 
 
 def chip_run(options, command, work):
+    files = bench_list(options.sources, os.path.join("tb", "gate_delay.f"))
+    extra = [line if line.startswith("+") else os.path.join(options.sources, line)
+             for line in CHIP_EXTRA.get(options.run, [])]
+    missing = [line for line in extra if not line.startswith("+") and not os.path.isfile(line)]
+    if missing:
+        return False, 1, [], 0.0, "racon_tb.dut.", ["bench files missing: %s" % ", ".join(missing)]
+    models = sum(1 for line in files if line.startswith("$"))
     file_list = os.path.join(work, "files.f")
-    write_list(file_list, ["-f " + os.path.join(ROOT, "tb", "gate_delay.f"), os.path.abspath(options.netlist)])
+    write_list(file_list, files[:models] + extra + files[models:] + [os.path.abspath(options.netlist)])
     plusargs = CHIP_RUNS[options.run] + CHIP_COMMON
     code, lines, seconds = timed_sim(command, file_list, "racon_tb", options.sdf,
                                      os.path.join(work, "violations.tsv"), plusargs,
@@ -347,9 +374,9 @@ def scan_run(options, command, work):
     scan_shift.read_liberty(os.path.join(pdk_root, scan_shift.IO_LIB), cells)
     chains = scan_shift.Tracer(scan_shift.Netlist(options.netlist), cells).trace_all()
     file_list = os.path.join(work, "files.f")
-    write_list(file_list, timed_models(pdk_root) + [
-        os.path.join(ROOT, "tb", "bist_enable_check.sv"), os.path.join(ROOT, "tb", "scan_shift_tb.sv"),
-        os.path.abspath(options.netlist)])
+    write_list(file_list, timed_models(pdk_root, options.sources) + [
+        os.path.join(options.sources, "tb", "bist_enable_check.sv"),
+        os.path.join(options.sources, "tb", "scan_shift_tb.sv"), os.path.abspath(options.netlist)])
     plusargs = ["+pattern_seed=1", "+captures=1", "+unload"]
     for index, chain in enumerate(chains):
         plusargs += ["+length%d=%d" % (index, len(chain["flops"])), "+invert%d=%d" % (index, chain["invert"])]
@@ -451,9 +478,11 @@ def main():
     parser.add_argument("--sdf", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--record", default=RECORD)
+    parser.add_argument("--record", default=RECORD, help="run record whose class table judges the messages")
+    parser.add_argument("--sources", default=ROOT, help="folder holding the bench's tb/, patched for an ECO")
     parser.add_argument("--judge", action="store_true", help="judge the logs of an earlier run again")
     options = parser.parse_args()
+    options.sources = os.path.abspath(options.sources)
     global JUDGE_ONLY
     JUDGE_ONLY = options.judge
 
@@ -462,7 +491,7 @@ def main():
     if not command:
         print("gate-delay %s: FAIL, TIMED_SIM is not set; it must name the timed simulation command" % name)
         return 1
-    for path in (options.sdf, options.netlist, options.record):
+    for path in (options.sdf, options.netlist, options.record, os.path.join(options.sources, "tb", "gate_delay.f")):
         if not os.path.isfile(path):
             print("gate-delay %s: FAIL, %s is missing" % (name, path))
             return 1
@@ -479,7 +508,7 @@ def main():
         passed, code, lines, seconds, prefix, summary = chip_run(options, command, work)
 
     # Annotation
-    annotation = [line for line in lines if line.startswith("TIMED-SIM annotation ")]
+    annotation = [line for line in lines if line.startswith("TIMED-SIM annotation ") and " cells " in line]
     if not annotation:
         problems, values = ["no annotation reported"], {}
     else:
