@@ -207,8 +207,8 @@ scan-data        ``SCD`` of ``u_core.u_synth.synth_word[0]``, fed through a lock
 ===============  ==========================================================================
 
 The counts are below, for the runs of section 4 and, marked (7), for the
-slow runs of section 7, judged again against the final table with
-``scripts/gate_delay.py --judge``. No run made a memory message, and no
+runs of section 7 on the full SDF, judged again against the final table with
+``scripts/gate_delay.py --judge``. No run in it made a memory message, and no
 hold, recovery, removal or width message was reported. Section 6.3 shows a
 memory's hold window broken without a message all the same.
 
@@ -230,9 +230,10 @@ bist (7)             slow    509       0          120            1          0   
 
 The slow runs of section 4 stop at 218.8 ns with 509 power-up messages and
 one synchronizer message each. Unlike release 1.0, no register of the core
-domain made a message at a fall of ``core_rst_n``: its registers now clear
-after a clock edge. The seven reset-assertion messages are on
-``u_core.u_capture`` registers, 3.5 to 4.6 ns after the pin fell.
+domain made a message just after a fall of ``core_rst_n``, as its registers
+now clear after a clock edge. The seven reset-assertion messages are on
+``u_core.u_capture`` registers, 3.5 to 4.6 ns after the pin fell. Section 7
+gives one core register that met the reset entry at the third edge.
 
 6 Misses
 ========
@@ -412,15 +413,16 @@ File                             Change in the copy
 ``tb/memory_input_check.sv``     No failure under ``+timed`` (the pending flags stay)
 ===============================  ===========================================================
 
-=================  ======  ==============  ======  ========  ========  ======
-Run                Corner  Simulated (us)  Checks  Wall (s)  Messages  Result
-=================  ======  ==============  ======  ========  ========  ======
-latency            slow    242.0           12      53        556       PASS
-resets             slow    224.9           2       55        575       FAIL
-reset_access       slow    2,055.7         41      320       840       PASS
-reset_access       fast    554.0           4       106       35        FAIL
-bist               slow    858.9           28      157       630       PASS
-=================  ======  ==============  ======  ========  ========  ======
+================================  ======  ==============  ======  ========  ========  ======
+Run                               Corner  Simulated (us)  Checks  Wall (s)  Messages  Result
+================================  ======  ==============  ======  ========  ========  ======
+latency                           slow    242.0           12      53        556       PASS
+resets                            slow    224.9           2       55        575       FAIL
+resets, no ``coef_ram`` checks    slow    3,556.6         108     4,727     5,278     FAIL
+reset_access                      slow    2,055.7         41      320       840       PASS
+reset_access                      fast    554.0           4       106       35        FAIL
+bist                              slow    858.9           28      157       630       PASS
+================================  ======  ==============  ======  ========  ========  ======
 
 ``reset_access`` at the slow corner passed every reset with an access of
 ``coef_ram``, ``cal_ram``, ``code_ram`` or ``log_ram`` pending, each ring
@@ -441,6 +443,28 @@ kept words back, so the ring window holds a read. The ``resets`` run does
 meet it, after the case load's ring writes. At the fast corner the copy
 stopped where the run of section 4 stopped, on the ``code_ram`` read that
 the test samples past (section 6.2).
+
+A last ``resets`` run at the slow corner left the timing checks of
+``coef_ram`` out of the SDF, so that the model takes the pins at its clock
+edge and the write of section 6.3 does not happen, to see the rest of the
+run. The bench passed its 108 checks at 3,556.6 us in 4,727 s. With the
+model's own limits of 1 ns, ``coef_ram`` made 80 messages (56 hold, 24
+setup) 15.6 to 23.3 ns after a fall of ``core_rst_n``, at 28 of the 39
+core resets. Those are the third edge after the pin, as in section 6.3, so
+the memory's inputs moved within 1 ns of an access edge at most core resets
+of the run. Its other 53 messages came away from any reset, against the
+1 ns limits that are not the Liberty's, and no other memory made a message.
+One message fits no class:
+
+.. code-block:: text
+
+   UNEXPLAINED 1929182.189 ns u_core.u_log.issued[23]$_DFF_P_ sg13g2_sdfrbpq_1 setup on D, limit 338 ps, short by 29 ps
+
+It came 19.2 ns after a fall of ``core_rst_n``, at the same third edge. The
+register holds descriptor data without a reset, and its valid flag
+(``issued_valid``) is cleared at that edge, so the value it took is not
+used. It shows the same late arrival of the reset entry in a register of
+the core.
 
 An earlier ``resets`` run at the fast corner, made before the 1.2 bench
 patch was merged (the 1.1 bench on the 1.2 RTL), passed with the same 108
@@ -490,9 +514,12 @@ to 7 ns, run once by hand through ``scripts/gate_delay.py``, gave:
   memory message" does not show that the memories' inputs are steady at
   their edges at the slow corner. A check of the macros' pins against the
   SDF limits, without the solver's delayed signals, was not written.
-* The ``resets`` run at the slow corner ended at 224.9 us, so its other 38
-  core resets and the 72 pulses against memory requests were not run at
-  that corner.
+* The ``resets`` run at the slow corner ended at 224.9 us on the bench's
+  copy. Its other 38 core resets were run at that corner only with the
+  checks of ``coef_ram`` left out of the SDF (section 7).
+* At the slow corner the reset entry reaches some core registers at the
+  third edge after the pin (section 7). No class explains that, and a run
+  that meets it fails.
 * The fast ``resets`` run of section 4 is the only long run on the merged
   bench. The slow runs of section 7 ran on a copy of the bench, and
   ``reset_access`` did not pass its ``code_ram`` read at the fast corner on

@@ -209,6 +209,13 @@ Hand-off, all built from the final layouts:
   reads a case file that the 1.1 bench patch moved; on a copy of the bench
   every reply ended within the bound, but most starts still did not retune
   within the bench's window ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)).
+- `synth_pa_en` at the pin stayed high for 140,002 core cycles in two early
+  detection starts, against the 140,001 of the interface specification
+  (section 6.10): the keyer holds it for 140,001, and the half-rate output
+  port adds two or three cycles by phase
+  ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)). The timed scan
+  capture differs between corners in 32 bits of `cal_ram` read data, which
+  the shift leaves undefined ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
 - The kit's extra DRC rules and the stricter antenna deck were not run on
   the 1.2 GDS; a run of the extra rules was started and stopped, because it
   slowed run 18.
