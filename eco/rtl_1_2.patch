@@ -1,6 +1,7 @@
 # ============================================================================
 # rtl_1_2.patch
-# Release 1.2 sampled core reset and transmit time-out
+# Release 1.2 sampled core reset, memory enables low at its entry edge,
+# and transmit time-out
 # ============================================================================
 
 --- a/rtl/bin_detector.sv
@@ -32,6 +33,40 @@
      !pass2_start || (!sequence_active && token_valid == '0)
    );
  
+--- a/rtl/bist_collar.sv
++++ b/rtl/bist_collar.sv
+@@ -9,6 +9,7 @@
+ ) (
+   input  logic                     clk,
+   input  logic                     rst_n,
++  input  logic                     rst_early_n,
+   input  logic [7:0]               command,
+   input  logic [WIDTH-1:0]         read_data,
+   output logic                     bist_enable,
+@@ -87,16 +88,19 @@
+ 
+   // These flip-flops sample the reset instead of clearing on it, so that a
+   // reset in the middle of a run first ends the operations at a clock edge
+-  // and drops the enable one cycle later, as the macro requires.
++  // and drops the enable one cycle later, as the macro requires. The
++  // operations end at the edge at which the domain enters reset, from
++  // rst_early_n, before the clears that follow that edge move the command,
++  // and the enable falls one cycle later whatever the command then holds.
+   logic data_value;
+   logic pin_operation;
+ 
+   assign pin_operation = bist_write | bist_read;
+ 
+   always_ff @(posedge clk) begin
+-    bist_enable  <= command_q[CMD_ENABLE] | (bist_enable & pin_operation);
+-    bist_write   <= rst_n & command_q[CMD_WRITE] & in_range;
+-    bist_read    <= rst_n & command_q[CMD_READ] & in_range;
++    bist_enable  <= (rst_early_n & command_q[CMD_ENABLE]) | (bist_enable & pin_operation);
++    bist_write   <= rst_early_n & rst_n & command_q[CMD_WRITE] & in_range;
++    bist_read    <= rst_early_n & rst_n & command_q[CMD_READ] & in_range;
+     bist_address <= address_now[ADDRESS_BITS-1:0];
+     data_value   <= command_q[CMD_VALUE];
+   end
 --- a/rtl/cfg_bridge.sv
 +++ b/rtl/cfg_bridge.sv
 @@ -28,6 +28,7 @@
@@ -144,22 +179,125 @@
  
 --- a/rtl/racon_clocks.sv
 +++ b/rtl/racon_clocks.sv
-@@ -50,7 +50,11 @@
+@@ -13,6 +13,7 @@
+   output logic adc_clk,
+   output logic ring_clk,
+   output logic core_rst_sync_n,
++  output logic core_rst_early_n,
+   output logic adc_rst_sync_n,
+   output logic ring_rst_sync_n
+ );
+@@ -50,11 +51,19 @@
      .rst_n_out        (ring_reset_source_n)
    );
  
 -  reset_sync u_core_rst_sync (
 +  // The core reset is sampled, so that every memory input changes only at a
-+  // clock edge of the memories, also when the reset is asserted
++  // clock edge of the memories, also when the reset is asserted. The memory
++  // wrappers take the synchronizer's output (core_rst_early_n), one cycle
++  // ahead of the domain's reset, and drop their enables at the edge at which
++  // the domain enters reset.
 +  reset_sync #(
 +    .SYNC_ASSERT (1'b1)
 +  ) u_core_rst_sync (
      .clk         (core_clk),
      .async_rst_n (core_rst_n),
      .test_mode   (test_mode),
+-    .sync_rst_n  (core_rst_sync_n)
++    .sync_rst_n  (core_rst_sync_n),
++    .early_rst_n (core_rst_early_n)
+   );
+ 
+   reset_sync u_adc_rst_sync (
 --- a/rtl/racon_core.sv
 +++ b/rtl/racon_core.sv
-@@ -512,46 +512,48 @@
+@@ -35,6 +35,7 @@
+ 
+   logic clk;
+   logic rst_n;
++  logic rst_early_n;
+   logic capture_clk;
+   logic capture_rst_n;
+   logic register_clk;
+@@ -43,17 +44,18 @@
+   assign clk = core_clk;
+ 
+   racon_clocks u_clocks (
+-    .core_clk        (core_clk),
+-    .adc_clk_pin     (adc_clk),
+-    .ring_clk_pin    (ring_clk),
+-    .core_rst_n      (core_rst_n),
+-    .ring_rst_n      (ring_rst_n),
+-    .test_mode       (test_mode),
+-    .adc_clk         (capture_clk),
+-    .ring_clk        (register_clk),
+-    .core_rst_sync_n (rst_n),
+-    .adc_rst_sync_n  (capture_rst_n),
+-    .ring_rst_sync_n (register_rst_n)
++    .core_clk         (core_clk),
++    .adc_clk_pin      (adc_clk),
++    .ring_clk_pin     (ring_clk),
++    .core_rst_n       (core_rst_n),
++    .ring_rst_n       (ring_rst_n),
++    .test_mode        (test_mode),
++    .adc_clk          (capture_clk),
++    .ring_clk         (register_clk),
++    .core_rst_sync_n  (rst_n),
++    .core_rst_early_n (rst_early_n),
++    .adc_rst_sync_n   (capture_rst_n),
++    .ring_rst_sync_n  (register_rst_n)
+   );
+ 
+   // Scan chains are stitched in the layout; until then their outputs are tied
+@@ -167,6 +169,7 @@
+     sram_2p u_sram (
+       .clk               (clk),
+       .rst_n             (rst_n),
++      .rst_early_n       (rst_early_n),
+       .bist_hold         (bist_hold),
+       .wr_en             (dl_wr_en),
+       .wr_addr           (dl_wr_addr),
+@@ -192,6 +195,7 @@
+   ) coef_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .en                (coef_en),
+     .we                (1'b0),
+@@ -342,6 +346,7 @@
+   sram_2p hist_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .wr_en             (hist_wr_en),
+     .wr_addr           (hist_wr_addr),
+@@ -357,6 +362,7 @@
+   sram_2p state_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .wr_en             (state_wr_en),
+     .wr_addr           (state_wr_addr),
+@@ -417,6 +423,7 @@
+   ) cal_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .en                (cal_en),
+     .we                (1'b0),
+@@ -480,6 +487,7 @@
+   ) log_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .en                (log_en),
+     .we                (log_we),
+@@ -512,46 +520,48 @@
    logic        tr;
    logic        pa_en;
    logic        lock_timeout_pulse;
@@ -246,7 +384,15 @@
    );
  
    sram_1p #(
-@@ -626,35 +628,37 @@
+@@ -560,6 +570,7 @@
+   ) code_ram (
+     .clk               (clk),
+     .rst_n             (rst_n),
++    .rst_early_n       (rst_early_n),
+     .bist_hold         (bist_hold),
+     .en                (code_en),
+     .we                (1'b0),
+@@ -626,35 +637,37 @@
    logic [23:0] ring_frame_count;
    logic        ring_lock_timeout_event;
    logic        ring_overflow_event;
@@ -311,7 +457,7 @@
    );
  
    logic        bist_start;
-@@ -663,63 +667,65 @@
+@@ -663,63 +676,65 @@
    logic [24:0] bist_result;
  
    cfg_bridge u_bridge (
@@ -590,7 +736,7 @@
  
 --- a/rtl/reset_sync.sv
 +++ b/rtl/reset_sync.sv
-@@ -3,7 +3,9 @@
+@@ -3,31 +3,58 @@
  // Reset synchronizer with test bypass
  // ============================================================================
  
@@ -601,9 +747,14 @@
    input  logic clk,
    input  logic async_rst_n,
    input  logic test_mode,
-@@ -13,14 +15,23 @@
+-  output logic sync_rst_n
++  output logic sync_rst_n,
++  output logic early_rst_n
+ );
+ 
    logic stage1;
    logic stage2;
++  logic domain_rst_n;
  
 -  always_ff @(posedge clk or negedge async_rst_n) begin
 -    if (!async_rst_n) begin
@@ -612,12 +763,22 @@
 -    end else begin
 -      stage1 <= 1'b1;
 +  // With SYNC_ASSERT the pin is sampled on both edges, so that the domain
-+  // enters reset at a clock edge and no register clears between edges
++  // enters reset at a clock edge and no register clears between edges. The
++  // domain's reset then comes from a third register, one cycle after the
++  // synchronizer's output, which early_rst_n gives. Registers that sample
++  // early_rst_n change at the same edge as this third register, through
++  // timed data paths, while the clears that it starts may reach their
++  // registers more than one cycle after that edge.
 +  if (SYNC_ASSERT) begin : g_sampled
++    logic stage3;
++
 +    always_ff @(posedge clk) begin
 +      stage1 <= async_rst_n;
        stage2 <= stage1;
-     end
++      stage3 <= stage2;
++    end
++
++    assign domain_rst_n = stage3;
 +  end else begin : g_cleared
 +    always_ff @(posedge clk or negedge async_rst_n) begin
 +      if (!async_rst_n) begin
@@ -627,13 +788,91 @@
 +        stage1 <= 1'b1;
 +        stage2 <= stage1;
 +      end
-+    end
+     end
++
++    assign domain_rst_n = stage2;
    end
  
++  assign early_rst_n = stage2;
++
    // Test mode takes the pin directly so that scan controls every reset. The
+   // bypass is a kit cell, because synthesis otherwise merges the pin into the
+   // synchronized output and the raw reset reaches every register
+   sg13g2_mux2_1 u_cell (
+-    .A0 (stage2),
++    .A0 (domain_rst_n),
+     .A1 (async_rst_n),
+     .S  (test_mode),
+     .X  (sync_rst_n)
+--- a/rtl/sram_1p.sv
++++ b/rtl/sram_1p.sv
+@@ -9,6 +9,7 @@
+ ) (
+   input  logic                     clk,
+   input  logic                     rst_n,
++  input  logic                     rst_early_n,
+   input  logic                     bist_hold,
+   input  logic                     en,
+   input  logic                     we,
+@@ -34,10 +35,14 @@
+ 
+   // Sampled, not reset, so that reset and bist_hold remove the enables at a
+   // clock edge of the memory instead of in the middle of an access.
++  // rst_early_n falls one cycle ahead of rst_n's source, so allow falls at
++  // the edge at which the domain enters reset, through a timed path, and
++  // holds the enables low while the clears that follow that edge move the
++  // other inputs.
+   logic allow;
+ 
+   always_ff @(posedge clk) begin
+-    allow <= rst_n & ~bist_hold;
++    allow <= rst_early_n & rst_n & ~bist_hold;
+   end
+ 
+   // ==========================================================================
+@@ -95,6 +100,7 @@
+   ) u_collar (
+     .clk          (clk),
+     .rst_n        (rst_n),
++    .rst_early_n  (rst_early_n),
+     .command      (bist_command),
+     .read_data    (rdata),
+     .bist_enable  (bist_enable),
 --- a/rtl/sram_2p.sv
 +++ b/rtl/sram_2p.sv
-@@ -117,7 +117,7 @@
+@@ -6,6 +6,7 @@
+ module sram_2p (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        rst_early_n,
+   input  logic        bist_hold,
+   input  logic        wr_en,
+   input  logic [7:0]  wr_addr,
+@@ -24,10 +25,14 @@
+ 
+   // Sampled, not reset, so that reset and bist_hold remove the enables at a
+   // clock edge of the memory instead of in the middle of an access.
++  // rst_early_n falls one cycle ahead of rst_n's source, so allow falls at
++  // the edge at which the domain enters reset, through a timed path, and
++  // holds the enables low while the clears that follow that edge move the
++  // other inputs.
+   logic allow;
+ 
+   always_ff @(posedge clk) begin
+-    allow <= rst_n & ~bist_hold;
++    allow <= rst_early_n & rst_n & ~bist_hold;
+   end
+ 
+   logic write_enable;
+@@ -52,6 +57,7 @@
+   ) u_collar (
+     .clk          (clk),
+     .rst_n        (rst_n),
++    .rst_early_n  (rst_early_n),
+     .command      (bist_command),
+     .read_data    (rd_data),
+     .bist_enable  (bist_enable),
+@@ -117,7 +123,7 @@
    // ==========================================================================
  
    same_address_read_write : assert property (
