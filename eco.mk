@@ -29,6 +29,7 @@ ECO_FREE_FROM        = $(ECO_RELEASE_BUILD)/eco_layout.txt
 ECO_REPAIR_HOOK      = tools/eco_repair_1_2.tcl
 ECO_FLOW_ROUTE       = 1
 ECO_THREADS          = 8
+ECO_CONES_ARGS       = --cut-named
 ECO_ITEMS            = --item "sampled core reset=u_core.u_clocks.*" \
                        --item "transmit time-out and reply=u_core.u_keyer.*,u_core.code_ram.*" \
                        --item "STATUS bit 9 and its transfer=u_core.u_bridge.*,u_core.u_ring.*"
@@ -47,6 +48,7 @@ ECO_SETUP_TARGET     =
 ECO_FREE_FROM        =
 ECO_REPAIR_HOOK      = tools/eco_repair.tcl
 ECO_FLOW_ROUTE       = 0
+ECO_CONES_ARGS       =
 ECO_ITEMS            = --item "width limit rule=u_core.u_detector.*" \
                        --item "filter product taken=u_core.u_filter.*"
 ECO_LABEL            = make eco-layout
@@ -162,7 +164,7 @@ eco-synth: eco-sources eco-cones-fault
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_SYNTH_NETLIST) \
 	  --layout $(ECO_RELEASE_BUILD)/final/racon_top.v --liberty $(ECO_LIBERTY) \
 	  --report $(ECO_BUILD)/cones.txt --patch $(ECO_BUILD)/patch.tcl --reuse-function $(ECO_REUSE) --prefix $(ECO_PREFIX) \
-	  $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
+	  $(ECO_CONES_ARGS) $(if $(ECO_TAKE),--take $(foreach pattern,$(ECO_TAKE),'$(pattern)'))
 
 # The comparison must find changed registers in the release netlist
 # with a single gate changed (a NAND made a NOR), and none in
@@ -172,12 +174,12 @@ ECO_FAULT_DIR = $(ECO_BUILD)/cones_fault
 eco-cones-fault:
 	mkdir -p $(ECO_FAULT_DIR)
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_RELEASE_BUILD)/synth/racon_top.v \
-	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/same.txt
+	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/same.txt $(ECO_CONES_ARGS)
 	grep -q '^registers_changed  0$$' $(ECO_FAULT_DIR)/same.txt
 	awk '!done && $$1 == "sg13g2_nand2_1" { $$1 = "  sg13g2_nor2_1"; done = 1 } { print }' \
 	  $(ECO_RELEASE_BUILD)/synth/racon_top.v > $(ECO_FAULT_DIR)/planted.v
 	python3 scripts/eco_cones.py --old $(ECO_RELEASE_BUILD)/synth/racon_top.v --new $(ECO_FAULT_DIR)/planted.v \
-	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/planted.txt
+	  --liberty $(ECO_LIBERTY) --report $(ECO_FAULT_DIR)/planted.txt $(ECO_CONES_ARGS)
 	if grep -q '^registers_changed  0$$' $(ECO_FAULT_DIR)/planted.txt; then \
 	  echo "eco-cones-fault: a changed gate was not found"; exit 1; fi
 

@@ -50,6 +50,7 @@ class Design:
         self.driver = {}
         self.registers = {}
         self.by_name = {}
+        self.kept = set()
         for instance in self.netlist.instances:
             self.instances[instance.name] = instance
             self.by_name[instance.name.lstrip("\\")] = instance
@@ -90,11 +91,16 @@ class Design:
         return (self.is_register(cell) or cell.startswith("RM_IHPSG13_")
                 or cell.startswith("sg13g2_IOPad"))
 
+    # Kit cells that the RTL places by name (reset and clock multiplexers,
+    # clock gates) end a cone as a memory does, where kept is given
+    def is_cut(self, instance):
+        return self.is_boundary(instance.cell) or instance.name.lstrip("\\") in self.kept
+
     # Nets that the outputs of the named registers reach through logic
     def fanout_cone(self, register_names):
         loads = collections.defaultdict(list)
         for instance in self.netlist.instances:
-            if self.is_boundary(instance.cell):
+            if self.is_cut(instance):
                 continue
             for pin, net in self.bits(instance):
                 if not self.is_output(instance.cell, pin):
@@ -120,7 +126,7 @@ class Design:
     # Endpoints are every input of a register, memory or pad
     def endpoints(self):
         for instance in self.netlist.instances:
-            if not self.is_boundary(instance.cell):
+            if not self.is_cut(instance):
                 continue
             key = register_name(instance.name) if self.is_register(instance.cell) else instance.name.lstrip("\\")
             for pin, net in self.bits(instance):
@@ -183,7 +189,7 @@ class Signatures:
         cell = instance.cell
         if self.design.is_register(cell):
             return "reg:%s/%s" % (register_name(instance.name), pin)
-        if self.design.is_boundary(cell):
+        if self.design.is_cut(instance):
             return "macro:%s/%s" % (instance.name.lstrip("\\"), pin)
         if cell.startswith("sg13g2_tie"):
             return "const:" + ("1" if "hi" in cell else "0")
@@ -402,7 +408,7 @@ class Patch:
         layout = self.layout_simulation.design
         skipped = ("sg13g2_buf", "sg13g2_antennanp")
         for layout_net, (instance, pin) in sorted(layout.driver.items(), key=lambda item: str(item[0])):
-            if instance is None or layout.is_register(instance.cell) or layout.is_boundary(instance.cell):
+            if instance is None or layout.is_register(instance.cell) or layout.is_cut(instance):
                 continue
             if "lgcp" in instance.cell or instance.cell.startswith("sg13g2_dl") or family(instance.cell) in skipped:
                 continue
@@ -440,6 +446,20 @@ def tcl(value):
     return text
 
 
+# Logic cells named by the RTL rather than by synthesis (_123_), of the same
+# kind in both netlists
+def named_cells(old, new):
+    names = set()
+    for name, instance in old.by_name.items():
+        other = new.by_name.get(name)
+        if other is None or other.cell != instance.cell or re.fullmatch(r"_\d+_", name):
+            continue
+        if old.is_boundary(instance.cell) or instance.cell.startswith("sg13g2_tie"):
+            continue
+        names.add(name)
+    return names
+
+
 def layout_instances(path):
     names = {}
     pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
@@ -463,6 +483,8 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--reuse-function", type=int, default=0,
                         help="take a layout net whose random words equal a new net's, if each value shows this often")
+    parser.add_argument("--cut-named", action="store_true",
+                        help="end cones at kit cells that both netlists name alike, and compare their inputs")
     parser.add_argument("--take", nargs="*", default=[],
                         help="registers whose restructured cones are brought in from the new netlist too")
     options = parser.parse_args()
@@ -476,6 +498,9 @@ def main():
     except TraceError as error:
         print("eco_cones: FAIL, %s" % error)
         return 2
+    if options.cut_named:
+        old.kept = new.kept = named_cells(old, new)
+        print("eco_cones: %d named kit cells end the cones" % len(old.kept))
     old_signatures = Signatures(old)
     new_signatures = Signatures(new)
 
@@ -565,6 +590,11 @@ def main():
         layout = Design(options.layout, cells)
     except TraceError as error:
         print("eco_cones: FAIL, %s" % error)
+        return 2
+    layout.kept = {name for name in old.kept if name in layout.by_name}
+    if layout.kept != old.kept:
+        print("eco_cones: FAIL, named kit cells missing in the layout: %s"
+              % " ".join(sorted(old.kept - layout.kept)))
         return 2
     layout_simulation = Simulation(Signatures(layout), options.patterns)
     patch = Patch(new, new_signatures, old, old_signatures, layout_names, options.prefix,
