@@ -45,19 +45,23 @@ not_run() {
 # ----------------------------------------------------------------------------
 
 # The sign-off's function groups read only the sources, so they run beside
-# the flow. They take 12 cores, with which the sign-off builds its three
-# benches at once; the flow lane keeps to the other 3. The same groups then
-# run on the patched design of release 1.1. Equivalence and the early
-# sign-off read the placed design, which they do not rebuild.
+# the flow: release 1.0's groups in one lane and those of the newest patched
+# design in another, each with 6 cores, with which the sign-off builds its
+# benches at once. The flow lane keeps to the other 3. Equivalence and the
+# early sign-off read the placed design, which they do not rebuild.
 flow_threads="SYNTH_THREADS=3 LAYOUT_THREADS=3 EQUIVALENCE_THREADS=3 SIGNOFF_JOBS=3"
 start=$(date +%s)
 
 (
   step model-check
-  step bench-signoff SIGNOFF_JOBS=12
-  step eco12-function SIGNOFF_JOBS=12
+  step bench-signoff SIGNOFF_JOBS=6
 ) &
-function_lane=$!
+release_lane=$!
+
+(
+  step eco12-function SIGNOFF_JOBS=6
+) &
+patched_lane=$!
 
 (
   if step ci-flow $flow_threads; then
@@ -70,7 +74,7 @@ function_lane=$!
 ) &
 flow_lane=$!
 
-wait $function_lane $flow_lane
+wait $release_lane $patched_lane $flow_lane
 total=$(( $(date +%s) - start ))
 
 # ----------------------------------------------------------------------------
