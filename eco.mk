@@ -31,6 +31,7 @@ ECO_FLOW_ROUTE       = 1
 ECO_THREADS          = 8
 ECO_CONES_ARGS       = --cut-named
 ECO_ITEMS            = --item "sampled core reset=u_core.u_clocks.*" \
+                       --item "memory enables at the reset entry=u_core.*.allow*,u_core.*.u_collar.*" \
                        --item "transmit time-out and reply=u_core.u_keyer.*,u_core.code_ram.*" \
                        --item "STATUS bit 9 and its transfer=u_core.u_bridge.*,u_core.u_ring.*"
 ECO_LABEL            = make eco12-layout

@@ -1,12 +1,13 @@
 # written by scripts/eco_frozen.py from build/eco_1_2/eco_layout.txt (make eco12-layout);
-# the 23 new registers of the ECO join the clock tree, and the 263 cells of the
+# the 24 new registers of the ECO join the clock tree, and the 310 cells of the
 # replaced cones that nothing else read are removed
-# 67 cells of the earlier change were moved by setup repair
+# 71 cells of the earlier change were moved by setup repair
 [frozen]
 except = [
   "u_core.u_bridge.status_events[2]$_DFF_PN0_",
   "u_core.u_bridge.status_held[86]$_DFF_P_",
   "u_core.u_bridge.transmit_timeout_gathered$_DFF_PN0_",
+  "u_core.u_clocks.u_core_rst_sync.g_sampled.stage3$_DFF_P_",
   "u_core.u_keyer.transmit_left[0]$_DFFE_PP_",
   "u_core.u_keyer.transmit_left[10]$_DFFE_PP_",
   "u_core.u_keyer.transmit_left[11]$_DFFE_PP_",
@@ -90,6 +91,7 @@ except = [
   "_34346_",
   "_34347_",
   "_34348_",
+  "_53865_",
   "_54826_",
   "_54827_",
   "_54828_",
@@ -250,13 +252,50 @@ except = [
   "_56641_",
   "_56642_",
   "_56643_",
+  "_56770_",
+  "_56771_",
+  "_56773_",
+  "_56774_",
+  "_56775_",
   "_56802_",
+  "_56804_",
+  "_56805_",
+  "_56806_",
+  "_56807_",
+  "_56821_",
+  "_56822_",
+  "_56823_",
+  "_56824_",
+  "_56862_",
+  "_56863_",
+  "_56864_",
   "_56867_",
   "_56868_",
   "_56869_",
   "_56870_",
+  "_56871_",
+  "_56872_",
+  "_56873_",
   "_56874_",
   "_56875_",
+  "_56876_",
+  "_56877_",
+  "_56878_",
+  "_57093_",
+  "_57094_",
+  "_57096_",
+  "_57097_",
+  "_57098_",
+  "_57099_",
+  "_57100_",
+  "_57101_",
+  "_57102_",
+  "_57103_",
+  "_57104_",
+  "_57105_",
+  "_57106_",
+  "_57107_",
+  "_57108_",
   "_57183_",
   "_57186_",
   "_57187_",
@@ -264,13 +303,21 @@ except = [
   "_57191_",
   "_57192_",
   "_57193_",
+  "core_reset_tree_invert",
+  "fanout15171",
   "fanout22268",
   "fanout22269",
   "fanout22304",
+  "hold20184",
   "hold22582",
   "hold22668",
   "hold22708",
   "hold23026",
+  "hold23111",
+  "hold23129",
+  "rebuffer13314",
+  "rebuffer13315",
+  "rebuffer13316",
   "rebuffer13425",
   "rebuffer13426",
   "rebuffer13790",
@@ -287,6 +334,7 @@ except = [
   "rebuffer13872",
   "rebuffer13873",
   "rebuffer13891",
+  "rebuffer16791",
   "rebuffer16821",
   "rebuffer18085",
   "rebuffer18086",
@@ -294,24 +342,23 @@ except = [
   "eco_101",
   "eco_105",
   "eco_106",
+  "eco_117",
   "eco_118",
   "eco_120",
   "eco_121",
   "eco_122",
-  "eco_124",
+  "eco_130",
   "eco_133",
+  "eco_135",
   "eco_136",
-  "eco_137",
   "eco_141",
   "eco_145",
   "eco_150",
   "eco_167",
   "eco_172",
   "eco_173",
-  "eco_175",
   "eco_176",
   "eco_177",
-  "eco_180",
   "eco_186",
   "eco_189",
   "eco_191",
@@ -320,23 +367,26 @@ except = [
   "eco_198",
   "eco_201",
   "eco_202",
+  "eco_207",
   "eco_213",
+  "eco_219",
+  "eco_247",
   "eco_262",
-  "eco_311",
   "eco_366",
   "eco_374",
-  "eco_387",
-  "eco_391",
   "eco_393",
+  "eco_395",
+  "eco_398",
   "eco_399",
-  "eco_400",
   "eco_420",
   "eco_424",
   "eco_453",
-  "eco_463",
-  "eco_465",
+  "eco_460",
   "eco_475",
+  "eco_476",
   "eco_479",
+  "eco_514",
+  "eco_515",
   "eco_547",
   "eco_572",
   "eco_576",
@@ -345,16 +395,18 @@ except = [
   "eco_619",
   "eco_638",
   "eco_642",
-  "eco_650",
-  "eco_wire23342",
   "fanout23294",
   "fanout23295",
   "fanout23297",
+  "fanout23299",
+  "fanout23300",
   "fanout23306",
   "fanout23314",
   "fanout23315",
   "fanout23317",
   "fanout23323",
   "fanout23324",
+  "fanout23325",
   "fanout23326",
+  "u_core.u_detector.limit_pk[2]$_DFFE_PN0P_",
 ]

@@ -807,7 +807,8 @@ if { $::env(RACON_ECO_FLOW_ROUTE) } {
     detailed_route {*}$::route_args
     lappend repaired {*}[dict keys $nets]
   }
-  puts "eco_layout: [dict size [congested_nets]] nets left on overflowing gcell edges"
+  set left [congested_nets]
+  puts "eco_layout: [dict size $left] nets left on overflowing gcell edges[expr { [dict size $left] ? ": [dict keys $left]" : "" }]"
 }
 
 # Area recovery: the slack beyond the setup margin goes back into smaller
