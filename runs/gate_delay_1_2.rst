@@ -180,6 +180,7 @@ power-up         chip  all      *                                    *        * 
 synchronizer     all   all      u_core.*sync*.stage1$*               D        setup,hold        any           explained
 reset-release    chip  all      u_core.u_clocks.u_*_rst_sync.stage*  RESET_B  recovery,removal  any           explained
 reset-assertion  chip  all      u_core.u_capture.*                   *        setup,hold        reset-fall    explained
+reset-entry      chip  all      u_core.*$_DFF_P_                     D        setup,hold        reset-entry   explained
 scan-data        chip  all      *                                    SCD      setup,hold        after-reset   explained
 ===============  ====  =======  ===================================  =======  ================  ============  =========
 
@@ -202,6 +203,12 @@ reset-release    The raw reset pin released at a clock edge of a reset synchroni
 reset-assertion  The capture domain keeps its asynchronous reset. In the first capture
                  edge after ``core_rst_n`` falls, its registers see their inputs move
                  inside their setup window. They are cleared whatever they took.
+reset-entry      A data register of the core domain without a reset, in the first five
+                 core cycles after ``core_rst_n`` falls. Its input is a function of
+                 registers that the clears of the entry edge reach late at the slow
+                 corner, and the register holds data that a cleared valid flag
+                 qualifies (``u_core.u_log.issued``), so its value is not read again
+                 before it is next written.
 scan-data        ``SCD`` of ``u_core.u_synth.synth_word[0]``, fed through a lockup latch
                  from the capture domain. ``SCE`` is 0 and the flop takes ``D``.
 ===============  ==========================================================================

@@ -23,6 +23,9 @@ CLASS_MARK = ".. timing-check classes"
 
 PERIOD_NS = 7.1428
 RESET_WINDOW_NS = 10.0
+# Release 1.2 enters the core reset at the third core edge after the pin,
+# and its clears reach the registers up to about one cycle later
+RESET_ENTRY_NS = 5 * 7.1428
 
 # Plusargs of each run of the chip bench. The ring stays at its specified
 # period and the power-up holds both resets for the specified minimum.
@@ -157,6 +160,8 @@ def in_window(window, time_ns, resets):
         return any(0.0 <= time_ns - at <= RESET_WINDOW_NS for at in falls)
     if window == "after-reset":
         return bool(core_falls) and time_ns >= core_falls[0]
+    if window == "reset-entry":
+        return any(0.0 <= time_ns - at <= RESET_ENTRY_NS for at in core_falls)
     raise SystemExit("gate-delay: FAIL, unknown window '%s' in the class table" % window)
 
 
