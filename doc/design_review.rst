@@ -191,11 +191,11 @@ F4     serious   In release 1.1 a ``cal_ram``, ``code_ram``  Every input of ever
                  or ``log_ram`` access waits behind a        at a clock edge of the memory, also when a  macro, bound in the unit and chip benches,
                  lookup or a reply read when ``core_rst_n``  reset is asserted. Release 1.2 samples      which must fire on the 1.1 RTL; the timed
                  falls. Its enable and address are           ``core_rst_n`` when it falls as well as     reset run at slow and fast with no memory
-                 combinational from registers that the       when it rises (interface specification,     timing-check message.
-                 reset clears asynchronously, so the ring    section 3.2).
-                 window's issue rises between clock edges
-                 and a kept word can be written with
-                 undefined data. The timed reset run of
+                 combinational from registers that the       when it rises, and every memory enable      timing-check message.
+                 reset clears asynchronously, so the ring    falls at the edge at which the core enters
+                 window's issue rises between clock edges    reset, through a timed path from the
+                 and a kept word can be written with         synchronizer (interface specification,
+                 undefined data. The timed reset run of      sections 3.2 and 3.2.1).
                  release 1.0 targeted ``coef_ram`` alone.
 F5     serious   Release 1.1 left 126 um2 of cells under     The ceiling stays on the layout at RTL      The project's floorplan check on the ECO
                  the 56% ceiling of the floorplan check.     freeze. On an ECO layout the check states   layout; the area table of the ECO record.
@@ -211,8 +211,12 @@ F5     serious   Release 1.1 left 126 um2 of cells under     The ceiling stays o
 
 Two minor points were settled as well. A BIST collar whose outputs were
 qualified by the sampled reset and the BIST enable would never run, so the
-collars' outputs are left as they are, and they change at clock edges once the
-reset does. The review counted at most 15 runs in a frame that holds runs
+collars take the synchronizer's output alone, without the BIST enable. The
+first release 1.2 layout sampled the reset without that early signal, and its
+timed reset run at the slow corner showed why F4 needs it: the clears
+through the reset tree reached ``coef_ram`` after the next edge, while the
+memory was still enabled (run record of the timed gate-level runs of release
+1.2, section 6.3). The review counted at most 15 runs in a frame that holds runs
 of the release 1.1 rule, on the reading that 16 runs need 16 single bins.
 The reference model's search over the bins found one more: 16 groups need
 only 15 gaps, which leaves one bin for a two-bin group that stays open, so a

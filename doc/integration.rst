@@ -154,9 +154,10 @@ reset pin is asserted asynchronously and released through a two-stage
 synchronizer in every domain that it resets, so a domain acts first on the
 third rising edge of its clock after the pin rises (interface specification,
 section 3.2). In release 1.2 the core and half-rate domains sample
-``core_rst_n`` when it falls too, and enter reset at the second rising edge of
-``core_clk`` after the pin falls. The table gives the minimum low time and the
-state after release.
+``core_rst_n`` when it falls too, through a third register, and enter reset
+at the third rising edge of ``core_clk`` after the pin falls. They act first
+on the fourth rising edge after the pin rises. The table gives the minimum
+low time and the state after release.
 
 ==============  ===========  =======================  ===============================================
 Reset           Min. low     Domains                  After release

@@ -94,13 +94,17 @@ cycles.
 Release 1.2 changes the assertion of ``core_rst_n`` in the core domain and in
 the half-rate domain, which takes the core's reset. Their two-stage
 synchronizer has no asynchronous clear and samples the pin when it falls as
-well as when it rises. The core therefore enters reset at the second rising
-edge of ``core_clk`` after the pin falls, and every core and half-rate
-register is cleared just after that edge. It leaves reset as above. The
-capture and ring domains keep the asynchronous assertion, and with
-``test_mode`` high the core still takes its reset from the pin directly. The
-minimum low time stays 250 ns, and ``core_clk`` must run during it, because
-the core enters reset only at its edges.
+well as when it rises, and a third register after it drives the domain's
+reset. The core therefore enters reset at the third rising edge of
+``core_clk`` after the pin falls, and every core and half-rate register is
+cleared after that edge, through the reset tree. It leaves reset at the
+third rising edge after the pin rises and acts first on the fourth. Every
+memory enable is taken low at the entry edge by registers that sample the
+synchronizer's output, one cycle ahead of the third register (section
+3.2.1). The capture and ring domains keep the asynchronous assertion, and
+with ``test_mode`` high the core still takes its reset from the pin
+directly. The minimum low time stays 250 ns, and ``core_clk`` must run
+during it, because the core enters reset only at its edges.
 
 The table below gives what each reset does on its own.
 
@@ -110,11 +114,13 @@ Reset           Domains              Effect
 ``core_rst_n``  core, capture,       Capture registers return to their reset values when the
                 half-rate            pin falls. Core and half-rate registers do so when the
                                      core enters reset, as the pin falls in releases 1.0 and
-                                     1.1 and at the second rising edge of ``core_clk`` after it
+                                     1.1 and at the third rising edge of ``core_clk`` after it
                                      in release 1.2. Synthesizer outputs are then 0 and
-                                     ``synth_clk`` is held low, so in release 1.2 they fall
-                                     within two core cycles of the pin, plus the output
-                                     register's delay. The ring side sees the core in reset
+                                     ``synth_clk`` is held low. In release 1.2 they reach
+                                     those values within five core cycles of the pin at
+                                     every corner: three to the entry edge, and the reset
+                                     tree, the output registers and the pads, which take
+                                     over one cycle at the slow corner. The ring side sees the core in reset
                                      within three ring cycles of the core entering reset,
                                      sets ``STATUS.core_reset`` and refuses memory requests.
                                      After release the core clears the delay-line, history and
@@ -138,20 +144,37 @@ are rewritten afterwards, by the clear that follows a core reset (section
 must change only at a clock edge of the memory, also when a reset is asserted.
 All ten memories are clocked by ``core_clk``. In release 1.2, with
 ``test_mode`` low, their inputs (the functional ports, the issue of the ring
-window and the outputs of the BIST collars) change only just after a rising
-edge of ``core_clk``, when a reset is asserted as at any other time.
+window and the outputs of the BIST collars) are driven by registers of
+``core_clk`` and change only after its rising edges, when a reset is
+asserted as at any other time. At a core reset the clears of the entry edge
+can take more than one cycle to reach them, and the enables are low for
+that time (section 3.2.1).
 
 In releases 1.0 and 1.1 ``core_rst_n`` is asserted asynchronously in the core,
 and the core registers are cleared as soon as the pin falls. A memory's
 address, data or enable, and the issue of the ring window, can then change
 between clock edges while an access is pending, and the access at the next
 edge can write a kept word with undefined data. Release 1.2 samples the core
-reset for that reason. Its registers then clear after the edge at which the
-core enters reset, through the reset tree, and at the slow corner the last
-of them clear after the next edge. A memory that is enabled at that next
-edge can still see its address, data or write enable move there, so release
-1.2 meets the rule above at the fast corner and not at the slow one
-(integration notes, section 10).
+reset for that reason.
+
+3.2.1 Memory enables at a core reset (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core registers clear after the entry edge through the reset tree, and
+at the slow corner the last of them clear after the next edge. Their
+outputs drive the memories' addresses, data and write enables, and the
+window's selection, so those inputs can move at any time in the first two
+cycles of the reset. Each memory wrapper therefore gates its enables with a
+register that samples the synchronizer's output together with the core
+reset and the BIST hold, and each BIST collar gates its read and write
+operations and its port enable the same way. These registers fall at the
+entry edge, and the paths from them to the memory pins are timed as setup
+and hold paths of ``core_clk``. Every memory enable is thus low from just
+after the entry edge to the first cycle after the release, and a memory
+input that moves in that time is not sampled. The first release 1.2
+layout, which took the enables from the core reset alone, wrote a kept
+word of ``coef_ram`` at the slow corner (run record of the timed
+gate-level runs of release 1.2, section 6.3).
 
 3.3 Power-up and bring-up
 -------------------------

@@ -14,18 +14,25 @@ Release 1.2 corrects two defects of the released design (interface
 specification, sections 3.2, 6.10 and 8; review table, items F1 to F5).
 
 * The core domain samples ``core_rst_n`` through a two-stage synchronizer on
-  both edges, so that every core register, and with it every memory input,
-  changes only just after a rising edge of ``core_clk``, also when a reset
-  is asserted.
+  both edges, and a third register drives the domain's reset, so that every
+  core register, and with it every memory input, changes only after a
+  rising edge of ``core_clk``, also when a reset is asserted.
+* Every memory enable falls at the edge at which the core enters reset,
+  through registers of the wrappers and BIST collars that sample the
+  synchronizer's output (``rst_early_n``), one cycle ahead of the third
+  register. The enables are then low while the clears move the other
+  inputs, which at the slow corner takes more than one cycle.
 * A reply ends at its last element or after 140,000 core cycles of
   elements, whatever ``code_ram`` holds, and sets ``STATUS.tx_timeout``.
 
 The RTL change is ``eco/rtl_1_2.patch``, applied after ``eco/rtl_1_1.patch``
 to a copy under ``build/eco_1_2/src``. It is made as an ECO on the routed
 database of the release 1.1 ECO, which stays as released, by ``make
-eco12-layout``. The figures below are those of the trial build of the 1.2
-layout (final DEF SHA-256 ``023d1e44...``), made with the committed
-scripts in the working build folder.
+eco12-layout``. The figures below are those of the 1.2 layout with the
+memory enables (final DEF SHA-256 ``c5654aad...``), made from commit
+``9e1de0c`` in the working build folder, twice with the same DEF. The
+first 1.2 layout, without the early enables (DEF ``023d1e44...``), is trial
+5 of section 6.
 
 2 Method
 ========
@@ -40,14 +47,21 @@ below.
    cone, even where the 4,096 random patterns give equal words. The
    time-out term ``transmit_left == 1`` is true on almost no pattern, so
    without the rule the comparison found 3 changed registers and left the
-   keyer's sequence as laid out; with it, 43 registers and the inputs of
+   keyer's sequence as laid out; with it, 83 registers and the inputs of
    ``code_ram`` changed (section 3). The 1.1 comparison gives the same patch
    byte for byte with the rule.
+2a. Kit cells that the RTL places by name (the reset and clock
+   multiplexers and the clock gates, 65 cells) end a cone as a memory does,
+   and their own inputs are compared (``--cut-named``, release 1.2 only).
+   The third reset register feeds the core reset's test multiplexer, and
+   without the rule every cone that reads the core reset through that cell
+   counted as changed: 964 registers, with a patch that rebuilt the reset
+   tree (section 6, trial 6).
 3. No net is taken from a layout gate by equal random words (``ECO_REUSE``
    is 0 for 1.2). With the 1.1 setting of 64, 82 nets were taken that way
    and sign-off's equivalence check found 56 registers and 27 ``code_ram``
    inputs of the layout unequal to the patched synthesis (section 6, trial
-   4). The patch holds 485 cells and 23 registers.
+   4). The patch holds 557 cells and 24 registers.
 4. Repair may resize, buffer and move the 822 cells that the 1.1 change
    added, and no other cell of the start. It aims at a setup slack of
    0.45 ns in the flow's timing, where release 1.1 aimed at the flow's
@@ -64,14 +78,17 @@ below.
 3 Changed registers
 ===================
 
-The comparison found 43 registers changed and 23 new ones. The changed
-inputs are listed in the table.
+The comparison found 83 registers changed and 24 new ones, and one input of
+a named cell. The changed inputs are listed in the table.
 
 =====================================================================  =========
 Register or instance                                                   Input
 =====================================================================  =========
 ``u_clocks.u_core_rst_sync.stage1``                                    D, reset
 ``u_clocks.u_core_rst_sync.stage2``                                    reset
+``u_clocks.u_core_rst_sync.u_cell`` (test multiplexer)                 A0
+``allow`` of the ten wrappers                                          D
+``u_collar.bist_enable``, ``bist_write``, ``bist_read`` (ten collars)  D
 ``u_keyer.state``, ``key``, ``pa_en``, ``tr``, ``element_last``        D
 ``u_keyer.counter[19:0]``, ``code_pointer[7:0]``                       D
 ``u_keyer.element_valid``, ``read_pipe[0]``, ``lock_timeout_pulse``    D
@@ -80,10 +97,11 @@ Register or instance                                                   Input
 ``u_ring.frame[9]``                                                    D
 =====================================================================  =========
 
-The new registers are ``u_keyer.transmit_left[17:0]``,
+The new registers are ``u_clocks.u_core_rst_sync.g_sampled.stage3``,
+``u_keyer.transmit_left[17:0]``,
 ``u_keyer.transmit_timeout_pulse``, ``u_bridge.transmit_timeout_gathered``,
 ``u_bridge.status_held[86]``, ``u_bridge.status_events[2]`` and
-``u_ring.sticky[4]``. In 2,695 further cones the structure differed but
+``u_ring.sticky[4]``. In 3,034 further cones the structure differed but
 every pattern agreed; they stay as laid out, and the equivalence checks of
 the final netlist prove them.
 
@@ -91,17 +109,19 @@ the final netlist prove them.
 =========
 
 The size of the change is given in the table. The goals are bounded from
-the patch of 485 cells and 23 registers (``signoff/racon_eco2.toml``).
+the first patch of 485 cells and 23 registers (``signoff/racon_eco2.toml``)
+and were not raised for the enables. The sign-off column is that of the
+partial sign-off run on this layout (section 8).
 
 =====================  =====  ========  =====
 Figure                 ECO    Sign-off  Goal
 =====================  =====  ========  =====
-Cells added            716    715       1,016
-Cells moved            67     67        254
-Cells resized          93     93        254
-Cells removed          263    263       508
-Nets rerouted          1,251  1,880     3,048
-Setup slack, ns        0.457  0.494     0.4
+Cells added            905    see 8     1,016
+Cells moved            71     see 8     254
+Cells resized          97     see 8     254
+Cells removed          310    see 8     508
+Setup slack, ns        0.464  0.494     0.4
+Hold slack, ns         0.104  0.111     0
 =====================  =====  ========  =====
 
 The cell area of each item of the change is given in the table, from
@@ -113,13 +133,14 @@ removed cones are counted.
 =======================================  =====  =========
 Item                                     Cells  Area, um2
 =======================================  =====  =========
-Sampled core reset                       +1     +7.3
-Transmit time-out and reply              +426   +4,889.8
-STATUS bit 9 and its transfer            +81    +874.5
-Repair, added cells                      +208   +2,003.1
-Repair, resized cells of the 1.1 change  0      +319.3
-Cells of the replaced cones removed      -263   -2,422.2
-Total                                    +453   +5,671.8
+Sampled core reset                       +2     +70.8
+Memory enables at the reset entry        +65    +526.2
+Transmit time-out and reply              +427   +4,927.9
+STATUS bit 9 and its transfer            +87    +903.6
+Repair, added cells                      +324   +3,117.1
+Repair, resized cells of the 1.1 change  0      +352.0
+Cells of the replaced cones removed      -310   -2,852.2
+Total                                    +595   +7,045.3
 =======================================  =====  =========
 
 The own floorplan check holds the ECO layout to the items below instead of
@@ -127,13 +148,19 @@ the 50 to 56% range of the layout at RTL freeze (``make eco12-checks``,
 step ``eco-floorplan``).
 
 =================================================  ===============================
-Item                                               Trial build
+Item                                               1.2 layout
 =================================================  ===============================
-Utilization, reported against 52% at RTL freeze    56.176%
-Bins of 50 um touched by the change                54, densest 90.9% (ceiling 93%)
+Utilization, reported against 52% at RTL freeze    56.219%
+Bins of 50 um touched by the change                89, densest 92.1% (ceiling 93%)
 Overflowing gcell edges on the change's nets       0 of 0 in the core
 Planted change packed into one bin                 both items fail, as they must
 =================================================  ===============================
+
+The ECO's own incremental route left two nets of the start
+(``u_core.log_ram.rdata[31]`` and ``u_core.u_bridge.win_wdata[2]``) on one
+gcell edge over its adjusted capacity after three rounds, with free tracks
+on it. The detailed router routed them, and the fresh global route of the
+floorplan check finds no overflowing edge in the core.
 
 The ceiling is the densest 50 um bin of the release 1.0 layout (92.6%),
 which routed without a violation. The overflow is read from the congestion
@@ -145,20 +172,22 @@ markers that the layout's last global route stored.
 Setup slack at sign-off is +0.494 ns at the slow corner in ``func`` and
 ``bist``, on the release 1.0 path from ``dl_ram[0]``'s read data to
 ``dl_ram[0].u_sram.rd_data[1]``, the path that limited release 1.0. Release
-1.1 had +0.148 ns. Hold is +0.124 ns at the fast corner. The sampled reset
-adds recovery paths from ``u_core_rst_sync.stage2``, with 1.05 ns to spare at
-the slow corner.
+1.1 had +0.148 ns. Hold is +0.111 ns at the fast corner. The sampled reset
+adds recovery paths from the third reset register.
 
-Sign-off times the recovery of every register's reset pin from the
-synchronizer, but not the path on from a register's clear through its
-output to a memory pin, since the timer does not propagate through clear
-arcs. That path starts at the same clock edge as the recovery path and is
-shown only by the timed gate-level reset runs. At the slow corner they show
-it too long: the reset reaches the memory enables 7.4 to 9.8 ns after the
-edge at which the core enters reset, past the next edge, where ``coef_ram``
-was written with moving inputs (run record of the timed gate-level runs of
-release 1.2, section 6.3). The sampled reset therefore does not meet the
-memory-input rule at the slow corner, and release 1.2 is not released.
+Sign-off times the recovery of every register's reset pin, but not the path
+on from a register's clear through its output to a memory pin, since the
+timer does not propagate through clear arcs. In the first 1.2 layout
+(trial 5) the memory enables came from such registers, and at the slow
+corner the reset reached them 7.4 to 9.8 ns after the edge at which the
+core entered reset, past the next edge, where ``coef_ram`` was written with
+moving inputs (run record of the timed gate-level runs of release 1.2,
+section 6.3). In this layout every enable is the output of a gate whose
+other input is a register that samples ``rst_early_n`` at that edge. The
+path from the synchronizer's output to those registers, and from them to
+the memory pins, are ordinary setup and hold paths of ``core_clk``, which
+sign-off times in every mode and corner. The clears still reach the other
+inputs late, while the enables are low.
 
 6 Trials
 ========
@@ -173,7 +202,11 @@ Trial  Setting                              Patch      Setup   Hold    Outcome
 2      1 with 100 congestion rounds         359 cells  0.485   0.102   the same 5 edges
 3      flow's layers and adjustments        359 cells  0.462   0.120   1 edge over capacity
 4      3 with rerouting of congested nets   359 cells  0.462   0.120   0 edges; equivalence fails
-5      4 without reuse by random words      485 cells  0.457   0.114   all checks pass
+5      4 without reuse by random words      485 cells  0.457   0.114   all checks pass; slow reset
+                                                                           run writes ``coef_ram``
+6      5 with the early enables             558 cells  0.464   0.104   patch rebuilds the reset
+                                                                           tree, +24,558 um2
+7      6 with named cells ending cones      557 cells  0.464   0.104   all checks pass
 =====  ===================================  =========  ======  ======  ============================
 
 Setup and hold are the flow's figures in ns. Without the flow's capacity
@@ -182,6 +215,14 @@ over capacity beside the keyer, on the bridge's configuration and window
 nets that pass there. The edges had free tracks, and the detailed router
 routed them, but the own check counts them. With the adjustments one edge
 stayed, and rerouting its two nets cleared it.
+
+Trial 6 compared through the core reset's test multiplexer, whose input
+now comes from the new third register, so 964 registers read a new register
+through it and counted as changed. The patch rewired 1,024 inputs,
+including 915 reset pins, to new nets, 589 cells of the reset tree's
+buffering went dead, and after routing the change the reset net broke 1,046
+slew limits (worst setup -1,453 ns before repair). Repair added 1,504 cells.
+Trial 7 ends cones at named kit cells (section 2).
 
 Trial 4 passed every layout and timing group of sign-off but not ``equiv``
 and ``rtl``: 56 registers (``code_ram.served``, ``u_keyer.code_pointer``

@@ -226,7 +226,7 @@ output_ns = [0.0, 6.4]
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func", "bist"]
-reason = "core reset pin: sampled by a two-stage synchronizer on both edges in the core domain, asserted asynchronously and released through a two-stage synchronizer in the capture domain"
+reason = "core reset pin: sampled by a two-stage synchronizer on both edges in the core domain, whose output feeds the register that drives the domain's reset and the memory enables' registers; asserted asynchronously and released through a two-stage synchronizer in the capture domain"
 
 [[crossing]]
 scheme = "reset"
