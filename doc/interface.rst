@@ -726,8 +726,10 @@ from ``CODE_START`` on has the last-element bit. In release 1.2 it lasts
   cleared. ``tx_timeout`` is set, and the keyer returns to idle, so the next
   interrogation may retune as after any reply.
 
-``synth_pa_en`` therefore stays high for at most 140,001 core cycles, and a
-reply ends at most ``START_DELAY * 16 + LOCK_TIMEOUT * 16 + 140,000 + 3`` core
+``synth_pa_en`` therefore stays high in the keyer for at most 140,001 core
+cycles. The synthesizer port registers it on ``core_half_clk`` (section
+6.11), so at the pin it is high for an even number of core cycles, at most
+140,002. A reply ends at most ``START_DELAY * 16 + LOCK_TIMEOUT * 16 + 140,000 + 3`` core
 cycles after its acceptance, plus the cycles of the lookup and of the element
 fetch.
 
