@@ -178,8 +178,9 @@ Reset           Min. low     Domains                  After release
 
 The memories keep their contents through either reset, and ``coef_ram``,
 ``cal_ram`` and ``code_ram`` are never cleared by the chip except by BIST. In
-release 1.2 every memory input changes only at a ``core_clk`` edge, also when
-a reset is asserted, and the core enters reset only at those edges, so the
+release 1.2 every memory input changes only after a ``core_clk`` edge, also
+when a reset is asserted, every memory enable is low from the edge at which
+the core enters reset, and the core enters reset only at those edges, so the
 clocks must run while the resets are low. Releases 1.0 and 1.1 do not hold the
 memory inputs at a core reset (section 10). A start-up sequence that follows
 the specification is:
@@ -469,16 +470,16 @@ The items below were open at hand-off.
   ``cal_ram`` and ``code_ram`` after BIST, and reload ``cal_ram`` and
   ``code_ram`` too after a core reset that may have met a ring access to them.
   Release 1.2 samples ``core_rst_n`` when it falls, so the core registers
-  clear after a ``core_clk`` edge, also when the reset is asserted (interface
-  specification, section 3.2). Its timed reset run at the slow corner shows
-  that this is not enough: the registers clear through the reset tree up to
-  9.8 ns after the second edge, past the third edge, at which ``coef_ram``
-  was still enabled while its write enable and data moved, and a kept word
-  was written with the ring window's held values (run record of the timed
-  gate-level runs of release 1.2, section 6.3). The workaround therefore
-  stands for release 1.2 as well. The fix left to a later change takes the
-  memory enables low through a timed data path at the edge at which the core
-  enters reset.
+  clear after a ``core_clk`` edge, and takes every memory enable low at that
+  edge through a timed path (interface specification, sections 3.2 and
+  3.2.1). Its timed reset runs at the slow and fast corners, with an access
+  of each kept memory and a ring window write pending at a reset, kept every
+  word and made no timing-check message on any memory (run record of the
+  timed gate-level runs of release 1.2). The workaround is therefore
+  withdrawn for release 1.2 and stands for releases 1.0 and 1.1. A first
+  1.2 layout without the early enables had overwritten a kept ``coef_ram``
+  word at the slow corner (run record of the timed gate-level runs of the
+  first release 1.2 layout, section 6.3).
 * Release 1.1 is signed off by the sign-off command (run record of release
   1.1). The project's floorplan check passes, 45 of 45 items, on the ECO
   layout, whose utilization of 55.996% stands 126 um2 of cells under the 56%
