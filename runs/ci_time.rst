@@ -66,3 +66,44 @@ The bench build remains the largest part: the inlined register tasks, the
 bench's ``fail`` and ``pass`` functions and the test tasks still make the
 main process 117,000 lines long, and the mutant runs take about 3
 minutes after the builds.
+
+Release 1.2
+===========
+
+With release 1.2 the landing check also runs the sign-off's function groups
+on the newest patched design (``eco12-function``). On commit ``b37d2bb`` the
+check took 32.6 minutes beside run 18, and the landing of that commit
+1,875 s, over the aim. The 1.2 bench patch had added its tests to the one
+dispatch of the chip bench, whose process came to 226,000 lines (16.7 MB)
+in one function. Its compile took 17.6 minutes, three times over for bench,
+coverage and mutants, and ``eco12-function`` alone took 24 minutes
+(1,450 s, with the 1.2 ECO layout beside it).
+
+Two changes followed.
+
+- The 1.2 bench patch runs the tests from four ``initial`` blocks, one a
+  family, so that four processes of about 57,000 lines each compile in
+  parallel. The sign-off bench's compile fell to 84 s, and every run's log
+  is unchanged (commit ``47332a2``).
+- ``scripts/run_ci.sh`` runs release 1.0's function groups and those of the
+  patched design in lanes of their own, 6 cores each, beside the flow lane
+  on 3 (commit ``df393fd``).
+
+``.ci/run`` on a clean clone of commit ``1d153c1``, with an empty home
+folder, then passed all six steps in 818 s (13.6 minutes). It ran beside
+run 19, whose 1.1 ECO layout took 5 threads, so the figure is high.
+
+==============  ==========  =========  =======
+Step            Lane        Seconds    Threads
+==============  ==========  =========  =======
+model-check     release     4          1
+bench-signoff   release     814        6
+eco12-function  patched     517        6
+ci-flow         flow        60         3
+equivalence     flow        22         3
+early           flow        124        3
+Total                       818        15
+==============  ==========  =========  =======
+
+Release 1.0's groups are now the longest lane, since its released bench
+keeps one dispatch.
