@@ -39,6 +39,7 @@ run read.
 16 4717480  GDS and ECO, sign-off   +0.148    0.000     +0.124     --        0             968,236     56.0         Release 1.1: smaller ECO (function match, sizing and three wire buffers, area recovery), 822 cells added, 653 removed; both SIGNOFF PASS, all 15 steps pass, ECO 55.996% (release_1_1, eco_1_1)
 17 9d6d565  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 ECO on the 1.1 database (trial build): 715 cells added, 263 removed, 93 resized, 67 moved; SIGNOFF PASS, recorded (eco_1_2, eco_bench_1_2)
 18 b37d2bb  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 from a clean clone in two parts (frozen fragment default fixed between them): 1.0 and 1.1 layouts equal to the released, 1.2 SIGNOFF PASS, checks, proof and views pass; not released, slow-corner reset defect (release_1_2, gate_delay_1_2)
+19 bdf7348  ECO 1.2 GDS, release    +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 with the memory enables at the reset entry: clean make signoff and make release from one commit; 1.0 and 1.1 layouts equal to the released, 904 cells added, 310 removed, 97 resized, 71 moved; SIGNOFF PASS and release bars pass (release_1_2, eco_1_2, gate_delay_1_2)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records

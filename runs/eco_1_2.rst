@@ -111,15 +111,16 @@ the final netlist prove them.
 The size of the change is given in the table. The goals are bounded from
 the first patch of 485 cells and 23 registers (``signoff/racon_eco2.toml``)
 and were not raised for the enables. The sign-off column is that of the
-partial sign-off run on this layout (section 8).
+sign-off of run 19 (section 8).
 
 =====================  =====  ========  =====
 Figure                 ECO    Sign-off  Goal
 =====================  =====  ========  =====
-Cells added            905    see 8     1,016
-Cells moved            71     see 8     254
-Cells resized          97     see 8     254
-Cells removed          310    see 8     508
+Cells added            905    904       1,016
+Cells moved            71     71        254
+Cells resized          97     97        254
+Cells removed          310    310       508
+Nets rerouted          --     2,271     3,048
 Setup slack, ns        0.464  0.494     0.4
 Hold slack, ns         0.104  0.111     0
 =====================  =====  ========  =====
@@ -240,29 +241,30 @@ excepts only moved cells.
   random words agree as unchanged, where the cone reads no new register.
   Sign-off's ``equiv`` and the own proof of the final netlist decide every
   register, so a wrong call would fail there.
-* The path from a register's clear to a memory pin is not timed by sign-off
-  (section 5), and at the slow corner it is longer than a core period.
-* Run 18 rebuilt this layout from a clean clone with the same DEF and GDS
-  content (run record of release 1.2).
-* The kit's extra DRC rules and the stricter antenna deck were not run on
-  the 1.2 GDS.
+* The named cells that end cones are those that both netlists name alike
+  and that synthesis did not name; a kit cell that the RTL places and
+  synthesis renames would be traced through, as before the rule.
+* The path from a register's clear through its output to another register
+  or a memory pin is not timed by sign-off (section 5). The memory enables
+  are off that path; the timed runs show the rest only for the registers
+  and resets that they reach (run record of the timed gate-level runs of
+  release 1.2, class ``reset-entry``).
 
 8 Runs
 ======
 
-Trial build: the layout groups, logic and timing of sign-off on the trial
-5 DEF (``signoff run signoff/racon_eco2.toml --only logic,timing,layout``,
-21 checks pass, 14 minutes), the own checks of ``make eco12-checks`` (the
-four-state bring-up after the RTL assertions were disabled until the
-sampled reset is known, scan shift, skew, TopMetal2 spacing, density, the
-checks' planted faults and the ECO floorplan check) and ``make
-eco12-equivalence`` (equivalent, exit 0).
+Working build of commit ``9e1de0c``: ``make eco12-layout`` (twice, with the
+same DEF), sign-off's ``--only logic,timing,layout`` (19 checks pass; power
+and ir failed there on the bench's reset watch, which the bench patch of
+``47332a2`` corrects) and ``--only drc,lvs`` (both pass), ``make
+eco12-checks`` (5 of 5) and ``make eco12-equivalence`` (equivalent, exit 0).
 
-The whole sign-off of the trial build, with ``--record``, ended ``SIGNOFF
-PASS racon_eco2: 30 passed`` (run 17, 48 minutes beside other work) and
-wrote the figures of ``racon_eco2`` into ``runs/signoff.csv``. Its mutation
-check caught 27 of 30 mutants and 18 of 20 in control logic, and coverage
-reached 98.1% of lines and 98.0% of branches. ``make eco12-views`` then
-built the hand-off views from sign-off's extraction and held them against
-their references: the timing models are at most 0.40 ns pessimistic and
-6 fs optimistic against flat timing, at every corner.
+Run 19, a clean clone of commit ``bdf7348``: ``make signoff`` rebuilt this
+layout with the same DEF and GDS content and ended ``SIGNOFF PASS
+racon_eco2: 31 passed``, with the record check, the own checks, the proof
+and the views passing (run record of release 1.2). Sign-off's figures are
+those of section 4: 904 cells added (the ECO's own count is 905; the first
+1.2 layout also differed by one, 716 and 715, and the cause was not
+traced), 71 moved, 97 resized, 310 removed and
+2,271 nets rerouted; coverage 98.1% of lines and 98.0% of branches; 26 of 30
+mutants caught and 18 of 20 in control logic.

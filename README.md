@@ -22,58 +22,64 @@ the same picture, byte for byte, from run 16's ECO layout.
 
 Release 1.2 corrects two defects of the released design as an ECO on the
 routed database of the release 1.1 ECO, which stays as released. The core
-reset is sampled on both edges in the core domain, so that every core
-register, and with it every input of the ten memories, changes only just
-after a rising edge of `core_clk`, also when `core_rst_n` is asserted; a
-pending access can no longer write a kept word of `coef_ram`, `cal_ram`,
-`code_ram` or `log_ram` with undefined data. A reply ends at its last element
-or after 140,000 core cycles of elements (1 ms, one pulse repetition
-interval of a 1 kHz radar), whatever `code_ram` holds, and sets the sticky
-`STATUS` bit 9, `tx_timeout` (interface specification, sections 3.2, 3.3,
-4.2, 6.10 and 8; review table, items F1 to F5). `make eco12-sources` applies
-`eco/rtl_1_2.patch` and `eco/bench_1_2.patch` after 1.1's to a copy under
-`build/eco_1_2/src`. `make eco12-layout` synthesizes it with the release's
-script, finds the 43 changed and 23 new registers, brings their cones into
-the 1.1 ECO's `6_final.odb` with every other cell locked, stitches the new
-flops into the scan chains and joins them to the clock tree at existing
-leaves, reroutes only the touched nets, repairs setup to a 0.45 ns target
-(the cells of the 1.1 change may be resized, buffered and moved for it), and
-fills and seals the layout. `signoff/racon_eco2.toml` signs it off with the
-same locked limits, a `[frozen]` table whose start is the 1.1 ECO's DEF
-(exceptions in `signoff/racon_eco2_frozen.toml`, written from the layout)
-and goals on the size of the change and a setup slack of at least 0.4 ns
+reset is sampled on both edges in the core domain, a third register drives
+the domain's reset, and every memory enable (functional ports, the ring
+window's issue and the BIST collars' operations) is taken low at the edge at
+which the core enters reset, through registers that sample the
+synchronizer's output. Every core register, and with it every input of the
+ten memories, then changes only after a rising edge of `core_clk`, and the
+enables are low while the clears of a reset move the other inputs; a pending
+access can no longer write a kept word of `coef_ram`, `cal_ram`, `code_ram`
+or `log_ram`. A reply ends at its last element or after 140,000 core cycles
+of elements (1 ms, one pulse repetition interval of a 1 kHz radar),
+whatever `code_ram` holds, and sets the sticky `STATUS` bit 9, `tx_timeout`
+(interface specification, sections 3.2, 3.2.1, 3.3, 4.2, 6.10 and 8; review
+table, items F1 to F5). `make eco12-sources` applies `eco/rtl_1_2.patch`
+and `eco/bench_1_2.patch` after 1.1's to a copy under `build/eco_1_2/src`.
+`make eco12-layout` synthesizes it with the release's script, finds the 83
+changed and 24 new registers and one changed input of the reset's test
+multiplexer, brings their cones into the 1.1 ECO's `6_final.odb` with every
+other cell locked, stitches the new flops into the scan chains and joins
+them to the clock tree at existing leaves, reroutes only the touched nets,
+repairs setup to a 0.45 ns target (the cells of the 1.1 change may be
+resized, buffered and moved for it), and fills and seals the layout.
+`signoff/racon_eco2.toml` signs it off with the same locked limits, a
+`[frozen]` table whose start is the 1.1 ECO's DEF (exceptions in
+`signoff/racon_eco2_frozen.toml`, written from the layout) and goals on the
+size of the change and a setup slack of at least 0.4 ns
 ([runs/eco_1_2.rst](runs/eco_1_2.rst)).
 
-Release 1.2 is not released. Its layout is signed off: the trial build
-ended `SIGNOFF PASS racon_eco2: 30 passed` (run 17, recorded), with setup
-slack back at +0.494 ns, and run 18 rebuilt the layouts of release 1.0 and
-1.1 from a clean checkout, equal to the signed-off ones by their DEF and GDS
-digests, and the 1.2 layout with the same DEF and GDS content as the trial
-build. Run 18's sign-off of that layout ended `SIGNOFF PASS racon_eco2: 31
-passed`, with the record check, and its own checks (5 of 5, the ECO
-floorplan check included), the proof of its netlist against the patched RTL
-and its views passed. But the timed reset run of the 1.2 netlist at the slow
-corner shows that the F4 defect is only moved: the sampled reset clears the
-core registers through the reset tree up to 9.8 ns after the edge at which
-the core enters reset, past the next edge, at which `coef_ram` was still
-enabled while its write enable and data moved, and a kept word was
-overwritten with no timing-check message
-([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst), section 6.3). Sign-off
-times the reset tree to the clear pins but not on from a clear pin to a
-memory input. The fix, left to the next change, takes the memory enables
-low through a timed data path at the edge at which the core enters reset;
-until then the host keeps reloading `coef_ram` after a core reset
-(integration notes, section 10). Run 18 was no clean run from one commit:
-its 1.2 step stopped on a make default that compared the 1.2 frozen
-fragment with 1.1's, and the later steps ran from the fixed commit in the
-same build folder ([runs/release_1_2.rst](runs/release_1_2.rst)).
+Release 1.2 is released by run 19, from commit `bdf7348` on a clean clone
+with an empty build folder ([runs/release_1_2.rst](runs/release_1_2.rst)).
+`make signoff` rebuilt the layouts of release 1.0 and 1.1, equal to the
+signed-off ones by their DEF and GDS digests, laid out the 1.2 ECO and
+signed it off: `SIGNOFF PASS racon_eco2: 31 passed`, with the record check,
+and its own checks (5 of 5, the ECO floorplan check included), the proof of
+its netlist against the patched RTL and its views passed, in 100 minutes.
+`make release` then ended `SIGNOFF PASS racon_eco2: 31 passed` with the
+release bars, in 25 minutes. Setup slack is +0.494 ns at sign-off, hold
++0.111 ns. The commits after `bdf7348` change documents only.
+
+The timed gate-level runs of the 1.2 netlist pass at the slow and fast
+corners with no timing-check message on any memory: latency, the reset
+runs with an access of each kept memory and a ring window write pending at
+a core reset, and BIST of all ten memories
+([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)). A first 1.2 layout,
+whose enables came from the core reset alone, had overwritten a kept
+`coef_ram` word at the slow corner, because the clears reach the registers
+through the reset tree after the next edge
+([runs/gate_delay_1_2_first.rst](runs/gate_delay_1_2_first.rst), section
+6.3). The host's reload of `coef_ram` after a core reset is withdrawn for
+release 1.2 (integration notes, section 10).
 
 ![Cells of the 1.1 and 1.2 changes](doc/images/eco_changes.png)
 
 The picture shows where the cells of the two changes stand in the core of
-the 1.2 layout (`make eco-picture`): the 1.1 change around the filter
-product and the detector, the 1.2 change beside the keyer and `cal_ram`, and
-its setup repair on the filter product's paths.
+the 1.2 layout (`make eco-picture`, from the working build of commit
+`9e1de0c`, whose DEF run 19 rebuilt byte for byte): the 1.1 change around
+the filter product and the detector, the 1.2 change beside the keyer and
+`cal_ram`, its enable gates beside each memory, and its setup repair on the
+filter product's paths.
 
 ## Release 1.1 (ECO)
 
@@ -152,34 +158,35 @@ and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
 
 The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, 15 and 16,
 which gave the same layout; those of release 1.1 come from run 16 and those
-of release 1.2 from run 17, the sign-off of its trial build (commit `9d6d565`; run 18 made the same 1.2 DEF).
+of release 1.2 from run 19, its release run (commit `bdf7348`).
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 | Source | State |
 |---|---|---|---|---|---|---|
-| Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | 99.4 cycles | bench `test=latency` | met |
+| Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | 100.4 cycles (100.6 and 99.9 in the timed runs at slow and fast) | bench `test=latency` | met |
 | Throughput | 50 MS/s | 50.00 MS/s | 50.00 MS/s | 50.00 MS/s | bench `test=virus` | met |
 | Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.148 ns | +0.494 ns, on release 1.0's limiting path | sign-off slack | met |
-| Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | +0.124 ns | sign-off slack | met |
-| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.57 mW | 0.84% (10.13 mV) at 124.90 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.495 / 0.338 / 0.248 ns | 0.561 / 0.379 / 0.274 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
-| Utilization at RTL freeze | 52% | 52.5% placed; 55.913% routed | 55.996% routed | 56.176% routed, reported against the freeze figure; every 50 um bin that the change touches at most 90.9% (ceiling 93%), no overflowing gcell edge on the change's nets | runs/outline.rst, sign-off placement, `make eco-checks`, `make eco12-checks` | met; the 56% ceiling holds the layout at RTL freeze, an ECO layout its bins |
+| Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | +0.111 ns | sign-off slack | met |
+| Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.57 mW | 0.84% (10.13 mV) at 124.93 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
+| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.495 / 0.338 / 0.248 ns | 0.521 / 0.353 / 0.261 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Utilization at RTL freeze | 52% | 52.5% placed; 55.913% routed | 55.996% routed | 56.219% routed, reported against the freeze figure; every 50 um bin that the change touches at most 92.1% (ceiling 93%), no overflowing gcell edge on the change's nets | runs/outline.rst, sign-off placement, `make eco-checks`, `make eco12-checks` | met; the 56% ceiling holds the layout at RTL freeze, an ECO layout its bins |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs | met |
-| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | not run | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on the trial build of run 16's ECO GDS | met at 1.0 and 1.1; open at 1.2 |
-| Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker, and sign-off's `equiv` proves all 8,456 registers against the patched synthesis | proved by the equivalence checker, and sign-off's `equiv` proves all 8,479 registers against the patched synthesis | `make equivalence-final`, `make eco-equivalence`, `make eco12-equivalence`, sign-off equiv | met |
-| Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | 37,045 | sign-off size, runs/sizing.rst | 19% over the estimate |
+| The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on the trial build of run 16's ECO GDS; `make eco12-drc-extra`, `make eco12-antenna-strict` on the 1.2 GDS of the working build, equal in content to run 19's | met |
+| Equivalence of the final netlist with the RTL | proved | proved, 2,893 compare points | proved by the equivalence checker, and sign-off's `equiv` proves all 8,456 registers against the patched synthesis | proved by the equivalence checker, and sign-off's `equiv` proves all 8,480 registers against the patched synthesis | `make equivalence-final`, `make eco-equivalence`, `make eco12-equivalence`, sign-off equiv | met |
+| Size | about 31,000 cells | 36,800 synthesized cells | 36,882 | 37,020 | sign-off size, runs/sizing.rst | 19% over the estimate |
 
 Functional figures: coverage 98.0% of lines and 97.9% of branches at 1.0,
 98.0% and 98.0% at 1.1, and 98.1% and 98.0% at 1.2; 27 of 30 mutants caught
-(17 of 20 in control logic) at 1.0 and 1.1, and 27 of 30 (18 of 20) at 1.2;
-gate-level simulation 24 of 24 runs at each release. The sign-off's bench
+(17 of 20 in control logic) at 1.0 and 1.1, and 26 of 30 (18 of 20) at 1.2,
+whose one new survivor (`allow` of `dl_ram[0]` held at 1) the memory BIST
+unit bench catches ([runs/release_1_2.rst](runs/release_1_2.rst), section
+2); gate-level simulation 24 of 24 runs at each release. The sign-off's bench
 keeps twelve runs of at most 40 seconds together, its own limit, so the 1.2
 cases run in the own bench (`make eco12-bench-check`, and the chip bench with
 `tb/bench.f`). CI (`.ci/run` on a clean clone with an empty home
-folder) passed all six steps on commit `b37d2bb` in 32.6 minutes, beside
-run 18's sign-off lanes and the timed runs on the same machine; the patched
-design's function groups took 22.3 minutes of it and the release's 10.2.
-Its time alone was not measured, so the 20-minute aim is not shown to hold
-with release 1.2's bench.
+folder) passed all six steps on commit `1d153c1` in 13.6 minutes, beside
+run 19's 1.1 ECO step; release 1.0's function groups took 13.6 minutes of
+it and the patched design's 8.6, in lanes of their own
+([runs/ci_time.rst](runs/ci_time.rst)).
 
 Hand-off, all built from the final layouts:
 
@@ -190,46 +197,31 @@ Hand-off, all built from the final layouts:
 | IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at each release; maps of 1.0 only |
 | Timing reports of every mode and corner | `make timing-reports` (`FLOW_BUILD=build/eco_1_2` for 1.2), [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
 | BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass at 1.0 and at 1.2, zero-delay |
-| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | 1.0: latency, BIST and scan pass, the reset run fails on a listed miss; 1.2: latency, resets and BIST pass at fast, every chip run fails at slow, and the slow reset run shows a kept `coef_ram` word overwritten at a core reset |
+| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | 1.0: latency, BIST and scan pass, the reset run fails on a listed miss; 1.2: latency, resets, `reset_access` and BIST pass at slow and fast with no memory message, the scan capture differs between corners (listed miss) |
 | Integration notes and pad table | [doc/integration.rst](doc/integration.rst), `make pad-table` | complete |
 
 ## Open
 
-- The F4 defect remains at the slow corner in release 1.2: the sampled
-  reset clears the core registers through the reset tree after the next
-  edge, where an enabled memory's inputs can still move; the timed reset
-  run overwrote a kept `coef_ram` word with no timing-check message, since
-  the simulator's solver shares one delayed clock among a memory's checks
-  ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst), section 6.3). Every
-  timed chip run at the slow corner also fails at power-up on the bench's
-  reset watch, which judges the outputs from the third edge after the pin
-  while the slow reset tree settles later (section 6.1), and the timed
-  `reset_access` run cannot use the zero-delay memory-input check (section
-  6.2). `make early-detect` fails on the 1.1 and 1.2 bench, whose early test
-  reads a case file that the 1.1 bench patch moved; on a copy of the bench
-  every reply ended within the bound, but most starts still did not retune
-  within the bench's window ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)).
-- `synth_pa_en` at the pin stayed high for 140,002 core cycles in two early
-  detection starts, against the 140,001 of the interface specification
-  (section 6.10): the keyer holds it for 140,001, and the half-rate output
-  port adds two or three cycles by phase
-  ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)). The timed scan
-  capture differs between corners in 32 bits of `cal_ram` read data, which
-  the shift leaves undefined ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
-- The kit's extra DRC rules and the stricter antenna deck were not run on
-  the 1.2 GDS; a run of the extra rules was started and stopped, because it
-  slowed run 18.
-- In zero-delay simulation the memory-input check fails on the 1.1 RTL only
-  at the delay-line memories during BIST: on the kept memories the 1.1 RTL
-  clears the enable in the same time step as the address, so the pending
-  access is dropped there, and the hazard of review item F4 shows only with
-  delays ([runs/eco_bench_1_2.rst](runs/eco_bench_1_2.rst), section 3). The
-  check is bound in the own benches, not in the sign-off's bench, whose rules
-  refuse a bind, nor in the timed netlist bench.
-- Sign-off times the recovery of every register's reset pin from the sampled
-  core reset, but not the path on from a register's clear to a memory pin,
-  which the timer does not propagate; only the timed reset runs show it
-  ([runs/eco_1_2.rst](runs/eco_1_2.rst), section 5).
+- `make early-detect` on release 1.2 fails on 13 of 19 starts of the early
+  order (detection and keyer enabled before the memory load), which do not
+  retune within the bench's window: a reply accepted during the load, which
+  the time-out bounds at 1 ms, still runs at the case's tone. Every reply
+  ended within the 140,002 core cycles at the pin that the interface
+  specification gives (section 6.10) from every start, on the RTL and on the
+  1.2 netlist, every recovery run passed, and the planted word was caught
+  ([runs/early_detect_1_2.rst](runs/early_detect_1_2.rst)). The 13 runs stay
+  in as listed misses, and the host's bring-up order stays a rule.
+- The timed scan capture differs between the corners in 229 bits of memory
+  read data, which the shift leaves undefined; the shift of all four chains
+  passes at both corners ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst),
+  section 5).
+- Sign-off times the recovery of every register's reset pin, but not the
+  path on from a register's clear through its output, which the timer does
+  not propagate. Release 1.2 keeps every memory enable off that path, and
+  the timed runs show the rest only for the registers and resets that they
+  reach: at the slow corner two data registers of the descriptor log, behind
+  a cleared valid flag, sample the clears one cycle late (class
+  `reset-entry` of [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
 - The sign-off's bench keeps the twelve runs of release 1.1, its limit of
   runs and of 40 seconds together, so the 1.2 tests (the memory-input check
   with `reset_access`, the reply cases and the 1.1 rule's cases) run in the
@@ -242,14 +234,33 @@ Hand-off, all built from the final layouts:
   a trial left 56 registers unequal; sign-off's `equiv` and the equivalence
   checker prove the final netlist ([runs/eco_1_2.rst](runs/eco_1_2.rst),
   section 6).
-- The core enters reset two core cycles after `core_rst_n` falls in release
-  1.2, so the synthesizer outputs fall within two cycles of the pin, and the
-  core clock must run during a reset (interface specification, section 3.2).
-- Core clock skew rose to 0.561 ns at slow in release 1.2 (0.495 ns at 1.1),
+- Core clock skew is 0.521 ns at slow in release 1.2 (0.495 ns at 1.1),
   inside the 0.7 ns target; the new flops join existing leaves and repair
   resized cells near them, and the cause was not traced further.
 - The ECO floorplan check's density ceiling, 93%, is the densest 50 um bin of
-  release 1.0; the densest bin that the 1.2 change touches reads 90.9%.
+  release 1.0; the densest bin that the 1.2 change touches reads 92.1%.
+- In zero-delay simulation the memory-input check fails on the 1.1 RTL only
+  at the delay-line memories during BIST: on the kept memories the 1.1 RTL
+  clears the enable in the same time step as the address, so the pending
+  access is dropped there, and the hazard of review item F4 shows only with
+  delays ([runs/eco_bench_1_2.rst](runs/eco_bench_1_2.rst), section 3). The
+  check is bound in the own benches, not in the sign-off's bench, whose rules
+  refuse a bind, and under `+timed` it judges no pins, leaving them to the
+  macros' own timing checks.
+- The core enters reset at the third core edge after `core_rst_n` falls in
+  release 1.2, the synthesizer outputs reach 0 within five core cycles of
+  the pin, and the core clock must run during a reset (interface
+  specification, section 3.2). In zero-delay runs the bench's five-cycle
+  watch would pass an entry one or two cycles later still; the capture unit
+  bench checks the exact edges.
+- A ring reset clearing `tx_timeout` is not tested. The early-detection
+  test judges bit 9 from a reply's length at the pin (140,000 to 140,002
+  cycles), so a reply whose last element ended exactly at the limit would be
+  misjudged. In `reset_access` a zero-width glitch of a memory enable would
+  set a pending flag and weaken the test without failing it.
+- The 1.2 chip bench names each test twice, in the main dispatch and in its
+  family's block; a test added to the main list alone would run nothing
+  there and rely on the bench's watchdog to fail.
 - The timing models are up to 0.40 ns pessimistic on the synthesizer outputs
   (the shared clock path's derate) at 1.2, and an integrator must apply the
   chip's derates and a multicycle relation for `synth_clk`
@@ -274,9 +285,6 @@ Hand-off, all built from the final layouts:
 - The stricter antenna deck was not seen to fail on a planted long net in a
   GDS; its marker count and its deck writer were seen to fail on planted
   inputs (`make -f flow.mk check-faults`).
-- The ring unit bench leaves the bridge's new `transmit_timeout_pulse` input
-  unconnected, so `STATUS` bit 9 is unknown there in four-state simulation;
-  a ring reset clearing `tx_timeout` is not tested.
 
 ## Layout of the repository
 
