@@ -28,7 +28,19 @@ specification and the reference model, apart from the RTL.
   write is pending, and two during BIST. After each reset 12 kept words are
   read back over the ring, and the latency case is played again on them.
 * The port monitor and the reset watches take the core's entry into reset
-  at the second rising edge of ``core_clk`` after the pin falls.
+  at the third rising edge of ``core_clk`` after the pin falls, and judge
+  the outputs from five core periods after it, in zero-delay and timed runs
+  alike (interface specification, section 3.2). The unit benches model the
+  three-register core reset and connect ``rst_early_n``, and the capture
+  unit bench checks entry and release at the third edge.
+* Under ``+timed`` the memory-input check keeps its pending flags and judges
+  no pins. ``reset_access`` latches each pending flag on the enable's rise,
+  so that a one-cycle enable is never missed, and waits up to 4 ms. The
+  early-detection test reads the latency case at its 1.1 path and expects
+  ``STATUS`` bit 9 after a reply that the time-out ended.
+* The chip bench's tests run from four ``initial`` blocks, one a family, so
+  that Verilator compiles four processes in parallel (run record of CI
+  time, release 1.2).
 * Six tests of the reply from the reference model's release 1.2 cases
   (``tests/cases/chip_1_2``): ``random_code`` (random ``code_ram`` words,
   replies ending at the last element, by the time-out in one long element
