@@ -289,9 +289,9 @@ recovery at slow, and +2.8179 ns setup at typical.
 8 Release 1.2
 =============
 
-The same target timed the trial build of the release 1.2 ECO layout (final
-DEF SHA-256 ``023d1e44...``, the layout of run 17) with the flow's own
-extraction of it, by ``make -f flow.mk timing-reports
+The same target timed the released 1.2 layout, with the memory enables at
+the reset entry (final DEF SHA-256 ``c5654aad...``, the layout of run 19),
+with the flow's own extraction of it, by ``make -f flow.mk timing-reports
 FLOW_BUILD=build/eco_1_2``. Every check of every mode and corner is met.
 The worst slacks in ``func`` are given in the table beside those of 1.1;
 ``bist`` reads the same.
@@ -299,24 +299,25 @@ The worst slacks in ``func`` are given in the table beside those of 1.1;
 ======  =========  ==========  ==========
 Corner  Check      1.1 (ns)    1.2 (ns)
 ======  =========  ==========  ==========
-slow    setup      +0.0944     +0.4741
-slow    recovery   +1.0433     +0.9997
-slow    hold       +0.3622     +0.3602
-slow    removal    +0.9585     +0.9585
-typ     setup      +2.7438     +2.9122
-typ     recovery   +3.3296     +3.3046
+slow    setup      +0.0944     +0.4645
+slow    recovery   +1.0433     +0.7915
+slow    hold       +0.3622     +0.3667
+slow    removal    +0.9585     +0.9654
+typ     setup      +2.7438     +2.9127
+typ     recovery   +3.3296     +3.1818
 typ     hold       +0.2137     +0.2137
-typ     removal    +0.5559     +0.5584
-fast    hold       +0.1250     +0.1250
-fast    removal    +0.2779     +0.2808
+typ     removal    +0.5559     +0.5625
+fast    hold       +0.1250     +0.1130
+fast    removal    +0.2779     +0.3425
 ======  =========  ==========  ==========
 
-In ``shift`` the worst setup slack is +9.3074 ns at slow and +12.7498 ns at
-typical, and the worst hold +0.3602, +0.2136 and +0.1250 ns. The worst setup
+In ``shift`` the worst setup slack is +9.3046 ns at slow and +12.7470 ns at
+typical, and the worst hold +0.3667, +0.2136 and +0.1130 ns. The worst setup
 path at slow still ends at the filter product
-``u_core.u_filter.product_im[3][23]``, from ``u_core.coef_ram.rdata[38]``,
-now 0.013 ns below release 1.0's worst; the repair of release 1.2 resized,
-moved and buffered the 1.1 change's cells on it. Sign-off's own timing of
-the same layout reads +0.494 ns, on a release 1.0 memory read path. The
-worst recovery path runs from the sampled core reset's second stage to
-``u_core.code_ram.u_collar.next_address[1]``.
+``u_core.u_filter.product_im[3][23]``, from ``u_core.coef_ram.rdata[38]``;
+the repair of release 1.2 resized, moved and buffered the 1.1 change's cells
+on it. Sign-off's own timing of the same layout reads +0.494 ns, on a
+release 1.0 memory read path. The worst recovery path now starts at the
+synchronizer's third register (``u_core.u_clocks.u_core_rst_sync.g_sampled.stage3``)
+and ends at ``u_core.code_ram.u_collar.next_address[1]``. Its slack fell by
+0.25 ns at slow against release 1.1, and the cause was not traced further.
