@@ -129,12 +129,15 @@ Reset           Domains              Effect
                                      configuration again.
 ``ring_rst_n``  ring                 The ring shift register, the ring's configuration copy
                                      and the request bits of both handshakes return to reset.
-                                     The held address, data and readback registers keep their
-                                     values, so a transfer that the core has already seen
-                                     completes with stable data. After release the ring sends
-                                     its default configuration, which the core applies at the
-                                     next frame boundary, so detection and the keyer stop
-                                     until the ring is written again.
+                                     ``MEM_SELECT``, ``MEM_ADDRESS`` and ``MEM_WDATA`` take their
+                                     reset values. The bridge's copy of a launched request and
+                                     ``MEM_RDATA`` keep theirs, so a transfer that the core has
+                                     already seen completes with stable data. A running BIST
+                                     goes on. From the fifth rising edge of ``ring_clk`` after
+                                     the pin rises, the ring sends its default configuration,
+                                     which the core applies at the next frame boundary, so
+                                     detection and the keyer stop until the ring is written
+                                     again.
 ==============  ===================  ==========================================================
 
 All ten memories keep every word through either reset. Of the words held when
@@ -238,7 +241,8 @@ and share ``ring_clk`` and ``ring_latch``.
 ----------------
 
 The registers are 32 bits wide. Reading an unused address returns 0, and
-writing it has no effect. ``MEM_RDATA_LO`` and ``MEM_RDATA_HI`` have no reset
+writing it has no effect. Bits outside a register's fields, and the
+write-only (W) registers, read 0. ``MEM_RDATA_LO`` and ``MEM_RDATA_HI`` have no reset
 value: they keep the last completed read through either reset and are
 undefined until the first read after power-up. Configuration registers (C) are applied by the core
 at the next frame boundary (section 4.3). The map is given below.
@@ -264,8 +268,10 @@ Addr     Name                Type  Reset       Fields
                                                the first failing memory, [23:16] its
                                                address, [24] any fail
 0x12     ``LOG_STATUS``      R     0           [7:0] next ``log_ram`` write address,
-                                               [31:8] descriptors logged since reset
-0x13     ``FRAME_COUNT``     R     0           [23:0] frames processed since reset
+                                               [31:8] descriptors logged since the last
+                                               core reset
+0x13     ``FRAME_COUNT``     R     0           [23:0] frames processed since the last
+                                               clear (section 6.4)
 0x14     ``STICKY_CLEAR``    W     0           Writing 1 to bit n clears sticky bit n
                                                of ``STATUS``
 0x18     ``BIST_CONTROL``    W     0           Writing 1 to bit 0 launches memory BIST
@@ -289,7 +295,8 @@ Bit  Name                   Kind    Meaning
 0    ``core_reset``         level   The core is in reset
 1    ``holdoff``            level   Memory clear or eight-frame hold-off in progress
 2    ``bist_busy``          level   Memory BIST is running
-3    ``bist_done``          level   BIST has finished since the last launch or reset
+3    ``bist_done``          level   BIST has finished since the last launch or core
+                                    reset
 4    ``mem_busy``           level   A memory request is in progress
 5    ``lock_timeout``       sticky  A reply was dropped because lock did not come
 6    ``capture_overflow``   sticky  A sample was dropped at the capture FIFO
@@ -315,7 +322,12 @@ The ring keeps the configuration registers. After any ring write to one of
 them, and after either reset is released, the ring hands a held copy of all
 of them to the core through a four-phase handshake. The core takes the copy
 into its shadow registers at the next frame boundary, or at once when no
-frame is in flight in the filter, FFT or detector. A ring write that arrives
+frame is in flight in the filter, FFT or detector. A frame boundary is the
+cycle in which a frame's first bin reaches the detector. That frame is
+qualified with the new values, and the filter takes a new ``coef_bank``
+from the next frame that it starts. The retune choice and second pass of
+the frame before may see the old or the new values, and a ``keyer_en``
+clear ends a wait or a reply when it is taken. A ring write that arrives
 during a transfer starts another one after it, so the core always ends with
 the last values written. While the core is in reset the transfer waits.
 
@@ -328,7 +340,9 @@ of ``{MEM_WDATA_HI, MEM_WDATA_LO}``, cut to the memory's width. Writing
 ``MEM_READ`` launches a read whose data appear in ``MEM_RDATA_HI`` and
 ``MEM_RDATA_LO``, zero-extended. ``MEM_ADDRESS`` increments by one, modulo
 256, when a request completes, so a block is written with two frames a word.
-``log_ram`` is read-only through the window, and a write to it is dropped.
+``log_ram`` is read-only through the window, and a write to it is dropped
+without moving ``MEM_ADDRESS`` or setting a status bit. ``coef_ram`` takes
+the low six bits of ``MEM_ADDRESS``.
 
 A request completes within 12 ring cycles of its launch while the core runs
 and BIST is idle, so a host that sends frames back to back never sees
@@ -655,7 +669,8 @@ Bits     Field
 19:15    Bin
 24:20    Width, frames
 30:25    Peak code
-31       1 when the keyer answers this run
+31       1 when the keyer starts a reply for this run, also one that ends
+         before ``synth_tr`` rises
 55:32    Onset, the frame number of the pulse's first frame, modulo 2^24: the
          closing frame minus the width, plus one when the run closed at the
          maximum width with its bin still qualifying
@@ -694,8 +709,11 @@ The keyer answers the tuned interrogation once it is accepted:
 If lock has not come ``LOCK_TIMEOUT * 16`` core cycles after ``synth_tr``
 rose, the reply is dropped with ``synth_tr`` and ``synth_pa_en`` low,
 ``lock_timeout`` is set, and the keyer returns to idle, so the next
-interrogation may retune. Clearing ``keyer_en`` ends a reply the same way,
-without the sticky bit.
+interrogation may retune. The keyer holds ``synth_tr`` for
+``LOCK_TIMEOUT * 16 + 1`` core cycles, so at ``LOCK_TIMEOUT`` 0 it may not
+reach the pin. Clearing ``keyer_en`` ends a reply the same way,
+without the sticky bit. It also ends a wait for an acceptance, and the run
+is then logged as not answered.
 
 A ring write to ``code_ram`` during a reply does not end it. The keyer reads
 each element as the memory holds it when the element is fetched.
@@ -762,7 +780,12 @@ failing memory is the lowest index among those that fail first in time.
 At the end ``bist_done`` is set, the memories hold zeros, and the core runs
 the clear and hold-off of section 6.4. The coefficient, calibration and code
 memories must then be written again through the ring. The test takes about
-2,600 core cycles.
+2,600 core cycles. BIST keeps ``LOG_STATUS``; a descriptor of a frame in
+flight at the launch may or may not be logged and counted.
+
+A core reset ends a running test: ``bist_done`` stays 0, ``BIST_RESULT``
+reads 0, and ``coef_ram``, ``cal_ram``, ``code_ram`` and ``log_ram`` hold
+what the test had written, so the host writes the first three again.
 
 8 Ordering and contention
 =========================
@@ -803,7 +826,7 @@ resource.
    * - A ring access during a lookup
      - The lookup goes first (first row).
    * - A configuration write mid-frame
-     - Applied at the next frame boundary.
+     - Applied at the next frame boundary (section 4.3).
    * - Two memory requests from the ring
      - The second is dropped while the first is busy and sets
        ``mem_overrun``.
@@ -832,7 +855,8 @@ resource.
 
 The chip processes every sample at 50 MS/s, one frame per 16 samples, with
 no gap. The retune latency is measured from the rising edge of ``adc_clk``
-that presents the Q word of the last sample of the first frame in which the
-interrogation passes its tests, to the rising edge of ``synth_clk`` at which
-``synth_load`` is first high with the new word. Without contention it is at
-most 160 core cycles.
+at which the chip registers the Q word of the last sample of the first
+frame in which the interrogation passes its tests, to the rising edge of
+``synth_clk`` at which the synthesizer samples ``synth_load`` high with the
+new word, one ``synth_clk`` cycle after the edge that launches it. Without
+contention it is at most 160 core cycles.
