@@ -11,7 +11,7 @@ LATE_STAGE_SCRIPTS = $(CTS_SCRIPTS) $(ROUTE_SCRIPTS)
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place cts route final final-files layout layout-checks skew-check bist-enable-report ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports views
+.PHONY: synth floorplan place cts route final final-files layout layout-checks skew-check bist-enable-check bist-enable-fault ir-maps grid-check density-check antenna-strict drc-extra check-faults ci-flow equivalence timing-reports views
 
 # ----------------------------------------------------------------------------
 # Kit views, checks and pictures
@@ -129,17 +129,33 @@ final-files:
 SKEW_LIMIT = 0.7
 CHECK_DIR  = $(FLOW_BUILD)
 
-# Core clock skew over every sink, one corner a session as sign-off times
+# The corner's copy of the final extraction, its wire capacitance scaled as
+# sign-off scales it (x1.12 slow, x0.88 fast); the timer scripts stop on a
+# copy whose unit is not their corner's scale.
+CORNER_SPEF = corner_spef() { tclsh scripts/corner_parasitics.tcl $$1 $(FINAL_SPEF) $$2 \
+	  || { echo "corner copy of $(FINAL_SPEF) not written for $$1"; return 1; }; }; corner_spef
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typ,$(1)),$(TYP_LIBS),$(FAST_LIBS)))
+
+# Core clock skew over every sink, one corner a session as sign-off times,
+# each on its corner's copy of the extraction (SKEW_SPEF names another
+# extraction for the check's own fault)
+SKEW_CORNERS = slow typ fast
+SKEW_SPEF    =
+SKEW_RUN = skew_run() { \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$2" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$$3 \
+	  RACON_SDC=$(SDC_FUNC) RACON_CORNER=$$1 RACON_SKEW_LIMIT=$(SKEW_LIMIT) \
+	  RACON_REPORT=$(abspath $(CHECK_DIR))/skew_$$1.txt \
+	  openroad -no_splash -exit scripts/check_clock_skew.tcl > $(CHECK_DIR)/skew_$$1.log 2>&1; \
+	  status=$$?; grep '^check_clock_skew' $(CHECK_DIR)/skew_$$1.log || tail -5 $(CHECK_DIR)/skew_$$1.log; \
+	  return $$status; }; skew_run
+
 skew-check:
-	@for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$libs" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(FINAL_SPEF) \
-	  RACON_SDC=$(SDC_FUNC) RACON_CORNER=$$corner RACON_SKEW_LIMIT=$(SKEW_LIMIT) \
-	  RACON_REPORT=$(abspath $(CHECK_DIR))/skew_$$corner.txt \
-	  openroad -no_splash -exit scripts/check_clock_skew.tcl > $(CHECK_DIR)/skew_$$corner.log 2>&1; \
-	  status=$$?; grep '^check_clock_skew' $(CHECK_DIR)/skew_$$corner.log || tail -5 $(CHECK_DIR)/skew_$$corner.log; \
-	  test $$status -eq 0 || exit 1; \
-	done
+	@mkdir -p $(CHECK_DIR); \
+	$(foreach corner,$(SKEW_CORNERS), \
+	  spef=$(if $(SKEW_SPEF),$(SKEW_SPEF),$(CHECK_DIR)/racon_top_$(corner).spef); \
+	  $(if $(SKEW_SPEF),,$(CORNER_SPEF) $(corner) $$spef || exit 1;) \
+	  $(SKEW_RUN) $(corner) "$(call corner_libs,$(corner))" $$spef || exit 1;) \
+	rm -f $(foreach corner,$(SKEW_CORNERS),$(CHECK_DIR)/racon_top_$(corner).spef)
 
 # TopMetal2 spacing of wide lines in the supply grid (TM2.bR)
 grid-check:
@@ -154,7 +170,7 @@ density-check:
 	  > $(abspath $(FLOW_BUILD))/density/density.log 2>&1
 	python3 scripts/check_density_report.py $(FLOW_BUILD)/density
 
-layout-checks: skew-check grid-check density-check
+layout-checks: skew-check bist-enable-check grid-check density-check
 
 # Hand-off views of the final layout, each held against its reference. A
 # model that differs from flat timing fails the target once every view is
@@ -304,36 +320,57 @@ drc-extra:
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA_CONFIG)
 	signoff run $(DRC_EXTRA_CONFIG) --only drc --out $(DRC_EXTRA_OUT)
 
-# Slack of the memory BIST enable checks at the slow corner, one report a mode
-bist-enable-report:
-	@for mode in func shift bist; do \
-	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(SLOW_LIBS)" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$(FINAL_SPEF) \
-	  RACON_MODE=$$mode RACON_REPORT=$(abspath $(CHECK_DIR))/bist_enable_$$mode.txt \
-	  openroad -no_splash -exit scripts/report_bist_enable.tcl > $(CHECK_DIR)/bist_enable_$$mode.log 2>&1 \
-	    || { tail -5 $(CHECK_DIR)/bist_enable_$$mode.log; exit 1; }; \
-	  echo "$$mode: $$(grep -cE 'slack +-?[0-9]' $(CHECK_DIR)/bist_enable_$$mode.txt) pins timed, $$(grep -c 'no path' $(CHECK_DIR)/bist_enable_$$mode.txt) held by case analysis"; \
-	done
+# The switch of every memory BIST enable at 140 MHz (mode bist_switch),
+# setup and hold at the slow and the fast corner, one session a corner on
+# its corner's copy of the extraction. BIST_ENABLE_PLANT_NS plants a delay
+# on one enable net, for the check's own fault.
+BIST_ENABLE_CORNERS  = slow fast
+BIST_ENABLE_PLANT_NS =
+
+bist-enable-check:
+	@mkdir -p $(CHECK_DIR); \
+	$(foreach corner,$(BIST_ENABLE_CORNERS), \
+	  spef=$(CHECK_DIR)/racon_top_enable_$(corner).spef; \
+	  $(CORNER_SPEF) $(corner) $$spef || exit 1; \
+	  RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$(call corner_libs,$(corner))" RACON_DEF=$(FINAL_DEF) RACON_SPEF=$$spef \
+	  RACON_CORNER=$(corner) RACON_REPORT=$(abspath $(CHECK_DIR))/bist_enable_$(corner).txt \
+	  $(if $(BIST_ENABLE_PLANT_NS),RACON_PLANT_NS=$(BIST_ENABLE_PLANT_NS)) \
+	  openroad -no_splash -exit -threads 1 scripts/check_bist_enable.tcl > $(CHECK_DIR)/bist_enable_$(corner).log 2>&1; \
+	  status=$$?; rm -f $$spef; \
+	  grep '^check_bist_enable' $(CHECK_DIR)/bist_enable_$(corner).log || tail -5 $(CHECK_DIR)/bist_enable_$(corner).log; \
+	  test $$status -eq 0 || exit 1;)
+
+# The enable check must fail with 3 ns planted on one enable net at the
+# slow corner, about twice the slack of the released layouts there
+bist-enable-fault:
+	@mkdir -p $(FAULT_DIR)
+	@if $(MAKE) --no-print-directory -f flow.mk bist-enable-check BIST_ENABLE_CORNERS=slow BIST_ENABLE_PLANT_NS=3.0 \
+	    CHECK_DIR=$(FAULT_DIR) > $(FAULT_DIR)/bist_enable.log 2>&1; then \
+	  echo "bist-enable-fault: the enable check passed a delay of 3 ns planted on one enable net"; exit 1; fi
+	@grep -q '^check_bist_enable: planted 3.0 ns' $(FAULT_DIR)/bist_enable_slow.log \
+	  && grep -q '^check_bist_enable: FAIL .*setup slack -' $(FAULT_DIR)/bist_enable_slow.log \
+	  || { echo "bist-enable-fault: the enable check failed for another cause"; tail -5 $(FAULT_DIR)/bist_enable_slow.log; exit 1; }
+	@grep '^check_bist_enable' $(FAULT_DIR)/bist_enable_slow.log
 
 # Full timing reports of every mode, one corner a session with the
 # extraction scaled as sign-off scales it (capacitance x1.12 slow, x0.88
-# fast). The three modes of a corner run side by side.
-TIMING_DIR = $(FLOW_BUILD)/timing
+# fast). The modes of a corner run side by side.
+TIMING_DIR   = $(FLOW_BUILD)/timing
+TIMING_MODES = func shift bist bist_switch
 
 timing-reports:
 	rm -rf $(TIMING_DIR) && mkdir -p $(TIMING_DIR)
-	grep -q '^\*C_UNIT 1 PF$$' $(FINAL_SPEF)
 	@status=0; \
 	for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(SLOW_LIBS)"; scale=1.12; sides="max min";; \
-	    typ)  libs="$(TYP_LIBS)";  scale=1;    sides="max min";; \
-	    fast) libs="$(FAST_LIBS)"; scale=0.88; sides="min";; \
+	    slow) libs="$(SLOW_LIBS)"; sides="max min";; \
+	    typ)  libs="$(TYP_LIBS)";  sides="max min";; \
+	    fast) libs="$(FAST_LIBS)"; sides="min";; \
 	  esac; \
 	  spef=$(TIMING_DIR)/racon_top_$$corner.spef; \
-	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT '$$scale' PF/' $(FINAL_SPEF) > $$spef; \
-	  grep -q "^\*C_UNIT $$scale PF$$" $$spef || { echo "timing-reports: $$spef not scaled"; exit 1; }; \
+	  $(CORNER_SPEF) $$corner $$spef || exit 1; \
 	  pids=""; \
-	  for mode in func shift bist; do \
+	  for mode in $(TIMING_MODES); do \
 	    RACON_LEFS="$(LAYOUT_LEFS)" RACON_LIBS="$$libs signoff/views/bondpad_70x70_$$corner.lib" \
 	    RACON_DEF=$(FINAL_DEF) RACON_SPEF=$$spef RACON_MODE=$$mode RACON_CORNER=$$corner RACON_SIDES="$$sides" \
 	    RACON_REPORT=$(abspath $(TIMING_DIR))/$${mode}_$$corner.txt \
@@ -341,7 +378,7 @@ timing-reports:
 	    pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for mode in func shift bist; do \
+	  for mode in $(TIMING_MODES); do \
 	    grep '^report_timing' $(TIMING_DIR)/$${mode}_$$corner.log || tail -5 $(TIMING_DIR)/$${mode}_$$corner.log; \
 	  done; \
 	done; \
@@ -370,11 +407,17 @@ check-faults:
 	  openroad -no_splash -exit tests/cases/layout/clock_skew_fault.tcl > $(FAULT_DIR)/skew.log 2>&1
 	if $(MAKE) --no-print-directory -f flow.mk skew-check FINAL_DEF=$(FAULT_DIR)/skew.def CHECK_DIR=$(FAULT_DIR); then \
 	  echo "check-faults: the skew check passed a planted fault"; exit 1; fi
+	if $(MAKE) --no-print-directory -f flow.mk skew-check SKEW_CORNERS=slow SKEW_SPEF=$(FINAL_SPEF) \
+	    CHECK_DIR=$(FAULT_DIR) > $(FAULT_DIR)/skew_unscaled.log 2>&1; then \
+	  echo "check-faults: the skew check passed on the unscaled extraction at the slow corner"; exit 1; fi
+	grep -q 'carries \*C_UNIT 1 PF, and the slow corner reads the extraction scaled by 1.12' $(FAULT_DIR)/skew_slow.log \
+	  || { echo "check-faults: the skew check failed on the unscaled extraction for another cause"; tail -5 $(FAULT_DIR)/skew_slow.log; exit 1; }
 	if python3 scripts/count_markers.py --name antenna-strict tests/cases/layout/antenna_marker.lyrdb; then \
 	  echo "check-faults: the marker count passed a planted marker"; exit 1; fi
 	grep -v 'area(#{var}) / area' $(KIT_DECKS)/antenna.drc > $(FAULT_DIR)/antenna.drc
 	if python3 scripts/strict_antenna.py --deck $(FAULT_DIR)/antenna.drc --output $(FAULT_DIR)/strict.drc; then \
 	  echo "check-faults: the strict deck was written from a deck it does not match"; exit 1; fi
+	$(MAKE) --no-print-directory -f flow.mk bist-enable-fault
 	@echo "check-faults: every layout check failed on its fault"
 
 # ----------------------------------------------------------------------------

@@ -10,7 +10,10 @@
 # the next rising edge; 1.0 ns is the largest input setup in the memories'
 # slow Liberty (0.97 ns, on A_MEN), rounded up. A data check is made on the
 # edge that launches the enable, so the setup is negative: the required time
-# lies half a period less the margin after that edge, in every mode.
+# lies half a period less the margin after that edge. Case analysis holds
+# the enables in func and bist, where no path reaches the check; shift
+# times it at 50 ns, and bist_switch (racon_bist_switch.sdc) at 140 MHz
+# with a hold side as well.
 set bist_enable_margin 1.0
 set bist_enable_setup [expr { -($core_period / 2.0 - $bist_enable_margin) }]
 foreach pin [get_pins {*u_macro/A_BIST_EN *u_macro/B_BIST_EN}] {

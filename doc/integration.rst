@@ -217,27 +217,29 @@ after the memory load, which ends the reply at once, and then writes
 5 Operating modes and static pins
 =================================
 
-The chip has three timing modes. ``bist`` is not set by pins: it is the
-functional pin state while a test launched over the ring runs. The table
-gives the pin values that the sign-off holds in each mode.
+The chip has four timing modes. ``bist`` and ``bist_switch`` are not set by
+pins: ``bist`` is the functional pin state while a test launched over the
+ring runs, and ``bist_switch`` the same state while a launch or the end of a
+test switches the memory BIST enables. The table gives the pin values that
+the sign-off holds in each mode.
 
-========================================  ==========  =====================  ==========
-Pin                                       func        shift                  bist
-========================================  ==========  =====================  ==========
-``test_mode``                             0           1                      0
-``scan_en``                               0           1 to shift, 0 to       0
+========================================  ==========  =====================  ==========  ===========
+Pin                                       func        shift                  bist        bist_switch
+========================================  ==========  =====================  ==========  ===========
+``test_mode``                             0           1                      0           0
+``scan_en``                               0           1 to shift, 0 to       0           0
                                                       capture
-``scan_in[3:0]``                          0           Chain data             0
-``core_rst_n``                            Functional  1                      Functional
-``ring_rst_n``                            Functional  1                      Functional
-``adc_iq``, ``adc_data[11:0]``,           Functional  0                      Functional
+``scan_in[3:0]``                          0           Chain data             0           0
+``core_rst_n``                            Functional  1                      Functional  Functional
+``ring_rst_n``                            Functional  1                      Functional  Functional
+``adc_iq``, ``adc_data[11:0]``,           Functional  0                      Functional  Functional
 ``ring_din``, ``ring_latch``,
 ``synth_lock``
-``core_clk``                              140 MHz     20 MHz at most         140 MHz
-Memory BIST enables (internal)            0           --                     1
-========================================  ==========  =====================  ==========
+``core_clk``                              140 MHz     20 MHz at most         140 MHz     140 MHz
+Memory BIST enables (internal)            0           --                     1           Free
+========================================  ==========  =====================  ==========  ===========
 
-In func and bist the scan outputs are gated off by ``test_mode``. In shift
+In func, bist and bist_switch the scan outputs are gated off by ``test_mode``. In shift
 the functional outputs toggle on every shift edge.
 
 6 Scan chains

@@ -150,18 +150,27 @@ gate drives a buffered subtree and never more than four flip-flops directly,
 because eight flip-flops and their wire exceed the 150 ps clock-slew limit at
 the typical corner.
 
-Three timing modes are signed off. ``func`` holds ``test_mode``, ``scan_en``
+Four timing modes are signed off. ``func`` holds ``test_mode``, ``scan_en``
 and the BIST enable at 0. ``shift`` holds ``test_mode`` at 1 with
 ``core_clk`` at 50 ns and leaves ``scan_en`` free, so that both the shift
 paths and the capture paths between domains are timed. ``bist`` holds the
-BIST enable at 1 and times the BIST ports at 140 MHz.
+BIST enable at 1 and times the BIST ports at 140 MHz. ``bist_switch`` is
+``func`` with the BIST enables left free, so that the switch of every
+enable at 140 MHz, which a BIST launch over the ring makes in operation, is
+timed together with both ports of every memory. The layout flow repairs
+the first three; sign-off and the own enable check time all four.
 
 The memory Liberty has no arc on ``A_BIST_EN`` or ``B_BIST_EN``, which select
 the macro clock and inputs. Each is given a data check against the clock pin
-of its own port in every mode, with no exception: an enable launched on a
-rising edge must settle 1.0 ns before the following falling edge. It then
-changes only while the clock is high, and the 1.0 ns is the largest input
-setup of the memories at the slow corner (0.97 ns) rounded up. The rule of
+of its own port: an enable launched on a rising edge must settle 1.0 ns
+before the following falling edge, 2.571 ns after the launch at 140 MHz, and
+must not reach the pin before that rising edge has reached the clock pin.
+It then changes only while the clock is high, and the 1.0 ns is the largest
+input setup of the memories at the slow corner (0.97 ns) rounded up.
+``bist_switch`` times both sides at 140 MHz, and ``scripts/check_bist_enable.tcl``
+reports the slack of every enable pin at the slow and the fast corner.
+``shift`` times the setup side at 50 ns. In ``func`` and ``bist`` case
+analysis holds the enables, so no path reaches the check there. The rule of
 section 5 that no access is made at the edge before or after an enable change
 holds in ``func`` and ``bist`` operation, where the testbench checks it at
 every memory port. It does not hold in scan shift and capture, where the

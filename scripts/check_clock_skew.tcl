@@ -27,7 +27,10 @@ read_def $::env(RACON_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(RACON_SDC)
 set_propagated_clock [all_clocks]
-if { [catch { read_spef $::env(RACON_SPEF) } why] } {
+# The corner's copy of the extraction, with its capacitance scaled as
+# sign-off scales it; an unscaled copy stops the check.
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+if { [catch { set scale [racon_read_corner_spef $corner $::env(RACON_SPEF)] } why] } {
   fail "parasitics not read: $why"
 }
 
@@ -81,7 +84,8 @@ set skew  [expr { [lindex $last 0] - [lindex $first 0] }]
 
 set file [open $report w]
 puts $file "# written by scripts/check_clock_skew.tcl"
-puts $file [format "corner %s, %d sinks, limit %.3f ns" $corner [llength $sinks] $limit]
+puts $file [format "corner %s, wire capacitance x%s (%s), %d sinks, limit %.3f ns" $corner $scale \
+  [file tail $::env(RACON_SPEF)] [llength $sinks] $limit]
 foreach sink $sinks {
   dict lappend times [lindex $sink 2] [lindex $sink 0]
 }
@@ -95,7 +99,8 @@ puts $file [format "skew     %.3f ns" $skew]
 puts $file "gates driving more than $gate_flops flip-flops: [llength $crowded]"
 close $file
 
-puts [format "check_clock_skew: %s skew %.3f ns over %d sinks (limit %.3f)" $corner $skew [llength $sinks] $limit]
+puts [format "check_clock_skew: %s skew %.3f ns over %d sinks, wire capacitance x%s (limit %.3f)" $corner $skew \
+  [llength $sinks] $scale $limit]
 if { [llength $crowded] } { fail "clock gates drive more than $gate_flops flip-flops: [lrange $crowded 0 9]" }
 if { $skew > $limit } { fail [format "%s skew %.3f ns exceeds %.3f ns" $corner $skew $limit] }
 puts "check_clock_skew: pass"

@@ -30,8 +30,10 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # The parasitics are read after the constraints, as sign-off reads them,
-# so that the port loads reach every net's reduced model.
-if { [catch { read_spef $::env(RACON_SPEF) } why] } {
+# so that the port loads reach every net's reduced model. The corner's copy
+# carries its capacitance scale; an unscaled copy stops the report.
+source [file join [file dirname [info script]] corner_parasitics.tcl]
+if { [catch { set scale [racon_read_corner_spef $corner $::env(RACON_SPEF)] } why] } {
   fail "parasitics not read: $why"
 }
 
@@ -66,7 +68,7 @@ foreach side $sides {
 
 set output [open $report w]
 puts $output "# written by scripts/report_timing.tcl"
-puts $output "mode $mode, corner $corner, parasitics [file tail $::env(RACON_SPEF)]"
+puts $output "mode $mode, corner $corner, parasitics [file tail $::env(RACON_SPEF)], wire capacitance x$scale"
 puts $output ""
 puts $output [format "%-9s %-5s %10s %10s %10s %10s" check delay wns_ns tns_ns violators endpoints]
 dict for {check values} $checks {

@@ -38,6 +38,111 @@ sdc  = ["constraints/racon_shift.sdc"]
 name = "bist"
 sdc  = ["constraints/racon_bist.sdc"]
 
+# The switch of the memory BIST enables at 140 MHz, which case analysis
+# holds in func and bist; timed by sign-off only, not by the layout flow
+[[mode]]
+name = "bist_switch"
+sdc  = ["constraints/racon_bist_switch.sdc"]
+
+# ----------------------------------------------------------------------------
+# Limits of the bist_switch mode
+# ----------------------------------------------------------------------------
+
+# bist_switch is the functional mode with the BIST enables left free. The
+# specification's clock and port limits of functional operation, which the
+# limits give for the modes func and bist, are given here for it too, with
+# the same values; none is looser than in func.
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["bist_switch"]
+period_ns = 7.1428
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "adc_clk"
+modes = ["bist_switch"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["bist_switch"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "core_half_clk"
+modes = ["bist_switch"]
+period_ns = 14.2856
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.clock]]
+name = "synth_clk"
+modes = ["bist_switch"]
+period_ns = 14.2856
+uncertainty_ns = [0.05, 0.2]
+
+[[timing.port]]
+name = "adc_data*"
+modes = ["bist_switch"]
+input_ns = [1.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "adc_iq"
+modes = ["bist_switch"]
+input_ns = [1.0, 4.5]
+against = "pin"
+
+[[timing.port]]
+name = "ring_din"
+modes = ["bist_switch"]
+input_ns = [0.0, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_latch"
+modes = ["bist_switch"]
+input_ns = [0.0, 20.0]
+against = "pin"
+
+[[timing.port]]
+name = "ring_dout"
+modes = ["bist_switch"]
+output_ns = [0.0, 25.0]
+against = "pin"
+
+[[timing.port]]
+name = "synth_word*"
+modes = ["bist_switch"]
+output_ns = [0.0, 6.4]
+against = "pin"
+
+[[timing.port]]
+name = "synth_load"
+modes = ["bist_switch"]
+output_ns = [0.0, 6.4]
+against = "pin"
+
+[[timing.port]]
+name = "synth_key"
+modes = ["bist_switch"]
+output_ns = [0.0, 6.4]
+against = "pin"
+
+[[timing.port]]
+name = "synth_tr"
+modes = ["bist_switch"]
+output_ns = [0.0, 6.4]
+against = "pin"
+
+[[timing.port]]
+name = "synth_pa_en"
+modes = ["bist_switch"]
+output_ns = [0.0, 6.4]
+against = "pin"
+
 # ----------------------------------------------------------------------------
 # Corners: the kit's three, with the pad library beside the cells
 # ----------------------------------------------------------------------------
@@ -225,19 +330,19 @@ output_ns = [0.0, 6.4]
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-modes  = ["func", "bist"]
+modes  = ["func", "bist", "bist_switch"]
 reason = "core reset pin: sampled by a two-stage synchronizer on both edges in the core domain, whose output feeds the register that drives the domain's reset and the memory enables' registers; asserted asynchronously and released through a two-stage synchronizer in the capture domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-modes  = ["func", "bist"]
+modes  = ["func", "bist", "bist_switch"]
 reason = "ring reset pin: asserted asynchronously, released through a two-stage synchronizer in the ring domain"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_core.u_bridge.core_alive"]
-modes  = ["func", "bist"]
+modes  = ["func", "bist", "bist_switch"]
 reason = "core-out-of-reset flag, read by the ring side only through its synchronizer"
 
 [[crossing]]
