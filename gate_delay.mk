@@ -4,7 +4,7 @@
 # ============================================================================
 
 .PHONY: sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan gate-delay-fault \
-        gate-delay-reset_access
+        gate-delay-reset_access gate-delay-entry-fault
 
 # The layout and the parasitics are this build's by default. The release's
 # are named with GATE_DELAY_FINAL=/var/cache/racon-release2/flow/final and
@@ -78,6 +78,30 @@ gate-delay-fault:
 	  || { cat $(GATE_DELAY_DIR)/fault/run.log; echo "gate-delay-fault: the run failed, but not on the planted setup limit"; exit 1; }; \
 	echo "gate-delay-fault: the latency run failed on the planted setup limit"
 
+# A setup message planted on a core register without reset that no class
+# names, 20 ns after the first fall of core_rst_n, must fail a finished
+# reset_access run when it is judged again. The register is the third
+# stage of release 1.2's sampled core reset synchronizer, which drives the
+# domain's reset.
+GATE_DELAY_ENTRY_CORNER   ?= slow
+GATE_DELAY_ENTRY_INSTANCE ?= u_core.u_clocks.u_core_rst_sync.g_sampled.stage3$$_DFF_P_
+ENTRY_FAULT_DIR            = $(GATE_DELAY_DIR)/entry_fault
+
+gate-delay-entry-fault:
+	rm -rf $(ENTRY_FAULT_DIR) && mkdir -p $(ENTRY_FAULT_DIR)
+	python3 tests/cases/gate_delay/entry_fault.py --run $(GATE_DELAY_DIR)/reset_access/$(GATE_DELAY_ENTRY_CORNER) \
+	  --sdf $(SDF_DIR)/racon_top_$(GATE_DELAY_ENTRY_CORNER).sdf --instance '$(GATE_DELAY_ENTRY_INSTANCE)' \
+	  --out $(ENTRY_FAULT_DIR)/reset_access/$(GATE_DELAY_ENTRY_CORNER)
+	@if TIMED_SIM="$(TIMED_SIM)" python3 scripts/gate_delay.py reset_access --judge --corner $(GATE_DELAY_ENTRY_CORNER) \
+	    --sdf $(SDF_DIR)/racon_top_$(GATE_DELAY_ENTRY_CORNER).sdf --netlist $(GATE_DELAY_FINAL)/racon_top.v \
+	    --out $(ENTRY_FAULT_DIR) --sources $(GATE_DELAY_SOURCES) --record $(GATE_DELAY_RECORD) \
+	    > $(ENTRY_FAULT_DIR)/judge.log 2>&1; then \
+	  cat $(ENTRY_FAULT_DIR)/judge.log; \
+	  echo 'gate-delay-entry-fault: the judged run passed a message planted on $(GATE_DELAY_ENTRY_INSTANCE)'; exit 1; fi
+	@grep -F 'UNEXPLAINED' $(ENTRY_FAULT_DIR)/judge.log | grep -F '$(GATE_DELAY_ENTRY_INSTANCE)' \
+	  || { cat $(ENTRY_FAULT_DIR)/judge.log; echo "gate-delay-entry-fault: the run failed, but not on the planted message"; exit 1; }
+	@echo 'gate-delay-entry-fault: the judged run failed on the message planted on $(GATE_DELAY_ENTRY_INSTANCE)'
+
 # ----------------------------------------------------------------------------
 # Release 1.2
 # ----------------------------------------------------------------------------
@@ -87,7 +111,7 @@ gate-delay-fault:
 # judged against the 1.2 record, which carries none of 1.0's memory classes
 # as explained.
 ECO12_GATE_DELAY_TARGETS = sdf gate-delay gate-delay-latency gate-delay-resets gate-delay-bist gate-delay-scan \
-                           gate-delay-reset_access gate-delay-fault
+                           gate-delay-reset_access gate-delay-fault gate-delay-entry-fault
 ECO12_GATE_DELAY_MAKE    = $(MAKE) --no-print-directory GATE_DELAY_FINAL=build/eco_1_2/final \
                            GATE_DELAY_PARASITICS=build/signoff/eco2_trial/parasitics GATE_DELAY_DIR=build/gate_delay_1_2 \
                            GATE_DELAY_SOURCES=build/eco_1_2/src GATE_DELAY_RECORD=runs/gate_delay_1_2.rst \

@@ -156,21 +156,27 @@ takes it against the class table below, as in release 1.0. The table is read
 from this record (``--record runs/gate_delay_1_2.rst``). Rows are tried in
 order and the first that fits gives the class. The first row lists every
 memory as a miss in every run and window, so no message on a memory macro
-can be explained, before the power-up's first reset included.
+can be explained, before the power-up's first reset included. Each other
+row names only the instances, pins, checks and window that its cause below
+covers; in the instance patterns ``[[]`` stands for a literal ``[``. The
+windows are counted from time zero (``first-edge``, the first 10 ns, in
+which the first core edge reaches every register at both corners), from
+each fall of ``core_rst_n`` (``core-reset-fall``, 10 ns; ``reset-entry``,
+five core periods or 35.7 ns) and from its first fall (``after-reset``).
 
 .. timing-check classes
 
-===============  ====  =======  ===================================  =======  ================  ============  =========
-Class            Runs  Corners  Instances                            Pins     Checks            Window        Verdict
-===============  ====  =======  ===================================  =======  ================  ============  =========
-memory           all   all      u_core.*.u_macro                     *        *                 any           miss
-power-up         chip  all      *                                    *        *                 before-reset  explained
-synchronizer     all   all      u_core.*sync*.stage1$*               D        setup,hold        any           explained
-reset-release    chip  all      u_core.u_clocks.u_*_rst_sync.stage*  RESET_B  recovery,removal  any           explained
-reset-assertion  chip  all      u_core.u_capture.*                   *        setup,hold        reset-fall    explained
-reset-entry      chip  all      u_core.*$_DFF_P_                     D        setup,hold        reset-entry   explained
-scan-data        chip  all      *                                    SCD      setup,hold        after-reset   explained
-===============  ====  =======  ===================================  =======  ================  ============  =========
+===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
+Class            Runs  Corners  Instances                                                                                                                                                                             Pins          Checks            Window           Verdict
+===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
+memory           all   all      u_core.*.u_macro                                                                                                                                                                      *             *                 any              miss
+power-up         chip  all      *                                                                                                                                                                                     SCE,GATE,SCD  setup             first-edge       explained
+synchronizer     all   all      u_core.u_capture.g_write_sync[[]*].u_sync.stage1$*,u_core.u_capture.g_read_sync[[]*].u_sync.stage1$*,u_core.u_bridge.u_*.u_req_sync.stage1$*,u_core.u_bridge.u_*.u_ack_sync.stage1$*  D             setup,hold        any              explained
+reset-release    chip  all      u_core.u_clocks.u_*_rst_sync.stage*                                                                                                                                                   RESET_B       recovery,removal  any              explained
+reset-assertion  chip  all      u_core.u_capture.*$_DFF*_PN0_*,u_core.u_capture.held_i[[]*                                                                                                                            D,SCD         setup,hold        core-reset-fall  explained
+reset-entry      chip  all      u_core.u_log.issued[[]*                                                                                                                                                               D             setup,hold        reset-entry      explained
+scan-data        chip  all      *                                                                                                                                                                                     SCD           setup,hold        after-reset      explained
+===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
 
 The causes are given below.
 
@@ -181,31 +187,35 @@ memory           Any check of a memory macro. Release 1.2 must make none in any 
                  (review item F4).
 power-up         The bench drives ``scan_en`` from unknown to 0 at time zero. At the slow
                  corner it reaches ``SCE`` of the flip-flops and clock gates inside the
-                 setup window of the first core edge (6.2 to 6.7 ns). Nothing is judged
-                 before the first reset.
+                 setup window of the first core edge (6.2 to 6.7 ns). Where the SDF gives
+                 a clock gate's ``GATE`` or a flop's ``SCD`` the same limit as its
+                 ``SCE``, the runner cannot tell the pins apart, and the message of that
+                 first edge is taken with the rest.
 synchronizer     First stage of a two-stage synchronizer, whose data come from another
-                 clock domain (the Gray pointers of the capture FIFO and the ring
-                 bridge's request and acknowledge handshakes).
+                 clock domain: the Gray pointers of the capture FIFO
+                 (``u_core.u_capture.g_write_sync``, ``g_read_sync``) and the request and
+                 acknowledge of the ring bridge's handshakes (``u_core.u_bridge``).
 reset-release    The raw reset pin released at a clock edge of a reset synchronizer.
                  No such message was seen.
 reset-assertion  The capture domain keeps its asynchronous reset. In the first capture
-                 edge after ``core_rst_n`` falls, its registers see their inputs move
-                 inside their setup window. They are cleared whatever they took.
-reset-entry      A data register of the core domain without a reset, in the first five
-                 core cycles after ``core_rst_n`` falls. Its input is a function of
-                 registers that the clears of the entry edge reach late at the slow
-                 corner, and the register holds data that a cleared valid flag
-                 qualifies (``u_core.u_log.issued``), so its value is not read again
-                 before it is next written.
-scan-data        ``SCD`` of ``u_core.u_synth.synth_word[0]``, fed through a lockup latch
-                 from the capture domain. ``SCE`` is 0 and the flop takes ``D``.
+                 edge after ``core_rst_n`` falls, its registers see ``D`` or ``SCD``
+                 (the previous flop of the chain) move inside their setup window. The
+                 registers with a reset are cleared whatever they took. ``held_i``,
+                 which has none, is read only with ``have_i``, which the reset clears,
+                 so it is written again before it is read.
+reset-entry      ``u_core.u_log.issued``, a data register of the descriptor log without
+                 a reset, in the first five core cycles after ``core_rst_n`` falls. Its
+                 input is a function of registers that the clears of the entry edge
+                 reach late at the slow corner. It is loaded at every edge and read only
+                 through ``returning``, which ``returning_valid`` qualifies, and the
+                 reset clears that flag, so no value that it takes then is used.
+scan-data        ``SCD`` of a scan flop in a chip run after the first reset. ``scan_en``
+                 is 0 from time zero in these runs, so every flop takes ``D``; the kit's
+                 model checks ``SCD`` whatever ``SCE`` is, and ``SCD``, the previous
+                 flop of the chain, changes near the edge where that flop is in another
+                 domain or beside a synchronizer's first stage, whose ``D`` then ties
+                 with it (class ``synchronizer/scan-data``).
 ===============  ==========================================================================
-
-The ``reset-entry`` window is five core periods (35.7 ns) from each fall of
-``core_rst_n``. The six messages of the class, all on
-``u_core.u_log.issued[23]`` and ``[26]``, came 27.6 to 28.5 ns after the pin
-fell, at the fourth core edge after it. Without the row they failed their
-runs as unexplained, which is the check's failure on a bad input.
 
 The counts are below. No hold, recovery, removal or width message was
 reported.

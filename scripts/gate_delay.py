@@ -26,6 +26,9 @@ RESET_WINDOW_NS = 10.0
 # Release 1.2 enters the core reset at the third core edge after the pin,
 # and its clears reach the registers up to about one cycle later
 RESET_ENTRY_NS = 5 * 7.1428
+# The first core edge after time zero reaches the registers before this
+# time at both corners
+FIRST_EDGE_NS = 10.0
 
 # Plusargs of each run of the chip bench. The ring stays at its specified
 # period and the power-up holds both resets for the specified minimum.
@@ -156,8 +159,12 @@ def in_window(window, time_ns, resets):
         return True
     if window == "before-reset":
         return not core_falls or time_ns < core_falls[0]
+    if window == "first-edge":
+        return time_ns < FIRST_EDGE_NS and (not core_falls or time_ns < core_falls[0])
     if window == "reset-fall":
         return any(0.0 <= time_ns - at <= RESET_WINDOW_NS for at in falls)
+    if window == "core-reset-fall":
+        return any(0.0 <= time_ns - at <= RESET_WINDOW_NS for at in core_falls)
     if window == "after-reset":
         return bool(core_falls) and time_ns >= core_falls[0]
     if window == "reset-entry":
