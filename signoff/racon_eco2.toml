@@ -51,7 +51,8 @@ sdc  = ["constraints/racon_bist_switch.sdc"]
 # bist_switch is the functional mode with the BIST enables left free. The
 # specification's clock and port limits of functional operation, which the
 # limits give for the modes func and bist, are given here for it too, with
-# the same values; none is looser than in func.
+# the same values; none is looser than in func. The port budgets are taken
+# at the pin, the sign-off's default at pads, as the locked ones are.
 
 [[timing.clock]]
 name = "core_clk"
@@ -87,61 +88,51 @@ uncertainty_ns = [0.05, 0.2]
 name = "adc_data*"
 modes = ["bist_switch"]
 input_ns = [1.0, 4.5]
-against = "pin"
 
 [[timing.port]]
 name = "adc_iq"
 modes = ["bist_switch"]
 input_ns = [1.0, 4.5]
-against = "pin"
 
 [[timing.port]]
 name = "ring_din"
 modes = ["bist_switch"]
 input_ns = [0.0, 20.0]
-against = "pin"
 
 [[timing.port]]
 name = "ring_latch"
 modes = ["bist_switch"]
 input_ns = [0.0, 20.0]
-against = "pin"
 
 [[timing.port]]
 name = "ring_dout"
 modes = ["bist_switch"]
 output_ns = [0.0, 25.0]
-against = "pin"
 
 [[timing.port]]
 name = "synth_word*"
 modes = ["bist_switch"]
 output_ns = [0.0, 6.4]
-against = "pin"
 
 [[timing.port]]
 name = "synth_load"
 modes = ["bist_switch"]
 output_ns = [0.0, 6.4]
-against = "pin"
 
 [[timing.port]]
 name = "synth_key"
 modes = ["bist_switch"]
 output_ns = [0.0, 6.4]
-against = "pin"
 
 [[timing.port]]
 name = "synth_tr"
 modes = ["bist_switch"]
 output_ns = [0.0, 6.4]
-against = "pin"
 
 [[timing.port]]
 name = "synth_pa_en"
 modes = ["bist_switch"]
 output_ns = [0.0, 6.4]
-against = "pin"
 
 # ----------------------------------------------------------------------------
 # Corners: the kit's three, with the pad library beside the cells
