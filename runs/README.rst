@@ -40,6 +40,7 @@ run read.
 17 9d6d565  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 ECO on the 1.1 database (trial build): 715 cells added, 263 removed, 93 resized, 67 moved; SIGNOFF PASS, recorded (eco_1_2, eco_bench_1_2)
 18 b37d2bb  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 from a clean clone in two parts (frozen fragment default fixed between them): 1.0 and 1.1 layouts equal to the released, 1.2 SIGNOFF PASS, checks, proof and views pass; not released, slow-corner reset defect (release_1_2, gate_delay_1_2)
 19 bdf7348  ECO 1.2 GDS, release    +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 with the memory enables at the reset entry: clean make signoff and make release from one commit; 1.0 and 1.1 layouts equal to the released, 904 cells added, 310 removed, 97 resized, 71 moved; SIGNOFF PASS and release bars pass (release_1_2, eco_1_2, gate_delay_1_2)
+20 b2c1798  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 layouts rebuilt with the released content; the BIST enable switch timed in bist_switch, the own checks on each corner's extraction, the timed-run classes limited to their causes; SIGNOFF PASS, recorded (checks_1_2, gate_delay_1_2)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records
@@ -80,10 +81,12 @@ Record                      Decision
 ``gate_delay_1_2.rst``      Timed gate-level runs of the 1.2 netlist: fast runs pass; slow runs fail at power-up on the bench's reset watch and show the sampled reset's slow tree moving coef_ram's inputs at an enabled edge
 ``early_detect_1_2.rst``    Detection before the memory load on release 1.2: every reply within the bound on a copy of the bench; the 1.1 and 1.2 bench cannot run the early test
 ``eco_bench_1_2.rst``       Release 1.2 bench: memory-input check fails on the 1.1 RTL and passes on 1.2; reply cases from the model; the 1.1 rule's missing cases pass on 1.1 and 1.2
+``checks_1_2.rst``          The BIST enable switch timed at 140 MHz in ``bist_switch``, the reset-entry class limited to its cause, the skew on each corner's extraction; planted faults fail; no layout change
 ==========================  ================================================================
 
 ``signoff.csv`` holds the main figures of run 10 under ``racon``, of the
-release 1.2 ECO under ``racon_eco2`` (run 17) and of the
+release 1.2 ECO under ``racon_eco2`` (run 20, on the released 1.2 layout
+with the ``bist_switch`` mode) and of the
 release 1.1 ECO under ``racon_eco`` (run 13, with the four figures that moved
 renewed from the trial build of run 16's layout), written by the sign-off command's
 ``--record`` option; later whole runs are held within 2% of it.

@@ -321,3 +321,37 @@ release 1.0 memory read path. The worst recovery path now starts at the
 synchronizer's third register (``u_core.u_clocks.u_core_rst_sync.g_sampled.stage3``)
 and ends at ``u_core.code_ram.u_collar.next_address[1]``. Its slack fell by
 0.25 ns at slow against release 1.1, and the cause was not traced further.
+
+9 The bist_switch mode (release 1.2)
+====================================
+
+``make -f flow.mk timing-reports FLOW_BUILD=build/eco_1_2`` on the working
+build of commit ``b2c1798``, whose 1.2 DEF has the released content
+(``c5654aad...``), writes a fourth report a corner for ``bist_switch``
+(the functional mode with the memory BIST enables free; integration
+notes, section 5) and reads each corner's copy of the flow's
+extraction through ``scripts/corner_parasitics.tcl``, which stops on a copy
+whose unit is not the corner's scale. Every check of every mode and corner
+is met. ``func``, ``shift`` and ``bist`` read as in section 8.
+
+======  =========  ==========  ===============
+Corner  Check      ``func``    ``bist_switch``
+======  =========  ==========  ===============
+slow    setup      +0.4645     +0.4645
+slow    recovery   +0.7915     +0.7915
+slow    hold       +0.3667     +0.3667
+slow    removal    +0.9654     +0.9654
+typ     setup      +2.9127     +1.8739
+typ     recovery   +3.1818     +3.1818
+typ     hold       +0.2137     +0.2078
+typ     removal    +0.5625     +0.5625
+fast    hold       +0.1130     +0.1130
+fast    removal    +0.3425     +0.3425
+======  =========  ==========  ===============
+
+``bist_switch`` times 26 setup and 26 hold endpoints more than ``func``
+(19,188 and 18,830), the enable pins' data checks among them. Its worst
+setup path at typical is the enable of ``cal_ram``, from
+``u_core.cal_ram.u_collar.bist_enable`` to ``A_BIST_EN``; at slow the
+filter product's path of section 8 stays the worst, and the enables keep
+1.587 ns there (run record of the restored checks of release 1.2).
