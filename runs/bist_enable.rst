@@ -148,6 +148,10 @@ pattern does not match its wording; the placed design's shift WNS was
 constraint passed the constraint, memory and supply checks in every mode
 with no timer warning, and the floorplan check with 45 of 45.
 
+The switch at 140 MHz was later timed in a mode of its own, ``bist_switch``,
+with a hold side as well (run record of the restored checks of release
+1.2, section 2).
+
 6 Not checked
 =============
 

@@ -42,29 +42,30 @@ Run               Bench and plusargs                            What it exercise
                                                                 capture, and the capture shifted out
 ================  ============================================  ==========================================
 
-The runs were made by make, one run and corner a call, two simulator
-threads each, with the layout of the working build and the sources of the
-bench at ``bdf7348`` named as below:
+The chip runs of this record were made by make, one run and corner a call,
+two simulator threads each, with the layout of a working build whose 1.2 DEF
+has the released content (``c5654aad...``, netlist ``ba529113...``) and the
+bench of ``build/eco_1_2/src``:
 
 .. code-block:: text
 
-   make sdf GATE_DELAY_FINAL=build/eco_1_2/final GATE_DELAY_PARASITICS=build/signoff/eco2_trial/parasitics \
-     GATE_DELAY_DIR=build/gate_delay_1_2b GATE_DELAY_SOURCES=SOURCES GATE_DELAY_RECORD=runs/gate_delay_1_2.rst
-   make gate-delay-RUN GATE_DELAY_CORNERS=CORNER (same variables)
+   signoff run signoff/racon_eco2.toml --only parasitics --out build/signoff/eco2_trial
+   make eco12-sdf
+   make eco12-gate-delay-RUN GATE_DELAY_CORNERS=CORNER
 
-``make eco12-sdf`` and ``make eco12-gate-delay`` name the same files, with
-the output folder ``build/gate_delay_1_2`` and the bench of
-``build/eco_1_2/src``. The layout and its parasitics are those of the
-working build (``build/signoff/eco2_trial``, sign-off's ``--only
-logic,timing,layout`` run on it), whose DEF the clean run of release 1.2
-rebuilt byte for byte (run record of release 1.2).
+They ran with the class table of release 1.2 as released, and were then
+judged again with the table of section 4 (``scripts/gate_delay.py RUN
+--judge``), which limits each class to what its cause covers. The scan run
+was not made again; its figures below are those of the run of commit
+``bdf7348`` on the same DEF, which made no timing-check message.
 
 2 SDF and annotation
 ====================
 
 ``make sdf`` wrote both corners in under a minute from the DEF and the SPEF files
-``slow_1p08V_125C.spef`` (``3a54efbe...``) and ``fast_1p32V_m40C.spef``
-(``f3e572e6...``). Every net with a load was annotated (``Found 0
+``slow_1p08V_125C.spef`` (``dbd14dfe...``; ``3a54efbe...`` in the run at
+``bdf7348``) and ``fast_1p32V_m40C.spef`` (``08f135c0...``;
+``f3e572e6...``). Every net with a load was annotated (``Found 0
 partially unannotated drivers``). The 251 drivers without parasitics are
 the same kinds as in the first layout: 27 input ports, 22 pad pins of the
 output pads, 192 ``A_DOUT`` pins of the six two-port memories and 10
@@ -90,31 +91,38 @@ Infeasible limit pairs      10                    0
 3 Results
 =========
 
-Every chip run passes at both corners, and no run made a timing-check
-message on a memory. The scan shift passes at both corners, and the
-capture differs between the corners in memory read data only (section 5).
-The table lists every run.
+Every chip run passes at both corners with the table of section 4, and no
+run made a timing-check message on a memory. The scan shift passes at both
+corners, and the capture differs between the corners in memory read data
+only (section 5). The table lists every run.
 
 ================  ======  ==============  ======  ========  ========  ======
 Run               Corner  Simulated (us)  Checks  Wall (s)  Messages  Result
 ================  ======  ==============  ======  ========  ========  ======
-latency           slow    242.0           12      64        553       PASS
-latency           fast    242.0           12      54        19        PASS
-resets            slow    3,556.6         108     4,987     5,151     PASS
-resets            fast    3,556.6         108     4,729     1,611     PASS
-reset_access      slow    2,055.7         41      330       844       PASS
-reset_access      fast    2,055.7         41      331       106       PASS
-bist              slow    858.9           28      170       628       PASS
-bist              fast    858.9           28      153       47        PASS
+latency           slow    242.0           12      50        553       PASS
+latency           fast    242.0           12      45        19        PASS
+resets            slow    3,556.6         108     3,693     5,151     PASS
+resets            fast    3,556.6         108     3,408     1,611     PASS
+reset_access      slow    2,055.7         41      240       844       PASS
+reset_access      fast    2,055.7         41      217       106       PASS
+bist              slow    858.9           28      176       628       PASS
+bist              fast    858.9           28      137       47        PASS
 scan              slow    4,303 cycles    4       233       0         FAIL
 scan              fast    4,303 cycles    4       199       0         PASS
 ================  ======  ==============  ======  ========  ========  ======
 
-The slow ``resets`` and ``reset_access`` runs first ended ``FAIL`` on 1 and
-5 messages of the ``reset-entry`` class below, which the table did not yet
-hold. They were judged again with the final table (``scripts/gate_delay.py
---judge``) and pass. The scan run of the fast corner passes because it ran
-first and had no other corner's capture to compare.
+The messages are the same in number and class as in the runs of the clean
+run's layout at ``bdf7348``. With the released table every chip run passed
+too, and one message was classed differently: at 1,500,069.4 ns in the slow
+``resets`` run, 0.67 ns after ``core_rst_n`` rose, ``D`` of
+``u_core.u_clocks.u_core_rst_sync.stage1``, the first stage of the sampled
+core reset synchronizer, took the pin inside its setup window. The released
+``synchronizer`` row matched every ``stage1`` under a name with ``sync``,
+and its cause did not name this one. With the row limited to the capture
+and bridge synchronizers the run failed on that message as unexplained; the
+row and its cause now name the core reset synchronizer's first stage, whose
+data is the asynchronous pin. The scan run of the fast corner passes
+because it ran first and had no other corner's capture to compare.
 
 In ``reset_access`` every reset with an access of ``coef_ram``, ``cal_ram``,
 ``code_ram`` or ``log_ram`` pending, every ring window write and both
@@ -166,17 +174,17 @@ five core periods or 35.7 ns) and from its first fall (``after-reset``).
 
 .. timing-check classes
 
-===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
-Class            Runs  Corners  Instances                                                                                                                                                                             Pins          Checks            Window           Verdict
-===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
-memory           all   all      u_core.*.u_macro                                                                                                                                                                      *             *                 any              miss
-power-up         chip  all      *                                                                                                                                                                                     SCE,GATE,SCD  setup             first-edge       explained
-synchronizer     all   all      u_core.u_capture.g_write_sync[[]*].u_sync.stage1$*,u_core.u_capture.g_read_sync[[]*].u_sync.stage1$*,u_core.u_bridge.u_*.u_req_sync.stage1$*,u_core.u_bridge.u_*.u_ack_sync.stage1$*  D             setup,hold        any              explained
-reset-release    chip  all      u_core.u_clocks.u_*_rst_sync.stage*                                                                                                                                                   RESET_B       recovery,removal  any              explained
-reset-assertion  chip  all      u_core.u_capture.*$_DFF*_PN0_*,u_core.u_capture.held_i[[]*                                                                                                                            D,SCD         setup,hold        core-reset-fall  explained
-reset-entry      chip  all      u_core.u_log.issued[[]*                                                                                                                                                               D             setup,hold        reset-entry      explained
-scan-data        chip  all      *                                                                                                                                                                                     SCD           setup,hold        after-reset      explained
-===============  ====  =======  ====================================================================================================================================================================================  ============  ================  ===============  =========
+===============  ====  =======  =============================================================================================================================================================================================================================  ============  ================  ===============  =========
+Class            Runs  Corners  Instances                                                                                                                                                                                                                      Pins          Checks            Window           Verdict
+===============  ====  =======  =============================================================================================================================================================================================================================  ============  ================  ===============  =========
+memory           all   all      u_core.*.u_macro                                                                                                                                                                                                               *             *                 any              miss
+power-up         chip  all      *                                                                                                                                                                                                                              SCE,GATE,SCD  setup             first-edge       explained
+synchronizer     all   all      u_core.u_capture.g_write_sync[[]*].u_sync.stage1$*,u_core.u_capture.g_read_sync[[]*].u_sync.stage1$*,u_core.u_bridge.u_*.u_req_sync.stage1$*,u_core.u_bridge.u_*.u_ack_sync.stage1$*,u_core.u_clocks.u_core_rst_sync.stage1$*  D             setup,hold        any              explained
+reset-release    chip  all      u_core.u_clocks.u_*_rst_sync.stage*                                                                                                                                                                                            RESET_B       recovery,removal  any              explained
+reset-assertion  chip  all      u_core.u_capture.*$_DFF*_PN0_*,u_core.u_capture.held_i[[]*                                                                                                                                                                     D,SCD         setup,hold        core-reset-fall  explained
+reset-entry      chip  all      u_core.u_log.issued[[]*                                                                                                                                                                                                        D             setup,hold        reset-entry      explained
+scan-data        chip  all      *                                                                                                                                                                                                                              SCD           setup,hold        after-reset      explained
+===============  ====  =======  =============================================================================================================================================================================================================================  ============  ================  ===============  =========
 
 The causes are given below.
 
@@ -192,9 +200,11 @@ power-up         The bench drives ``scan_en`` from unknown to 0 at time zero. At
                  ``SCE``, the runner cannot tell the pins apart, and the message of that
                  first edge is taken with the rest.
 synchronizer     First stage of a two-stage synchronizer, whose data come from another
-                 clock domain: the Gray pointers of the capture FIFO
-                 (``u_core.u_capture.g_write_sync``, ``g_read_sync``) and the request and
-                 acknowledge of the ring bridge's handshakes (``u_core.u_bridge``).
+                 clock domain or a pin: the Gray pointers of the capture FIFO
+                 (``u_core.u_capture.g_write_sync``, ``g_read_sync``), the request and
+                 acknowledge of the ring bridge's handshakes (``u_core.u_bridge``), and
+                 ``core_rst_n``, which the core's reset synchronizer samples at both of
+                 its edges in release 1.2 (``u_core.u_clocks.u_core_rst_sync.stage1``).
 reset-release    The raw reset pin released at a clock edge of a reset synchronizer.
                  No such message was seen.
 reset-assertion  The capture domain keeps its asynchronous reset. In the first capture
@@ -269,15 +279,30 @@ planted limit, as it must:
    UNEXPLAINED 216416.429 ns u_core.u_synth.synth_word[0]$_DFF_PN0_ sg13g2_sdfrbpq_2 setup on D, limit 7000 ps, short by 214 ps
    gate-delay-fault: the latency run failed on the planted setup limit
 
+``make eco12-gate-delay-entry-fault`` adds a setup message on ``D`` of
+``u_core.u_clocks.u_core_rst_sync.g_sampled.stage3``, a core register
+without reset that no class names, 20 ns after the first fall of
+``core_rst_n`` in the finished slow ``reset_access`` run, with that
+instance's own setup limit from the SDF, and judges the run again. With
+the released ``reset-entry`` row (every ``u_core.*$_DFF_P_``) the run
+passed with the planted message classed ``reset-entry``, so the target
+failed. With the table of section 4 the run fails on it:
+
+.. code-block:: text
+
+   UNEXPLAINED 221.000 ns u_core.u_clocks.u_core_rst_sync.g_sampled.stage3$_DFF_P_ planted setup on D, limit 442 ps, short by 50 ps
+   gate-delay reset_access/slow: FAIL, 1 timing-check messages that the record does not explain
+   gate-delay-entry-fault: the judged run failed on the message planted on u_core.u_clocks.u_core_rst_sync.g_sampled.stage3$_DFF_P_
+
 7 Open and not run
 ==================
 
 * The scan capture of section 5.
-* The ``reset-entry`` class explains data registers that sample the clears
-  of the entry edge one cycle late at the slow corner. Sign-off does not
-  time the path from a clear pin through the register to another
+* The ``reset-entry`` class explains ``u_core.u_log.issued``, which samples
+  the clears of the entry edge one cycle late at the slow corner. Sign-off
+  does not time the path from a clear pin through the register to another
   register's input, and these runs show it only for the registers and
   resets that they reach.
-* The runs used the layout and parasitics of the working build, made from
-  the same commits as the clean run's layout, not those of the clean run's
-  own folder.
+* The runs used the layout and parasitics of a working build with the
+  released DEF content, not those of a clean run's own folder.
+* The scan run was not made again with the table of section 4.
