@@ -99,7 +99,10 @@ into account.
 the net of the first enable pin (``set_assigned_delay`` from its driver,
 ``load_slew20281/X``, to ``cal_ram``'s ``A_BIST_EN``) and must fail. It
 failed with ``setup slack -1.500 ns`` on the 1.0 layout and -1.555 ns on
-the 1.2 layout.
+the 1.2 layout. Before the new mode nothing timed that delay at 140 MHz: a
+scratch copy of the check that reads ``racon_func.sdc`` or
+``racon_bist.sdc`` instead found no setup and no hold path at any of the 16
+pins of the 1.2 layout, with the 3 ns planted as without it.
 
 3 The reset-entry class
 =======================

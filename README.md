@@ -18,6 +18,39 @@ channel A, and the south band with `coef_ram` and `log_ram` above the 36-pad
 south edge. The release 1.1 ECO changes none of these, and the script draws
 the same picture, byte for byte, from run 16's ECO layout.
 
+## Release 1.2: three checks restored
+
+The layout of release 1.2 is unchanged; three checks that its documents
+relied on judged less than they said, and each now judges what it claims
+([runs/checks_1_2.rst](runs/checks_1_2.rst)):
+
+- The switch of the memory BIST enables at 140 MHz, which a BIST launch over
+  the ring makes in operation, was timed in no mode: `func` and `bist` hold
+  the enables by case analysis. The sign-off mode `bist_switch`
+  (`constraints/racon_bist_switch.sdc`, the functional mode with the
+  enables free) times the path from every collar register to its
+  `A_BIST_EN` or `B_BIST_EN` pin with a setup side (settled 1.0 ns before
+  the falling edge of the port clock) and a hold side (not before the
+  launching edge has reached the clock pin). `scripts/check_bist_enable.tcl`
+  reports every pin's slack at slow and fast and fails on a delay of 3 ns
+  planted on one enable net. The locked limits name `func` and `bist` only,
+  so `signoff/racon_eco2.toml` gives `bist_switch` the same clock and port
+  limits.
+- The timed runs' `reset-entry` class named every core register without
+  reset; it now names `u_core.u_log.issued`, which its cause covers, and
+  the other classes are limited to their causes too. A message planted on
+  the core reset synchronizer's third stage in that window fails the run
+  (`make eco12-gate-delay-entry-fault`), and every timed run of 1.2 passes
+  with the narrowed table ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
+- The core clock skew was measured with one extraction at every corner. The
+  skew check, the enable check and the timing reports now read each
+  corner's copy with the wire capacitance that sign-off uses (x1.12 slow,
+  x0.88 fast) and stop on an unscaled one; the skew is 0.558 / 0.353 /
+  0.242 ns at slow / typical / fast, against 0.521 / 0.353 / 0.261 ns as
+  given before.
+
+RUN21
+
 ## Release 1.2 (ECO)
 
 Release 1.2 corrects two defects of the released design as an ECO on the
@@ -58,7 +91,8 @@ and its own checks (5 of 5, the ECO floorplan check included), the proof of
 its netlist against the patched RTL and its views passed, in 100 minutes.
 `make release` then ended `SIGNOFF PASS racon_eco2: 31 passed` with the
 release bars, in 25 minutes. Setup slack is +0.494 ns at sign-off, hold
-+0.111 ns. The commits after `bdf7348` change documents only.
++0.111 ns. The commits from `bdf7348` to `5653a6d` change documents only;
+the later ones restore the three checks of the section above.
 
 The timed gate-level runs of the 1.2 netlist pass at the slow and fast
 corners with no timing-check message on any memory: latency, the reset
@@ -158,16 +192,20 @@ and outline are frozen (commit `f337352`, die 3,570.00 x 1,803.06 um,
 
 The figures of release 1.0 and 1.0.1 are those of runs 10 to 12, 15 and 16,
 which gave the same layout; those of release 1.1 come from run 16 and those
-of release 1.2 from run 19, its release run (commit `bdf7348`).
+of release 1.2 from run 19, its release run (commit `bdf7348`). The rows of
+the BIST enable switch and the skew come from the working build of the
+restored checks, which rebuilt each layout with its released content
+(runs/checks_1_2.rst), and run 21 signed the 1.2 layout off again with them.
 
 | Target | Required | Release 1.0 and 1.0.1 | Release 1.1 | Release 1.2 | Source | State |
 |---|---|---|---|---|---|---|
 | Retune latency | at most 160 core cycles | 99.4 cycles | 99.4 cycles | 100.4 cycles (100.6 and 99.9 in the timed runs at slow and fast) | bench `test=latency` | met |
 | Throughput | 50 MS/s | 50.00 MS/s | 50.00 MS/s | 50.00 MS/s | bench `test=virus` | met |
-| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.148 ns | +0.494 ns, on release 1.0's limiting path | sign-off slack | met |
+| Setup, every mode and corner, 5% OCV | no negative slack | +0.494 ns (func, bist, slow) | +0.148 ns | +0.494 ns, on release 1.0's limiting path, also in `bist_switch` | sign-off slack | met |
 | Hold, every mode and corner | no negative slack | +0.124 ns (fast) | +0.124 ns | +0.111 ns | sign-off slack | met |
 | Static IR drop at 1.25 x virus power | at most 2% (1.6% at the virus power) | 0.84% (10.09 mV) at 124.36 mW | 0.84% (10.11 mV) at 124.57 mW | 0.84% (10.13 mV) at 124.93 mW | sign-off ir, [doc/ir_report.rst](doc/ir_report.rst) | met |
-| Core clock skew | at most 0.7 ns | 0.483 / 0.330 / 0.243 ns | 0.495 / 0.338 / 0.248 ns | 0.521 / 0.353 / 0.261 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast) | met |
+| Core clock skew | at most 0.7 ns | 0.517 / 0.330 / 0.228 ns | 0.531 / 0.338 / 0.230 ns | 0.558 / 0.353 / 0.242 ns | `scripts/check_clock_skew.tcl` (slow / typical / fast), each corner on its scaled extraction | met |
+| Memory BIST enable switch at 140 MHz, every `A_BIST_EN` and `B_BIST_EN` | settled 1.0 ns before the port clock's falling edge, and not before the launching edge at its clock pin | setup +1.643 ns (slow), hold +0.117 ns (fast) | +1.634 ns, +0.117 ns | +1.587 ns, +0.118 ns | `scripts/check_bist_enable.tcl`; sign-off mode `bist_switch` (1.2) | met |
 | Utilization at RTL freeze | 52% | 52.5% placed; 55.913% routed | 55.996% routed | 56.219% routed, reported against the freeze figure; every 50 um bin that the change touches at most 92.1% (ceiling 93%), no overflowing gcell edge on the change's nets | runs/outline.rst, sign-off placement, `make eco-checks`, `make eco12-checks` | met; the 56% ceiling holds the layout at RTL freeze, an ECO layout its bins |
 | DRC with seal ring and fill, LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs | met |
 | The kit's extra DRC rules, stricter antenna deck | clean | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | 0 markers, 0 markers in 31 rules | `make drc-extra`, `make antenna-strict` on run 10; `make eco-drc-extra`, `make eco-antenna-strict` on the trial build of run 16's ECO GDS; `make eco12-drc-extra`, `make eco12-antenna-strict` on the 1.2 GDS of the working build, equal in content to run 19's | met |
@@ -195,9 +233,9 @@ Hand-off, all built from the final layouts:
 | Sealed and filled GDS | `build/flow/final/racon_top.gds`, 1.1 `build/eco/final/racon_top.gds`, 1.2 `build/eco_1_2/final/racon_top.gds` (`make signoff`, `make signoff-1.0`, `make signoff-1.1`) | all three signed off (SIGNOFF PASS) |
 | LEF abstract, Liberty per corner, netlists with and without physical cells, SPEF per corner (sign-off's extraction), SDC per mode | `build/flow/views/`, `build/eco/views/`, `build/eco_1_2/views/` (`make views`, `make eco-views`, `make eco12-views`); [doc/views.rst](doc/views.rst) | held against their references |
 | IR map and report under the virus workload | [doc/ir_report.rst](doc/ir_report.rst) | 0.84% VDD at each release; maps of 1.0 only |
-| Timing reports of every mode and corner | `make timing-reports` (`FLOW_BUILD=build/eco_1_2` for 1.2), [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
+| Timing reports of every mode and corner | `make timing-reports` (`FLOW_BUILD=build/eco_1_2` for 1.2, with `bist_switch`), [runs/timing_reports.rst](runs/timing_reports.rst) | all met |
 | BIST on the final netlist, memory faults on RTL and netlist | `make bist-fault`, [runs/bist_netlist.rst](runs/bist_netlist.rst) | pass at 1.0 and at 1.2, zero-delay |
-| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | 1.0: latency, BIST and scan pass, the reset run fails on a listed miss; 1.2: latency, resets, `reset_access` and BIST pass at slow and fast with no memory message, the scan capture differs between corners (listed miss) |
+| Timed gate-level runs at slow and fast | `make sdf gate-delay`, [runs/gate_delay.rst](runs/gate_delay.rst), [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst) | 1.0: latency, BIST and scan pass, the reset run fails on a listed miss; 1.2: latency, resets, `reset_access` and BIST pass at slow and fast with no memory message and each message class limited to its cause, the scan capture differs between corners (listed miss) |
 | Integration notes and pad table | [doc/integration.rst](doc/integration.rst), `make pad-table` | complete |
 
 ## Open
@@ -219,24 +257,41 @@ Hand-off, all built from the final layouts:
   path on from a register's clear through its output, which the timer does
   not propagate. Release 1.2 keeps every memory enable off that path, and
   the timed runs show the rest only for the registers and resets that they
-  reach: at the slow corner two data registers of the descriptor log, behind
-  a cleared valid flag, sample the clears one cycle late (class
-  `reset-entry` of [runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
+  reach: at the slow corner two data registers of the descriptor log
+  (`u_core.u_log.issued[23]` and `[26]`), read only behind a cleared valid
+  flag, sample the clears one cycle late. Their class `reset-entry` names
+  that register alone, and a message on any other register in that window
+  fails the run ([runs/gate_delay_1_2.rst](runs/gate_delay_1_2.rst)).
 - The sign-off's bench keeps the twelve runs of release 1.1, its limit of
   runs and of 40 seconds together, so the 1.2 tests (the memory-input check
   with `reset_access`, the reply cases and the 1.1 rule's cases) run in the
   own chip bench and `make eco12-bench-check` only. At 1.2 the sign-off's
-  mutation check caught 27 of 30 and 18 of 20; the survivors were not
-  traced.
+  mutation check caught 26 of 30 and 18 of 20 (runs 19 and 20). Of its
+  survivors (4, 8, 10 and 25; 91 and 105 in control logic), 25 fails the
+  memory BIST unit bench; 4, 8, 10, 91 and 105 were traced on release 1.0
+  ([runs/mutant_tests.rst](runs/mutant_tests.rst)) and not again on 1.2.
 - The ECO's cone comparison takes a cone whose structure differs and whose
   random words agree as unchanged, where the cone reads no new register.
   Release 1.2 takes no net by random words, after 82 nets taken that way in
   a trial left 56 registers unequal; sign-off's `equiv` and the equivalence
   checker prove the final netlist ([runs/eco_1_2.rst](runs/eco_1_2.rst),
   section 6).
-- Core clock skew is 0.521 ns at slow in release 1.2 (0.495 ns at 1.1),
-  inside the 0.7 ns target; the new flops join existing leaves and repair
-  resized cells near them, and the cause was not traced further.
+- Core clock skew is 0.558 ns at slow in release 1.2 (0.531 ns at 1.1) on
+  the slow corner's scaled extraction, inside the 0.7 ns target. Its latest
+  sink is the keyer's `transmit_timeout_pulse`, a register of the 1.2
+  change joined to an existing leaf (2.503 ns, against 2.436 ns for the
+  latest sink of 1.1); the cause was not traced further.
+- The locked limits give the clock and port limits for `func` and `bist`
+  only, so `signoff/racon_eco2.toml` gives `bist_switch` the same values
+  for the sign-off's `sdc` check; without them the check failed on every
+  clock and port of the mode. The sign-off configurations of releases 1.0
+  and 1.1 have no `bist_switch` mode: their layouts pass the own enable
+  check (setup +1.643 and +1.634 ns at slow, hold +0.117 ns at fast), and
+  they were not signed off in the mode.
+- The class table of release 1.0's timed runs was not limited to its causes
+  or run again; its `power-up`, `reset-assertion` and `scan-data` rows
+  cover every instance in their windows, as written for that release
+  ([runs/gate_delay.rst](runs/gate_delay.rst)).
 - The ECO floorplan check's density ceiling, 93%, is the densest 50 um bin of
   release 1.0; the densest bin that the 1.2 change touches reads 92.1%.
 - In zero-delay simulation the memory-input check fails on the 1.1 RTL only
@@ -294,13 +349,13 @@ Hand-off, all built from the final layouts:
 | `rtl/` | SystemVerilog, one module per file, list in `rtl/files.f` |
 | `tb/` | Top-level testbench; unit benches in `tb/unit/` |
 | `model/` | Bit-accurate reference model; it writes `tests/cases/` |
-| `constraints/` | SDC by mode (`func`, `shift`, `bist`), by clock and interface |
+| `constraints/` | SDC by mode (`func`, `shift`, `bist`, and `bist_switch` for the sign-off only), by clock and interface |
 | `flow/` | Floorplan, pad ring, power grid, scan, placement and report scripts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | Sign-off configurations of release 1.0 (`racon.toml`), of the 1.1 ECO (`racon_eco.toml`) and of the 1.2 ECO (`racon_eco2.toml`), with their frozen exceptions (`racon_eco_frozen.toml`, `racon_eco2_frozen.toml`, written by `scripts/eco_frozen.py`), the digests of the released layouts, locked limits, pending list |
 | `eco/` | Engineering changes on the released RTL and bench (`rtl_1_1.patch`, `bench_1_1.patch`, `rtl_1_2.patch`, `bench_1_2.patch`) and the patched designs' descriptions for the sign-off (`design.json`, `design_1_2.json`); `eco.mk` applies, lays out, checks and signs them off |
 | `runs/` | Table of runs and run records |
-| `scripts/` | Own checks (floorplan targets, skew, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift, the functional copy of a routed netlist for equivalence, the ECO's cone comparison), reports (timing by mode, IR map, pad table, detection cases of the reference model), SDF and timed-run scripts (`gate_delay.mk`), pictures and the bench runner |
+| `scripts/` | Own checks (floorplan targets, skew, the BIST enable switch, TopMetal2 spacing, density, fill spacing, strict antenna deck, four-state, scan shift, the functional copy of a routed netlist for equivalence, the ECO's cone comparison), reports (timing by mode, the corners' copies of the extraction, IR map, pad table, detection cases of the reference model), SDF and timed-run scripts (`gate_delay.mk`), pictures and the bench runner |
 
 ## Use
 
@@ -321,8 +376,9 @@ way (`make released-1.1`), and lays out the 1.2 ECO from the 1.1 database
 (`make eco12-layout`). Two lanes then run side by side: the whole sign-off
 command on the 1.2 layout (`signoff/racon_eco2.toml`), and its own checks
 (`make eco12-checks`: the four-state bring-up, the scan shift through every
-chain, core clock skew at every corner, TopMetal2 spacing, density, each
-check against a planted fault, and the ECO floorplan check) with the proof
+chain, core clock skew at every corner on its scaled extraction, the BIST
+enable switch at slow and fast, TopMetal2 spacing, density, each check
+against a planted fault, and the ECO floorplan check) with the proof
 of its netlist against the patched RTL (`make eco12-equivalence`). Its
 hand-off views come last (`make eco12-views`). `make release` runs the
 sign-off's release bars on release 1.2. `make signoff-1.0` and `make
