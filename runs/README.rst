@@ -41,6 +41,7 @@ run read.
 18 b37d2bb  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.124     0 edges   0             973,908     56.2         Release 1.2 from a clean clone in two parts (frozen fragment default fixed between them): 1.0 and 1.1 layouts equal to the released, 1.2 SIGNOFF PASS, checks, proof and views pass; not released, slow-corner reset defect (release_1_2, gate_delay_1_2)
 19 bdf7348  ECO 1.2 GDS, release    +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 with the memory enables at the reset entry: clean make signoff and make release from one commit; 1.0 and 1.1 layouts equal to the released, 904 cells added, 310 removed, 97 resized, 71 moved; SIGNOFF PASS and release bars pass (release_1_2, eco_1_2, gate_delay_1_2)
 20 b2c1798  ECO 1.2 GDS, sign-off   +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 layouts rebuilt with the released content; the BIST enable switch timed in bist_switch, the own checks on each corner's extraction, the timed-run classes limited to their causes; SIGNOFF PASS, recorded (checks_1_2, gate_delay_1_2)
+21 0ae83b1  ECO 1.2 GDS, release    +0.494    0.000     +0.111     0 edges   0             975,282     56.2         Release 1.2 signed off again with the restored checks: clean make signoff, 1.0 and 1.1 layouts equal to the released, 1.2 with the released content; SIGNOFF PASS with the record check, 8 of 8 steps; make release passes (checks_1_2)
 == =======  ======================  ========  ========  =========  ========  ============  ==========  ===========  =============================================
 
 2 Records

@@ -204,3 +204,23 @@ hold slack (0.124 to 0.111 ns), which run 19 had already read on the
 released layout; the others are those of the released layout.
 ``make eco12-checks`` passed 5 of 5 on the same build, with the new checks
 and faults.
+
+Run 21 is ``make signoff`` of commit ``0ae83b1`` on a clean clone with an
+empty build folder, beside the CI run of the same commit (``.ci/run``, 6 of
+6 steps in 803 s). It rebuilt the 1.0 and 1.1 layouts equal to the released
+ones by their DEF and GDS digests and the 1.2 layout with the released
+content (DEF ``c5654aad...``, GDS ``63f4c868...``), and ended:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS racon_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   eco-checks: 5 passed, 0 failed
+   === eco12-views passed
+   signoff: 8 passed, 0 failed
+
+in 5,684 s. Its figures equal run 20's, and its own checks read the
+figures of sections 2 and 4 (skew 0.558 / 0.353 / 0.242 ns, enables
++1.587 ns setup at slow and +0.118 ns hold at fast). ``make release`` on
+the same build then ended ``SIGNOFF PASS racon_eco2: 31 passed`` with the
+release bars, in 1,631 s.

@@ -49,7 +49,20 @@ relied on judged less than they said, and each now judges what it claims
   0.242 ns at slow / typical / fast, against 0.521 / 0.353 / 0.261 ns as
   given before.
 
-RUN21
+Run 21 signed the release 1.2 layout off again with these checks, from
+commit `0ae83b1` on a clean clone with an empty build folder
+([runs/checks_1_2.rst](runs/checks_1_2.rst), section 6). `make signoff`
+rebuilt the 1.0 and 1.1 layouts, equal to the signed-off ones by their DEF
+and GDS digests, laid out the 1.2 ECO with the released DEF and GDS content
+(`c5654aad...`, `63f4c868...`), and ended `SIGNOFF PASS racon_eco2: 31
+passed` with the record check against run 20's figures, with its own
+checks (5 of 5), the proof of its netlist and its views passing (`signoff:
+8 passed, 0 failed`), in 95 minutes, and `make release` then ended `SIGNOFF PASS racon_eco2: 31
+passed` with the release bars, in 27 minutes. The worst setup slack is
++0.494 ns and the worst hold slack +0.111 ns over every mode and corner,
+`bist_switch` included. The commits after `0ae83b1` change documents and
+the class table of the timed runs, which `make signoff` does not run (its
+synchronizer row gains the core reset synchronizer's first stage).
 
 ## Release 1.2 (ECO)
 
@@ -221,10 +234,10 @@ unit bench catches ([runs/release_1_2.rst](runs/release_1_2.rst), section
 keeps twelve runs of at most 40 seconds together, its own limit, so the 1.2
 cases run in the own bench (`make eco12-bench-check`, and the chip bench with
 `tb/bench.f`). CI (`.ci/run` on a clean clone with an empty home
-folder) passed all six steps on commit `1d153c1` in 13.6 minutes, beside
-run 19's 1.1 ECO step; release 1.0's function groups took 13.6 minutes of
-it and the patched design's 8.6, in lanes of their own
-([runs/ci_time.rst](runs/ci_time.rst)).
+folder) passed all six steps on commit `0ae83b1` in 13.4 minutes, beside
+run 21's layouts; release 1.0's function groups took 13.3 minutes of it and
+the patched design's 9.5, in lanes of their own
+([runs/ci_time.rst](runs/ci_time.rst) for the lanes).
 
 Hand-off, all built from the final layouts:
 
