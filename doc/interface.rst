@@ -711,7 +711,7 @@ rose, the reply is dropped with ``synth_tr`` and ``synth_pa_en`` low,
 ``lock_timeout`` is set, and the keyer returns to idle, so the next
 interrogation may retune. The keyer holds ``synth_tr`` for
 ``LOCK_TIMEOUT * 16 + 1`` core cycles, so at ``LOCK_TIMEOUT`` 0 it may not
-reach the pin. Clearing ``keyer_en`` ends a reply the same way,
+reach the pin. Clearing ``keyer_en`` ends a reply as a lock time-out does,
 without the sticky bit. It also ends a wait for an acceptance, and the run
 is then logged as not answered.
 
